@@ -1,0 +1,40 @@
+{
+  "top": "scatter_fusion",
+  "files": [
+    "rtl/sram_512x64.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/sram_512x32_dual.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/slot_timer.sv",
+    "rtl/channel_delay_line.sv",
+    "rtl/merge_tree.sv",
+    "rtl/match_queue.sv",
+    "rtl/defect_sizer.sv",
+    "rtl/output_fifo.sv",
+    "rtl/control_registers.sv",
+    "rtl/axi_lite_slave.sv",
+    "rtl/scatter_fusion.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "s_axi_aclk", "period_ns": 16.667, "target_ns": 16.667}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "scatter_fusion_tb",
+    "files": ["model/scatter_fusion_model.sv", "tb/scatter_fusion_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/scatter_fusion_model.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/scatter_fusion.sdc", "flow/sdc/scatter_fusion_shift.sdc"]},
+  "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

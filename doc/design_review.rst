@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it.
+They worked concrete cases through it by hand and recomputed its budgets. Each
+finding below came with a failing case, and each was fixed in the plan before
+the RTL was written. A second reading of the plan added R12 to R16. The last
+column names the bench run (``+test=NAME`` of the top-level testbench) or the
+report that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue of 12 full, retire age 2, six channels at peak rate with every
+       event its own cluster. A forced retirement cost a stall cycle, so each
+       event took 1.5 cycles and the head FIFOs overflowed.
+     - serious
+     - The victim is retired through the retire port and the event is written
+       into its entry in the same cycle, with the victim chosen from the
+       previous cycle's state.
+     - ``workload`` (``events_per_kcycle`` at least 750, no drop)
+   * - R2
+     - Retire age 0, one defect seen on channels 0 and 2 in one slot. The scan
+       moved on before channel 2's event left its head FIFO, so the cluster was
+       retired early and the defect split in two.
+     - serious
+     - The scan slot is the read slot minus two or the oldest slot still held
+       in a head FIFO or the merge register, whichever is older.
+     - ``coincidence``
+   * - R3
+     - Six single-channel clusters expire in one cycle. Retired one per cycle
+       through an 11-cycle pipeline, the last record came 16 cycles after
+       expiry.
+     - serious
+     - The bound is counted from expiry, the retire-to-output path is 8 cycles
+       and at most six entries expire together with the writer ready.
+     - ``coexpiry``, ``workload`` (``retire_to_output_cycles`` at most 14)
+   * - R4
+     - The channels supply at most 0.75 events a cycle, so no window of normal
+       traffic can show one defect a cycle from the sizer.
+     - serious
+     - The sizer rate is measured over a flush of a full queue.
+     - ``flush_burst`` (``sizer_defects_per_kcycle`` at least 1,000)
+   * - R5
+     - Two channels at amplitude and gain 0xFFFF give a leading one at bit 32,
+       whose segment wrapped in six bits to a small one. A zero sum had no
+       segment.
+     - serious
+     - The segment comes from sum[34:3], giving exactly 64 segments, and sums
+       below 8 use segment 0.
+     - ``segments``
+   * - R6
+     - With the output register full and ``defect_ready`` low, a record went to
+       the FIFO. When ready rose, the FIFO looked empty one cycle early and the
+       next record bypassed ahead of it.
+     - serious
+     - A record bypasses only when the FIFO and its read pipeline are empty and
+       the output register is empty or being emptied.
+     - ``ready_toggle``
+   * - R7
+     - AXI inputs went straight into core registers with 8.3 ns of input delay,
+       leaving −0.72 ns, and the small AXI clock tree arrived 1.5 ns early.
+     - serious
+     - Every AXI port is registered on ``s_axi_aclk``, the AXI tree is built to
+       the core tree's insertion delay and skew is measured over both.
+     - Placed timing report (runs), clock skew report after the tree
+   * - R8
+     - Retire age 2, the writer holds the FIFO full, and an expired cluster
+       keeps taking unrelated events until it can retire. Short slot tags also
+       made old clusters look young after a long stall.
+     - serious
+     - Expiry is sticky and excludes the entry from matching. Slot tags are 16
+       bits.
+     - ``writer_stall``
+   * - R9
+     - About ten records were inside the sizer when the FIFO filled. They were
+       lost, or a frozen sizer let a calibration read overwrite the SRAM output
+       under a waiting record.
+     - serious
+     - The sizer never stops. The queue retires only while records in the FIFO
+       and in flight are fewer than 512.
+     - ``stall_calibration``
+   * - R10
+     - Angle window 64, cluster opened at 1000, window then written to 8. The
+       next event at 1000 missed its own cluster.
+     - minor
+     - Offsets, windows and the retire age take writes only while the block is
+       idle, and answer SLVERR otherwise.
+     - ``registers``
+   * - R11
+     - The two-port SRAM's read time was understated. At 6.86 ns only 0.55 ns
+       was left for a long wire to the output register.
+     - minor
+     - The figure is corrected and B_DOUT is captured at the macro edge.
+     - Placed timing report of the FIFO read path (runs)
+   * - R12
+     - ``rst_n`` falls just before a clock edge while the sizer reads the
+       calibration SRAM. The address registers clear inside the SRAM's hold
+       window and can damage a stored word, though a core reset must keep the
+       calibration. An AXI reset could likewise clear a write's address as the
+       core sampled it.
+     - serious
+     - Both resets assert and release in step with their clock. The core holds
+       every SRAM enable low two cycles before its registers clear, and SRAM
+       address and data registers have no reset.
+     - ``resets`` (calibration read back after a core reset during sizing)
+   * - R13
+     - Retire age 10, full queue, two events in slot 111, one of them matching
+       an entry whose latest slot is 100. Without a stall it joins. With the
+       writer stalled the scan slot reaches 111, the entry expires and the
+       event opens a second cluster.
+     - serious
+     - An event joins an entry only when its aligned slot is within the retire
+       age of the entry's latest slot. The scan slot decides retirement only.
+     - ``writer_stall``
+   * - R14
+     - The chip delivers the two clocks through separate branches. With
+       ``s_axi_aclk`` 0.3 ns late, a crossing path repaired to zero hold slack
+       fails by 0.25 ns, and the block's timing never shows it.
+     - serious
+     - The interface allows 0.15 ns between the clock pins, and the constraints
+       add it to the setup and hold uncertainty between the clocks in both
+       directions.
+     - Constraints, timing reports of crossing paths
+   * - R15
+     - The slave passed a read to the core and ``rst_n`` pulsed. The core forgot
+       the request and the read never completed. ARREADY, already high, also
+       let an address in while the core was in reset.
+     - serious
+     - The core tells the slave three cycles before its registers clear. The
+       slave then drops its ready outputs and answers every outstanding
+       request with SLVERR.
+     - ``resets``
+   * - R16
+     - A writer stall of 45,000 slots with an event held. Slot differences
+       wrapped after 32,768 slots, old clusters stayed open and new events
+       looked older than old ones.
+     - serious
+     - The tag counter stops while the oldest held event is 16,384 slots old,
+       and events read meanwhile are dropped and counted.
+     - ``long_stall``

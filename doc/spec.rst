@@ -1,0 +1,258 @@
+Scatter fusion block: specification
+===================================
+
+``scatter_fusion`` is the multi-channel scatter fusion and defect sizing block
+of the wafer-inspection defect processor. It takes scatter events from six
+collector channels, lines them up in spiral-scan order, groups coincident
+events into clusters and turns each finished cluster into one sized defect
+record for the defect-map writer. It is one flat level on IHP SG13G2, clocked
+at 120 MHz, with nine SRAM macros. What is seen at the ports and registers is
+given in the Interface specification. This document covers the structure,
+the budgets and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Module
+     - Copies
+     - Function
+   * - ``scatter_fusion``
+     - 1
+     - Top level. Instantiates the units, ties ``scan_out`` low
+   * - ``reset_synchronizer``
+     - 2
+     - Reset sequencing for the core (five stages) and the AXI slave (two stages)
+   * - ``slot_timer``
+     - 1
+     - Phase, slot number and tag counter
+   * - ``channel_delay_line``
+     - 6
+     - Arrival register, 512x64 SRAM delay line, DOUT capture, four-entry head FIFO
+   * - ``merge_tree``
+     - 1
+     - Oldest-head selection into the merge register, scan slot and tag freeze
+   * - ``match_queue``
+     - 1
+     - QUEUE_ENTRIES cluster entries, compare, select and update in one cycle, retire port
+   * - ``defect_sizer``
+     - 1
+     - Gain multiply, sum, segment, calibration read, interpolation and bin
+   * - ``output_fifo``
+     - 1
+     - 512-record FIFO in two 512x32 two-port SRAMs, bypass, output register, output count
+   * - ``control_registers``
+     - 1
+     - Core-domain register file, counters, calibration access
+   * - ``axi_lite_slave``
+     - 1
+     - AXI4-Lite handshakes and response registers on ``s_axi_aclk``
+   * - ``sram_512x64``, ``sram_256x48``, ``sram_512x32_dual``
+     - 6, 1, 2
+     - Macro wrappers. They tie BIST inputs off, the bit masks high and
+       A_DLY/B_DLY to 1, and hold MEN low while ``scan_en`` is high
+
+Clock gates are inserted by synthesis on register banks with a shared enable,
+so the RTL has no clock gate of its own.
+
+Reset sequencing
+----------------
+
+``reset_synchronizer`` is a chain of flip-flops without reset, clocked by its
+domain's clock, fed by the reset pin. Its output ``request_n`` is the second
+stage and ``reset_n`` the last stage. With ``scan_mode`` high both outputs
+follow the pin directly, so the resets are controllable in test.
+
+The core uses five stages. Its ``request_n`` (second stage) forces every SRAM
+enable register to 0 and tells the AXI slave that the core is going into reset.
+Its ``reset_n`` (fifth stage) drives the asynchronous clear of every core
+register. Assertion and release both come from a register, so both are timed
+(recovery and removal). The slave sees the core in reset while either output is
+low. The AXI slave uses two stages and only ``reset_n``.
+
+Clock domain crossing
+---------------------
+
+``s_axi_aclk`` is ``clk`` divided by two with aligned rising edges, so the
+register interface crosses between the domains without synchronizers, and the
+paths are timed by the constraints. The crossing is a four-phase handshake on
+levels, which works for any phase of ``s_axi_aclk`` against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``write_request``, ``write_address[11:0]``, ``write_data[31:0]``, ``write_strobe[3:0]``
+     - slave
+     - Raised at the ``s_axi_aclk`` edge at which the slave holds both AW and W,
+       lowered at the edge at which it sees ``write_done``
+   * - ``write_done``, ``write_error``
+     - core
+     - Raised at the ``clk`` edge at which the write is performed, lowered at
+       the first ``clk`` edge at which ``write_request`` is seen low
+   * - ``read_request``, ``read_address[11:0]``
+     - slave
+     - As for writes, from the AR handshake edge
+   * - ``read_done``, ``read_error``, ``read_data[31:0]``
+     - core
+     - As for writes
+   * - ``core_in_reset``
+     - core
+     - Core reset pending or active
+
+The slave raises a request only while the matching ``done`` is low, and holds
+address and data stable while the request is high. The core performs a request
+that it sees high with ``done`` low, one per cycle, a write before a read. In
+reset, the slave answers each raised request with SLVERR without waiting for
+``done``.
+
+Channel delay line
+------------------
+
+Each channel has one 512x64 single-port SRAM whose port follows a fixed
+schedule within each slot of eight cycles, so it is never asked twice in one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Phase
+     - Step (registers loaded at the end of the cycle)
+   * - 0 to 7
+     - An arriving event is held in the arrival register. A second one in the
+       slot is dropped.
+   * - 7
+     - The SRAM input registers load a write of the slot's word (the held
+       event, the event arriving in this cycle, or an empty word) at address
+       slot[8:0]. The arrival register is emptied.
+   * - 0
+     - The SRAM samples the write. The input registers load a read at address
+       (slot − offset)[8:0], marked valid when the fill counter is at least
+       the offset.
+   * - 1
+     - The SRAM samples the read.
+   * - 2
+     - DOUT is loaded into the capture register, with no logic in between.
+   * - 3
+     - A captured word with nonzero width enters the head FIFO with the tag
+       counter as its aligned slot, or is dropped when the FIFO is full or the
+       tag counter is frozen.
+
+The fill counter counts slot writes since the channel was enabled or reset and
+stops at 511. A disabled channel makes no SRAM access, empties its arrival
+register and clears its fill counter.
+
+Merge tree
+----------
+
+The merge register takes the oldest head event whenever it is empty or the
+queue takes its event, by (T − tag) mod 65536, ties to the lower channel. In
+the same cycle it finds A, the largest age among the six fronts and the merge
+register (each head is in slot order, so its front is its oldest event), and
+registers the scan slot T − max(2, A) and the freeze flag (A >= 16384) for the
+next cycle. An event in a DOUT capture register is never older than the read
+slot, so it cannot set the scan slot and is left out. In cycle 0 the scan slot
+register holds its reset value, which no entry can see because the queue is
+empty.
+
+Matching queue
+--------------
+
+The matching queue is the block's timing loop: the event in the merge register
+is compared with every entry, one entry is selected and updated, and the next
+event must see the update. Each entry stores the lower bounds of its windows
+at allocation (angle − window mod 65536, and radius − window as a signed
+19-bit number), so each compare is one subtraction and one magnitude test:
+(a − low) mod 65536 <= 2 x window for the angle, and 0 <= r − low <= 2 x window
+for the radius. This equals the interface's distance test because the angle
+window is below 32768.
+
+Each entry keeps its reference angle and radius beside the lower bounds, so
+the retire port never has to rebuild them from the bounds on the late select
+path.
+
+The victim candidates are computed every cycle from the registered entries
+(expired first, then the oldest latest slot, then the lower number) with a
+full matrix of pairwise comparisons, and registered as the first and second
+candidate, together with one bit that says whether the first candidate is the
+entry written in that cycle. In the next cycle the victim is the first
+candidate unless that bit is set. Free entries are ranked too, which changes
+nothing: a victim is needed only when no entry is free, and the only entry
+that can have been free in the previous cycle is the one written then. The
+retire port is a multiplexer from either the victim or the lowest-numbered
+expired entry into the sizer's first register, and only its final 2:1
+selection waits for the match result.
+
+The merge register likewise compares the six head fronts in a full matrix of
+fifteen pairwise comparisons, so one comparator stands between the head
+registers and the merge register.
+
+Sizer and output path
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step, for a cluster retired in cycle n
+   * - n
+     - The retire port loads the cluster into the sizer's first register
+   * - n+1, n+2
+     - Six 16 x 16 products and their carry-save sum
+   * - n+3
+     - Final addition, leading-one search and segment. The calibration SRAM
+       samples {recipe, segment} at the end of this cycle, so the macro's
+       input latch is the address register
+   * - n+4
+     - Calibration DOUT is loaded into its capture register at the macro edge
+   * - n+5, n+6
+     - Interpolation, base + slope x (x − offset) / 256
+   * - n+7
+     - Limit, bin, record assembly. The record is loaded into the output
+       register, or written into the output FIFO
+   * - n+8
+     - ``defect_valid``
+
+That is eight cycles from the retire port to ``defect_valid``. With up to six
+clusters expiring together and one retire cycle lost to a victim chosen from
+the previous cycle's state, the last of them leaves the queue six cycles after
+the first expired cycle, which gives the 14-cycle bound with nothing to spare.
+
+A calibration access from the register file uses the SRAM in a cycle in which
+no cluster is in cycle n+3. The output FIFO writes on port A of both two-port
+SRAMs and reads on port B, with B_DOUT loaded into capture registers at the
+macro edge and a short prefetch buffer ahead of the output register, so that
+records leave one per cycle while ``defect_ready`` is high.
+
+SRAM timing budgets
+-------------------
+
+At the slow corner the clock-to-DOUT time is 6.42 to 6.73 ns for the 512x64,
+6.56 to 6.86 ns for the two-port 512x32 and 5.26 to 5.43 ns for the 256x48
+macro. The capture register's setup (about 0.2 ns for a scan flip-flop), 0.25
+ns of uncertainty and a 5% derate on the 8.333 ns period leave 0.55 to 0.95 ns
+for wire and clock skew on those paths. Every DOUT bit therefore goes straight
+into a register placed at the macro edge, and each SRAM's clock is balanced to
+within 0.1 ns of its capture registers. The SRAM inputs need 0.3 to 1.4 ns of
+hold at the slow corner and 0.5 ns at the fast one, which the flow meets with
+delay cells in the pin channels.
+
+Physical plan
+-------------
+
+The outline is a rectangle 1.5 times wider than tall, sized so that the
+synthesized standard cells plus the 1.273 mm2 of macros fill 52% of the core,
+the keep-out included. With about 0.57 mm2 of cells the core is about 2,300 by
+1,535 um. The six delay-line SRAMs stand in a west column of three
+face-to-face pairs with 80 um pin channels, the calibration SRAM in the
+north-east corner facing south, and the two FIFO SRAMs face to face against
+the east edge above the 200 x 200 um keep-out at the south-east corner. The
+floorplan and flow sections of the design plan give the grid, layers and pins.

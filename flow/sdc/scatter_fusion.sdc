@@ -1,0 +1,3 @@
+# Functional mode: clk 120 MHz, s_axi_aclk 60 MHz
+set sdc_mode func
+source [file join [file dirname [info script]] scatter_fusion_common.tcl]

@@ -1,0 +1,3 @@
+# Scan shift mode: both clock pins carry the 25 MHz shift clock
+set sdc_mode shift
+source [file join [file dirname [info script]] scatter_fusion_common.tcl]

@@ -1,0 +1,51 @@
+# Sign-off configuration of scatter_fusion, one flat level
+include = "signoff/scatter_fusion.limits.toml"
+design = "design.json"
+patience = 4
+
+# s_axi_aclk is clk divided by two outside the block, with aligned edges
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/scatter_fusion.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/scatter_fusion_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset pin enters its own domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the clears directly"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL only declares the scan ports"
+
+[power]
+mode = "func"
+workload = "test=workload"
