@@ -8,7 +8,9 @@ if {$sdc_mode eq "shift"} {
     set axi_period 40.0
 } else {
     set core_period 8.333
-    set axi_period 16.667
+    # Exactly twice the core period, so the timer finds the common edges of the
+    # two clocks. 16.667 would leave a 1 ps launch-to-capture window.
+    set axi_period [expr {2 * $core_period}]
 }
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name s_axi_aclk -period $axi_period [get_ports s_axi_aclk]

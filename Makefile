@@ -1,0 +1,35 @@
+# scatter_fusion: RTL checks, bench, flow stages and sign-off
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/scatter_fusion.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff
+
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+# The kit's SRAM models are read for their ports only, so their own warnings are waived.
+lint:
+	mkdir -p build/lint
+	printf '`verilator_config\n' > build/lint/kit.vlt
+	for model in $(SRAM_MODELS); do printf 'lint_off -file "%s"\n' "$$model"; done >> build/lint/kit.vlt
+	verilator --lint-only -Wall -DFUNCTIONAL --top-module scatter_fusion build/lint/kit.vlt $(SRAM_MODELS) $(RTL)
+
+include tb/bench.mk
+include flow/flow.mk
+
+# Landing checks, kept to about 20 minutes
+ci: ci-signoff ci-flow ci-early ci-floorplan
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
+
+# Full rebuild to GDS and every sign-off check
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,147 @@
+# Flow stages for scatter_fusion: synthesis in OpenROAD-flow-scripts, then our own OpenROAD stages.
+# Each stage reruns only when the hash of its inputs' content changes (stamp files under build/flow/stamps).
+
+SF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SF_FLOW := $(SF_ROOT)/flow
+FLOW_BUILD := $(SF_ROOT)/build/flow
+THREADS ?= 8
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+# Design sources: design.json's file list once the RTL exists, else the development stand-in
+FLOW_DESIGN_JSON := $(SF_ROOT)/design.json
+ifneq ($(wildcard $(FLOW_DESIGN_JSON)),)
+FLOW_RTL_FILES := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(FLOW_DESIGN_JSON))
+FLOW_RTL_FILES := $(foreach f,$(FLOW_RTL_FILES),$(if $(filter /%,$(f)),$(f),$(SF_ROOT)/$(f)))
+else
+FLOW_RTL_FILES := $(wildcard $(FLOW_BUILD)/stub/*.v)
+endif
+FLOW_INCLUDE_DIRS := $(sort $(dir $(FLOW_RTL_FILES)))
+
+# Constraints: the block's SDC once it exists, else a development copy under build/flow
+FLOW_SDC_FUNC := $(firstword $(wildcard $(SF_FLOW)/sdc/scatter_fusion.sdc) $(FLOW_BUILD)/sdc_temp/scatter_fusion.sdc)
+FLOW_SDC_FILES := $(FLOW_SDC_FUNC) $(wildcard $(SF_FLOW)/sdc/*.tcl)
+
+FLOW_ORFS_WORK := $(FLOW_BUILD)/orfs
+FLOW_ORFS_RESULTS := $(FLOW_ORFS_WORK)/results/ihp-sg13g2/scatter_fusion/base
+FLOW_STAGE_ENV = SF_ROOT=$(SF_ROOT) SF_BUILD=$(FLOW_BUILD) SF_THREADS=$(THREADS) SF_SDC_FUNC=$(FLOW_SDC_FUNC)
+FLOW_COMMON := $(SF_FLOW)/settings.tcl $(SF_FLOW)/scripts/common.tcl
+
+# flow_stamp: hash the listed files and words; rewrite the stamp only when the hash differs
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+# flow_run_stage: one OpenROAD stage script with its log and run time
+define flow_run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@rm -f $@
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	if ! $(FLOW_STAGE_ENV) openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	  tail -n 20 $(FLOW_BUILD)/logs/$(1).log; echo "stage $(1) failed, log $(FLOW_BUILD)/logs/$(1).log"; exit 1; fi; \
+	test -f $@ || { echo "stage $(1) wrote no $@"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
+endef
+
+.PHONY: synth floorplan scan pdn gpl repair dpl place image check_floorplan check_floorplan_test flow_check_test flow_clean FORCE
+FORCE:
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+scan: $(FLOW_BUILD)/3_scan.odb
+pdn: $(FLOW_BUILD)/4_pdn.odb
+gpl: $(FLOW_BUILD)/5_gpl.odb
+repair: $(FLOW_BUILD)/6_repair.odb
+dpl: $(FLOW_BUILD)/7_dpl.odb
+place: dpl image check_floorplan
+
+# Synthesis
+$(FLOW_BUILD)/stamps/synth: FORCE
+	@test -n "$(FLOW_RTL_FILES)" || { echo "no RTL: design.json has no files and no stand-in under $(FLOW_BUILD)/stub"; exit 1; }
+	$(call flow_stamp,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(SF_FLOW)/config.mk $(SF_FLOW)/scripts/synth.tcl,$(FLOW_RTL_FILES))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
+	@mkdir -p $(FLOW_BUILD)/logs
+	@rm -rf $(FLOW_ORFS_WORK)
+	@mkdir -p $(FLOW_ORFS_WORK)
+	@# ORFS copies the SDC into its results folder; a one-line wrapper keeps the block SDC's relative source working.
+	@echo "source $(FLOW_SDC_FUNC)" > $(FLOW_ORFS_WORK)/scatter_fusion.sdc
+	@echo "stage synth"
+	@start=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SF_FLOW)/config.mk \
+	  WORK_HOME=$(FLOW_ORFS_WORK) SF_ROOT=$(SF_ROOT) SF_VERILOG_FILES="$(FLOW_RTL_FILES)" \
+	  SF_INCLUDE_DIRS="$(FLOW_INCLUDE_DIRS)" SF_SDC_FUNC=$(FLOW_ORFS_WORK)/scatter_fusion.sdc NUM_CORES=$(THREADS) TMPDIR=/tmp \
+	  synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1; then \
+	  tail -n 20 $(FLOW_BUILD)/logs/1_synth.log; echo "synthesis failed, log $(FLOW_BUILD)/logs/1_synth.log"; exit 1; fi; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_ORFS_WORK)/reports/ihp-sg13g2/scatter_fusion/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth_stat.txt
+
+$(FLOW_BUILD)/stamps/synth_odb: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/synth_odb.tcl,)
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/synth_odb
+	$(call flow_run_stage,synth_odb)
+
+# Placement stages, each from the previous database
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/1_synth.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/floorplan.tcl,)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
+	$(call flow_run_stage,floorplan)
+
+$(FLOW_BUILD)/stamps/scan: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/scan.tcl,)
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/stamps/scan
+	$(call flow_run_stage,scan)
+
+$(FLOW_BUILD)/stamps/pdn: $(FLOW_BUILD)/3_scan.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/pdn.tcl,)
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/stamps/pdn
+	$(call flow_run_stage,pdn)
+
+$(FLOW_BUILD)/stamps/gpl: $(FLOW_BUILD)/4_pdn.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/gpl.tcl,$(SF_SCAN_STITCH_TCL))
+$(FLOW_BUILD)/5_gpl.odb: $(FLOW_BUILD)/stamps/gpl
+	$(call flow_run_stage,gpl)
+
+$(FLOW_BUILD)/stamps/repair: $(FLOW_BUILD)/5_gpl.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/repair.tcl,)
+$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/stamps/repair
+	$(call flow_run_stage,repair)
+
+$(FLOW_BUILD)/stamps/dpl: $(FLOW_BUILD)/6_repair.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/dpl.tcl,)
+$(FLOW_BUILD)/7_dpl.odb: $(FLOW_BUILD)/stamps/dpl
+	$(call flow_run_stage,dpl)
+
+# Placement picture
+$(FLOW_BUILD)/stamps/image: $(FLOW_BUILD)/7_dpl.odb FORCE
+	$(call flow_stamp,$< $(SF_FLOW)/scripts/image.py,)
+$(FLOW_BUILD)/reports/7_dpl.png: $(FLOW_BUILD)/stamps/image
+	@mkdir -p $(FLOW_BUILD)/logs
+	@rm -f $@
+	@# OpenROAD's save_image fails offscreen on this machine, so KLayout draws the placed DEF.
+	echo "read_db $(FLOW_BUILD)/7_dpl.odb; write_def $(FLOW_BUILD)/7_dpl.def" | openroad -no_init -threads $(THREADS) -exit > $(FLOW_BUILD)/logs/image.log 2>&1
+	$(FLOW_STAGE_ENV) klayout -zz -r $(SF_FLOW)/scripts/image.py >> $(FLOW_BUILD)/logs/image.log 2>&1
+	@test -s $@ || { tail -n 20 $(FLOW_BUILD)/logs/image.log; echo "no picture written"; exit 1; }
+image: $(FLOW_BUILD)/reports/7_dpl.png
+
+# Floorplan rules on the placed database
+check_floorplan: $(FLOW_BUILD)/7_dpl.odb
+	$(FLOW_STAGE_ENV) openroad -no_init -threads $(THREADS) -exit -python $(SF_ROOT)/scripts/check_floorplan.py \
+	  $(FLOW_BUILD)/7_dpl.odb 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+
+# The floorplan check must fail on a database with one macro flipped, and the stage checks on broken inputs
+check_floorplan_test flow_check_test: $(FLOW_BUILD)/7_dpl.odb $(FLOW_BUILD)/4_pdn.odb
+	$(FLOW_STAGE_ENV) bash $(SF_ROOT)/tests/flow/test_flow_checks.sh
+
+flow_clean:
+	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
+
+# Landing checks: the flow through global placement with its stage checks, then the placed floorplan rules
+.PHONY: ci-flow ci-floorplan
+ci-flow: gpl
+ci-floorplan: check_floorplan flow_check_test

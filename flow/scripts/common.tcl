@@ -1,0 +1,231 @@
+# Shared set-up for the placement stages
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/settings.tcl
+
+set build_dir $::env(SF_BUILD)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters [list $delay_line_master $calibration_master $fifo_master]
+set_thread_count $::env(SF_THREADS)
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+# Liberty at the slow and fast corners
+proc read_libraries {} {
+  global platform_dir sram_dir sram_masters
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach master $sram_masters {
+    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  }
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $odb
+}
+
+# Any warning while the SDC is read (a pattern that matches nothing among them) stops the stage.
+proc read_constraints {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::SIGNOFF_MODE $mode
+  utl::teeStringBegin
+  set status [catch {read_sdc $::env(SF_SDC_FUNC)} message]
+  set text [utl::teeStringEnd]
+  if {$status} {
+    fail "SDC $::env(SF_SDC_FUNC) failed: $message"
+  }
+  set warnings [regexp -all -line {^\[?(WARNING|Warning)} $text]
+  if {$warnings > 0} {
+    fail "SDC $::env(SF_SDC_FUNC) gave $warnings warnings in mode $mode"
+  }
+}
+
+# A data pin held by a tie cell has no path to time (the first stage of a reset synchronizer).
+proc tied_pin {path} {
+  if {![regexp {^(.*)/([^/]+)$} $path -> inst_name pin_name]} { return 0 }
+  set inst [[ord::get_db_block] findInst [string map {"\\" ""} $inst_name]]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst $inst_name] }
+  if {$inst eq "NULL"} { return 0 }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# check_setup lists the first stage of a reset synchronizer although a set_max_delay from the reset port times it.
+proc bounded_pin {path} {
+  set pin [get_pins -quiet $path]
+  if {[llength $pin] != 1} { return 0 }
+  set slack [get_property $pin slack_max]
+  return [expr {$slack ne "" && abs($slack) < 1e6}]
+}
+
+# Scan data and enable pins are tied off until the chains are stitched, so they and tied pins may be unconstrained.
+proc check_unconstrained {report} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set text [utl::teeStringEnd]
+  set failures {}
+  set scan_pins 0
+  set tied_pins 0
+  set bounded_pins 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are *" $line]} { continue }
+    if {[regexp {/(SCD|SCE)$} $line]} {
+      incr scan_pins
+    } elseif {[tied_pin $line]} {
+      incr tied_pins
+    } elseif {[bounded_pin $line]} {
+      incr bounded_pins
+    } else {
+      lappend failures $line
+    }
+  }
+  set out [open $report w]
+  puts $out "unconstrained_scan_pins $scan_pins"
+  puts $out "unconstrained_tied_pins $tied_pins"
+  puts $out "max_delay_bounded_pins $bounded_pins"
+  puts $out "other_findings [llength $failures]"
+  foreach line $failures { puts $out "  $line" }
+  close $out
+  if {[llength $failures] > 0} {
+    fail "check_setup found [llength $failures] unconstrained or unclocked items, see $report"
+  }
+}
+
+proc set_layer_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+proc padded_masters {} {
+  global padding_min_signal_pins
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} { continue }
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signal_pins }
+      }
+      if {$signal_pins >= $padding_min_signal_pins} { lappend names [$master getName] }
+    }
+  }
+  return [lsort $names]
+}
+
+# Padding is held by the placer, not the database, so every stage that legalizes sets it again.
+proc apply_padding {} {
+  global padding_sites
+  set masters [padded_masters]
+  if {[llength $masters] == 0} { fail "no master with enough signal pins for padding" }
+  set_placement_padding -masters $masters -left $padding_sites -right $padding_sites
+  return $masters
+}
+
+proc apply_dont_use {} {
+  global dont_use_cells
+  set_dont_use $dont_use_cells
+}
+
+proc macro_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return $found
+}
+
+proc supply_unconnected_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr count }
+    }
+  }
+  return $count
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+proc report_stage_area {report} {
+  set block [ord::get_db_block]
+  set std_area 0.0
+  set macro_area 0.0
+  set std_count 0
+  set macro_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      incr macro_count
+    } elseif {![string match "sg13g2_fill*" [$master getName]] && ![string match "sg13g2_decap*" [$master getName]]} {
+      set std_area [expr {$std_area + $area}]
+      incr std_count
+    }
+  }
+  set out [open $report w]
+  puts $out [format "std_cells %d" $std_count]
+  puts $out [format "std_cell_area_um2 %.1f" $std_area]
+  puts $out [format "macros %d" $macro_count]
+  puts $out [format "macro_area_um2 %.1f" $macro_area]
+  set core [$block getCoreArea]
+  if {[$core dx] > 0} {
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    puts $out [format "core_area_um2 %.1f" $core_area]
+    puts $out [format "utilization_pct %.2f" [expr {100.0 * ($std_area + $macro_area) / $core_area}]]
+  }
+  close $out
+  return [list $std_count $std_area $macro_count $macro_area]
+}
+
+# Every macro on the manufacturing grid, inside the core, clear of the keep-out and of the other macros
+proc check_macros {} {
+  global keepout_size
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set size [ord::microns_to_dbu $keepout_size]
+  set kx1 [expr {[$core xMax] - $size}]
+  set ky2 [expr {[$core yMin] + $size}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set errors {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {![$inst isPlaced]} { lappend errors "[$inst getName] not placed" }
+    if {$x % $grid != 0 || $y % $grid != 0} { lappend errors "[$inst getName] off the manufacturing grid" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend errors "[$inst getName] outside the core"
+    }
+    if {[$box xMax] > $kx1 && [$box yMin] < $ky2} { lappend errors "[$inst getName] overlaps the keep-out" }
+    foreach other $macros {
+      if {$other eq $inst || [string compare [$other getName] [$inst getName]] < 0} { continue }
+      set obox [$other getBBox]
+      if {[$box xMax] > [$obox xMin] && [$box xMin] < [$obox xMax] && [$box yMax] > [$obox yMin] && [$box yMin] < [$obox yMax]} {
+        lappend errors "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $errors] > 0} { fail "illegal macros: [join $errors {; }]" }
+  return [llength $macros]
+}

@@ -1,0 +1,66 @@
+# Block settings for the placement stages
+
+# Outline
+set core_utilization 0.52
+set core_aspect 1.5
+set die_margin_x 15.36
+set die_margin_y 15.12
+
+# Macros
+set delay_line_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set calibration_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set column_west_offset 50.0
+set pair_channel 80.0
+set pair_gap 20.0
+set fifo_channel 80.0
+set fifo_keepout_gap 20.0
+set macro_halo 5.0
+
+# Keep-out for the chip's process monitor, south-east corner of the core
+set keepout_size 200.0
+set keepout_layers {Metal1 Metal2 Metal3}
+
+# Padding on pin-dense cells
+set padding_sites 2
+set padding_min_signal_pins 5
+
+# Track grid: x pitch 0.48 and y pitch 0.42 on Metal1 to Metal5 match the cell grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+# Supply current assumed for the pitches: 30,000 cells at 120 MHz with 6,000 flops and nine SRAMs,
+# about 120 mW at 1.2 V (100 mA), half of it in the SRAMs. With the grid fed along every TopMetal1
+# strap, the estimated static drop is below 0.1% per rail, far inside the 2% limit.
+set rail_width 0.44
+set m4_width 1.6
+set m4_pitch 60.48
+set m4_offset 15.0
+set m5_width 1.6
+set m5_pitch 40.32
+set m5_offset 10.08
+set tm1_width 5.0
+set tm1_pitch 120.0
+set tm1_offset 30.0
+
+# Every third Metal5 track between two straps is reserved for chip nets
+set reserved_track_step 3
+set reserved_track_layer Metal5
+
+# Routing layers
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# Cells never used by repair
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp \
+  sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd*}
+
+# Placement
+set place_density 0.62
+
+# Repair effort per run of repair_timing
+set repair_max_iterations 40
+
+# Reports: registers of the matching queue's compare, select and update loop
+set queue_register_pattern {*match_queue*}

@@ -1,0 +1,187 @@
+// Output path: output count, 512-record FIFO in two two-port SRAMs, and the output
+// register that drives the defect link. A record goes straight to the output register
+// when nothing is queued ahead of it, otherwise it is written into the FIFO. Reads are
+// issued ahead into a short staging queue of the output register and two prefetch
+// entries, so records leave one per cycle while the writer is ready.
+module output_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        quiesce,
+  input  logic        record_valid,
+  input  logic [63:0] record,
+  input  logic        retire,
+  output logic        room,
+  output logic [9:0]  output_count,
+  output logic        defect_valid,
+  output logic [63:0] defect_data,
+  input  logic        defect_ready
+);
+
+  // The staging queue holds the output register (entry 0) and two prefetch entries.
+  // Together with the DOUT capture register that gives four places for the records
+  // of reads in flight, which covers the read latency at one record per cycle.
+  localparam int STAGING_ENTRIES = 3;
+  localparam int PLACES = STAGING_ENTRIES + 1;
+
+  logic                       handshake;
+  logic                       bypass;
+  logic                       write_issue;
+  logic                       read_issue;
+  logic [9:0]                 write_pointer;
+  logic [9:0]                 read_pointer;
+  logic                       fifo_empty;
+  logic                       write_enable;
+  logic [8:0]                 write_address;
+  logic [63:0]                write_data;
+  logic                       read_enable;
+  logic [8:0]                 read_address;
+  logic [63:0]                read_data;
+  logic                       read_returned;
+  logic [63:0]                captured_record;
+  logic                       captured_valid;
+  logic                       captured_moves;
+  logic [63:0]                staging [STAGING_ENTRIES];
+  logic [STAGING_ENTRIES-1:0] staging_filled;
+  logic [STAGING_ENTRIES-1:0] kept_filled;
+  logic [STAGING_ENTRIES-1:0] load_here;
+  logic [2:0]                 occupied;
+
+  // Output count
+  assign handshake = staging_filled[0] & defect_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_count <= '0;
+    end else if (retire && !handshake) begin
+      output_count <= output_count + 10'd1;
+    end else if (!retire && handshake) begin
+      output_count <= output_count - 10'd1;
+    end
+  end
+
+  // The count never exceeds 512, so bit 9 alone marks a full output path.
+  assign room = ~output_count[9];
+
+  // Bypass and FIFO write
+  assign fifo_empty = write_pointer == read_pointer;
+  assign bypass = record_valid & fifo_empty & ~read_enable & ~read_returned & ~captured_valid
+                & ~staging_filled[1] & (~staging_filled[0] | defect_ready);
+  assign write_issue = record_valid & ~bypass & ~quiesce;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      write_enable <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 10'(write_issue);
+      write_enable <= write_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_issue) begin
+      write_address <= write_pointer[8:0];
+      write_data <= record;
+    end
+  end
+
+  // FIFO read. A read is issued only when every record in flight or staged, less
+  // the one leaving in this cycle, still leaves a place for it.
+  assign occupied = 3'(read_enable) + 3'(read_returned) + 3'(captured_valid)
+                  + 3'(staging_filled[0]) + 3'(staging_filled[1]) + 3'(staging_filled[2]);
+  assign read_issue = ~fifo_empty & (occupied - 3'(handshake) < 3'(PLACES)) & ~quiesce;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_enable <= 1'b0;
+      read_returned <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + 10'(read_issue);
+      read_enable <= read_issue;
+      read_returned <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_address <= read_pointer[8:0];
+    end
+  end
+
+  sram_512x32_dual u_memory_low (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (write_enable),
+    .write_address(write_address),
+    .write_data   (write_data[31:0]),
+    .read_enable  (read_enable),
+    .read_address (read_address),
+    .read_data    (read_data[31:0])
+  );
+
+  sram_512x32_dual u_memory_high (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (write_enable),
+    .write_address(write_address),
+    .write_data   (write_data[63:32]),
+    .read_enable  (read_enable),
+    .read_address (read_address),
+    .read_data    (read_data[63:32])
+  );
+
+  // DOUT capture. B_DOUT changes only after a read, so the register loads in every
+  // cycle and keeps a record until the next read returns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_record <= '0;
+    end else begin
+      captured_record <= read_data;
+    end
+  end
+
+  // Staging queue. After the entry that leaves, a captured record takes the first
+  // free entry, and a bypassed record goes to the output register.
+  always_comb begin
+    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+      if (handshake) begin
+        kept_filled[entry] = (entry < STAGING_ENTRIES - 1) ? staging_filled[(entry + 1) % STAGING_ENTRIES] : 1'b0;
+      end else begin
+        kept_filled[entry] = staging_filled[entry];
+      end
+    end
+    captured_moves = captured_valid & ~kept_filled[STAGING_ENTRIES-1];
+    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+      load_here[entry] = (captured_moves | bypass) & ~kept_filled[entry]
+                       & ((entry == 0) | kept_filled[(entry + STAGING_ENTRIES - 1) % STAGING_ENTRIES]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_valid <= 1'b0;
+      staging_filled <= '0;
+    end else begin
+      captured_valid <= read_returned | (captured_valid & ~captured_moves);
+      staging_filled <= kept_filled | load_here;
+    end
+  end
+
+  for (genvar entry = 0; entry < STAGING_ENTRIES; entry++) begin : stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        staging[entry] <= '0;
+      end else if (load_here[entry]) begin
+        staging[entry] <= bypass ? record : captured_record;
+      end else if (handshake && entry < STAGING_ENTRIES - 1) begin
+        staging[entry] <= staging[(entry + 1) % STAGING_ENTRIES];
+      end
+    end
+  end
+
+  assign defect_valid = staging_filled[0];
+  assign defect_data = staging[0];
+
+endmodule
