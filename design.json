@@ -34,7 +34,7 @@
   "model": "model/scatter_fusion_model.sv",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/scatter_fusion.sdc", "flow/sdc/scatter_fusion_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/scatter_fusion.sdc"]},
   "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
