@@ -205,18 +205,23 @@ Sizer and output path
      - Step, for a cluster retired in cycle n
    * - n
      - The retire port loads the cluster into the sizer's first register
-   * - n+1, n+2
-     - Six 16 x 16 products and their carry-save sum
+   * - n+1
+     - Six 16 x 16 partial-product arrays, reduced by carry-save adders to four rows
+   * - n+2
+     - Carry-save reduction to two rows and the final 35-bit addition
    * - n+3
-     - Final addition, leading-one search and segment. The calibration SRAM
-       samples {recipe, segment} at the end of this cycle, so the macro's
+     - Leading-one search, segment and the normalized sum x. The calibration
+       SRAM samples {recipe, segment} at the end of this cycle, so the macro's
        input latch is the address register
    * - n+4
      - Calibration DOUT is loaded into its capture register at the macro edge
-   * - n+5, n+6
-     - Interpolation, base + slope x (x − offset) / 256
+   * - n+5
+     - x − offset and the carry-save sum of slope x (x − offset) and 256 x base,
+       down to four rows
+   * - n+6
+     - Last carry-save levels, final addition and the division by 256
    * - n+7
-     - Limit, bin, record assembly. The record is loaded into the output
+     - Limit to 0 to 65535, bin, record assembly. The record is loaded into the output
        register, or written into the output FIFO
    * - n+8
      - ``defect_valid``
@@ -226,8 +231,10 @@ clusters expiring together and one retire cycle lost to a victim chosen from
 the previous cycle's state, the last of them leaves the queue six cycles after
 the first expired cycle, which gives the 14-cycle bound with nothing to spare.
 
-A calibration access from the register file uses the SRAM in a cycle in which
-no cluster is in cycle n+3. The output FIFO writes on port A of both two-port
+The adders of the sizer are written as Kogge-Stone carry networks and the
+leading-one search as a log-depth scan, because plain operators map to carry
+chains of 4 to 5 ns at the slow corner. A calibration access from the register
+file uses the SRAM in a cycle in which no cluster is in cycle n+3. The output FIFO writes on port A of both two-port
 SRAMs and reads on port B, with B_DOUT loaded into capture registers at the
 macro edge and a short prefetch buffer ahead of the output register, so that
 records leave one per cycle while ``defect_ready`` is high.

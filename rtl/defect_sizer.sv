@@ -1,8 +1,9 @@
 // Sizer: turns each cluster retired in cycle n into a defect record in cycle n+7.
-// The gained amplitudes are summed in a carry-save tree over two cycles, the final
-// sum selects a calibration segment from its two leading bits, and the segment's
-// base, slope and offset give the size by linear interpolation. The calibration
-// SRAM is read once per cluster and serves register-file accesses in free cycles.
+// The gained amplitudes are summed in a carry-save tree and a final addition over
+// two cycles, the sum selects a calibration segment from its two leading bits, and
+// the segment's base, slope and offset give the size by linear interpolation. The
+// calibration SRAM is read once per cluster and serves register-file accesses in
+// free cycles. Every carry chain is a Kogge-Stone prefix network.
 module defect_sizer (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,11 +31,12 @@ module defect_sizer (
   localparam int CHANNELS = 6;
   localparam int SUM_BITS = 35;
   localparam int PRODUCT_ROWS = 16 * CHANNELS;
-  localparam int PRODUCT_LEVELS = 8;
-  localparam int SUM_LEVELS = 3;
+  localparam int PRODUCT_LEVELS = 9;
+  localparam int SUM_LEVELS = 2;
   localparam int SIZE_BITS = 34;
   localparam int SLOPE_ROWS = 18;
-  localparam int SLOPE_LEVELS = 6;
+  localparam int SLOPE_LEVELS = 4;
+  localparam int SIZE_LEVELS = 2;
 
   function automatic int rows_after(int rows, int levels);
     int count;
@@ -46,14 +48,43 @@ module defect_sizer (
   endfunction
 
   localparam int PRODUCT_REST = rows_after(PRODUCT_ROWS, PRODUCT_LEVELS);
+  localparam int SLOPE_REST = rows_after(SLOPE_ROWS, SLOPE_LEVELS);
+
+  // Synthesis maps a plain addition to a ripple chain when the period allows it,
+  // so the carries are written as a prefix network. Narrower operands are
+  // zero-extended, and the logic of their unused upper bits is removed.
+  function automatic logic [SUM_BITS-1:0] prefix_add(logic [SUM_BITS-1:0] a, logic [SUM_BITS-1:0] b,
+                                                     logic carry_in);
+    logic [SUM_BITS-1:0] propagate;
+    logic [SUM_BITS-1:0] group_generate;
+    logic [SUM_BITS-1:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = (a & b) | {{(SUM_BITS-1){1'b0}}, propagate[0] & carry_in};
+    group_propagate = propagate;
+    for (int span = 1; span < SUM_BITS; span = 2 * span) begin
+      group_generate = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & (group_propagate << span);
+    end
+    return propagate ^ {group_generate[SUM_BITS-2:0], carry_in};
+  endfunction
+
+  // Bit i is set when any bit above i is set
+  function automatic logic [SUM_BITS-1:0] ones_above(logic [SUM_BITS-1:0] value);
+    logic [SUM_BITS-1:0] any;
+    any = value >> 1;
+    for (int span = 1; span < SUM_BITS; span = 2 * span) begin
+      any = any | (any >> span);
+    end
+    return any;
+  endfunction
 
   // Angle, radius, mask and victim bit travel along the pipeline.
   logic [7:1]                stage_valid;
   logic [40:0]               cluster [1:7];
   logic [95:0]               amplitude;
   logic [SUM_BITS-1:0]       product_rows [PRODUCT_REST];
-  logic [SUM_BITS-1:0]       sum_rows [2];
   logic [SUM_BITS-1:0]       sum;
+  logic [SUM_BITS-1:3]       above;
   logic [SUM_BITS-1:3]       leading_one;
   logic [5:0]                segment;
   logic [15:0]               normalized;
@@ -71,9 +102,11 @@ module defect_sizer (
   logic [15:0]               slope;
   logic [15:0]               base;
   logic [16:0]               difference;
-  logic [SIZE_BITS-1:0]      size_rows [2];
+  logic [SIZE_BITS-1:0]      size_rows [SLOPE_REST];
   logic [SIZE_BITS-1:0]      size_total;
-  logic [15:0]               size_limited;
+  logic                      size_negative;
+  logic                      size_overflow;
+  logic [15:0]               size_unlimited;
   logic [15:0]               size;
   logic [2:0]                bin;
 
@@ -144,7 +177,7 @@ module defect_sizer (
     end
   end
 
-  // Cycle n+2: carry-save levels down to two rows
+  // Cycle n+2: carry-save levels down to two rows, then the final addition
   for (genvar level = 0; level <= SUM_LEVELS; level++) begin : sum_tree
     logic [SUM_BITS-1:0] rows [rows_after(PRODUCT_REST, level)];
     if (level == 0) begin : leaves
@@ -170,20 +203,15 @@ module defect_sizer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_rows <= '{default: '0};
+      sum <= '0;
     end else if (stage_valid[2]) begin
-      sum_rows <= sum_tree[SUM_LEVELS].rows;
+      sum <= prefix_add(sum_tree[SUM_LEVELS].rows[0], sum_tree[SUM_LEVELS].rows[1], 1'b0);
     end
   end
 
-  // Cycle n+3: final addition, leading one, segment and normalized sum
-  assign sum = sum_rows[0] + sum_rows[1];
-
-  always_comb begin
-    for (int position = 3; position < SUM_BITS; position++) begin
-      leading_one[position] = sum[position] & ~|(sum >> (position + 1));
-    end
-  end
+  // Cycle n+3: leading one, segment and normalized sum
+  assign above = (SUM_BITS-3)'(ones_above(sum) >> 3);
+  assign leading_one = sum[SUM_BITS-1:3] & ~above;
 
   always_comb begin
     segment = '0;
@@ -193,7 +221,7 @@ module defect_sizer (
   end
 
   always_comb begin
-    normalized = {16{~|sum[SUM_BITS-1:15]}} & sum[15:0];
+    normalized = {16{~above[14]}} & sum[15:0];
     for (int position = 15; position < SUM_BITS; position++) begin
       normalized = normalized | ({16{leading_one[position]}} & sum[position -: 16]);
     end
@@ -266,12 +294,12 @@ module defect_sizer (
     end
   end
 
-  // Cycle n+5: interpolation as one signed carry-save sum,
-  // slope x (x - offset) + 256 x base, in SIZE_BITS two's complement.
+  // Cycle n+5: interpolation, slope x (x - offset) + 256 x base, as a signed
+  // carry-save sum in SIZE_BITS two's complement, reduced to four rows.
   assign offset = calibration_word[15:0];
   assign slope = calibration_word[31:16];
   assign base = calibration_word[47:32];
-  assign difference = {1'b0, normalized_sum[5]} - {1'b0, offset};
+  assign difference = 17'(prefix_add(SUM_BITS'({1'b0, normalized_sum[5]}), SUM_BITS'(~{1'b0, offset}), 1'b1));
 
   // The sign bit of the difference weighs -65536. Its row is the one's complement
   // of the shifted slope, and the missing +1 at bit 16 rides in the first row.
@@ -311,28 +339,56 @@ module defect_sizer (
     end
   end
 
-  // Cycle n+6: final addition, division by 256 and limit to 0..65535
-  assign size_total = size_rows[0] + size_rows[1];
-
-  always_comb begin
-    if (size_total[SIZE_BITS-1]) begin
-      size_limited = 16'd0;
-    end else if (size_total[SIZE_BITS-2:24] != '0) begin
-      size_limited = 16'hFFFF;
-    end else begin
-      size_limited = size_total[23:8];
+  // Cycle n+6: carry-save levels down to two rows, final addition and division by 256
+  for (genvar level = 0; level <= SIZE_LEVELS; level++) begin : size_tree
+    logic [SIZE_BITS-1:0] rows [rows_after(SLOPE_REST, level)];
+    if (level == 0) begin : leaves
+      assign rows = size_rows;
+    end else begin : reduce
+      localparam int INPUTS = rows_after(SLOPE_REST, level - 1);
+      localparam int GROUPS = INPUTS / 3;
+      for (genvar row = 0; row < rows_after(SLOPE_REST, level); row++) begin : row_bits
+        if (row < 2 * GROUPS && row % 2 == 0) begin : sum_bits
+          assign rows[row] = size_tree[level-1].rows[3*(row/2)]
+                           ^ size_tree[level-1].rows[3*(row/2)+1]
+                           ^ size_tree[level-1].rows[3*(row/2)+2];
+        end else if (row < 2 * GROUPS) begin : carry_bits
+          assign rows[row] = ((size_tree[level-1].rows[3*(row/2)] & size_tree[level-1].rows[3*(row/2)+1])
+                            | (size_tree[level-1].rows[3*(row/2)] & size_tree[level-1].rows[3*(row/2)+2])
+                            | (size_tree[level-1].rows[3*(row/2)+1] & size_tree[level-1].rows[3*(row/2)+2])) << 1;
+        end else begin : passed
+          assign rows[row] = size_tree[level-1].rows[row+GROUPS];
+        end
+      end
     end
   end
+
+  assign size_total = SIZE_BITS'(prefix_add(SUM_BITS'(size_tree[SIZE_LEVELS].rows[0]),
+                                            SUM_BITS'(size_tree[SIZE_LEVELS].rows[1]), 1'b0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      size <= '0;
+      size_negative <= 1'b0;
+      size_overflow <= 1'b0;
+      size_unlimited <= '0;
     end else if (stage_valid[6]) begin
-      size <= size_limited;
+      size_negative <= size_total[SIZE_BITS-1];
+      size_overflow <= |size_total[SIZE_BITS-2:24];
+      size_unlimited <= size_total[23:8];
     end
   end
 
-  // Cycle n+7: bin and record
+  // Cycle n+7: limit to 0..65535, bin and record
+  always_comb begin
+    if (size_negative) begin
+      size = 16'd0;
+    end else if (size_overflow) begin
+      size = 16'hFFFF;
+    end else begin
+      size = size_unlimited;
+    end
+  end
+
   always_comb begin
     bin = '0;
     for (int level = 0; level < 7; level++) begin
