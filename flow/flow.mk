@@ -46,7 +46,8 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place image check_floorplan check_floorplan_test flow_check_test flow_clean FORCE
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt image check_floorplan check_floorplan_test \
+  flow_check_test flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -56,6 +57,8 @@ pdn: $(FLOW_BUILD)/4_pdn.odb
 gpl: $(FLOW_BUILD)/5_gpl.odb
 repair: $(FLOW_BUILD)/6_repair.odb
 dpl: $(FLOW_BUILD)/7_dpl.odb
+cts: $(FLOW_BUILD)/8_cts.odb
+grt: $(FLOW_BUILD)/9_grt.odb
 place: dpl image check_floorplan
 
 # Synthesis
@@ -64,7 +67,7 @@ $(FLOW_BUILD)/stamps/synth: FORCE
 	$(call flow_stamp,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(SF_FLOW)/config.mk $(SF_FLOW)/scripts/synth.tcl,$(FLOW_RTL_FILES))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@rm -rf $(FLOW_ORFS_WORK)
 	@mkdir -p $(FLOW_ORFS_WORK)
 	@# ORFS copies the SDC into its results folder; a one-line wrapper keeps the block SDC's relative source working.
@@ -117,11 +120,35 @@ $(FLOW_BUILD)/stamps/dpl: $(FLOW_BUILD)/6_repair.odb FORCE
 $(FLOW_BUILD)/7_dpl.odb: $(FLOW_BUILD)/stamps/dpl
 	$(call flow_run_stage,dpl)
 
+# Clock trees with setup and hold repair, then global route
+$(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/7_dpl.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/cts.tcl $(SF_FLOW)/scripts/clock_tree.tcl,)
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/stamps/cts
+	$(call flow_run_stage,cts)
+
+$(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/8_cts.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/grt.tcl,)
+$(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
+	$(call flow_run_stage,grt)
+
+# Insertion delay and skew of both trees at each corner; fails when a limit is missed
+CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/8_cts.odb
+clock_report: $(CLOCK_REPORT_ODB)
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@status=0; for corner in slow fast; do \
+	  $(FLOW_STAGE_ENV) SF_CLOCK_ODB=$(CLOCK_REPORT_ODB) SF_CLOCK_CORNER=$$corner \
+	    SF_CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_$$corner.rpt \
+	    openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+	  if [ -s $(FLOW_BUILD)/reports/clock_$$corner.rpt ]; then cat $(FLOW_BUILD)/reports/clock_$$corner.rpt; \
+	  else tail -n 5 $(FLOW_BUILD)/logs/clock_report_$$corner.log; status=1; fi; \
+	done; exit $$status
+
 # Placement picture
 $(FLOW_BUILD)/stamps/image: $(FLOW_BUILD)/7_dpl.odb FORCE
 	$(call flow_stamp,$< $(SF_FLOW)/scripts/image.py,)
 $(FLOW_BUILD)/reports/7_dpl.png: $(FLOW_BUILD)/stamps/image
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@rm -f $@
 	@# OpenROAD's save_image fails offscreen on this machine, so KLayout draws the placed DEF.
 	echo "read_db $(FLOW_BUILD)/7_dpl.odb; write_def $(FLOW_BUILD)/7_dpl.def" | openroad -no_init -threads $(THREADS) -exit > $(FLOW_BUILD)/logs/image.log 2>&1
@@ -145,3 +172,53 @@ flow_clean:
 .PHONY: ci-flow ci-floorplan
 ci-flow: gpl
 ci-floorplan: check_floorplan flow_check_test
+
+# -----------------------------------------------------------------------------------------------
+# Scan chains, netlist simulations and layout rules
+# Chains are stitched inside the global placement stage: gpl.tcl sources SF_SCAN_STITCH_TCL after
+# placement and writes reports/5_gpl_scan_chains.rpt. The stamp below reruns that stage when the
+# stitching script changes. Set SF_SCAN_STITCH_TCL empty to place without chains.
+SF_SCAN_STITCH_TCL ?= $(SF_FLOW)/scripts/stitch.tcl
+export SF_SCAN_STITCH_TCL
+DFT_BUILD := $(SF_ROOT)/build/dft
+DFT_ODB ?= $(FLOW_BUILD)/7_dpl.odb
+DFT_CHAIN_REPORT ?= $(FLOW_BUILD)/reports/5_gpl_scan_chains.rpt
+DFT_NETLIST := $(DFT_BUILD)/netlist/stitched.v
+DFT_SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+XSIM_NETLISTS ?= $(DFT_SYNTH_NETLIST) $(DFT_NETLIST)
+# The clock trunk rule needs a database after the clock tree.
+CHECK_LAYOUT_ODB ?= $(FLOW_BUILD)/8_cts.odb
+
+.PHONY: scan-sim x-sim check-layout dft-test
+
+$(FLOW_BUILD)/stamps/stitch: FORCE
+	$(call flow_stamp,$(or $(SF_SCAN_STITCH_TCL),/dev/null),$(SF_SCAN_STITCH_TCL))
+$(FLOW_BUILD)/5_gpl.odb: $(FLOW_BUILD)/stamps/stitch
+
+$(DFT_NETLIST): $(DFT_ODB)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	echo "read_db $<; write_verilog $@" | openroad -no_init -threads 1 -exit > $(DFT_BUILD)/netlist/write.log 2>&1
+	@test -s $@ || { tail -n 20 $(DFT_BUILD)/netlist/write.log; echo "no netlist written from $<"; exit 1; }
+
+# Scan shift on every chain, scan_mode and scan_en at 1
+scan-sim: $(DFT_NETLIST)
+	python3 $(SF_ROOT)/scripts/netlist_sim.py scan $(DFT_NETLIST) $(DFT_CHAIN_REPORT) $(DFT_BUILD)/scan_sim
+
+# Four-state reset of the synthesized and the stitched netlist
+x-sim: $(XSIM_NETLISTS)
+	for netlist in $(XSIM_NETLISTS); do \
+	  python3 $(SF_ROOT)/scripts/netlist_sim.py x $$netlist $(DFT_BUILD)/x_sim/$$(basename $$netlist .v); done
+
+# Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on one database
+check-layout: $(CHECK_LAYOUT_ODB)
+	@mkdir -p $(DFT_BUILD)
+	openroad -no_init -threads 1 -exit -python $(SF_ROOT)/scripts/check_layout.py $(CHECK_LAYOUT_ODB) \
+	  2>&1 | tee $(DFT_BUILD)/check_layout.log
+
+# The simulations on broken netlists and the layout rules on broken databases must fail.
+# The layout tests need a database with a clock tree.
+dft-test: $(DFT_NETLIST) $(DFT_SYNTH_NETLIST) $(CHECK_LAYOUT_ODB)
+	bash $(SF_ROOT)/tests/dft/test_netlist_sims.sh $(DFT_NETLIST) $(DFT_CHAIN_REPORT) $(DFT_SYNTH_NETLIST) \
+	  $(DFT_BUILD)/netlist_tests
+	bash $(SF_ROOT)/tests/dft/test_check_layout.sh $(CHECK_LAYOUT_ODB) $(DFT_BUILD)/layout_tests

@@ -33,9 +33,9 @@ proc load_stage {odb} {
 }
 
 # Any warning while the SDC is read (a pattern that matches nothing among them) stops the stage.
+# The flow leaves SIGNOFF_MODE unset, so the SDC keeps scan_en and scan_mode free
+# and shift paths are repaired with the functional ones.
 proc read_constraints {mode} {
-  set ::env(SIGNOFF_MODE) $mode
-  set ::SIGNOFF_MODE $mode
   utl::teeStringBegin
   set status [catch {read_sdc $::env(SF_SDC_FUNC)} message]
   set text [utl::teeStringEnd]
@@ -228,4 +228,32 @@ proc check_macros {} {
   }
   if {[llength $errors] > 0} { fail "illegal macros: [join $errors {; }]" }
   return [llength $macros]
+}
+
+# Path groups for the reports: ports, the clock crossing, SRAM reads, the queue loop, merge and sizer
+proc define_path_groups {} {
+  global sram_masters queue_register_pattern merge_register_pattern sizer_register_pattern
+  set sram_outputs {}
+  foreach master $sram_masters {
+    foreach inst [macro_instances $master] {
+      foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        lappend sram_outputs $pin
+      }
+    }
+  }
+  group_path -name input_ports -from [all_inputs]
+  group_path -name output_ports -to [all_outputs]
+  group_path -name crossing_to_axi -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+  group_path -name crossing_to_core -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+  group_path -name sram_read -through $sram_outputs
+  foreach {name pattern} [list queue_loop $queue_register_pattern merge $merge_register_pattern \
+                            sizer $sizer_register_pattern] {
+    set registers [get_cells -quiet $pattern]
+    if {[llength $registers] == 0} { fail "no cells match $pattern for path group $name" }
+    if {$name eq "queue_loop"} {
+      group_path -name $name -from $registers -to $registers
+    } else {
+      group_path -name $name -to $registers
+    }
+  }
 }
