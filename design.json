@@ -17,24 +17,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "s_axi_aclk", "period_ns": 16.667, "target_ns": 16.667}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "scatter_fusion_tb",
-    "files": ["model/scatter_fusion_model.sv", "tb/scatter_fusion_tb.sv"],
+    "files": [
+      "model/scatter_fusion_model.sv",
+      "tb/scatter_fusion_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=flush_burst +seed=2",
+      "+test=coexpiry +seed=3",
+      "+test=coincidence +seed=4",
+      "+test=segments +seed=5",
+      "+test=ready_toggle +seed=6",
+      "+test=writer_stall +seed=7",
+      "+test=stall_calibration +seed=8",
+      "+test=registers +seed=9",
+      "+test=resets +seed=10",
+      "+test=long_stall +seed=11",
+      "+test=reset_sweep +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/scatter_fusion_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/scatter_fusion.sdc"]},
-  "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/scatter_fusion.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
