@@ -153,11 +153,20 @@ Merge tree
 ----------
 
 The merge register takes the oldest head event whenever it is empty or the
-queue takes its event, by (T − tag) mod 65536, ties to the lower channel. In
-the same cycle it finds A, the largest age among the six fronts and the merge
-register (each head is in slot order, so its front is its oldest event), and
-registers the scan slot T − max(2, A) and the freeze flag (A >= 16384) for the
-next cycle. An event in a DOUT capture register is never older than the read
+queue takes its event, ties to the lower channel. Fronts are ordered pairwise
+by the signed difference of their tags. Every held tag lies within 16,384
+slots of the tag counter because of the tag freeze, so this order equals the
+order by (T − tag) mod 65536 that the interface defines, and it needs one
+carry chain and no subtraction from the tag counter. All fifteen pairs of
+fronts, and the merge register against each front, are compared side by side,
+so one comparator stands between the head registers and the merge register,
+and the merge event is an AND-OR of one-hot selects.
+
+The same matrix gives the oldest held tag. The scan slot register takes it
+when A >= 2, and T − 2 otherwise. A >= 2 is found beside the matrix by testing
+whether a held tag equals T or T − 1, so the scan slot needs no subtraction in
+series with the matrix. The freeze flag is registered from T minus the oldest
+held tag. An event in a DOUT capture register is never older than the read
 slot, so it cannot set the scan slot and is left out. In cycle 0 the scan slot
 register holds its reset value, which no entry can see because the queue is
 empty.
@@ -167,32 +176,34 @@ Matching queue
 
 The matching queue is the block's timing loop: the event in the merge register
 is compared with every entry, one entry is selected and updated, and the next
-event must see the update. Each entry stores the lower bounds of its windows
-at allocation (angle − window mod 65536, and radius − window as a signed
-19-bit number), so each compare is one subtraction and one magnitude test:
-(a − low) mod 65536 <= 2 x window for the angle, and 0 <= r − low <= 2 x window
-for the radius. This equals the interface's distance test because the angle
-window is below 32768.
+event must see the update. Each test in that loop is one magnitude compare,
+because every entry stores what the compare needs at the time it is written:
 
-Each entry keeps its reference angle and radius beside the lower bounds, so
-the retire port never has to rebuild them from the bounds on the late select
-path.
+* the angle window as a circular interval [ref − window, ref + window] mod
+  65536 with a wrap flag, tested by two compares side by side (the window is
+  below 32768, so this equals the distance test);
+* the radius window as a lower bound (19-bit signed) and an upper bound, tested
+  by two compares side by side;
+* a deadline, latest + retire age mod 65536, so that the age test is the sign
+  of merge tag − deadline. The retire age is locked while any entry is open,
+  and merge tag − latest stays below 16,384 + 256, so this equals the
+  interface's test.
+
+Each entry also keeps its reference angle and radius for the retire port, and
+its latest slot, which the victim ranking and the expiry compare use outside
+the loop. The lowest free entry is registered, with its next value prepared
+for both outcomes of the match and chosen by one late multiplexer.
 
 The victim candidates are computed every cycle from the registered entries
 (expired first, then the oldest latest slot, then the lower number) with a
-full matrix of pairwise comparisons, and registered as the first and second
-candidate, together with one bit that says whether the first candidate is the
-entry written in that cycle. In the next cycle the victim is the first
-candidate unless that bit is set. Free entries are ranked too, which changes
-nothing: a victim is needed only when no entry is free, and the only entry
-that can have been free in the previous cycle is the one written then. The
-retire port is a multiplexer from either the victim or the lowest-numbered
-expired entry into the sizer's first register, and only its final 2:1
-selection waits for the match result.
-
-The merge register likewise compares the six head fronts in a full matrix of
-fifteen pairwise comparisons, so one comparator stands between the head
-registers and the merge register.
+full matrix of pairwise comparisons, and registered as one-hot first and
+second candidates, together with the one-hot of the entry written in that
+cycle. In the next cycle the victim is the first candidate unless it is that
+entry. Free entries are ranked too, which changes nothing: a victim is needed
+only when no entry is free, and the only entry that can have been free in the
+previous cycle is the one written then. The retire port is a multiplexer from
+either the victim or the lowest-numbered expired entry into the sizer's first
+register, and only its final 2:1 selection waits for the match result.
 
 Sizer and output path
 ---------------------

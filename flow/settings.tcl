@@ -59,8 +59,39 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # Placement
 set place_density 0.62
 
-# Repair effort per run of repair_timing
-set repair_max_iterations 40
+# Repair
+set port_buffer sg13g2_buf_4
+# Buffers barred while repair_design buffers high-fanout nets (see repair.tcl)
+set repair_design_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Slew limit for repair only. The Liberty limit of 2.5 ns lets weak gates drive long nets.
+set repair_max_transition 1.0
+# repair_timing runs with bounded effort while the worst path misses by more than this, in ns
+set repair_full_effort_wns 1.0
+set repair_bounded_passes 2
+# Setup margin of the full-effort repair, for the loss between placement and global route
+set setup_margin 0.1
 
-# Reports: registers of the matching queue's compare, select and update loop
+# Reports: registers of the matching queue's compare, select and update loop, of the merge tree and of the sizer
 set queue_register_pattern {*match_queue*}
+set merge_register_pattern {u_merge_tree.*}
+set sizer_register_pattern {u_defect_sizer.*}
+
+# Clock tree
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set clock_balance_buffer sg13g2_buf_8
+set clock_min_routing_layer Metal4
+set clock_max_routing_layer Metal5
+set clock_insertion_limit 2.7
+set clock_skew_limit 0.6
+set sram_clock_offset_limit 0.1
+# Legalization after hold repair may move cells this far (sites, rows) when the pin channels are full
+set cts_max_displacement {1500 300}
+
+# Hold repair margin on top of the SDC's 0.05 ns hold uncertainty
+set hold_margin 0.05
+set hold_buffer_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}

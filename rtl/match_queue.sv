@@ -1,9 +1,9 @@
 // Matching queue of open clusters. The event in the merge register is compared with every entry that is
 // valid and not expired, and in the same cycle the lowest matching entry takes it, or the lowest free entry
 // opens a new cluster, or the victim chosen from the previous cycle's state is retired and overwritten.
-// Expired entries leave through the retire port one per cycle, lowest number first, whenever the output path
-// has room and no victim is retired. The lowest expired entry and the victim are found from registered state,
-// so only the final selection between them waits for the match result.
+// Each entry holds its window bounds and its deadline (latest slot plus retire age), so every test in the
+// match is a single magnitude compare against a stored value. Expired entries leave through the retire port
+// one per cycle, lowest number first, whenever the output path has room and no victim is retired.
 module match_queue #(
   parameter int QUEUE_ENTRIES = 8
 ) (
@@ -31,8 +31,6 @@ module match_queue #(
   output logic [4:0]  open_count
 );
 
-  localparam int INDEX_BITS = $clog2(QUEUE_ENTRIES);
-
   typedef logic [QUEUE_ENTRIES-1:0] entry_vector;
 
   // Lowest set bit, one reduction tree per entry
@@ -44,58 +42,53 @@ module match_queue #(
     return result;
   endfunction
 
-  // One-hot to entry number
-  function automatic logic [INDEX_BITS-1:0] encode(input entry_vector onehot);
-    logic [INDEX_BITS-1:0] index;
-    entry_vector with_bit;
-    for (int b = 0; b < INDEX_BITS; b++) begin
-      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
-        with_bit[e] = onehot[e] && e[b];
-      end
-      index[b] = |with_bit;
-    end
-    return index;
-  endfunction
-
   // Entry state
   entry_vector  valid;
   entry_vector  expired;
   logic [15:0]  angle [QUEUE_ENTRIES];
   logic [17:0]  radius [QUEUE_ENTRIES];
   logic [15:0]  angle_low [QUEUE_ENTRIES];
+  logic [15:0]  angle_high [QUEUE_ENTRIES];
+  entry_vector  angle_wrap;
   logic [18:0]  radius_low [QUEUE_ENTRIES];
+  logic [18:0]  radius_high [QUEUE_ENTRIES];
   logic [95:0]  amplitude [QUEUE_ENTRIES];
   logic [5:0]   mask [QUEUE_ENTRIES];
   logic [15:0]  latest [QUEUE_ENTRIES];
+  logic [15:0]  deadline [QUEUE_ENTRIES];
 
-  // Victim candidates of the previous cycle. Instead of the written entry's number, one bit records
-  // whether that entry was the first candidate, which is all the victim choice needs.
-  logic [INDEX_BITS-1:0] victim_first;
-  logic [INDEX_BITS-1:0] victim_second;
-  logic                  first_written;
+  // Registered selections: the lowest free entry, and the first and second ranked victim candidates with
+  // the entry written in the previous cycle, all one-hot
+  entry_vector  lowest_free;
+  logic         any_free;
+  entry_vector  victim_first;
+  entry_vector  victim_second;
+  entry_vector  written;
+  entry_vector  victim;
 
   logic [15:0] event_angle;
   logic [17:0] event_radius;
   logic [15:0] event_amplitude;
   logic [5:0]  event_channel;
-  logic [15:0] angle_span;
-  logic [17:0] radius_span;
-  logic [15:0] new_angle_low;
+  logic [16:0] new_angle_low;
+  logic [16:0] new_angle_high;
   logic [18:0] new_radius_low;
+  logic [18:0] new_radius_high;
+  logic [15:0] new_deadline;
 
   entry_vector match;
   entry_vector lowest_match;
   entry_vector age_expire;
   entry_vector amplitude_larger;
-  entry_vector lowest_free;
   entry_vector lowest_expired;
-  entry_vector victim;
   entry_vector open_target;
   entry_vector join_write;
   entry_vector open_write;
   entry_vector leave;
+  entry_vector expired_leave;
+  entry_vector free_after_open;
+  entry_vector free_after_other;
   logic        any_match;
-  logic        any_free;
   logic        any_expired;
   logic        take;
   logic        open_event;
@@ -106,7 +99,6 @@ module match_queue #(
   entry_vector  outranks [QUEUE_ENTRIES];
   entry_vector  first_ranked;
   entry_vector  second_ranked;
-  logic [INDEX_BITS-1:0] victim_index;
 
   logic [15:0] victim_angle;
   logic [17:0] victim_radius;
@@ -128,29 +120,38 @@ module match_queue #(
     end
   end
 
-  // Window spans and lower bounds of a new cluster
-  assign angle_span = {angle_window, 1'b0};
-  assign radius_span = {radius_window, 1'b0};
-  assign new_angle_low = event_angle - {1'b0, angle_window};
+  // Window bounds and deadline of a new cluster. The angle window crosses zero when either bound wraps.
+  // The two bounds never wrap together because the window is below 32768.
+  assign new_angle_low = {1'b0, event_angle} - {2'b00, angle_window};
+  assign new_angle_high = {1'b0, event_angle} + {2'b00, angle_window};
   assign new_radius_low = {1'b0, event_radius} - {2'b00, radius_window};
+  assign new_radius_high = {1'b0, event_radius} + {2'b00, radius_window};
+  assign new_deadline = merge_tag + {8'd0, retire_age};
 
   // Compare against every entry
   for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : compare
-    logic [15:0] angle_offset;
-    logic [19:0] radius_offset;
-    logic [15:0] slot_distance;
     logic [15:0] scan_distance;
     logic [15:0] stored_amplitude;
+    logic        above_low;
+    logic        below_high;
     logic        angle_inside;
     logic        radius_inside;
     logic        slot_inside;
 
-    assign angle_offset = event_angle - angle_low[e];
-    assign radius_offset = {2'b00, event_radius} - {radius_low[e][18], radius_low[e]};
-    assign slot_distance = merge_tag - latest[e];
-    assign angle_inside = angle_offset <= angle_span;
-    assign radius_inside = radius_offset[19:18] == 2'b00 && radius_offset[17:0] <= radius_span;
-    assign slot_inside = slot_distance[15:8] == 8'd0 && slot_distance[7:0] <= retire_age;
+    // Angle as a circular interval
+    assign above_low = event_angle >= angle_low[e];
+    assign below_high = event_angle <= angle_high[e];
+    assign angle_inside = angle_wrap[e] ? (above_low || below_high) : (above_low && below_high);
+
+    // Radius, with a negative lower bound always met
+    assign radius_inside = (radius_low[e][18] || event_radius >= radius_low[e][17:0])
+                        && (radius_high[e][18] || event_radius <= radius_high[e][17:0]);
+
+    // Age test (merge_tag - latest) <= retire_age, taken as merge_tag - deadline <= 0 signed. Events arrive
+    // in nondecreasing slot, and an entry that is not expired lies at most 16,384 + 255 slots behind
+    // merge_tag, so the difference stays well inside half the range.
+    assign slot_inside = $signed(merge_tag - deadline[e]) < 16'sd0 || merge_tag == deadline[e];
+
     assign match[e] = valid[e] && !expired[e] && angle_inside && radius_inside && slot_inside;
 
     // Expiry by scan slot
@@ -167,7 +168,9 @@ module match_queue #(
 
     assign amplitude_larger[e] = event_amplitude > stored_amplitude;
 
-    // Victim rank key, expired first and then the oldest latest slot
+    // Victim rank key, expired first and then the oldest latest slot. It is taken from the latest slot
+    // rather than the deadline so that expired entries held through a long writer stall still rank by
+    // (tag - latest) mod 65536 exactly.
     assign rank_key[e] = {expired[e], tag - latest[e]};
   end
 
@@ -181,7 +184,7 @@ module match_queue #(
       end else if (i < j) begin : lower
         assign outranks[i][j] = rank_key[i] >= rank_key[j];
       end else begin : higher
-        assign outranks[i][j] = !(rank_key[j] >= rank_key[i]);
+        assign outranks[i][j] = !outranks[j][i];
       end
     end
   end
@@ -200,18 +203,11 @@ module match_queue #(
   assign merge_taken = take;
   assign any_match = |match;
   assign lowest_match = lowest_one(match);
-  assign any_free = !(&valid);
-  assign lowest_free = lowest_one(~valid);
   assign any_expired = |(valid & expired);
   assign lowest_expired = lowest_one(valid & expired);
-  assign victim_index = first_written ? victim_second : victim_first;
+  assign expired_leave = (room && any_expired) ? lowest_expired : '0;
 
-  always_comb begin
-    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
-      victim[e] = victim_index == INDEX_BITS'(e);
-    end
-  end
-
+  assign victim = (|(written & victim_first)) ? victim_second : victim_first;
   assign open_target = any_free ? lowest_free : victim;
   assign open_event = take && !any_match;
   assign join_write = {QUEUE_ENTRIES{take}} & lowest_match;
@@ -220,19 +216,28 @@ module match_queue #(
   assign expired_retire = room && any_expired && !victim_retire;
   assign leave = {QUEUE_ENTRIES{expired_retire}} & lowest_expired;
 
+  // Free entries of the next cycle, prepared for both outcomes of the match. A victim cycle leaves no entry
+  // free, and otherwise no victim is retired, so the expired entry leaves whenever there is room.
+  assign free_after_open = any_free ? ((~valid & ~lowest_free) | expired_leave) : '0;
+  assign free_after_other = ~valid | expired_leave;
+
   // Entry update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       expired <= '0;
+      angle_wrap <= '0;
       for (int e = 0; e < QUEUE_ENTRIES; e++) begin
         angle[e] <= 16'd0;
         radius[e] <= 18'd0;
         angle_low[e] <= 16'd0;
+        angle_high[e] <= 16'd0;
         radius_low[e] <= 19'd0;
+        radius_high[e] <= 19'd0;
         amplitude[e] <= 96'd0;
         mask[e] <= 6'd0;
         latest[e] <= 16'd0;
+        deadline[e] <= 16'd0;
       end
     end else begin
       valid <= open_write | (valid & ~leave);
@@ -241,14 +246,18 @@ module match_queue #(
         if (open_write[e]) begin
           angle[e] <= event_angle;
           radius[e] <= event_radius;
-          angle_low[e] <= new_angle_low;
+          angle_low[e] <= new_angle_low[15:0];
+          angle_high[e] <= new_angle_high[15:0];
+          angle_wrap[e] <= new_angle_low[16] || new_angle_high[16];
           radius_low[e] <= new_radius_low;
+          radius_high[e] <= new_radius_high;
           mask[e] <= event_channel;
         end else if (join_write[e]) begin
           mask[e] <= mask[e] | event_channel;
         end
         if (open_write[e] || join_write[e]) begin
           latest[e] <= merge_tag;
+          deadline[e] <= new_deadline;
         end
         for (int c = 0; c < 6; c++) begin
           if (open_write[e] || (join_write[e] && event_channel[c] && amplitude_larger[e])) begin
@@ -259,16 +268,20 @@ module match_queue #(
     end
   end
 
-  // Victim candidates for the next cycle
+  // Selections for the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      victim_first <= '0;
-      victim_second <= '0;
-      first_written <= 1'b0;
+      lowest_free <= entry_vector'(1);
+      any_free <= 1'b1;
+      victim_first <= entry_vector'(1);
+      victim_second <= entry_vector'(2);
+      written <= '0;
     end else begin
-      victim_first <= encode(first_ranked);
-      victim_second <= encode(second_ranked);
-      first_written <= |((join_write | open_write) & first_ranked);
+      lowest_free <= open_event ? lowest_one(free_after_open) : lowest_one(free_after_other);
+      any_free <= open_event ? |free_after_open : |free_after_other;
+      victim_first <= first_ranked;
+      victim_second <= second_ranked;
+      written <= join_write | open_write;
     end
   end
 

@@ -1,8 +1,8 @@
 // Merge tree. Whenever the merge register is empty or the queue takes its event, it loads the oldest
-// head front, where age is (tag - head_tag) mod 65536 and ties go to the lower channel. All fifteen
-// pairs of fronts are compared side by side and the winner is the front that beats the other five, which
-// keeps a single comparator between the head registers and the merge register. In the same cycle it
-// registers the scan slot tag - max(2, A) and the freeze flag (A >= 16384), A being the largest age held.
+// head front, ties to the lower channel. The fronts are ordered pairwise by the signed difference of their
+// tags, all fifteen pairs side by side, so one comparator stands between the head registers and the merge
+// register. The same matrix, extended by the merge register, gives the oldest held tag, from which the scan
+// slot tag - max(2, A) and the freeze flag (A >= 16384) are registered, A being the largest age held.
 module merge_tree (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,42 +21,42 @@ module merge_tree (
   output logic         held_empty
 );
 
-  logic [15:0] front_age [6];
-  logic [15:0] merge_age;
+  logic [5:0]  older_or_equal [6];
   logic [5:0]  chosen_over [6];
   logic [5:0]  select;
+  logic [5:0]  merge_older_front;
   logic        any_front;
+  logic        any_held;
+  logic        merge_oldest;
   logic        load;
   logic [15:0] front_tag;
   logic [49:0] front_event;
   logic [2:0]  front_channel;
-  logic [5:0]  merge_older_front;
-  logic        merge_oldest;
   logic [15:0] oldest_tag;
-  logic [6:0]  held_age_two;
-  logic [6:0]  held_age_frozen;
+  logic [15:0] oldest_age;
+  logic [15:0] tag_before;
+  logic [6:0]  recent;
+  logic        oldest_recent;
   logic [15:0] scan_slot_next;
 
-  // Ages
-  always_comb begin
-    for (int c = 0; c < 6; c++) begin
-      front_age[c] = tag - head_tag[16*c +: 16];
-    end
-  end
-
-  assign merge_age = tag - merge_tag;
-
-  // Pairwise order of the fronts
+  // Pairwise order of the fronts. Every held tag lies within 16,384 slots behind the tag counter because
+  // of the freeze, so the sign of the 16-bit difference of two tags orders them exactly as their ages do.
   for (genvar c = 0; c < 6; c++) begin : row
     for (genvar d = 0; d < 6; d++) begin : column
       if (c == d) begin : self
-        assign chosen_over[c][d] = 1'b1;
+        assign older_or_equal[c][d] = 1'b1;
       end else if (c < d) begin : lower
-        assign chosen_over[c][d] = !head_valid[d] || front_age[c] >= front_age[d];
+        assign older_or_equal[c][d] = $signed(head_tag[16*d +: 16] - head_tag[16*c +: 16]) >= 16'sd0;
       end else begin : higher
-        assign chosen_over[c][d] = !head_valid[d] || !(front_age[d] >= front_age[c]);
+        assign older_or_equal[c][d] = !older_or_equal[d][c];
       end
+      assign chosen_over[c][d] = !head_valid[d] || older_or_equal[c][d];
     end
+  end
+
+  // Merge register against each front
+  for (genvar c = 0; c < 6; c++) begin : merge_column
+    assign merge_older_front[c] = !head_valid[c] || $signed(head_tag[16*c +: 16] - merge_tag) >= 16'sd0;
   end
 
   // Oldest front
@@ -67,6 +67,7 @@ module merge_tree (
   end
 
   assign any_front = |head_valid;
+  assign any_held = any_front || merge_valid;
 
   always_comb begin
     front_tag = '0;
@@ -79,27 +80,30 @@ module merge_tree (
     end
   end
 
-  // Oldest held event and the age tests for A
+  // Oldest held tag and its age A
+  assign merge_oldest = merge_valid && (&merge_older_front);
+  assign oldest_tag = merge_oldest ? merge_tag : front_tag;
+  assign oldest_age = any_held ? tag - oldest_tag : 16'd0;
+
+  // Held tags of age 0 or 1, found beside the matrix so that the scan slot waits for no subtraction
+  assign tag_before = tag - 16'd1;
+
   always_comb begin
     for (int c = 0; c < 6; c++) begin
-      merge_older_front[c] = merge_age >= front_age[c];
-      held_age_two[c] = head_valid[c] && front_age[c][15:1] != 15'd0;
-      held_age_frozen[c] = head_valid[c] && front_age[c][15:14] != 2'd0;
+      recent[c] = head_tag[16*c +: 16] == tag || head_tag[16*c +: 16] == tag_before;
     end
+    recent[6] = merge_tag == tag || merge_tag == tag_before;
   end
 
-  assign held_age_two[6] = merge_valid && merge_age[15:1] != 15'd0;
-  assign held_age_frozen[6] = merge_valid && merge_age[15:14] != 2'd0;
-  assign merge_oldest = merge_valid && (!any_front || (|(select & merge_older_front)));
-  assign oldest_tag = merge_oldest ? merge_tag : front_tag;
+  assign oldest_recent = merge_oldest ? recent[6] : |(select & recent[5:0]);
 
-  // With A of two or more, tag - A is the tag of the oldest held event.
-  assign scan_slot_next = (|held_age_two) ? oldest_tag : tag - 16'd2;
+  // With A of two or more, tag - A is the oldest held tag.
+  assign scan_slot_next = (any_held && !oldest_recent) ? oldest_tag : tag - 16'd2;
 
   // Merge register
   assign load = !merge_valid || merge_taken;
   assign head_pop = {6{load}} & select;
-  assign held_empty = !any_front && !merge_valid;
+  assign held_empty = !any_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +128,7 @@ module merge_tree (
       tag_frozen <= 1'b0;
     end else begin
       scan_slot <= scan_slot_next;
-      tag_frozen <= |held_age_frozen;
+      tag_frozen <= oldest_age >= 16'd16384;
     end
   end
 
