@@ -161,7 +161,8 @@ freeze, an event of arrival slot S enters the head FIFO at the end of cycle
 end of cycle 8(S + O) + 4 at the earliest.
 
 A read of a slot that was not written since the channel was last enabled (or
-since reset) is empty. In practice an event presented at least one full slot
+since reset) is empty. A disabled channel reads nothing, so events still in its
+delay line when it is disabled never reach the queue. In practice an event presented at least one full slot
 after the write that enabled the channel always comes back.
 
 An event is dropped and counted instead of entering the head FIFO when, in its
@@ -449,7 +450,8 @@ and with OKAY (0) otherwise. A refused read returns 0.
   calibration write that reached the SRAM stays written.
 
 A write of any value to a counter clears it; an event counted in the same
-cycle is lost.
+cycle is lost. A counter shows an event at most four cycles after the cycle in
+which the event happened.
 
 Write and read timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -470,13 +472,15 @@ earlier ``s_axi_aclk`` edge than the write's edge A returns the old value.
 The slave takes a new AW, W or AR while an earlier request is still being
 answered, and holds it until that request's response has been handshaken. A
 write held so is passed on at the edge of the earlier B handshake, and that
-edge then takes the place of A above. Reads alike.
+edge then takes the place of A above. Reads alike. The slave holds one write
+and one read in this way, each behind its own channel's response.
 
 A ``COMMAND`` write with a calibration bit is done only when the memory access
 has been made. The calibration memory is shared with the sizer, which reads it
 for every cluster, so the access waits for a cycle in which the sizer does not
 read it. Such a cycle always comes within QUEUE_ENTRIES + 8 cycles, because the
-sizer never stops. A calibration write stores {``CAL_WRITE_HIGH``,
+sizer never stops. A flush bit in the same write acts at the edge at which the write is
+performed, whatever the calibration access waits for. A calibration write stores {``CAL_WRITE_HIGH``,
 ``CAL_WRITE_LOW``} at ``CAL_ADDRESS``. A calibration read loads ``CAL_READ_LOW``
 and ``CAL_READ_HIGH``. Both then advance ``CAL_ADDRESS``. While a calibration
 command waits for the memory, the register file performs no other request, so
