@@ -61,6 +61,7 @@ set place_density 0.62
 
 # Repair
 set port_buffer sg13g2_buf_4
+set tie_separation 5.0
 # Buffers barred while repair_design buffers high-fanout nets (see repair.tcl)
 set repair_design_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # Slew limit for repair only. The Liberty limit of 2.5 ns lets weak gates drive long nets.
@@ -68,6 +69,7 @@ set repair_max_transition 1.0
 # repair_timing runs with bounded effort while the worst path misses by more than this, in ns
 set repair_full_effort_wns 1.0
 set repair_bounded_passes 2
+set repair_bounded_rounds 3
 # Setup margin of the full-effort repair, for the loss between placement and global route
 set setup_margin 0.1
 

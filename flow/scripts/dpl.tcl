@@ -9,6 +9,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 detailed_placement
 optimize_mirroring
+
+# Legalization costs the setup repair up to half a nanosecond, so the worst paths are sized once more in place.
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap"
+  detailed_placement
+}
 utl::teeStringBegin
 set status [catch {check_placement -verbose} message]
 set text [utl::teeStringEnd]
@@ -17,20 +24,7 @@ write_stage 7_dpl
 
 # Timing at the slow corner, mode func
 estimate_parasitics -placement
-set block [ord::get_db_block]
-set sram_outputs {}
-foreach master $sram_masters {
-  foreach inst [macro_instances $master] {
-    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-      lappend sram_outputs $pin
-    }
-  }
-}
-group_path -name sram_read -through $sram_outputs
-set queue_registers [get_cells -quiet $queue_register_pattern]
-if {[llength $queue_registers] > 0} {
-  group_path -name queue_loop -from $queue_registers -to $queue_registers
-}
+define_path_groups
 
 set out [open $report_dir/7_dpl_timing.rpt w]
 puts $out [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]

@@ -7,17 +7,51 @@ apply_padding
 set_layer_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
-
 report_worst_slack -max -digits 3
+
+# Tie cells
+# Synthesis leaves one tie cell of each kind, for the reset pins of registers without a reset and the
+# SRAM test inputs. Those two nets of over 1,000 pins each crossed the whole core at global route.
+foreach tie_port {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_port]
+}
+
+# Port buffers
+# Every switching port gets a buffer, as sign-off expects, so that high-fanout inputs such as scan_en
+# are repaired as internal nets.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Fanout, slew and capacitance
+# repair_design makes every fanout buffer the weakest buffer it may use and sizes it only against the slew
+# limit, which left chains of sg13g2_buf_1 on high-fanout nets. The small buffers are barred for this step.
+set_dont_use $repair_design_dont_use
+set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $repair_design_dont_use
+apply_dont_use
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
+report_check_types -max_fanout -violators > $report_dir/6_repair_fanout.rpt
+set fanout_violations [sta::max_fanout_violation_count]
+if {$fanout_violations > 0} { fail "$fanout_violations fanout violations left after repair_design" }
 
-# Setup only here; hold is repaired after the clock tree. The effort is bounded, because paths that miss
-# by whole periods need RTL changes and an unbounded repair runs for hours on them.
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 2 -max_iterations $repair_max_iterations -skip_last_gasp
-estimate_parasitics -placement
+# Setup; hold is repaired after the clock tree
+# Paths that miss by whole periods need RTL changes, and an unbounded repair runs for hours on them,
+# so the effort stays bounded until the worst path is within repair_full_effort_wns, and full after.
+set wns [sta::worst_slack -max]
+for {set round 0} {$round < $repair_bounded_rounds && $wns < -$repair_full_effort_wns} {incr round} {
+  puts "Worst slack [format %.3f $wns] ns: bounded setup repair"
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_bounded_passes -skip_last_gasp
+  estimate_parasitics -placement
+  set wns [sta::worst_slack -max]
+}
+if {$wns >= -$repair_full_effort_wns} {
+  puts "Worst slack [format %.3f $wns] ns: full setup repair"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
+report_tns -digits 3
 
 report_stage_area $report_dir/6_repair_area.rpt
 write_stage 6_repair

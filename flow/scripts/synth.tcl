@@ -4,8 +4,12 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Coarse and fine generic synthesis
-synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}[env_var_or_empty SYNTH_ARGS]
-synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+# Carry chains map to a Sklansky prefix adder instead of the default Brent-Kung. Of Brent-Kung,
+# Han-Carlson, Kogge-Stone and Sklansky it gave the best placed slack and total negative slack,
+# for 0.5% more logic area at synthesis and less after repair.
+set prefix_adder +/choices/sklansky.v
+synth -flatten -top $::env(DESIGN_NAME) -run :fine -extra-map $prefix_adder {*}[env_var_or_empty SYNTH_ARGS]
+synth -top $::env(DESIGN_NAME) -run fine: -extra-map $prefix_adder {*}[env_var_or_empty SYNTH_ARGS]
 chformal -remove
 delete t:\$print
 renames -wire

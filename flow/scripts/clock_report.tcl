@@ -1,0 +1,109 @@
+# Insertion delay and skew of both clock trees at one corner (SF_CLOCK_CORNER) of a database (SF_CLOCK_ODB).
+# Sinks are register and SRAM clock pins and clock gate inputs. Skew is the spread of arrivals over both
+# clocks together, once over registers and SRAM pins and once with the clock gate inputs as well.
+# Each SRAM clock pin is compared with the mean arrival at its capture registers.
+# Exits with status 1 when a limit is missed or a figure cannot be found.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set corner $::env(SF_CLOCK_CORNER)
+set odb $::env(SF_CLOCK_ODB)
+set report $::env(SF_CLOCK_REPORT)
+if {![file exists $odb]} { fail "no database $odb" }
+array set liberty_suffix {slow {stdcell_slow_1p08V_125C slow_1p08V_125C} fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
+if {![info exists liberty_suffix($corner)]} { fail "unknown corner $corner" }
+lassign $liberty_suffix($corner) cell_suffix sram_suffix
+
+# One corner per session, so that arrivals are that corner's alone
+define_corners $corner
+read_liberty -corner $corner $platform_dir/lib/sg13g2_$cell_suffix.lib
+foreach master $sram_masters {
+  read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix.lib
+}
+read_db $odb
+set ::clock_tree_built 1
+read_constraints func
+set_layer_parasitics
+set_wire_rc -clock -layers [list $clock_min_routing_layer $clock_max_routing_layer]
+estimate_parasitics -placement
+
+set lines {}
+set failures 0
+proc add_line {text} {
+  global lines
+  lappend lines $text
+  puts $text
+}
+proc judge {name value limit} {
+  global failures
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr failures }
+  add_line [format "%-4s %-40s %8.3f ns (limit %.3f)" $verdict $name $value $limit]
+}
+
+add_line "corner $corner"
+add_line "database $odb"
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+set all_arrivals {}
+set leaf_arrivals {}
+set arrival_of [dict create]
+foreach port {clk s_axi_aclk} {
+  set arrivals {}
+  set by_kind [dict create register {} gate {} sram {}]
+  foreach sink [clock_sinks $port] {
+    lassign $sink iterm kind
+    set arrival [sink_arrival $iterm]
+    lappend arrivals $arrival
+    dict lappend by_kind $kind $arrival
+    dict set arrival_of [iterm_name $iterm] $arrival
+  }
+  if {[llength $arrivals] == 0} { fail "clock $port has no sinks" }
+  dict for {kind values} $by_kind {
+    if {[llength $values] == 0} { continue }
+    set sorted [lsort -real $values]
+    add_line [format "clock %s %s pins %d insertion min %.3f mean %.3f max %.3f ns" $port $kind [llength $values] \
+      [lindex $sorted 0] [mean $values] [lindex $sorted end]]
+  }
+  set sorted [lsort -real $arrivals]
+  judge "insertion_${port}_max" [lindex $sorted end] $clock_insertion_limit
+  judge "skew_${port}_all_sinks" [spread $arrivals] $clock_skew_limit
+  lappend all_arrivals {*}$arrivals
+  lappend leaf_arrivals {*}[dict get $by_kind register] {*}[dict get $by_kind sram]
+}
+judge "skew_both_clocks_registers_and_sram" [spread $leaf_arrivals] $clock_skew_limit
+judge "skew_both_clocks_all_sinks" [spread $all_arrivals] $clock_skew_limit
+
+# SRAM clock pins against their capture registers
+set sram_pins 0
+foreach master $sram_masters {
+  foreach inst [macro_instances $master] {
+    set captures {}
+    foreach register [sram_capture_registers $inst] {
+      set name "[$register getName]/CLK"
+      if {![dict exists $arrival_of $name]} { fail "capture register $name is no clock sink" }
+      lappend captures [dict get $arrival_of $name]
+    }
+    if {[llength $captures] == 0} { fail "no capture registers for [$inst getName]" }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} { continue }
+      set name [iterm_name $iterm]
+      if {![dict exists $arrival_of $name]} { fail "$name is not on a clock tree" }
+      incr sram_pins
+      set offset [expr {[dict get $arrival_of $name] - [mean $captures]}]
+      judge "sram_offset $name" [expr {abs($offset)}] $sram_clock_offset_limit
+    }
+  }
+}
+if {$sram_pins != 11} { fail "expected 11 SRAM clock pins, found $sram_pins" }
+
+set out [open $report w]
+puts $out [join $lines "\n"]
+puts $out "failures $failures"
+close $out
+if {$failures > 0} {
+  puts "FLOW-ERROR: $failures clock tree limits missed at corner $corner, see $report"
+  exit 1
+}

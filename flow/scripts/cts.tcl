@@ -1,0 +1,201 @@
+# Clock trees, then setup and hold repair with the trees built
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+load_stage $build_dir/7_dpl.odb
+read_constraints func
+apply_dont_use
+apply_padding
+set_layer_parasitics
+set_wire_rc -clock -layers [list $clock_min_routing_layer $clock_max_routing_layer]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$clock_max_routing_layer
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them apart from their capture
+# registers. Each SRAM clock pin therefore leaves the tree and joins a leaf net of its capture registers.
+set sram_clocks {}
+foreach master $sram_masters {
+  foreach inst [macro_instances $master] {
+    set captures [sram_capture_registers $inst]
+    if {[llength $captures] == 0} { fail "no capture registers found for [$inst getName]" }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+      lappend sram_clocks [list $iterm $captures]
+      $iterm disconnect
+    }
+  }
+}
+if {[llength $sram_clocks] != 11} { fail "expected 11 SRAM clock pins, found [llength $sram_clocks]" }
+
+# Trees
+# No non-default rule on the trees: with one, repair_timing after the tree can stop with ODB-0445.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
+
+# Each SRAM clock pin joins the free-running leaf net that clocks most of its capture registers.
+foreach entry $sram_clocks {
+  lassign $entry iterm captures
+  set candidates [dict create]
+  foreach register $captures {
+    set net [[$register findITerm CLK] getNet]
+    if {$net eq "NULL"} { continue }
+    dict incr candidates [$net getName]
+  }
+  set best ""
+  set best_loads 0
+  set best_captures 0
+  dict for {name count} $candidates {
+    set net [$block findNet $name]
+    set loads [llength [$net getITerms]]
+    incr loads -1
+    if {$loads >= $cts_cluster_size || ![net_is_ungated $net]} { continue }
+    if {$best eq "" || $count > $best_captures || ($count == $best_captures && $loads < $best_loads)} {
+      set best $name
+      set best_loads $loads
+      set best_captures $count
+    }
+  }
+  if {$best eq ""} { fail "no free-running leaf net with room for [iterm_name $iterm]" }
+  $iterm connect [$block findNet $best]
+  puts "[iterm_name $iterm] joins $best ($best_loads loads, $best_captures capture registers)"
+}
+estimate_parasitics -placement
+
+# Equal insertion delay
+# The crossing between clk and s_axi_aclk relies on both trees having the same insertion delay, so a
+# chain of buffers goes in at the root of the faster tree, in rounds that measure the delay of each buffer.
+proc clock_mean {port} {
+  set arrivals {}
+  foreach sink [clock_sinks $port] {
+    lappend arrivals [sink_arrival [lindex $sink 0]]
+  }
+  return [mean $arrivals]
+}
+proc add_root_buffers {port count first} {
+  global block clock_balance_buffer
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set net [[$block findBTerm $port] getNet]
+    lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+    insert_buffer -buffer_cell $clock_balance_buffer -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_${port}_$index -net_name clock_balance_${port}_$index
+  }
+  foreach net [$block getNets] {
+    if {[string match "clock_balance_${port}_*" [$net getName]]} { $net setSigType CLOCK }
+  }
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+set means [dict create clk [clock_mean clk] s_axi_aclk [clock_mean s_axi_aclk]]
+puts [format "Mean insertion delay before balancing: clk %.3f ns, s_axi_aclk %.3f ns" \
+  [dict get $means clk] [dict get $means s_axi_aclk]]
+set early [expr {[dict get $means clk] < [dict get $means s_axi_aclk] ? "clk" : "s_axi_aclk"}]
+set late [expr {$early eq "clk" ? "s_axi_aclk" : "clk"}]
+set late_mean [dict get $means $late]
+set early_mean [dict get $means $early]
+set balance_buffers 0
+set step 0.15
+for {set round 0} {$round < 8} {incr round} {
+  set difference [expr {$late_mean - $early_mean}]
+  if {$difference < 0.5 * $step} { break }
+  set count [expr {max(1, int(floor($difference / $step)))}]
+  add_root_buffers $early $count $balance_buffers
+  incr balance_buffers $count
+  set next_mean [clock_mean $early]
+  if {$next_mean <= $early_mean} { fail "balance buffers on $early added no delay" }
+  set step [expr {($next_mean - $early_mean) / $count}]
+  set early_mean $next_mean
+}
+puts [format "Mean insertion delay after %d balance buffers: %s %.3f ns, %s %.3f ns" \
+  $balance_buffers $late $late_mean $early $early_mean]
+
+# Constraints again with the trees built, so that port budgets count from them
+read_constraints func
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Setup
+set wns [sta::worst_slack -max]
+for {set round 0} {$round < $repair_bounded_rounds && $wns < -$repair_full_effort_wns} {incr round} {
+  puts "Worst slack [format %.3f $wns] ns: bounded setup repair"
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $repair_bounded_passes -skip_last_gasp
+  estimate_parasitics -placement
+  set wns [sta::worst_slack -max]
+}
+if {$wns >= -$repair_full_effort_wns} {
+  puts "Worst slack [format %.3f $wns] ns: full setup repair"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  estimate_parasitics -placement
+}
+
+# Hold at both corners
+# The delay cells are barred from every other repair and serve hold alone.
+proc repair_hold {} {
+  global hold_buffer_cells hold_margin
+  unset_dont_use $hold_buffer_cells
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  apply_dont_use
+  estimate_parasitics -placement
+}
+repair_hold
+
+# Placement
+# Hold buffers crowd the SRAM pin channels, and cells that find no site nearby may move further. Paths
+# through such cells are repaired once more, and the new cells legalized with the usual displacement.
+proc legalize {} {
+  global cts_max_displacement
+  if {![catch {detailed_placement} message]} { return 0 }
+  puts "Detailed placement: $message. Placing again with a displacement of $cts_max_displacement"
+  detailed_placement -max_displacement $cts_max_displacement
+  return 1
+}
+if {[legalize]} {
+  estimate_parasitics -placement
+  set_max_transition $repair_max_transition [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  estimate_parasitics -placement
+  repair_hold
+  if {[legalize]} { puts "Cells moved far in the second legalization too" }
+}
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "hold*" [$inst getName]]} { dict incr hold_masters [[$inst getMaster] getName] }
+}
+set hold_buffers [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
+puts "Hold buffers by cell: $hold_masters"
+optimize_mirroring
+utl::teeStringBegin
+set status [catch {check_placement -verbose} message]
+set text [utl::teeStringEnd]
+if {$status} { fail "check_placement: $message" }
+write_stage 8_cts
+
+# Timing at both corners, mode func
+estimate_parasitics -placement
+define_path_groups
+set out [open $report_dir/8_cts_timing.rpt w]
+foreach corner {slow fast} {
+  puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
+  puts $out [format "setup_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -max]]
+  puts $out [format "hold_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -min]]
+  puts $out [format "hold_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -min]]
+}
+puts $out "hold_buffers $hold_buffers"
+dict for {master count} $hold_masters { puts $out "hold_cells_$master $count" }
+puts $out "balance_buffers $balance_buffers"
+close $out
+report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/8_cts_paths.rpt
+report_checks -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end \
+  -digits 3 > $report_dir/8_cts_groups.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -digits 3 > $report_dir/8_cts_hold.rpt
+report_stage_area $report_dir/8_cts_area.rpt
