@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scatter_fusion.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff
+.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture
 
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -25,7 +25,7 @@ include flow/flow.mk
 ci: ci-signoff ci-flow ci-early ci-floorplan
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
@@ -33,3 +33,10 @@ ci-early: ci-flow
 # Full rebuild to GDS and every sign-off check
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# Layout picture of a database (default: the latest placement), for runs/
+PICTURE_ODB ?= build/flow/7_dpl.odb
+picture:
+	mkdir -p build/picture
+	openroad -no_init -exit -python scripts/layout_picture.py dump $(PICTURE_ODB) build/picture/boxes.txt
+	$(PYTHON_EXE) scripts/layout_picture.py render build/picture/boxes.txt build/picture/layout.png

@@ -263,6 +263,23 @@ within 0.1 ns of its capture registers. The SRAM inputs need 0.3 to 1.4 ns of
 hold at the slow corner and 0.5 ns at the fast one, which the flow meets with
 delay cells in the pin channels.
 
+Size
+----
+
+The plan assumed about 31,000 placed cells, a third of them in the matching
+queue at about 800 cells an entry. The first synthesis of the full RTL at
+QUEUE_ENTRIES 12 gave 44,269 cells (0.686 mm2, ABC buffers left out). Mapped
+alone, one queue entry takes about 1,800 cells, because each keeps six
+amplitude slots with their compares and takes part in the pairwise victim
+ranking, and the sizer's six 16 x 16 multipliers and interpolation take about
+13,000 cells. Every value in the accepted range of 8 to 16 entries therefore
+lies above the planned size, and QUEUE_ENTRIES is 8, the value nearest to it.
+At 8 entries synthesis gives about 37,000 cells and placement about 41,000.
+The block's size is corrected to about 41,000 placed cells before the clock
+tree, about 49,000 with the clock tree and hold repair. The queue still holds
+more than the six clusters that one slot can open, so the entry count does not
+limit the event rate (victim retirement keeps the queue ready).
+
 Physical plan
 -------------
 
