@@ -15,6 +15,7 @@ report_worst_slack -max -digits 3
 foreach tie_port {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_port]
 }
+estimate_parasitics -placement
 
 # Port buffers
 # Every switching port gets a buffer, as sign-off expects, so that high-fanout inputs such as scan_en

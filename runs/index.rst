@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are at the slow corner in
+mode func, hold at slow and fast. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold slow / fast (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `Placement 1 <place_01.rst>`_
+     - 6bed13c
+     - detailed placement
+     - -7.972
+     - -10,224
+     - not repaired
+     - 0 (estimate)
+     - not routed
+     - 41,280
+     - 705,361
+   * - `Placement 2 <place_02.rst>`_
+     - 939acda
+     - detailed placement
+     - +0.001
+     - 0.000
+     - not repaired
+     - 
+     - not routed
+     - 44,729
+     - 811,269
+   * - `Placement 2 <place_02.rst>`_, clock tree
+     - 939acda
+     - clock tree
+     - -0.959
+     - -34.9
+     - +0.033 / +0.038
+     - 33,746 at global route
+     - not routed
+     - 49,340
+     - 947,716

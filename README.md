@@ -1,0 +1,73 @@
+# scatter_fusion
+
+`scatter_fusion` is the multi-channel scatter fusion and defect sizing block of
+a wafer-inspection defect processor. Six collector channels deliver scatter
+events. Each channel's events pass through a 512x64 SRAM delay line so that
+all channels present them in spiral-scan order, a merge tree picks the oldest
+event each cycle, and a matching queue groups coincident events into clusters.
+Each finished cluster is sized by per-channel gains and a piecewise-linear
+calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
+through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
+offsets, gains, windows and size bins. The block is one flat level on IHP
+SG13G2 with nine SRAM macros, clocked at 120 MHz.
+
+![placed block](runs/place.png)
+
+The specification is in [doc/spec.rst](doc/spec.rst), the port and register
+behaviour in [doc/interface.rst](doc/interface.rst) and the review of the plan
+in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
+[runs/](runs/index.rst).
+
+## Targets and results
+
+The block is **not signed off**. Placed timing meets the clock at the slow
+corner. The clock tree misses setup, insertion delay and skew, global routing
+overflows, and routing, GDS and the full sign-off run are open. The figures
+below come from commit 939acda unless a row says otherwise.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock at slow, 1.08 V, 125 C, after placement | WNS no worse than -0.42 ns | +0.001 ns, TNS 0 | [placement run 2](runs/place_02.rst) |
+| Core clock after the clock tree | WNS >= 0 | -0.959 ns | [placement run 2](runs/place_02.rst) |
+| Hold with 50 ps, slow and fast | >= 0 | +0.033 ns, +0.038 ns | clock tree of run 2 |
+| Insertion delay | at most 2.7 ns | 2.905 ns (slow) | clock tree of run 2 |
+| Skew, registers and SRAM clock pins of both clocks | at most 0.6 ns | 0.758 ns (slow), 0.462 ns (fast) | clock tree of run 2 |
+| Events through merge and match | at least 750 per 1,000 cycles | 750 | bench `workload`, commit c9f4908 |
+| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | bench `flush_burst`, commit c9f4908 |
+| Retirement to `defect_valid` | at most 14 cycles | 13 | bench `coexpiry`, commit c9f4908 |
+| Bench, coverage, mutants | sign-off bars | pass, 27 of 30 and 19 of 20 mutants caught | `signoff run --only lock,design,bench,coverage,mutants`, commit c9f4908 |
+| Outline | 1.5:1, 52% starting utilization | 2,315.04 x 1,542.24 um core, 52.0% | placement run 2 |
+| Placed cells | about 31,000 (corrected to about 41,000) | 44,729 | placement run 2 |
+| Global route | no overflow | 33,746 | clock tree of run 2 |
+| Static IR drop | at most 2% per rail | not measured | |
+| Clock trunks, padding, reserved tracks, keep-out | on the routed database | not routed | |
+
+The planned size of 31,000 cells does not hold. At QUEUE_ENTRIES 12 the first
+synthesis gave 44,269 cells, with about 1,800 cells for each queue entry where
+the plan assumed 800, and a sizer of about 13,000 cells. QUEUE_ENTRIES is set
+to 8, the value in the accepted range of 8 to 16 nearest to the planned size,
+and the specification's size is corrected (see its Size section).
+
+Clock skew is measured over the register and SRAM clock pins of both clocks
+together. Clock-gate clock inputs arrive 0.6 to 1.2 ns ahead of the registers
+they drive by construction, so they are reported beside it and not held to
+the 0.6 ns limit.
+
+## Building
+
+The project needs these installed tools: `signoff` (the project's sign-off
+command), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
+Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | The landing checks (the project's test command) |
+| `make lint` | Verilator lint of the RTL |
+| `make bench` | The twelve bench runs on the RTL |
+| `make place` | Synthesis, floorplan, scan, power grid, placement, repair, detailed placement |
+| `make scan-sim`, `make x-sim` | Scan shift and four-state reset simulations of the netlist |
+| `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on a database |
+| `make signoff` | The full sign-off run |
+
+`build/` may be a link to a scratch folder. Each flow stage saves a database
+and reruns only when the content of its inputs changes.
