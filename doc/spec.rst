@@ -275,8 +275,9 @@ ranking, and the sizer's six 16 x 16 multipliers and interpolation take about
 13,000 cells. Every value in the accepted range of 8 to 16 entries therefore
 lies above the planned size, and QUEUE_ENTRIES is 8, the value nearest to it.
 At 8 entries synthesis gives about 37,000 cells and placement about 41,000.
-The block's size is corrected to about 41,000 placed cells before the clock
-tree, about 49,000 with the clock tree and hold repair. The queue still holds
+The block's size is corrected to about 47,000 placed cells before the clock
+tree (2,446 of them tie cells that split the constant nets), and about 50,000
+with the clock tree and hold repair. The queue still holds
 more than the six clusters that one slot can open, so the entry count does not
 limit the event rate (victim retirement keeps the queue ready).
 
@@ -285,8 +286,12 @@ Physical plan
 
 The outline is a rectangle 1.5 times wider than tall, sized so that the
 synthesized standard cells plus the 1.273 mm2 of macros fill 52% of the core,
-the keep-out included. With about 0.57 mm2 of cells the core is about 2,300 by
-1,535 um. The six delay-line SRAMs stand in a west column of three
+the keep-out included. Synthesis of the current RTL gives 0.609 mm2 of cells,
+so the core is (0.609 + 1.273) / 0.52 = 3.619 mm2, which at 1.5:1 is 2,329.44
+by 1,553.58 um after snapping to the site grid, inside a die of 2,360.16 by
+1,583.82 um. That is taller than the 1,470 um that the west column of three
+SRAM pairs needs (3 x 462.7 + 2 x 20 um plus margins), so the plan's fallback
+for a short core is not used. The six delay-line SRAMs stand in a west column of three
 face-to-face pairs with 80 um pin channels, the calibration SRAM in the
 north-east corner facing south, and the two FIFO SRAMs face to face against
 the east edge above the 200 x 200 um keep-out at the south-east corner. The

@@ -47,3 +47,13 @@ mode func, hold at slow and fast. Area is standard-cell area.
      - not routed
      - 49,340
      - 947,716
+   * - Placement 3 (landing checks from a clean clone)
+     - f0f86ab
+     - detailed placement
+     - +0.001
+     - 0.000
+     - not repaired
+     - 
+     - not routed
+     - 47,173
+     - 829,007
