@@ -6,10 +6,13 @@ patience = 4
 # s_axi_aclk is clk divided by two outside the block, with aligned edges
 related_clocks = [["clk", "s_axi_aclk"]]
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/$layout.odb"
+gds = "build/flow/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -49,3 +52,13 @@ reason = "scan chains are stitched after placement; the RTL only declares the sc
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words, so the byte address bits are ignored"
