@@ -110,7 +110,8 @@ report that covers the finding.
      - Both resets assert and release in step with their clock. The core holds
        every SRAM enable low two cycles before its registers clear, and SRAM
        address and data registers have no reset.
-     - ``resets`` (calibration read back after a core reset during sizing)
+     - ``resets`` (calibration read back after a core reset during sizing),
+       ``reset_sweep``
    * - R13
      - Retire age 10, full queue, two events in slot 111, one of them matching
        an entry whose latest slot is 100. Without a stall it joins. With the
@@ -137,7 +138,7 @@ report that covers the finding.
      - The core tells the slave three cycles before its registers clear. The
        slave then drops its ready outputs and answers every outstanding
        request with SLVERR.
-     - ``resets``
+     - ``resets``, ``reset_sweep``
    * - R16
      - A writer stall of 45,000 slots with an event held. Slot differences
        wrapped after 32,768 slots, old clusters stayed open and new events
