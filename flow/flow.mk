@@ -46,7 +46,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt route image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -59,6 +59,7 @@ repair: $(FLOW_BUILD)/6_repair.odb
 dpl: $(FLOW_BUILD)/7_dpl.odb
 cts: $(FLOW_BUILD)/8_cts.odb
 grt: $(FLOW_BUILD)/9_grt.odb
+route: $(FLOW_BUILD)/10_route.odb
 place: dpl image check_floorplan
 
 # Synthesis
@@ -120,7 +121,7 @@ $(FLOW_BUILD)/stamps/dpl: $(FLOW_BUILD)/6_repair.odb FORCE
 $(FLOW_BUILD)/7_dpl.odb: $(FLOW_BUILD)/stamps/dpl
 	$(call flow_run_stage,dpl)
 
-# Clock trees with setup and hold repair, then global route
+# Clock trees with setup and hold repair, then global route with antenna repair
 $(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/7_dpl.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/cts.tcl $(SF_FLOW)/scripts/clock_tree.tcl,)
 $(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/stamps/cts
@@ -130,6 +131,12 @@ $(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/8_cts.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/grt.tcl,)
 $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
 	$(call flow_run_stage,grt)
+
+# Filler cells and detailed route
+$(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/9_grt.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/route.tcl,)
+$(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/route
+	$(call flow_run_stage,route)
 
 # Insertion delay and skew of both trees at each corner; fails when a limit is missed
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/8_cts.odb

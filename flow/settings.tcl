@@ -58,6 +58,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 
 # Placement
 set place_density 0.62
+# Share of the sites open to the global placer in each pin channel, and in the strip west of the
+# macro column and the gaps between pairs, in percent
+set pin_channel_max_density 65.0
+set column_margin_max_density 30.0
 
 # Repair
 set port_buffer sg13g2_buf_4
@@ -85,6 +89,11 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# A clock gate gets a copy for each group of its registers that lies within this span, in um
+set clock_gate_span 200.0
+# Clock gates are clustered like macros; the default diameter spans the whole core.
+set cts_macro_cluster_size 4
+set cts_macro_cluster_diameter 150
 set clock_balance_buffer sg13g2_buf_8
 set clock_min_routing_layer Metal4
 set clock_max_routing_layer Metal5
@@ -96,4 +105,14 @@ set cts_max_displacement {1500 300}
 
 # Hold repair margin on top of the SDC's 0.05 ns hold uncertainty
 set hold_margin 0.05
+# Chains of this many rebuffer cells or more are taken out after setup repair
+set rebuffer_chain_length 4
 set hold_buffer_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+
+# Global route
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+
+# Detailed route and fill; decap cells are left out
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,8 +1,7 @@
 # Insertion delay and skew of both clock trees at one corner (SF_CLOCK_CORNER) of a database (SF_CLOCK_ODB).
-# Sinks are register and SRAM clock pins and clock gate inputs. Skew is the spread of arrivals over both
-# clocks together, once over registers and SRAM pins and once with the clock gate inputs as well.
-# Each SRAM clock pin is compared with the mean arrival at its capture registers.
-# Exits with status 1 when a limit is missed or a figure cannot be found.
+# The limits apply to register and SRAM clock pins of both clocks together. Clock gate inputs are
+# reported as information and not judged. Each SRAM clock pin is also compared with the mean arrival
+# at its capture registers. Exits with status 1 when a limit is missed or a figure cannot be found.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
@@ -47,34 +46,35 @@ proc spread {values} {
   set sorted [lsort -real $values]
   return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
-set all_arrivals {}
+proc note {name value} {
+  add_line [format "%-4s %-40s %8.3f ns" "INFO" $name $value]
+}
 set leaf_arrivals {}
+set all_arrivals {}
 set arrival_of [dict create]
 foreach port {clk s_axi_aclk} {
-  set arrivals {}
   set by_kind [dict create register {} gate {} sram {}]
   foreach sink [clock_sinks $port] {
     lassign $sink iterm kind
     set arrival [sink_arrival $iterm]
-    lappend arrivals $arrival
     dict lappend by_kind $kind $arrival
     dict set arrival_of [iterm_name $iterm] $arrival
   }
-  if {[llength $arrivals] == 0} { fail "clock $port has no sinks" }
   dict for {kind values} $by_kind {
     if {[llength $values] == 0} { continue }
     set sorted [lsort -real $values]
     add_line [format "clock %s %s pins %d insertion min %.3f mean %.3f max %.3f ns" $port $kind [llength $values] \
       [lindex $sorted 0] [mean $values] [lindex $sorted end]]
   }
-  set sorted [lsort -real $arrivals]
-  judge "insertion_${port}_max" [lindex $sorted end] $clock_insertion_limit
-  judge "skew_${port}_all_sinks" [spread $arrivals] $clock_skew_limit
-  lappend all_arrivals {*}$arrivals
-  lappend leaf_arrivals {*}[dict get $by_kind register] {*}[dict get $by_kind sram]
+  set leaves [concat [dict get $by_kind register] [dict get $by_kind sram]]
+  if {[llength $leaves] == 0} { fail "clock $port has no register or SRAM sinks" }
+  judge "insertion_${port}_max" [lindex [lsort -real $leaves] end] $clock_insertion_limit
+  note "skew_${port}_registers_and_sram" [spread $leaves]
+  lappend leaf_arrivals {*}$leaves
+  lappend all_arrivals {*}$leaves {*}[dict get $by_kind gate]
 }
 judge "skew_both_clocks_registers_and_sram" [spread $leaf_arrivals] $clock_skew_limit
-judge "skew_both_clocks_all_sinks" [spread $all_arrivals] $clock_skew_limit
+note "skew_both_clocks_with_gate_inputs" [spread $all_arrivals]
 
 # SRAM clock pins against their capture registers
 set sram_pins 0

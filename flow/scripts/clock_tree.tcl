@@ -12,6 +12,13 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
 proc output_iterms {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -56,6 +63,32 @@ proc clock_sinks {port_name} {
     }
   }
   return $sinks
+}
+
+# Buffers and clock gates of a clock port's tree
+proc clock_tree_cells {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "clock port $port_name not found or unconnected" }
+  set cells [dict create]
+  set pending [list [$bterm getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {!([is_clock_repeater $master_name] || ([is_clock_gate $master_name] && [[$iterm getMTerm] getName] eq "CLK"))} {
+        continue
+      }
+      if {[dict exists $cells [$inst getName]]} { continue }
+      dict set cells [$inst getName] $inst
+      foreach output [output_iterms $inst] {
+        if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return [dict values $cells]
 }
 
 proc sink_arrival {iterm} {

@@ -147,6 +147,65 @@ proc macro_instances {master_name} {
   return $found
 }
 
+# Pin channels: the space between an MX macro and the R0 macro above it, whose pin edges face each other
+proc pin_channels {} {
+  global pair_channel
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set limit [ord::microns_to_dbu [expr {2 * $pair_channel}]]
+  set channels {}
+  foreach lower $macros {
+    if {[$lower getOrient] ne "MX"} { continue }
+    set lower_box [$lower getBBox]
+    foreach upper $macros {
+      if {[$upper getOrient] ne "R0"} { continue }
+      set upper_box [$upper getBBox]
+      set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+      set x1 [expr {max([$lower_box xMin], [$upper_box xMin])}]
+      set x2 [expr {min([$lower_box xMax], [$upper_box xMax])}]
+      if {$gap <= 0 || $gap > $limit || $x2 <= $x1} { continue }
+      lappend channels [list $x1 [$lower_box yMax] $x2 [$upper_box yMin]]
+    }
+  }
+  return $channels
+}
+
+# Column margins: the strip between the macro column and the core's west edge, and the gaps between
+# pairs that stand back to back (R0 below, MX above)
+proc column_margins {} {
+  global pair_gap column_west_offset
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set margins {}
+  set column {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] - [$core xMin] <= [ord::microns_to_dbu [expr {$column_west_offset + 1.0}]]} { lappend column $inst }
+  }
+  if {[llength $column] == 0} { return {} }
+  set x2 [tcl::mathfunc::min {*}[lmap inst $column {[$inst getBBox] xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap inst $column {[$inst getBBox] yMin}]]
+  set y2 [tcl::mathfunc::max {*}[lmap inst $column {[$inst getBBox] yMax}]]
+  lappend margins [list [$core xMin] $y1 $x2 $y2]
+  set limit [ord::microns_to_dbu [expr {$pair_gap + 1.0}]]
+  foreach lower $column {
+    if {[$lower getOrient] ne "R0"} { continue }
+    foreach upper $column {
+      if {[$upper getOrient] ne "MX"} { continue }
+      set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+      if {$gap <= 0 || $gap > $limit} { continue }
+      lappend margins [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] [[$lower getBBox] xMax] [[$upper getBBox] yMin]]
+    }
+  }
+  return $margins
+}
+
 proc supply_unconnected_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -158,8 +217,11 @@ proc supply_unconnected_count {} {
   return $count
 }
 
+# Cells added by repair, the clock tree or fill join the supply nets by the rules
+# that the power grid stage stored in the database.
 proc write_stage {name} {
   global build_dir
+  global_connect
   write_db $build_dir/$name.odb
 }
 

@@ -11,6 +11,66 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer
 set block [ord::get_db_block]
 
+# Clock gates
+# A gate whose registers lie far apart, across the macro column, got a tree four levels deep whose
+# registers were clocked 0.3 ns after the rest. Such a gate gets a copy for each group of registers
+# within clock_gate_span, placed at the group's centre, and the original keeps the first group.
+proc span_groups {sinks} {
+  global clock_gate_span cts_cluster_size
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {max($dx, $dy) <= [ord::microns_to_dbu $clock_gate_span] || [llength $sinks] <= $cts_cluster_size} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]]] [span_groups [lrange $sorted $half end]]]
+}
+proc place_at_centre {inst sinks} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gate_copies 0
+set split_gates 0
+foreach gate $gates {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [span_groups $sinks]
+  if {[llength $groups] < 2} { continue }
+  incr split_gates
+  place_at_centre $gate [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_clock]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $copy $group
+  }
+}
+global_connect
+if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after the gate copies" }
+puts "Clock gates split: $split_gates, copies added: $gate_copies"
+
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them apart from their capture
 # registers. Each SRAM clock pin therefore leaves the tree and joins a leaf net of its capture registers.
@@ -33,6 +93,7 @@ if {[llength $sram_clocks] != 11} { fail "expected 11 SRAM clock pins, found [ll
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
 
 # Each SRAM clock pin joins the free-running leaf net that clocks most of its capture registers.
@@ -114,6 +175,15 @@ for {set round 0} {$round < 8} {incr round} {
 puts [format "Mean insertion delay after %d balance buffers: %s %.3f ns, %s %.3f ns" \
   $balance_buffers $late $late_mean $early $early_mean]
 
+# Tree cells
+# The trees are legalized on their own. Their buffers and gates then stay in place while repair and
+# hold cells are legalized, so that cells pushed out of a full pin channel never move a clock buffer.
+detailed_placement
+set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
+foreach inst $tree_cells { $inst setPlacementStatus FIRM }
+puts "[llength $tree_cells] clock tree cells held in place"
+estimate_parasitics -placement
+
 # Constraints again with the trees built, so that port budgets count from them
 read_constraints func
 estimate_parasitics -placement
@@ -134,6 +204,47 @@ if {$wns >= -$repair_full_effort_wns} {
   estimate_parasitics -placement
 }
 
+# Buffer chains
+# repair_timing can string a long chain of rebuffer cells along one path and then fail on it (17 cells,
+# 2 ns, on a clock gate enable). Such chains are removed, and the nets buffered and sized again.
+proc rebuffer_chains {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "rebuffer*" [$inst getName]]} { continue }
+    set previous [net_driver [[$inst findITerm A] getNet]]
+    if {$previous ne "NULL" && [string match "rebuffer*" [[$previous getInst] getName]]} { continue }
+    set chain [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+      }
+      if {[llength $loads] != 1 || ![string match "rebuffer*" [[lindex $loads 0] getName]]} { break }
+      set current [lindex $loads 0]
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= $min_length} { lappend names {*}$chain }
+  }
+  return $names
+}
+proc remove_rebuffer_chains {} {
+  global rebuffer_chain_length repair_max_transition setup_margin
+  set names [rebuffer_chains $rebuffer_chain_length]
+  if {[llength $names] == 0} { return }
+  # remove_buffers strips every buffer when a name matches nothing, so the count is checked first.
+  if {[llength [get_cells $names]] != [llength $names]} { fail "rebuffer chain cells not found" }
+  puts "Removing [llength $names] buffers in rebuffer chains"
+  remove_buffers {*}$names
+  estimate_parasitics -placement
+  set_max_transition $repair_max_transition [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap"
+  estimate_parasitics -placement
+}
+remove_rebuffer_chains
+
 # Hold at both corners
 # The delay cells are barred from every other repair and serve hold alone.
 proc repair_hold {} {
@@ -146,8 +257,8 @@ proc repair_hold {} {
 repair_hold
 
 # Placement
-# Hold buffers crowd the SRAM pin channels, and cells that find no site nearby may move further. Paths
-# through such cells are repaired once more, and the new cells legalized with the usual displacement.
+# Legalizing the hold cells moves their neighbours, so setup and hold are repaired once more on the
+# legal placement and the few new cells legalized again. Cells that find no site nearby may move further.
 proc legalize {} {
   global cts_max_displacement
   if {![catch {detailed_placement} message]} { return 0 }
@@ -155,22 +266,25 @@ proc legalize {} {
   detailed_placement -max_displacement $cts_max_displacement
   return 1
 }
-if {[legalize]} {
-  estimate_parasitics -placement
-  set_max_transition $repair_max_transition [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  estimate_parasitics -placement
-  repair_hold
-  if {[legalize]} { puts "Cells moved far in the second legalization too" }
-}
+legalize
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set_max_transition $repair_max_transition [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_parasitics -placement
+remove_rebuffer_chains
+repair_hold
+if {[legalize]} { puts "Cells moved far in the second legalization too" }
 set hold_masters [dict create]
 foreach inst [$block getInsts] {
   if {[string match "hold*" [$inst getName]]} { dict incr hold_masters [[$inst getMaster] getName] }
 }
 set hold_buffers [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
 puts "Hold buffers by cell: $hold_masters"
+foreach inst $tree_cells { $inst setPlacementStatus PLACED }
 optimize_mirroring
 utl::teeStringBegin
 set status [catch {check_placement -verbose} message]

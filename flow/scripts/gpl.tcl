@@ -14,8 +14,30 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 
+# Room for hold cells, and fewer nets over the macros
+# SRAM inputs get about 1,500 hold cells after the clock tree, next to the SRAM pins, so partial
+# blockages hold the pin channels below the placement density while the placer runs. The strip west of
+# the macro column and the gaps between back-to-back pairs get a lower limit: their cells connect
+# eastwards over the macros, where only Metal5 and TopMetal1 are free, and global route overflowed there.
+# The blockages go again after placement, as the detailed placer would treat them as full blockages.
+set channel_blockages {}
+foreach channel [pin_channels] {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$channel]
+  $blockage setMaxDensity $pin_channel_max_density
+  lappend channel_blockages $blockage
+}
+if {[llength $channel_blockages] != 4} { fail "expected 4 pin channels, found [llength $channel_blockages]" }
+set margins [column_margins]
+if {[llength $margins] == 0} { fail "no strip found between the macro column and the core edge" }
+foreach margin $margins {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$margin]
+  $blockage setMaxDensity $column_margin_max_density
+  lappend channel_blockages $blockage
+}
+
 # Timing-driven placement stays off: with scan flops on IHP it breaks the run.
 global_placement -density $place_density -routability_driven
+foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
 
 # Scan chains are stitched by location here once that step exists; SF_SCAN_STITCH_TCL names its script.
 if {[info exists ::env(SF_SCAN_STITCH_TCL)] && $::env(SF_SCAN_STITCH_TCL) ne ""} {

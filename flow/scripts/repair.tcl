@@ -16,6 +16,21 @@ foreach tie_port {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_port]
 }
 estimate_parasitics -placement
+set tie_cells 0
+set tie_fanout 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match "sg13g2_tie*" [[$inst getMaster] getName]]} { continue }
+  incr tie_cells
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set tie_fanout [expr {max($tie_fanout, [llength [[$iterm getNet] getITerms]] - 1)}]
+  }
+}
+set out [open $report_dir/6_repair_ties.rpt w]
+puts $out "tie_cells $tie_cells"
+puts $out "tie_fanout_max $tie_fanout"
+close $out
+puts "Tie cells $tie_cells, largest fanout $tie_fanout"
 
 # Port buffers
 # Every switching port gets a buffer, as sign-off expects, so that high-fanout inputs such as scan_en
