@@ -57,3 +57,23 @@ mode func, hold at slow and fast. Area is standard-cell area.
      - not routed
      - 47,173
      - 829,007
+   * - `Clock tree and global route 1 <cts_grt_01.rst>`_, clock tree
+     - 1a0dad4
+     - clock tree
+     - -0.198
+     - -0.667
+     - +0.061 / +0.042
+     - 
+     - not routed
+     - 52,367
+     - 
+   * - `Clock tree and global route 1 <cts_grt_01.rst>`_, global route
+     - 1a0dad4
+     - global route
+     - -2.713
+     - -36.3
+     - -1.088 / -1.180
+     - 0
+     - not routed
+     - 52,474
+     - 986,304

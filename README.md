@@ -21,26 +21,32 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 ## Targets and results
 
 The block is **not signed off**. Placed timing meets the clock at the slow
-corner. The clock tree misses setup, insertion delay and skew, global routing
-overflows, and routing, GDS and the full sign-off run are open. The figures
-below come from commit 939acda unless a row says otherwise.
+corner, and the clock trees meet their insertion and skew limits. After the
+clock tree setup misses by 0.2 ns, and at global route (no overflow) setup
+misses by 2.7 ns and hold by 1.1 ns. Detailed routing, GDS, the hand-off views
+and the full sign-off run are open. Figures come from commit 1a0dad4 unless a
+row says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, after placement | WNS no worse than -0.42 ns | +0.001 ns, TNS 0 | [placement run 2](runs/place_02.rst), repeated by run 3 (commit f0f86ab) |
-| Core clock after the clock tree | WNS >= 0 | -0.959 ns | [placement run 2](runs/place_02.rst) |
-| Hold with 50 ps, slow and fast | >= 0 | +0.033 ns, +0.038 ns | clock tree of run 2 |
-| Insertion delay | at most 2.7 ns | 2.905 ns (slow) | clock tree of run 2 |
-| Skew, registers and SRAM clock pins of both clocks | at most 0.6 ns | 0.758 ns (slow), 0.462 ns (fast) | clock tree of run 2 |
+| Core clock at slow, 1.08 V, 125 C, after placement | WNS no worse than -0.42 ns | +0.053 ns, TNS 0 | [clock tree and global route 1](runs/cts_grt_01.rst) |
+| Core clock after the clock tree, slow | WNS >= 0 | -0.198 ns, TNS -0.667 ns | same run |
+| Core clock at global route, slow | WNS >= 0 | -2.713 ns | same run |
+| Hold with 50 ps, slow and fast, after the clock tree | >= 0 | +0.061 ns, +0.042 ns | same run |
+| Hold at global route, slow and fast | >= 0 | -1.088 ns, -1.180 ns | same run |
+| Insertion delay, slow | at most 2.7 ns | 2.262 ns (clk), 2.143 ns (s_axi_aclk) | `make clock_report` on the clock tree |
+| Skew, registers and SRAM clock pins of both clocks | at most 0.6 ns | 0.401 ns slow, 0.213 ns fast | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | at most 0.087 ns | same |
+| Global route | no overflow | 0, no antenna violation | same run |
 | Events through merge and match | at least 750 per 1,000 cycles | 750 | bench `workload`, commit c9f4908 |
 | Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | bench `flush_burst`, commit c9f4908 |
 | Retirement to `defect_valid` | at most 14 cycles | 13 | bench `coexpiry`, commit c9f4908 |
 | Bench, coverage, mutants | sign-off bars | pass, 27 of 30 and 19 of 20 mutants caught | `signoff run --only lock,design,bench,coverage,mutants`, commit c9f4908 |
+| Gate-level simulation, equivalence, structure, crossings | sign-off bars | pass on the placed database | `signoff run --only gatesim,equiv,structure,crossings`, commit f0f86ab |
 | Outline | 1.5:1, 52% starting utilization | 2,329.44 x 1,553.58 um core (die 2,360.16 x 1,583.82 um), 52.0% | placement run 3, commit f0f86ab |
-| Placed cells | about 31,000 (corrected to about 47,000) | 47,173 (44,729 before the tie nets were split) | placement run 3, commit f0f86ab |
-| Global route | no overflow | 33,746 | clock tree of run 2 |
+| Placed cells | about 31,000 (corrected to about 47,000) | 47,202 before the tree, 52,474 at global route | same run |
+| Floorplan, keep-out, padding, reserved tracks, trunk layers | project checks | pass on the placed and global-routed databases | `check_floorplan`, `make check-layout` |
 | Static IR drop | at most 2% per rail | not measured | |
-| Clock trunks, padding, reserved tracks, keep-out | on the routed database | not routed | |
 
 The planned size of 31,000 cells does not hold. At QUEUE_ENTRIES 12 the first
 synthesis gave 44,269 cells, with about 1,800 cells for each queue entry where
