@@ -42,7 +42,8 @@ row says otherwise.
 | Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | bench `flush_burst`, commit c9f4908 |
 | Retirement to `defect_valid` | at most 14 cycles | 13 | bench `coexpiry`, commit c9f4908 |
 | Bench, coverage, mutants | sign-off bars | pass, 27 of 30 and 19 of 20 mutants caught | `signoff run --only lock,design,bench,coverage,mutants`, commit c9f4908 |
-| Gate-level simulation, equivalence, structure, crossings | sign-off bars | pass on the placed database | `signoff run --only gatesim,equiv,structure,crossings`, commit f0f86ab |
+| Gate-level simulation, equivalence, RTL comparison | sign-off bars | pass on the placed database | `signoff run --only gatesim,equiv,rtl`, commit f0f86ab |
+| Structure, crossings, grid, placement, macros | sign-off bars | pass on the global-routed database | `signoff run --only structure,crossings,grid,placement,macros`, commit 1a0dad4 |
 | Outline | 1.5:1, 52% starting utilization | 2,329.44 x 1,553.58 um core (die 2,360.16 x 1,583.82 um), 52.0% | placement run 3, commit f0f86ab |
 | Placed cells | about 31,000 (corrected to about 47,000) | 47,202 before the tree, 52,474 at global route | same run |
 | Floorplan, keep-out, padding, reserved tracks, trunk layers | project checks | pass on the placed and global-routed databases | `check_floorplan`, `make check-layout` |
