@@ -49,6 +49,15 @@ row says otherwise.
 | Floorplan, keep-out, padding, reserved tracks, trunk layers | project checks | pass on the placed and global-routed databases | `check_floorplan`, `make check-layout` |
 | Static IR drop | at most 2% per rail | not measured | |
 
+Closed so far: the specification and review, the RTL with its bench,
+coverage and mutants, the constraints, placement timing, the clock trees'
+insertion delay and skew, global routing without overflow, the scan chains,
+and the floorplan and layout checks. Open: timing at global route (hold from
+the SRAM clock wiring, setup from weak drivers on long nets), detailed
+routing, fill, GDS, the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
+power and static IR drop, DRC and LVS, and the full sign-off run in both
+modes. The RTL is not yet declared frozen.
+
 The planned size of 31,000 cells does not hold. At QUEUE_ENTRIES 12 the first
 synthesis gave 44,269 cells, with about 1,800 cells for each queue entry where
 the plan assumed 800, and a sizer of about 13,000 cells. QUEUE_ENTRIES is set
@@ -71,10 +80,13 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `.ci/run` | The landing checks (the project's test command) |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | The twelve bench runs on the RTL |
-| `make place` | Synthesis, floorplan, scan, power grid, placement, repair, detailed placement |
+| `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement |
+| `make cts`, `make grt`, `make route` | Clock trees with hold repair, global route with antenna repair, fill and detailed route |
+| `make clock_report` | Insertion delay and skew of both clocks at the slow and fast corners |
+| `make picture` | A picture of a database for runs/ |
 | `make scan-sim`, `make x-sim` | Scan shift and four-state reset simulations of the netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on a database |
-| `make signoff` | The full sign-off run |
+| `make signoff` | The sign-off command on the current databases (it does not yet rebuild to GDS, because routing is open) |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
