@@ -77,3 +77,13 @@ mode func, hold at slow and fast. Area is standard-cell area.
      - not routed
      - 52,474
      - 986,304
+   * - `Detailed route 1 <route_01.rst>`_ (unfinished)
+     - 1a0dad4
+     - detailed route, iteration 5
+     - 
+     - 
+     - 
+     - 0
+     - 580 router violations
+     - 
+     - 
