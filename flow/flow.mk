@@ -46,7 +46,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt route image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt route final gds views image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -123,12 +123,12 @@ $(FLOW_BUILD)/7_dpl.odb: $(FLOW_BUILD)/stamps/dpl
 
 # Clock trees with setup and hold repair, then global route with antenna repair
 $(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/7_dpl.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/cts.tcl $(SF_FLOW)/scripts/clock_tree.tcl,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/cts.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
 $(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call flow_run_stage,cts)
 
 $(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/8_cts.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/grt.tcl,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/grt.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
 $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
 	$(call flow_run_stage,grt)
 
@@ -138,18 +138,63 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/9_grt.odb FORCE
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call flow_run_stage,route)
 
-# Insertion delay and skew of both trees at each corner; fails when a limit is missed
-CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/8_cts.odb
+# Final database, DEF and netlist, then the GDS streamed by KLayout with the cell and SRAM layouts merged
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/10_route.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/final.tcl,)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final
+	$(call flow_run_stage,final)
+
+FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+FLOW_GDS_LEFS := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM_DIR)/lef/$(m).lef)
+FLOW_GDS_INPUTS := $(FLOW_PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(FLOW_SRAM_MASTERS),$(FLOW_SRAM_DIR)/gds/$(m).gds)
+# The SRAM layouts hold a few empty placeholder cells of their own.
+FLOW_GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	@rm -f $@
+	@# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written beside it.
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_GDS_LEFS) --reference-dir $(FLOW_BUILD) \
+	  --map-files $(FLOW_PLATFORM_DIR)/sg13g2.map > $(FLOW_BUILD)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=scatter_fusion \
+	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(FLOW_GDS_INPUTS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@if grep -q "WARNING.*via\|ERROR" $(FLOW_BUILD)/logs/gds.log; then grep "WARNING.*via\|ERROR" $(FLOW_BUILD)/logs/gds.log | head; rm -f $@; exit 1; fi
+	@test -s $@ || { echo "no GDS written"; exit 1; }
+
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+# Hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each corner, one session a corner
+views: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(FLOW_BUILD)/logs
+	@for corner in slow typ fast; do \
+	  $(FLOW_STAGE_ENV) SF_VIEW_CORNER=$$corner openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/views.tcl \
+	    > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  test -s $(FLOW_BUILD)/views/scatter_fusion_$$corner.lib || { echo "no Liberty view at $$corner"; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/scatter_fusion.gds
+	@ls -l $(FLOW_BUILD)/views
+
+# Insertion delay and skew of both trees at each corner and mode; fails when a limit is missed.
+# On the routed database the arrivals come from its extracted parasitics.
+CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
+CLOCK_REPORT_SPEF ?= $(if $(filter %final.odb %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route.spef,)
 clock_report: $(CLOCK_REPORT_ODB)
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
-	@status=0; for corner in slow fast; do \
-	  $(FLOW_STAGE_ENV) SF_CLOCK_ODB=$(CLOCK_REPORT_ODB) SF_CLOCK_CORNER=$$corner \
-	    SF_CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_$$corner.rpt \
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  sdc=$(SF_FLOW)/sdc/scatter_fusion.sdc; [ $$mode = shift ] && sdc=$(SF_FLOW)/sdc/scatter_fusion_shift.sdc; \
+	  $(FLOW_STAGE_ENV) SF_SDC_FUNC=$$sdc SF_CLOCK_ODB=$(CLOCK_REPORT_ODB) SF_CLOCK_SPEF=$(CLOCK_REPORT_SPEF) \
+	    SF_CLOCK_CORNER=$$corner SF_CLOCK_MODE=$$mode SF_CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_$${mode}_$$corner.rpt \
 	    openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/clock_report.tcl \
-	    > $(FLOW_BUILD)/logs/clock_report_$$corner.log 2>&1 || status=1; \
-	  if [ -s $(FLOW_BUILD)/reports/clock_$$corner.rpt ]; then cat $(FLOW_BUILD)/reports/clock_$$corner.rpt; \
-	  else tail -n 5 $(FLOW_BUILD)/logs/clock_report_$$corner.log; status=1; fi; \
-	done; exit $$status
+	    > $(FLOW_BUILD)/logs/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	  if [ -s $(FLOW_BUILD)/reports/clock_$${mode}_$$corner.rpt ]; then cat $(FLOW_BUILD)/reports/clock_$${mode}_$$corner.rpt; \
+	  else tail -n 5 $(FLOW_BUILD)/logs/clock_report_$${mode}_$$corner.log; status=1; fi; \
+	done; done; exit $$status
 
 # Placement picture
 $(FLOW_BUILD)/stamps/image: $(FLOW_BUILD)/7_dpl.odb FORCE
@@ -188,13 +233,13 @@ ci-floorplan: check_floorplan flow_check_test
 SF_SCAN_STITCH_TCL ?= $(SF_FLOW)/scripts/stitch.tcl
 export SF_SCAN_STITCH_TCL
 DFT_BUILD := $(SF_ROOT)/build/dft
-DFT_ODB ?= $(FLOW_BUILD)/7_dpl.odb
+DFT_ODB ?= $(FLOW_BUILD)/final.odb
 DFT_CHAIN_REPORT ?= $(FLOW_BUILD)/reports/5_gpl_scan_chains.rpt
 DFT_NETLIST := $(DFT_BUILD)/netlist/stitched.v
 DFT_SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 XSIM_NETLISTS ?= $(DFT_SYNTH_NETLIST) $(DFT_NETLIST)
-# The clock trunk rule needs a database after the clock tree.
-CHECK_LAYOUT_ODB ?= $(FLOW_BUILD)/8_cts.odb
+# The checks read the routed database unless told otherwise.
+CHECK_LAYOUT_ODB ?= $(FLOW_BUILD)/final.odb
 
 .PHONY: scan-sim x-sim check-layout dft-test
 
@@ -205,7 +250,8 @@ $(FLOW_BUILD)/5_gpl.odb: $(FLOW_BUILD)/stamps/stitch
 $(DFT_NETLIST): $(DFT_ODB)
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	echo "read_db $<; write_verilog $@" | openroad -no_init -threads 1 -exit > $(DFT_BUILD)/netlist/write.log 2>&1
+	echo "read_db $<; write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $@" \
+	  | openroad -no_init -threads 1 -exit > $(DFT_BUILD)/netlist/write.log 2>&1
 	@test -s $@ || { tail -n 20 $(DFT_BUILD)/netlist/write.log; echo "no netlist written from $<"; exit 1; }
 
 # Scan shift on every chain, scan_mode and scan_en at 1

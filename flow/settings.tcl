@@ -110,9 +110,21 @@ set rebuffer_chain_length 4
 set hold_buffer_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 
 # Global route
+# Capacity held back from the global router on each layer, for the detailed router.
+# With 0.5 on Metal3 and 0.15 above, the router took 29 rounds to clear about 1,000 overflow over the
+# matching queue, and those rounds sent clock nets on detours of three to four times their length
+# (0.9 ns of wire delay, 1.2 ns of hold). With Metal4 and above left whole it took 3 rounds, and no
+# clock net has more than 0.09 ns of wire delay.
+set grt_adjustment_metal2 0.65
+set grt_adjustment_metal3 0.4
+set grt_adjustment_upper 0.0
+# Setup margin of the repair from global-route parasitics
+set grt_setup_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
 
 # Detailed route and fill; decap cells are left out
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Rounds of diode insertion and rerouting for antennas that the detailed router leaves
+set route_antenna_rounds 2

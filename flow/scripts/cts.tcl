@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair with the trees built
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 load_stage $build_dir/7_dpl.odb
 read_constraints func
 apply_dont_use
@@ -204,68 +205,12 @@ if {$wns >= -$repair_full_effort_wns} {
   estimate_parasitics -placement
 }
 
-# Buffer chains
-# repair_timing can string a long chain of rebuffer cells along one path and then fail on it (17 cells,
-# 2 ns, on a clock gate enable). Such chains are removed, and the nets buffered and sized again.
-proc rebuffer_chains {min_length} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "rebuffer*" [$inst getName]]} { continue }
-    set previous [net_driver [[$inst findITerm A] getNet]]
-    if {$previous ne "NULL" && [string match "rebuffer*" [[$previous getInst] getName]]} { continue }
-    set chain [list [$inst getName]]
-    set current $inst
-    while {1} {
-      set loads {}
-      foreach iterm [[[$current findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-      }
-      if {[llength $loads] != 1 || ![string match "rebuffer*" [[lindex $loads 0] getName]]} { break }
-      set current [lindex $loads 0]
-      lappend chain [$current getName]
-    }
-    if {[llength $chain] >= $min_length} { lappend names {*}$chain }
-  }
-  return $names
-}
-proc remove_rebuffer_chains {} {
-  global rebuffer_chain_length repair_max_transition setup_margin
-  set names [rebuffer_chains $rebuffer_chain_length]
-  if {[llength $names] == 0} { return }
-  # remove_buffers strips every buffer when a name matches nothing, so the count is checked first.
-  if {[llength [get_cells $names]] != [llength $names]} { fail "rebuffer chain cells not found" }
-  puts "Removing [llength $names] buffers in rebuffer chains"
-  remove_buffers {*}$names
-  estimate_parasitics -placement
-  set_max_transition $repair_max_transition [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap"
-  estimate_parasitics -placement
-}
 remove_rebuffer_chains
 
-# Hold at both corners
-# The delay cells are barred from every other repair and serve hold alone.
-proc repair_hold {} {
-  global hold_buffer_cells hold_margin
-  unset_dont_use $hold_buffer_cells
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-  apply_dont_use
-  estimate_parasitics -placement
-}
 repair_hold
 
 # Placement
-# Legalizing the hold cells moves their neighbours, so setup and hold are repaired once more on the
-# legal placement and the few new cells legalized again. Cells that find no site nearby may move further.
-proc legalize {} {
-  global cts_max_displacement
-  if {![catch {detailed_placement} message]} { return 0 }
-  puts "Detailed placement: $message. Placing again with a displacement of $cts_max_displacement"
-  detailed_placement -max_displacement $cts_max_displacement
-  return 1
-}
+# Setup and hold are repaired once more on the legal placement and the few new cells legalized again.
 legalize
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -4,6 +4,8 @@ load_stage $build_dir/9_grt.odb
 set ::clock_tree_built 1
 read_constraints func
 set_layer_parasitics
+apply_padding
+set block [ord::get_db_block]
 
 # Filler cells
 # Placed ahead of the router, fillers route clean on this kit; decap cells are never used.
@@ -18,16 +20,46 @@ if {$status} { fail "check_placement: $message" }
 # Routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer
-detailed_route -output_drc $report_dir/10_route_drc.rpt -verbose 1
-if {![file exists $report_dir/10_route_drc.rpt]} { fail "the router wrote no violation report" }
-set drc_count 0
-set drc [open $report_dir/10_route_drc.rpt]
-foreach line [split [read $drc] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} { incr drc_count }
+# Violations after routing, from the router's report, or from its last iteration's count when it wrote none
+proc route_and_count {report} {
+  file delete -force $report
+  utl::teeStringBegin
+  detailed_route -output_drc $report -save_guide_updates -verbose 1
+  set text [utl::teeStringEnd]
+  set logged [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {[llength $logged] == 0} { fail "no violation count in the router's output" }
+  set last [lindex $logged end]
+  if {![file exists $report]} {
+    if {$last != 0} { fail "the router counted $last violations but wrote no report" }
+    return 0
+  }
+  set count 0
+  set drc [open $report]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $drc
+  return $count
 }
-close $drc
+set drc_count [route_and_count $report_dir/10_route_drc.rpt]
 check_antennas -report_file $report_dir/10_route_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
+
+# Antennas left by the detailed router
+# Fillers make room for the diodes, the changed nets are routed again, and fill goes back in.
+set antenna_rounds 0
+while {$antenna_nets > 0 && $antenna_rounds < $route_antenna_rounds} {
+  incr antenna_rounds
+  puts "Antenna round $antenna_rounds: $antenna_nets nets"
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  filler_placement $filler_cells
+  global_connect
+  set drc_count [route_and_count $report_dir/10_route_drc.rpt]
+  check_antennas -report_file $report_dir/10_route_antennas.rpt
+  set antenna_nets [ant::antenna_violation_count]
+}
+if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after routing" }
 write_stage 10_route
 
 # Timing from extracted parasitics at both corners
@@ -40,11 +72,20 @@ define_path_groups
 set out [open $report_dir/10_route.rpt w]
 puts $out "drc_violations $drc_count"
 puts $out "antenna_violating_nets $antenna_nets"
+puts $out "antenna_rounds $antenna_rounds"
 foreach corner {slow fast} {
   puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
   puts $out [format "setup_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -max]]
   puts $out [format "hold_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -min]]
+  puts $out [format "hold_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -min]]
 }
 close $out
+report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/10_route_paths.rpt
+report_checks -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end \
+  -digits 3 > $report_dir/10_route_groups.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -digits 3 > $report_dir/10_route_hold.rpt
 report_stage_area $report_dir/10_route_area.rpt
 if {$drc_count > 0} { puts "FLOW-WARNING: $drc_count routing violations, see $report_dir/10_route_drc.rpt" }
+if {$antenna_nets > 0} { puts "FLOW-WARNING: $antenna_nets nets break the antenna rules, see $report_dir/10_route_antennas.rpt" }
