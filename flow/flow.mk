@@ -46,7 +46,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt route final gds views image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt route eco final gds views image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -138,8 +138,14 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/9_grt.odb FORCE
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call flow_run_stage,route)
 
+# Timing ECO on the routed block from its extracted parasitics
+$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/10_route.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/eco.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/stamps/eco
+	$(call flow_run_stage,eco)
+
 # Final database, DEF and netlist, then the GDS streamed by KLayout with the cell and SRAM layouts merged
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/10_route.odb FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/11_eco.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/final.tcl,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final
 	$(call flow_run_stage,final)
@@ -163,9 +169,11 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(FLOW_GDS_INPUTS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1; }
-	@if grep -q "WARNING.*via\|ERROR" $(FLOW_BUILD)/logs/gds.log; then grep "WARNING.*via\|ERROR" $(FLOW_BUILD)/logs/gds.log | head; rm -f $@; exit 1; fi
+	@# A via that KLayout cannot find is only a warning, and the GDS would lose it.
+	@if grep -qi "warning.*via\|error" $(FLOW_BUILD)/logs/gds.log; then grep -i "warning.*via\|error" $(FLOW_BUILD)/logs/gds.log | head; rm -f $@; exit 1; fi
 	@test -s $@ || { echo "no GDS written"; exit 1; }
 
+eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -183,7 +191,7 @@ views: $(FLOW_BUILD)/final.gds
 # Insertion delay and skew of both trees at each corner and mode; fails when a limit is missed.
 # On the routed database the arrivals come from its extracted parasitics.
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
-CLOCK_REPORT_SPEF ?= $(if $(filter %final.odb %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route.spef,)
+CLOCK_REPORT_SPEF ?= $(if $(filter %final.odb %11_eco.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/11_eco.spef,$(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route.spef,))
 clock_report: $(CLOCK_REPORT_ODB)
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 	@status=0; for mode in func shift; do for corner in slow typ fast; do \

@@ -1,15 +1,23 @@
-# Insertion delay and skew of both clock trees at one corner (SF_CLOCK_CORNER) of a database (SF_CLOCK_ODB).
-# The limits apply to register and SRAM clock pins of both clocks together. Clock gate inputs are
-# reported as information and not judged. Each SRAM clock pin is also compared with the mean arrival
+# Insertion delay and skew of both clock trees at one corner (SF_CLOCK_CORNER) and mode (SF_CLOCK_MODE) of a
+# database (SF_CLOCK_ODB), with extracted parasitics from SF_CLOCK_SPEF when it is set, else placement estimates.
+# The limits apply to register and SRAM clock pins of both clocks together, and the skew limit again
+# with the clock gates' inputs among the sinks. Each SRAM clock pin is also compared with the mean arrival
 # at its capture registers. Exits with status 1 when a limit is missed or a figure cannot be found.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 set corner $::env(SF_CLOCK_CORNER)
+set mode $::env(SF_CLOCK_MODE)
 set odb $::env(SF_CLOCK_ODB)
+set spef [expr {[info exists ::env(SF_CLOCK_SPEF)] ? $::env(SF_CLOCK_SPEF) : ""}]
 set report $::env(SF_CLOCK_REPORT)
 if {![file exists $odb]} { fail "no database $odb" }
-array set liberty_suffix {slow {stdcell_slow_1p08V_125C slow_1p08V_125C} fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
+if {$spef ne "" && ![file exists $spef]} { fail "no parasitics $spef" }
+array set liberty_suffix {
+  slow {stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
 if {![info exists liberty_suffix($corner)]} { fail "unknown corner $corner" }
 lassign $liberty_suffix($corner) cell_suffix sram_suffix
 
@@ -21,10 +29,14 @@ foreach master $sram_masters {
 }
 read_db $odb
 set ::clock_tree_built 1
-read_constraints func
-set_layer_parasitics
-set_wire_rc -clock -layers [list $clock_min_routing_layer $clock_max_routing_layer]
-estimate_parasitics -placement
+read_constraints $mode
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  set_layer_parasitics
+  set_wire_rc -clock -layers [list $clock_min_routing_layer $clock_max_routing_layer]
+  estimate_parasitics -placement
+}
 
 set lines {}
 set failures 0
@@ -41,7 +53,9 @@ proc judge {name value limit} {
 }
 
 add_line "corner $corner"
+add_line "mode $mode"
 add_line "database $odb"
+add_line "parasitics [expr {$spef eq {} ? {placement estimate} : $spef}]"
 proc spread {values} {
   set sorted [lsort -real $values]
   return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
@@ -74,7 +88,7 @@ foreach port {clk s_axi_aclk} {
   lappend all_arrivals {*}$leaves {*}[dict get $by_kind gate]
 }
 judge "skew_both_clocks_registers_and_sram" [spread $leaf_arrivals] $clock_skew_limit
-note "skew_both_clocks_with_gate_inputs" [spread $all_arrivals]
+judge "skew_both_clocks_with_gate_inputs" [spread $all_arrivals] $clock_skew_limit
 
 # SRAM clock pins against their capture registers
 set sram_pins 0
@@ -104,6 +118,6 @@ puts $out [join $lines "\n"]
 puts $out "failures $failures"
 close $out
 if {$failures > 0} {
-  puts "FLOW-ERROR: $failures clock tree limits missed at corner $corner, see $report"
+  puts "FLOW-ERROR: $failures clock tree limits missed at corner $corner in mode $mode, see $report"
   exit 1
 }

@@ -1,0 +1,127 @@
+# Timing ECO on the routed block: setup and hold repair from extracted parasitics, then the changed
+# nets routed again. Cells that exist are not resized or moved except where repair touches them.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
+
+# Margins of this stage, and the bound on setup repair passes
+set eco_setup_margin 0.03
+set eco_hold_margin 0.05
+set eco_setup_passes 5
+
+load_stage $build_dir/10_route.odb
+set ::clock_tree_built 1
+read_constraints func
+apply_dont_use
+apply_padding
+set_layer_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_routing_layer-$clock_max_routing_layer
+set block [ord::get_db_block]
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/10_route.spef }
+define_path_groups
+
+proc timing_line {} {
+  return [format "setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+}
+set before [timing_line]
+puts "Before the ECO: $before"
+
+# Cell snapshot, to find what repair changes
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} { continue }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin}]
+set changed_cells {}
+if {$eco_needed} {
+  set old_state [cell_state]
+  set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
+  remove_fillers
+  global_route -start_incremental
+  # Setup first, then hold, each with the margins of this stage
+  if {$setup_wns < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
+  }
+  unset_dont_use $hold_buffer_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  apply_dont_use
+  # Only new and resized cells move: the rest are locked while they are legalized.
+  set new_state [cell_state]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} { continue }
+    if {[dict exists $old_state $name] && [lindex [dict get $old_state $name] 0] eq [lindex [dict get $new_state $name] 0]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  }
+  set final_state [cell_state]
+  # Nets of every new, removed, resized or moved cell lose their wires and are routed again.
+  set touched [dict create]
+  dict for {name state} $final_state {
+    if {![dict exists $old_state $name] || [dict get $old_state $name] ne $state} {
+      lappend changed_cells $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+      }
+    }
+  }
+  dict for {name state} $old_state {
+    if {![dict exists $final_state $name]} { lappend changed_cells $name }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/11_eco_drc.rpt -save_guide_updates -verbose 1
+  filler_placement $filler_cells
+}
+global_connect
+if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after the ECO" }
+utl::teeStringBegin
+set status [catch {check_placement -verbose} message]
+set text [utl::teeStringEnd]
+if {$status} { fail "check_placement: $message" }
+check_antennas -report_file $report_dir/11_eco_antennas.rpt
+set antenna_nets [ant::antenna_violation_count]
+write_stage 11_eco
+
+# Timing from a fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/11_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco.spef }
+set out [open $report_dir/11_eco.rpt w]
+puts $out "eco_run $eco_needed"
+puts $out "changed_cells [llength $changed_cells]"
+puts $out "antenna_violating_nets $antenna_nets"
+foreach corner {slow fast} {
+  puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
+  puts $out [format "setup_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -max]]
+  puts $out [format "hold_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -min]]
+  puts $out [format "hold_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -min]]
+}
+close $out
+puts "Before the ECO: $before"
+puts "After the ECO:  [timing_line]"
+report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/11_eco_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -digits 3 > $report_dir/11_eco_hold.rpt
+report_stage_area $report_dir/11_eco_area.rpt
