@@ -296,3 +296,9 @@ face-to-face pairs with 80 um pin channels, the calibration SRAM in the
 north-east corner facing south, and the two FIFO SRAMs face to face against
 the east edge above the 200 x 200 um keep-out at the south-east corner. The
 floorplan and flow sections of the design plan give the grid, layers and pins.
+
+Signal wires use Metal2 to TopMetal1, and clock nets above their leaves use
+Metal4 and Metal5 only. TopMetal1 carries the power straps and the block's
+supply pins and is the only layer on which signals cross the macro column
+upright. Metal4 over the SRAMs is blocked for routing. TopMetal2 is left to
+the chip.

@@ -5,6 +5,8 @@ SF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SF_FLOW := $(SF_ROOT)/flow
 FLOW_BUILD := $(SF_ROOT)/build/flow
 THREADS ?= 8
+# The detailed router's result depends on its thread count, which is pinned here.
+ROUTE_THREADS ?= 12
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
@@ -40,7 +42,8 @@ define flow_run_stage
 	@rm -f $@
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	if ! $(FLOW_STAGE_ENV) openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	if ! $(FLOW_STAGE_ENV) SF_THREADS=$(or $(2),$(THREADS)) openroad -no_init -threads $(or $(2),$(THREADS)) -exit \
+	  $(SF_FLOW)/scripts/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
 	  tail -n 20 $(FLOW_BUILD)/logs/$(1).log; echo "stage $(1) failed, log $(FLOW_BUILD)/logs/$(1).log"; exit 1; fi; \
 	test -f $@ || { echo "stage $(1) wrote no $@"; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
@@ -136,13 +139,13 @@ $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
 $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/9_grt.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/route.tcl,)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/route
-	$(call flow_run_stage,route)
+	$(call flow_run_stage,route,$(ROUTE_THREADS))
 
 # Timing ECO on the routed block from its extracted parasitics
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/10_route.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/eco.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call flow_run_stage,eco)
+	$(call flow_run_stage,eco,$(ROUTE_THREADS))
 
 # Final database, DEF and netlist, then the GDS streamed by KLayout with the cell and SRAM layouts merged
 $(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/11_eco.odb FORCE

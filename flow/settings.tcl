@@ -49,6 +49,8 @@ set reserved_track_step 3
 set reserved_track_layer Metal5
 
 # Routing layers
+# Signal wires may use TopMetal1 between its power straps. It is the only layer that crosses the
+# macro column upright: with Metal5 as the top layer, global route kept 1,092 overflow around the column.
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
@@ -126,5 +128,8 @@ set antenna_ratio_margin 10
 
 # Detailed route and fill; decap cells are left out
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Last optimization iteration of the detailed router. Runs of this block fell to about 500
+# violations by the ninth iteration and then by about 20 an iteration, at 8 to 14 minutes each.
+set route_end_iteration 9
 # Rounds of diode insertion and rerouting for antennas that the detailed router leaves
 set route_antenna_rounds 2

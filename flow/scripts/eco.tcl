@@ -4,10 +4,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 
-# Margins of this stage, and the bound on setup repair passes
+# Margins of this stage, the bound on setup repair passes, and the router's last iteration. The ECO
+# runs when the routed block misses setup or hold, and repairs with these margins. The router stops
+# early because its later iterations work on the whole block's remaining violations.
 set eco_setup_margin 0.03
 set eco_hold_margin 0.05
 set eco_setup_passes 5
+set eco_route_end_iteration 3
 
 load_stage $build_dir/10_route.odb
 set ::clock_tree_built 1
@@ -41,7 +44,7 @@ proc cell_state {} {
 
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin}]
+set eco_needed [expr {$setup_wns < 0.0 || $hold_wns < 0.0}]
 set changed_cells {}
 if {$eco_needed} {
   set old_state [cell_state]
@@ -49,7 +52,7 @@ if {$eco_needed} {
   remove_fillers
   global_route -start_incremental
   # Setup first, then hold, each with the margins of this stage
-  if {$setup_wns < $eco_setup_margin} {
+  if {$setup_wns < 0.0} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
   }
   unset_dont_use $hold_buffer_cells
@@ -89,8 +92,27 @@ if {$eco_needed} {
   }
   puts "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/11_eco_drc.rpt -save_guide_updates -verbose 1
+  file delete -force $report_dir/11_eco_drc.rpt
+  utl::teeStringBegin
+  detailed_route -output_drc $report_dir/11_eco_drc.rpt -droute_end_iter $eco_route_end_iteration -save_guide_updates -verbose 1
+  set text [utl::teeStringEnd]
+  set logged [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {[llength $logged] == 0} { fail "no violation count in the router's output" }
+  set drc_count [lindex $logged end]
+  if {[file exists $report_dir/11_eco_drc.rpt]} {
+    set drc_count [regexp -all -line {^\s*violation type:} [read [set drc [open $report_dir/11_eco_drc.rpt]]]]
+    close $drc
+  } elseif {$drc_count != 0} {
+    fail "the router counted $drc_count violations but wrote no report"
+  }
   filler_placement $filler_cells
+} else {
+  # Without an ECO the route stage's count stands.
+  if {![file exists $report_dir/10_route.rpt]} { fail "no route stage report" }
+  set route_report [open $report_dir/10_route.rpt]
+  set route_text [read $route_report]
+  close $route_report
+  if {![regexp -line {^drc_violations (\d+)} $route_text -> drc_count]} { fail "no violation count in the route stage report" }
 }
 global_connect
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after the ECO" }
@@ -110,6 +132,7 @@ foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco.spef }
 set out [open $report_dir/11_eco.rpt w]
 puts $out "eco_run $eco_needed"
 puts $out "changed_cells [llength $changed_cells]"
+puts $out "drc_violations $drc_count"
 puts $out "antenna_violating_nets $antenna_nets"
 foreach corner {slow fast} {
   puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]

@@ -12,6 +12,17 @@ set_layer_parasitics
 set_wire_rc -clock -layers [list $clock_min_routing_layer $clock_max_routing_layer]
 set block [ord::get_db_block]
 
+# Metal4 over the SRAMs
+# The SRAMs leave gaps between their Metal4 obstructions. The global router gives the macros no Metal4
+# capacity, but the detailed router stepped into the gaps near the macro edges and shorted about 130
+# wires to the SRAMs' VDD! and VSS! pins there. Metal4 over each SRAM is blocked for both routers.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # The router applies the clock range to nets from the root to the last buffer level; leaf nets take the signal range.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer

@@ -24,7 +24,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 proc route_and_count {report} {
   file delete -force $report
   utl::teeStringBegin
-  detailed_route -output_drc $report -save_guide_updates -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
   set text [utl::teeStringEnd]
   set logged [regexp -all -inline {Number of violations = (\d+)} $text]
   if {[llength $logged] == 0} { fail "no violation count in the router's output" }

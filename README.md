@@ -81,12 +81,14 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | The twelve bench runs on the RTL |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement |
-| `make cts`, `make grt`, `make route` | Clock trees with hold repair, global route with antenna repair, fill and detailed route |
-| `make clock_report` | Insertion delay and skew of both clocks at the slow and fast corners |
+| `make cts`, `make grt`, `make route` | Clock trees with hold repair, global route with repair from its parasitics and antenna repair, fill and detailed route |
+| `make eco` | Timing ECO on the routed block from its extracted parasitics |
+| `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views (GDS, LEF, netlist, SDC, Liberty and SPEF at slow, typical and fast) under build/flow/views |
+| `make clock_report` | Insertion delay and skew of both clocks at the slow, typical and fast corners in both modes, from extracted parasitics on the routed block |
 | `make picture` | A picture of a database for runs/ |
-| `make scan-sim`, `make x-sim` | Scan shift and four-state reset simulations of the netlist |
-| `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on a database |
-| `make signoff` | The sign-off command on the current databases (it does not yet rebuild to GDS, because routing is open) |
+| `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
+| `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above; fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
