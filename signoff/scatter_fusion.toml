@@ -55,7 +55,7 @@ extra_rules = false
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[allow]]
 what = "constant_output"

@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 
 # Margins of this stage, the bound on setup repair passes, and the router's last iteration. The ECO
-# runs when the routed block misses setup or hold, and repairs with these margins. The router stops
-# early because its later iterations work on the whole block's remaining violations.
-set eco_setup_margin 0.03
+# runs when the routed block misses hold or comes within the setup margin. The setup margin covers
+# sign-off's slow corner, which times the same extraction with 12% more capacitance (0.35 ns worse
+# on a trial route). The router stops early because its later iterations work on the whole block's
+# remaining violations.
+set eco_setup_margin 0.35
 set eco_hold_margin 0.05
 set eco_setup_passes 5
 set eco_route_end_iteration 3
@@ -44,16 +46,19 @@ proc cell_state {} {
 
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-set eco_needed [expr {$setup_wns < 0.0 || $hold_wns < 0.0}]
+set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < 0.0}]
 set changed_cells {}
 if {$eco_needed} {
   set old_state [cell_state]
   set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
   remove_fillers
   global_route -start_incremental
-  # Setup first, then hold, each with the margins of this stage
-  if {$setup_wns < 0.0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
+  # Setup first, by sizing and pin swaps only, then hold, each with the margins of this stage.
+  # With the incremental global route open, rebuffering stops with RSZ-0074 on trees it cannot
+  # rebuild from the routes.
+  if {$setup_wns < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
+      -sequence "sizeup,swap"
   }
   unset_dont_use $hold_buffer_cells
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations

@@ -21,10 +21,10 @@ if {$status} { fail "check_placement: $message" }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer
 # Violations after routing, from the router's report, or from its last iteration's count when it wrote none
-proc route_and_count {report} {
+proc route_and_count {report end_iteration} {
   file delete -force $report
   utl::teeStringBegin
-  detailed_route -output_drc $report -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $end_iteration -save_guide_updates -verbose 1
   set text [utl::teeStringEnd]
   set logged [regexp -all -inline {Number of violations = (\d+)} $text]
   if {[llength $logged] == 0} { fail "no violation count in the router's output" }
@@ -41,12 +41,13 @@ proc route_and_count {report} {
   close $drc
   return $count
 }
-set drc_count [route_and_count $report_dir/10_route_drc.rpt]
+set drc_count [route_and_count $report_dir/10_route_drc.rpt $route_end_iteration]
 check_antennas -report_file $report_dir/10_route_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
 
 # Antennas left by the detailed router
-# Fillers make room for the diodes, the changed nets are routed again, and fill goes back in.
+# Fillers make room for the diodes, the changed nets are routed again, and fill goes back in. These
+# router runs stop early, since their later iterations would work on the whole block's violations.
 set antenna_rounds 0
 while {$antenna_nets > 0 && $antenna_rounds < $route_antenna_rounds} {
   incr antenna_rounds
@@ -55,7 +56,7 @@ while {$antenna_nets > 0 && $antenna_rounds < $route_antenna_rounds} {
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   filler_placement $filler_cells
   global_connect
-  set drc_count [route_and_count $report_dir/10_route_drc.rpt]
+  set drc_count [route_and_count $report_dir/10_route_drc.rpt 2]
   check_antennas -report_file $report_dir/10_route_antennas.rpt
   set antenna_nets [ant::antenna_violation_count]
 }
