@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scatter_fusion.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture
+.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture routed-picture
 
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -48,3 +48,10 @@ picture:
 	mkdir -p build/picture
 	openroad -no_init -exit -python scripts/layout_picture.py dump $(PICTURE_ODB) build/picture/boxes.txt
 	$(PYTHON_EXE) scripts/layout_picture.py render build/picture/boxes.txt build/picture/layout.png
+
+# Picture of the routed block from its GDS, for runs/
+PICTURE_GDS ?= build/flow/final.gds
+routed-picture: $(PICTURE_GDS)
+	mkdir -p build/picture
+	klayout -zz -rd gds=$(PICTURE_GDS) -rd out=build/picture/routed.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r scripts/gds_picture.py
