@@ -53,5 +53,5 @@ picture:
 PICTURE_GDS ?= build/flow/final.gds
 routed-picture: $(PICTURE_GDS)
 	mkdir -p build/picture
-	klayout -zz -rd gds=$(PICTURE_GDS) -rd out=build/picture/routed.png \
+	klayout -zz -rd gds=$(PICTURE_GDS) -rd out=build/picture/routed.png -rd width=900 \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r scripts/gds_picture.py

@@ -87,3 +87,44 @@ mode func, hold at slow and fast. Area is standard-cell area.
      - 580 router violations
      - 
      - 
+   * - `Global route 2 <grt_02.rst>`_
+     - fab629a
+     - global route
+     - -0.247
+     - -1.42
+     - +0.099 / +0.037
+     - 0
+     - not routed
+     - 52,667
+     - 989,612
+   * - `Detailed route 2 <route_02.rst>`_ (stopped)
+     - bea545d
+     - detailed route, iteration 11
+     - 
+     - 
+     - 
+     - 0
+     - 474 router violations
+     - 
+     - 
+   * - `Detailed route 3 <route_03.rst>`_
+     - 4ac7133
+     - detailed route, ten iterations, two antenna rounds
+     - -0.695
+     - -15.7
+     - +0.068 / +0.005
+     - 0
+     - 461 before the antenna rounds, 1,587 after
+     - 52,715
+     - 989,873
+   * - `Timing ECO 1 <eco_01.rst>`_
+     - 4f95697
+     - routed ECO
+     - -0.402
+     - -2.40
+     - +0.070 / +0.014
+     - 0
+     - 645 router violations
+     - 52,791
+     - 991,753
+
