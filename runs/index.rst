@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are at the slow corner in
-mode func, hold at slow and fast. Area is standard-cell area.
+mode func, hold at slow and fast. Area is standard-cell area. Routed rows take
+their timing from the stage's nominal extraction, the sign-off row from the
+sign-off command, which times the slow corner with 12% more capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,16 @@ mode func, hold at slow and fast. Area is standard-cell area.
      - +0.070 / +0.014
      - 0
      - 645 router violations
+     - 52,791
+     - 991,753
+   * - `Sign-off run 1 <signoff_01.rst>`_
+     - 4f95697
+     - GDS, full sign-off run
+     - -0.788
+     - -15.3
+     - +0.070 / +0.022
+     - 0
+     - 642 router, 74 DRC markers
      - 52,791
      - 991,753
 
