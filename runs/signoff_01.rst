@@ -13,7 +13,12 @@ Verdict::
     antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt,
     levels, faults, record
 
-With signoff/pending as committed after this run, every failure is listed.
+With signoff/pending as committed after this run, every failure is listed. A
+second run on the same databases with that list and runs/signoff.csv ended::
+
+    SIGNOFF OPEN scatter_fusion (not signed off): 24 passed; open: routing,
+    antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt,
+    levels, faults
 
 Figures::
 

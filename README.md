@@ -59,6 +59,9 @@ Figures come from the flow of commit 4f95697 and its sign-off run
 | Placed cells | about 31,000 (corrected to about 47,000) | 52,791 placed (991,753 um2, 62.6% of the core with the macros); 37,956 synthesized | `signoff run`, placement |
 
 The run and its reports are recorded in [the sign-off record](runs/signoff_01.rst).
+Run again on the same databases with the pending list, the command ends with
+`SIGNOFF OPEN scatter_fusion (not signed off): 24 passed; open: routing,
+antenna, drc, lvs, slack, electrical`.
 Of the sign-off checks, lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners,
 parasitics, clocks, sdc, constrained, exceptions and the goals pass. Routing,
