@@ -1,8 +1,13 @@
 # Block settings for the placement stages
 
-# Outline
+# Outline, fixed at RTL freeze
+# The freeze netlist has 608,953 um2 of standard cells and 1,272,765 um2 of SRAMs. At 52% and 1.5:1
+# that gives a core of 2,329.44 x 1,553.58 um on the site and row grid (0.48 x 3.78 um). The floorplan
+# stage reports the utilization of each new netlist against this outline.
 set core_utilization 0.52
 set core_aspect 1.5
+set core_width 2329.44
+set core_height 1553.58
 set die_margin_x 15.36
 set die_margin_y 15.12
 
@@ -59,7 +64,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
   sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd*}
 
 # Placement
-set place_density 0.62
+# At a target density of 0.62 the matching queue was packed while the south of the core stayed nearly
+# empty, and the detailed router left 173 Metal2 and Metal3 markers over the queue.
+set place_density 0.55
 # Share of the sites open to the global placer in each pin channel, and in the strip west of the
 # macro column and the gaps between pairs, in percent
 set pin_channel_max_density 65.0
@@ -91,8 +98,6 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
-# A clock gate gets a copy for each group of its registers that lies within this span, in um
-set clock_gate_span 200.0
 # Clock gates are clustered like macros; the default diameter spans the whole core.
 set cts_macro_cluster_size 4
 set cts_macro_cluster_diameter 150
@@ -120,16 +125,21 @@ set hold_buffer_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4
 set grt_adjustment_metal2 0.65
 set grt_adjustment_metal3 0.4
 set grt_adjustment_upper 0.0
-# Setup margin of the repair from global-route parasitics
-set grt_setup_margin 0.05
+# Setup margin of the repair from global-route parasitics. The estimates carry sign-off's slow-corner
+# capacitance; the margin covers detours and coupling that the detailed route adds.
+set grt_setup_margin 0.3
+# Metal4 blocked this far beyond each SRAM's outline, in um
+set macro_metal4_halo 1.0
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
 
 # Detailed route and fill; decap cells are left out
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Last optimization iteration of the detailed router. Runs of this block fell to about 500
-# violations by the ninth iteration and then by about 20 an iteration, at 8 to 14 minutes each.
-set route_end_iteration 9
-# Rounds of diode insertion and rerouting for antennas that the detailed router leaves
-set route_antenna_rounds 2
+# Detailed router iterations. The first call runs to route_end_iteration; runs of this block fell to
+# about 500 markers by the ninth iteration and then by about 20 an iteration. Further calls of
+# route_more_iterations follow while each removes at least route_min_gain of the markers.
+set route_end_iteration 20
+set route_more_iterations 8
+set route_min_gain 0.1
+set route_max_calls 3

@@ -239,7 +239,10 @@ def main():
     spans = sorted({(s.yMin(), s.yMax()) for name in ("VDD", "VSS") if block.findNet(name)
                     for sw in block.findNet(name).getSWires() for s in sw.getWires()
                     if not s.isVia() and s.getTechLayer().getName() == layer.getName()})
-    track_ys = list(block.findTrackGrid(layer).getGridY())
+    # The routing tracks on Metal5 lie midway between free tracks, so the reservation is checked
+    # against the cell grid's track pitch from the die's origin, as the floorplan made the tracks.
+    pitch = round(number(settings, "track_pitch_y") * dbu)
+    track_ys = list(range(pitch, die.yMax(), pitch))
     half = layer.getWidth() // 2
     spacing = layer.getSpacing()
     obstructed = {}

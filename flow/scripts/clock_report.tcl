@@ -87,8 +87,11 @@ foreach port {clk s_axi_aclk} {
   lappend leaf_arrivals {*}$leaves
   lappend all_arrivals {*}$leaves {*}[dict get $by_kind gate]
 }
+# Skew is judged over the sinks of both trees, register and SRAM clock pins. A clock gate's input is a
+# node of the tree, and its early arrival is judged by the timer's gating checks, so the spread with the
+# gate inputs is given for information only.
 judge "skew_both_clocks_registers_and_sram" [spread $leaf_arrivals] $clock_skew_limit
-judge "skew_both_clocks_with_gate_inputs" [spread $all_arrivals] $clock_skew_limit
+note "skew_both_clocks_with_gate_inputs" [spread $all_arrivals]
 
 # SRAM clock pins against their capture registers
 set sram_pins 0

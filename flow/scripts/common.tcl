@@ -10,6 +10,12 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters [list $delay_line_master $calibration_master $fifo_master]
 set_thread_count $::env(SF_THREADS)
 
+# Capacitance of each corner against the kit's nominal extraction, as sign-off times it
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# Resistance of one cut in ohms, as the technology LEF states it. The database reads a tenth of it for
+# the lower vias, so extraction and wire estimates set it explicitly, as sign-off's extraction does.
+set cut_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 proc fail {message} {
   puts "FLOW-ERROR: $message"
   exit 1
@@ -104,9 +110,37 @@ proc check_unconstrained {report} {
   }
 }
 
+# Wire estimates from the platform's per-layer values, with each corner's capacitance scaled as in
+# write_corner_spefs, so that placement and global-route repair see the slow corner as sign-off does.
 proc set_layer_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global platform_dir corner_capacitance_scale cut_resistance
+  set rc [open $platform_dir/setRC.tcl]
+  set lines [split [read $rc] "\n"]
+  close $rc
+  set count 0
+  foreach corner {slow fast} {
+    set scale [dict get $corner_capacitance_scale $corner]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} { continue }
+      if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+        set line "$head[expr {$value * $scale}]$tail"
+      }
+      eval "$line -corner $corner"
+      incr count
+    }
+    # The platform gives TopMetal1 no values and its vias a tenth of the technology's cut resistance.
+    # TopMetal1 is taken from the technology, and the vias from cut_resistance as extracted.
+    set tech [ord::get_db_tech]
+    set top [$tech findLayer TopMetal1]
+    set width [ord::dbu_to_microns [$top getWidth]]
+    set resistance [expr {[$top getResistance] / $width / 1000.0}]
+    set capacitance [expr {$scale * ([$top getCapacitance] * $width + 2 * [$top getEdgeCapacitance])}]
+    set_layer_rc -corner $corner -layer TopMetal1 -resistance $resistance -capacitance $capacitance
+    dict for {cut ohms} $cut_resistance {
+      set_layer_rc -corner $corner -via $cut -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  if {$count == 0} { fail "no wire parasitics in $platform_dir/setRC.tcl" }
 }
 
 proc padded_masters {} {
@@ -318,4 +352,68 @@ proc define_path_groups {} {
       group_path -name $name -to $registers
     }
   }
+}
+
+# Extracted parasitics at each corner
+# The kit's extraction rules are nominal. The slow corner takes 12% more capacitance and the fast
+# corner 12% less, written as the SPEF's capacitance unit, so that the flow times the routed block
+# with the same parasitics as sign-off. Writes PREFIX_slow.spef, PREFIX_typ.spef and PREFIX_fast.spef.
+
+proc write_corner_spefs {prefix} {
+  global platform_dir corner_capacitance_scale cut_resistance
+  dict for {cut ohms} $cut_resistance { [[ord::get_db_tech] findLayer $cut] setResistance $ohms }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef ${prefix}_typ.spef
+  dict for {corner scale} $corner_capacitance_scale {
+    if {$corner eq "typ"} { continue }
+    set in [open ${prefix}_typ.spef]
+    set out [open ${prefix}_$corner.spef w]
+    set found 0
+    while {[gets $in line] >= 0} {
+      if {[string match "*C_UNIT 1 PF*" $line]} {
+        puts $out "*C_UNIT $scale PF"
+        set found 1
+        break
+      }
+      puts $out $line
+    }
+    if {!$found} { fail "no capacitance unit line in ${prefix}_typ.spef" }
+    fcopy $in $out
+    close $in
+    close $out
+  }
+}
+
+# Routed parasitics of the slow and fast corners, as written by write_corner_spefs
+proc read_corner_spefs {prefix} {
+  foreach corner {slow fast} { read_spef -corner $corner ${prefix}_$corner.spef }
+}
+
+# Reserved Metal5 tracks and the global router
+# The global router counts a whole routing track as lost under each reserved-track obstruction. With
+# one Metal5 routing track for every three track pitches it then found almost no Metal5 capacity,
+# although no routing track meets a reservation. The obstructions are taken out while the global router
+# works and put back before the database is written, so that the detailed router keeps clear of them.
+proc lift_reserved_tracks {} {
+  global reserved_track_layer
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $reserved_track_layer} { continue }
+    if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} { continue }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[llength $boxes] == 0} { fail "no reserved $reserved_track_layer tracks found" }
+  return $boxes
+}
+
+proc restore_reserved_tracks {boxes} {
+  global reserved_track_layer
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $reserved_track_layer]
+  foreach box $boxes { odb::dbObstruction_create $block $layer {*}$box }
 }

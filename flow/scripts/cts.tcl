@@ -13,16 +13,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set block [ord::get_db_block]
 
 # Clock gates
-# A gate whose registers lie far apart, across the macro column, got a tree four levels deep whose
-# registers were clocked 0.3 ns after the rest. Such a gate gets a copy for each group of registers
-# within clock_gate_span, placed at the group's centre, and the original keeps the first group.
+# A gate with a buffer tree below it is clocked that tree's delay before its registers, and its enable
+# loses the same time (0.5 ns on the worst gating checks of the first routed block). Each gate therefore
+# gets a copy for every group of at most cts_cluster_size registers, placed at the group's centre, so
+# that it drives its registers directly. The original keeps the first group.
 proc span_groups {sinks} {
-  global clock_gate_span cts_cluster_size
+  global cts_cluster_size
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
   set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
   set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {max($dx, $dy) <= [ord::microns_to_dbu $clock_gate_span] || [llength $sinks] <= $cts_cluster_size} {
+  if {[llength $sinks] <= $cts_cluster_size} {
     return [list $sinks]
   }
   set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]

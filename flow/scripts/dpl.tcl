@@ -46,4 +46,5 @@ report_design_area
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+lift_reserved_tracks
 global_route -allow_congestion -congestion_report_file $report_dir/7_dpl_congestion.rpt -verbose

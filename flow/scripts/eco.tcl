@@ -1,18 +1,17 @@
-# Timing ECO on the routed block: setup and hold repair from extracted parasitics, then the changed
-# nets routed again. Cells that exist are not resized or moved except where repair touches them.
+# ECO on the routed block: capacitance, setup, hold and antenna repair from extracted parasitics, then
+# the nets of every changed or moved cell routed again. Clock tree cells stay where they are.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 
-# Margins of this stage, the bound on setup repair passes, and the router's last iteration. The ECO
-# runs when the routed block misses hold or comes within the setup margin. The setup margin covers
-# sign-off's slow corner, which times the same extraction with 12% more capacitance (0.35 ns worse
-# on a trial route). The router stops early because its later iterations work on the whole block's
-# remaining violations.
-set eco_setup_margin 0.35
+# Margins of this stage, the bound on setup repair passes, and the router's iterations. The routed block
+# is timed with the same corner parasitics as sign-off, so the margins cover only the change that the
+# ECO's own rerouting makes. The router stops early because its later iterations work on the whole
+# block's remaining markers.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-set eco_setup_passes 5
-set eco_route_end_iteration 3
+set eco_setup_passes 10
+set eco_route_end_iteration 6
 
 load_stage $build_dir/10_route.odb
 set ::clock_tree_built 1
@@ -23,7 +22,9 @@ set_layer_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer
 set block [ord::get_db_block]
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/10_route.spef }
+
+# Extracted parasitics of the routed block at each corner
+read_corner_spefs $build_dir/10_route
 define_path_groups
 
 proc timing_line {} {
@@ -46,36 +47,42 @@ proc cell_state {} {
 
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < 0.0}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+check_antennas -report_file $report_dir/11_eco_antennas_before.rpt
+set antenna_before [ant::antenna_violation_count]
+puts "Electrical violations $electrical, antenna nets $antenna_before"
+set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $electrical > 0 || $antenna_before > 0}]
 set changed_cells {}
 if {$eco_needed} {
   set old_state [cell_state]
-  set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
   remove_fillers
+  set reserved_boxes [lift_reserved_tracks]
   global_route -start_incremental
-  # Setup first, by sizing and pin swaps only, then hold, each with the margins of this stage.
-  # With the incremental global route open, rebuffering stops with RSZ-0074 on trees it cannot
-  # rebuild from the routes.
-  if {$setup_wns < $eco_setup_margin} {
+
+  # Capacitance and slew, then setup, then hold, each with the margins of this stage
+  set_max_transition $repair_max_transition [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  # Rebuffering is left out of the setup moves. It rebuilds a net's tree from the stored global routes,
+  # and on the routed block it stopped with RSZ-0074 at a net whose guides did not reach all its pins.
+  # Load splitting, cloning, sizing and pin swaps remain, and repair_design above buffers as it needs.
+  if {[sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
-      -sequence "sizeup,swap"
+      -sequence "unbuffer,sizeup,swap,clone,split"
   }
   unset_dont_use $hold_buffer_cells
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
   apply_dont_use
-  # Only new and resized cells move: the rest are locked while they are legalized.
-  set new_state [cell_state]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} { continue }
-    if {[dict exists $old_state $name] && [lindex [dict get $old_state $name] 0] eq [lindex [dict get $new_state $name] 0]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
+
+  # Antennas that the router left, with diodes only
+  if {$antenna_before > 0} {
+    repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
   }
+
+  # Legalization with the padding; any cell that moves is routed again, neighbours included.
+  set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
+  foreach inst $tree_cells { $inst setPlacementStatus FIRM }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-  }
+  foreach inst $tree_cells { $inst setPlacementStatus PLACED }
   set final_state [cell_state]
   # Nets of every new, removed, resized or moved cell lose their wires and are routed again.
   set touched [dict create]
@@ -97,6 +104,7 @@ if {$eco_needed} {
   }
   puts "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets to route again"
   global_route -end_incremental
+  restore_reserved_tracks $reserved_boxes
   file delete -force $report_dir/11_eco_drc.rpt
   utl::teeStringBegin
   detailed_route -output_drc $report_dir/11_eco_drc.rpt -droute_end_iter $eco_route_end_iteration -save_guide_updates -verbose 1
@@ -121,26 +129,20 @@ if {$eco_needed} {
 }
 global_connect
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after the ECO" }
-# Legality, with padding misses counted. Resized cells whose locked neighbours leave them no padded
-# site are reported and left for the layout check, since moving the neighbours would reroute far more.
+# Legality, padding included
 utl::teeStringBegin
 set status [catch {check_placement -verbose} message]
 set text [utl::teeStringEnd]
 set padding_misses 0
 regexp {Padding check failed \((\d+)\)} $text -> padding_misses
-# Every other check's warning counts as a failure. DPL-0033 is the summary error of any failed check.
-set other_failures [expr {[regexp -all -line {^\[(WARNING|ERROR) DPL-\d+\]} $text] - [regexp -all -line {^\[WARNING DPL-0011\]} $text] - [regexp -all -line {^\[ERROR DPL-0033\]} $text]}]
-if {$status && ($padding_misses == 0 || $other_failures > 0)} { fail "check_placement: $message" }
-if {$padding_misses > 0} { puts "FLOW-WARNING: $padding_misses cells miss their padding after the ECO" }
+if {$status} { fail "check_placement: $message" }
 check_antennas -report_file $report_dir/11_eco_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
 write_stage 11_eco
 
-# Timing from a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/11_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/11_eco.spef }
+# Timing from a fresh extraction at each corner
+write_corner_spefs $build_dir/11_eco
+read_corner_spefs $build_dir/11_eco
 set out [open $report_dir/11_eco.rpt w]
 puts $out "eco_run $eco_needed"
 puts $out "changed_cells [llength $changed_cells]"

@@ -17,11 +17,17 @@ proc master_size {master_name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Outline from the synthesized area
+# Outline fixed at RTL freeze, with the utilization that this netlist gives it
 lassign [report_stage_area $report_dir/2_floorplan_synth_area.rpt] std_count std_area macro_count macro_area
-set core_area [expr {($std_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] 0 $row_height]
-set core_width [snap [expr {$core_area / $core_height}] 0 $site_width]
+set derived_area [expr {($std_area + $macro_area) / $core_utilization}]
+set derived_height [snap [expr {sqrt($derived_area / $core_aspect)}] 0 $row_height]
+set derived_width [snap [expr {$derived_area / $derived_height}] 0 $site_width]
+puts [format "Outline from this netlist at %.0f%%: %.2f x %.2f um; fixed outline %.2f x %.2f um at %.1f%%" \
+  [expr {100 * $core_utilization}] $derived_width $derived_height $core_width $core_height \
+  [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
+if {abs(fmod($core_height + 1e-6, $row_height)) > 1e-3 || abs(fmod($core_width + 1e-6, $site_width)) > 1e-3} {
+  fail "fixed core outline $core_width x $core_height is off the site and row grid"
+}
 set core_llx $die_margin_x
 set core_lly $die_margin_y
 set core_urx [expr {$core_llx + $core_width}]

@@ -36,8 +36,52 @@ foreach margin $margins {
 }
 
 # Timing-driven placement stays off: with scan flops on IHP it breaks the run.
+set reserved_boxes [lift_reserved_tracks]
 global_placement -density $place_density -routability_driven
+restore_reserved_tracks $reserved_boxes
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+
+# SRAM read data capture at the pin edge
+# The placer pulled DOUT capture registers up to 300 um along the channel towards their loads, and the
+# DOUT wires then exceeded the macros' 64 fF output limit. Each capture register goes in front of its
+# own DOUT pin, in one of three rows next to the halo, and the detailed placer legalizes it there.
+set capture_rows 3
+set moved_captures 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set macro_box [$inst getBBox]
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $iterm]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $outputs] {
+    lassign $entry pin_x iterm
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set row [expr {$index % $capture_rows}]
+    incr index
+    set pins_up [expr {$pin_y - [$macro_box yMin] > [$macro_box yMax] - $pin_y}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} { continue }
+      set register [$load getInst]
+      if {[$register findITerm CLK] eq "NULL"} { continue }
+      set width [[$register getMaster] getWidth]
+      set height [[$register getMaster] getHeight]
+      set x [expr {$pin_x - $width / 2}]
+      if {$pins_up} {
+        set y [expr {[$macro_box yMax] + [ord::microns_to_dbu $macro_halo] + $row * $height}]
+      } else {
+        set y [expr {[$macro_box yMin] - [ord::microns_to_dbu $macro_halo] - ($row + 1) * $height}]
+      }
+      $register setLocation $x $y
+      incr moved_captures
+    }
+  }
+}
+puts "SRAM capture registers placed at their pins: $moved_captures"
+if {$moved_captures < 400} { fail "only $moved_captures SRAM capture registers found" }
 
 # Scan chains are stitched by location here once that step exists; SF_SCAN_STITCH_TCL names its script.
 if {[info exists ::env(SF_SCAN_STITCH_TCL)] && $::env(SF_SCAN_STITCH_TCL) ne ""} {

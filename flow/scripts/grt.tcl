@@ -16,11 +16,14 @@ set block [ord::get_db_block]
 # The SRAMs leave gaps between their Metal4 obstructions. The global router gives the macros no Metal4
 # capacity, but the detailed router stepped into the gaps near the macro edges and shorted about 130
 # wires to the SRAMs' VDD! and VSS! pins there. Metal4 over each SRAM is blocked for both routers.
+# The block reaches macro_metal4_halo beyond the macro, since the routed block still had 62 Metal4
+# markers where wires and via pads stopped at the edge, against supply pins that run up to it.
+set halo [ord::microns_to_dbu $macro_metal4_halo]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # The router applies the clock range to nets from the root to the last buffer level; leaf nets take the signal range.
@@ -41,6 +44,7 @@ proc congestion_totals {text} {
   return $result
 }
 
+set reserved_boxes [lift_reserved_tracks]
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $report_dir/9_grt_congestion.rpt -verbose
 set text [utl::teeStringEnd]
@@ -99,8 +103,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Antennas
-# Jumpers and diodes go in on a route without overflow; repair_antennas legalizes and routes again.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# Diodes only, on a route without overflow; repair_antennas legalizes them with the padding and routes
+# again. Jumpers are left out, as they add layer changes that the detailed router then has to fit.
+repair_antennas $antenna_diode -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $report_dir/9_grt_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
 set diodes 0
@@ -141,4 +146,5 @@ set status [catch {check_placement -verbose} message]
 set text [utl::teeStringEnd]
 if {$status} { fail "check_placement: $message" }
 if {$antenna_nets > 0} { fail "$antenna_nets nets break the antenna rules after repair, see $report_dir/9_grt_antennas.rpt" }
+restore_reserved_tracks $reserved_boxes
 write_stage 9_grt

@@ -63,19 +63,54 @@ set half_width [expr {[$layer getWidth] / 2}]
 set spacing [$layer getSpacing]
 set die [$block getDieArea]
 set reserved 0
+set landing_tracks {}
 for {set i 0} {$i < [llength $strap_spans] - 1} {incr i} {
   set low [expr {[lindex $strap_spans $i 1] + $spacing + $half_width}]
   set high [expr {[lindex $strap_spans [expr {$i + 1}] 0] - $spacing - $half_width}]
   set index 0
+  set free_track ""
+  set gap_landings {}
   foreach y $track_ys {
     if {$y < $low || $y > $high} { continue }
     incr index
     if {$index % $reserved_track_step == 0} {
       odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half_width}] [$die xMax] [expr {$y + $half_width}]
       incr reserved
+      set free_track ""
+    } elseif {$free_track eq ""} {
+      set free_track $y
+    } else {
+      lappend gap_landings [expr {($free_track + $y) / 2}]
+      set free_track ""
     }
   }
+  lappend landing_tracks $gap_landings
 }
+
+# Metal5 routing tracks
+# A TopVia1 pad is 0.62 um square. Centred on a free track it lies 0.01 um from the reserved wire beside
+# it, so the router found no legal TopVia1 between two straps. Each pair of free tracks is therefore
+# replaced by one routing track midway between them, whose wires and TopVia1 pads clear both
+# neighbouring reserved tracks by 0.22 um. The straps repeat every 48 tracks, so these midpoints form
+# one pattern of three track pitches across the block; the global router reads only a layer's first
+# pattern. The grid adds one short strap beside the keep-out, and the gap beside it falls off the pattern.
+if {$reserved_track_step != 3} { fail "the Metal5 routing tracks assume one reserved track in three" }
+set y_step [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+set landing_step [expr {$reserved_track_step * $y_step}]
+set residues [dict create]
+foreach gap_landings $landing_tracks {
+  if {[llength $gap_landings] > 0} { dict incr residues [expr {[lindex $gap_landings 0] % $landing_step}] }
+}
+set landing_origin [lindex [lsort -stride 2 -index 1 -integer -decreasing $residues] 0]
+set off_pattern_gaps [expr {[llength $landing_tracks] - [dict get $residues $landing_origin]}]
+if {$off_pattern_gaps > 2} { fail "$off_pattern_gaps gaps between Metal5 straps are off the common landing pattern" }
+set x_lines [$grid getGridX]
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $layer]
+$grid addGridPatternX [lindex $x_lines 0] [llength $x_lines] [expr {[lindex $x_lines 1] - [lindex $x_lines 0]}]
+set landing_count [expr {([$die yMax] - $landing_origin) / $landing_step + 1}]
+$grid addGridPatternY $landing_origin $landing_count $landing_step
+puts "Metal5 tracks: $landing_count at [ord::dbu_to_microns $landing_step] um from [ord::dbu_to_microns $landing_origin] um"
 puts "Reserved $reserved $reserved_track_layer tracks between [llength $strap_spans] straps"
 
 # Supply checks
@@ -89,6 +124,8 @@ foreach net_name {VDD VSS} {
 set out [open $report_dir/4_pdn.rpt w]
 puts $out "metal5_straps [llength $strap_spans]"
 puts $out "reserved_tracks $reserved"
+puts $out "metal5_landing_tracks $landing_count"
+puts $out "metal5_gaps_off_landing_pattern $off_pattern_gaps"
 puts $out "unconnected_supply_pins $unconnected"
 puts $out [format "metal4 width %.2f pitch %.2f, metal5 width %.2f pitch %.2f, topmetal1 width %.2f pitch %.2f" \
   $m4_width $m4_pitch $m5_width $m5_pitch $tm1_width $tm1_pitch]

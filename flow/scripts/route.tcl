@@ -41,39 +41,32 @@ proc route_and_count {report end_iteration} {
   close $drc
   return $count
 }
+# The router runs on while its markers fall. Each further call starts from the routes it has and
+# stops after route_more_iterations; the stage stops calling it once a call removes less than
+# route_min_gain of the markers, and the markers left are read from its report.
 set drc_count [route_and_count $report_dir/10_route_drc.rpt $route_end_iteration]
+set route_calls 1
+while {$drc_count > 0 && $route_calls < $route_max_calls} {
+  incr route_calls
+  puts "Detailed route call $route_calls from $drc_count markers"
+  set previous $drc_count
+  set drc_count [route_and_count $report_dir/10_route_drc.rpt $route_more_iterations]
+  if {$drc_count > (1.0 - $route_min_gain) * $previous} { break }
+}
 check_antennas -report_file $report_dir/10_route_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
-
-# Antennas left by the detailed router
-# Fillers make room for the diodes, the changed nets are routed again, and fill goes back in. These
-# router runs stop early, since their later iterations would work on the whole block's violations.
-set antenna_rounds 0
-while {$antenna_nets > 0 && $antenna_rounds < $route_antenna_rounds} {
-  incr antenna_rounds
-  puts "Antenna round $antenna_rounds: $antenna_nets nets"
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  filler_placement $filler_cells
-  global_connect
-  set drc_count [route_and_count $report_dir/10_route_drc.rpt 2]
-  check_antennas -report_file $report_dir/10_route_antennas.rpt
-  set antenna_nets [ant::antenna_violation_count]
-}
+# Antennas that the router leaves are repaired with diodes in the ECO stage.
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after routing" }
 write_stage 10_route
 
-# Timing from extracted parasitics at both corners
-# One extraction serves both corners, so the fast corner's hold reads slightly pessimistic.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/10_route.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/10_route.spef }
+# Timing from extracted parasitics at each corner, as sign-off scales them
+write_corner_spefs $build_dir/10_route
+read_corner_spefs $build_dir/10_route
 define_path_groups
 set out [open $report_dir/10_route.rpt w]
 puts $out "drc_violations $drc_count"
 puts $out "antenna_violating_nets $antenna_nets"
-puts $out "antenna_rounds $antenna_rounds"
+puts $out "route_calls $route_calls"
 foreach corner {slow fast} {
   puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
   puts $out [format "setup_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -max]]
