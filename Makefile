@@ -31,12 +31,13 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
 
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
-# own checks: clock trees on the extracted routes, layout rules, scan shift and the four-state reset.
+# own checks: clock trees on the extracted routes, the views, layout rules, scan shift and the four-state reset.
 # Every step runs, and the target fails when any of them fails.
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) x-sim || status=1; \

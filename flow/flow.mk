@@ -180,26 +180,44 @@ eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-# Hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at each corner, one session a corner
+# Hand-off views: GDS, LEF abstract, netlists, SDC of each mode, SPEF at each corner, Liberty at each corner and mode.
+# The slow functional session runs first: it writes the SPEF files that the others read.
 views: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(FLOW_BUILD)/logs
-	@for corner in slow typ fast; do \
-	  $(FLOW_STAGE_ENV) SF_VIEW_CORNER=$$corner openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/views.tcl \
-	    > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
-	  test -s $(FLOW_BUILD)/views/scatter_fusion_$$corner.lib || { echo "no Liberty view at $$corner"; exit 1; }; \
-	done
+	@rm -rf $(FLOW_BUILD)/views
+	@for corner in slow typ fast; do for mode in func shift; do \
+	  $(FLOW_STAGE_ENV) SF_VIEW_CORNER=$$corner SF_VIEW_MODE=$$mode openroad -no_init -threads $(THREADS) -exit \
+	    $(SF_FLOW)/scripts/views.tcl > $(FLOW_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/scatter_fusion.gds
 	@ls -l $(FLOW_BUILD)/views
+
+.PHONY: check-views views-test
+# The abstract against the routed database, and port arcs of the Liberty views against the block's own
+# timing. Both read the views that `make views` wrote last.
+check-views:
+	@status=0; \
+	openroad -no_init -threads 1 -exit -python $(SF_ROOT)/scripts/check_abstract.py $(FLOW_BUILD)/views/scatter_fusion.lef \
+	  $(FLOW_BUILD)/final.odb 2>&1 | tee $(FLOW_BUILD)/logs/check_abstract.log || status=1; \
+	python3 $(SF_ROOT)/scripts/compare_liberty.py $(FLOW_BUILD)/views $(FLOW_BUILD)/final.odb \
+	  2>&1 | tee $(FLOW_BUILD)/logs/compare_liberty.log || status=1; \
+	exit $$status
+
+# Both view checks must fail on broken copies of the views
+views-test:
+	bash $(SF_ROOT)/tests/handoff/test_handoff_checks.sh $(FLOW_BUILD)/views $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/views_tests
 
 # Insertion delay and skew of both trees at each corner and mode; fails when a limit is missed.
 # On the routed database the arrivals come from its extracted parasitics.
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
-CLOCK_REPORT_SPEF ?= $(if $(filter %final.odb %11_eco.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/11_eco.spef,$(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route.spef,))
+# The routed stages write one SPEF a corner, PREFIX_slow.spef, PREFIX_typ.spef and PREFIX_fast.spef.
+CLOCK_REPORT_SPEF ?= $(if $(filter %final.odb %11_eco.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/11_eco,$(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route,))
 clock_report: $(CLOCK_REPORT_ODB)
 	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
 	@status=0; for mode in func shift; do for corner in slow typ fast; do \
 	  sdc=$(SF_FLOW)/sdc/scatter_fusion.sdc; [ $$mode = shift ] && sdc=$(SF_FLOW)/sdc/scatter_fusion_shift.sdc; \
-	  $(FLOW_STAGE_ENV) SF_SDC_FUNC=$$sdc SF_CLOCK_ODB=$(CLOCK_REPORT_ODB) SF_CLOCK_SPEF=$(CLOCK_REPORT_SPEF) \
+	  $(FLOW_STAGE_ENV) SF_SDC_FUNC=$$sdc SF_CLOCK_ODB=$(CLOCK_REPORT_ODB) SF_CLOCK_SPEF=$(if $(CLOCK_REPORT_SPEF),$(CLOCK_REPORT_SPEF)_$$corner.spef) \
 	    SF_CLOCK_CORNER=$$corner SF_CLOCK_MODE=$$mode SF_CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_$${mode}_$$corner.rpt \
 	    openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/clock_report.tcl \
 	    > $(FLOW_BUILD)/logs/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
