@@ -6,7 +6,7 @@ They worked concrete cases through it by hand and recomputed its budgets. Each
 finding below came with a failing case, and each was fixed in the plan before
 the RTL was written. A second reading of the plan added R12 to R16. The last
 column names the bench run (``+test=NAME`` of the top-level testbench) or the
-report that covers the finding.
+run record that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,9 @@ report that covers the finding.
      - serious
      - Every AXI port is registered on ``s_axi_aclk``, the AXI tree is built to
        the core tree's insertion delay and skew is measured over both.
-     - Placed timing report (runs), clock skew report after the tree
+     - Placement run 2 (AXI crossing and port paths), clock tree and global
+       route run 1 (insertion delay and skew of both trees), sign-off run 1
+       (setup and hold at every corner, port register skew)
    * - R8
      - Retire age 2, the writer holds the FIFO full, and an expired cluster
        keeps taking unrelated events until it can retire. Short slot tags also
@@ -99,7 +101,8 @@ report that covers the finding.
        was left for a long wire to the output register.
      - minor
      - The figure is corrected and B_DOUT is captured at the macro edge.
-     - Placed timing report of the FIFO read path (runs)
+     - Placement run 2 (path group of every SRAM output), sign-off run 1
+       (setup of the SRAM read paths on the routed block)
    * - R12
      - ``rst_n`` falls just before a clock edge while the sizer reads the
        calibration SRAM. The address registers clear inside the SRAM's hold
@@ -129,7 +132,8 @@ report that covers the finding.
      - The interface allows 0.15 ns between the clock pins, and the constraints
        add it to the setup and hold uncertainty between the clocks in both
        directions.
-     - Constraints, timing reports of crossing paths
+     - Placement run 2 (AXI crossing paths with the added uncertainty),
+       sign-off run 1 (setup and hold of the crossing paths at every corner)
    * - R15
      - The slave passed a read to the core and ``rst_n`` pulsed. The core forgot
        the request and the read never completed. ARREADY, already high, also

@@ -53,16 +53,17 @@ Ports
      - AXI4-Lite slave, 12-bit address, 32-bit data (AW, W, B, AR and R channels, no PROT)
    * - ``scan_en``
      - in
-     - 
+     - ``clk``
      - Scan shift enable, 0 in functional operation
    * - ``scan_mode``
      - in
-     - 
+     - ``clk``
      - Test mode, 0 in functional operation. At 1 it bypasses the reset synchronizers
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
-     - 
-     - Scan chains. ``scan_out`` is 0 in the RTL, the chains are stitched in layout
+     - ``clk``, bit 7 ``s_axi_aclk``
+     - Scan chains. ``scan_out`` is 0 in the RTL, the chains are stitched in layout.
+       Chains 0 to 6 shift on ``clk`` and chain 7 on ``s_axi_aclk``
 
 Every input and output is timed against the clock named in the table. All
 functional behaviour below assumes ``scan_en = 0`` and ``scan_mode = 0``.
@@ -501,7 +502,7 @@ Core reset
 Let F be the first ``clk`` edge at which ``rst_n`` is sampled low. From the
 edge F + 1 the core tells the AXI slave to stop taking requests, from the edge
 F + 2 every SRAM enable is low, and at the edge F + 4 every core register is
-cleared. SRAM
+cleared except the SRAM address and data registers, which have no reset. SRAM
 contents are left as they are, so the calibration words survive a core reset.
 
 Let R be the first ``clk`` edge at which ``rst_n`` is sampled high again. The

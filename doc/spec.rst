@@ -67,9 +67,11 @@ stage and ``reset_n`` the last stage. With ``scan_mode`` high both outputs
 follow the pin directly, so the resets are controllable in test.
 
 The core uses five stages. Its ``request_n`` (second stage) forces every SRAM
-enable register to 0 and tells the AXI slave that the core is going into reset.
-Its ``reset_n`` (fifth stage) drives the asynchronous clear of every core
-register. Assertion and release both come from a register, so both are timed
+enable to 0 and tells the AXI slave that the core is going into reset. The
+delay-line and FIFO enable registers load 0, and the calibration SRAM's enable
+is gated directly. Its ``reset_n`` (fifth stage) drives the asynchronous clear
+of every core register except the SRAM address and data registers, which have
+no reset. Assertion and release both come from a register, so both are timed
 (recovery and removal). The slave sees the core in reset while either output is
 low. The AXI slave uses two stages and only ``reset_n``.
 
@@ -286,10 +288,13 @@ Physical plan
 
 The outline is a rectangle 1.5 times wider than tall, sized so that the
 synthesized standard cells plus the 1.273 mm2 of macros fill 52% of the core,
-the keep-out included. Synthesis of the current RTL gives 0.609 mm2 of cells,
-so the core is (0.609 + 1.273) / 0.52 = 3.619 mm2, which at 1.5:1 is 2,329.44
-by 1,553.58 um after snapping to the site grid, inside a die of 2,360.16 by
-1,583.82 um. That is taller than the 1,470 um that the west column of three
+the keep-out included. It was fixed at RTL freeze from the freeze netlist
+(37,956 cells, 608,953 um2 of standard cells and 1,272,765 um2 of SRAMs), so
+the core is (0.609 + 1.273) / 0.52 = 3.619 mm2, which at 1.5:1 is 2,329.44
+by 1,553.58 um after snapping to the site and row grid (0.48 by 3.78 um),
+inside a die of 2,360.16 by 1,583.82 um (3,738,054 um2). The flow takes these
+sizes as settings and reports the utilization that a later netlist would give
+them. That is taller than the 1,470 um that the west column of three
 SRAM pairs needs (3 x 462.7 + 2 x 20 um plus margins), so the plan's fallback
 for a short core is not used. The six delay-line SRAMs stand in a west column of three
 face-to-face pairs with 80 um pin channels, the calibration SRAM in the
@@ -300,5 +305,21 @@ floorplan and flow sections of the design plan give the grid, layers and pins.
 Signal wires use Metal2 to TopMetal1, and clock nets above their leaves use
 Metal4 and Metal5 only. TopMetal1 carries the power straps and the block's
 supply pins and is the only layer on which signals cross the macro column
-upright. Metal4 over the SRAMs is blocked for routing. TopMetal2 is left to
-the chip.
+upright. Metal4 over the SRAMs, and 1 um beyond their outlines, is blocked for
+routing. TopMetal2 is left to the chip.
+
+Every third Metal5 track between two straps is reserved for the chip. A
+TopVia1 pad is 0.62 um square, so centred on either free track beside a
+reserved track it would lie 0.01 um from the reserved wire. The block's
+Metal5 routing tracks therefore lie midway between the two free tracks of
+each group, one every 1.26 um, where wires and TopVia1 pads clear both
+reserved tracks by 0.22 um.
+
+The clock trees are built to an insertion delay of at most 2.7 ns and a skew
+of at most 0.6 ns at every corner and in both modes. Skew is the spread of
+clock arrival over the sinks of both trees together, the register clock pins
+and the SRAM clock pins. A clock gate's clock input is a node inside the tree,
+not a sink. It is clocked earlier than its own registers by the gate and any
+buffers below it, and that early arrival is judged by the timer's clock
+gating setup and hold checks. The clock report gives the spread with the gate
+inputs included for information.

@@ -1,0 +1,519 @@
+Scatter fusion block: integration notes
+=======================================
+
+``scatter_fusion`` is the multi-channel scatter fusion and defect sizing block
+of the wafer-inspection defect processor. It is one flat hard block on IHP
+SG13G2 with nine SRAM macros, clocked at 120 MHz. These notes give what the
+chip needs in order to place, supply, route and time the block. Behaviour at
+the ports and registers is in the Interface specification, and the structure
+and physical plan in the Specification.
+
+The block is not signed off. Its routed layout still has router, DRC and LVS
+markers and misses setup at the slow corner (see Results). Pin positions,
+supply straps, reserved tracks and the keep-out are fixed by the floorplan and
+power grid scripts and do not change with the open work.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die
+     - 2,360.16 x 1,583.82 um, origin at the lower-left corner
+   * - Core
+     - 2,329.44 x 1,553.58 um, from (15.36, 15.12) to (2,344.80, 1,568.70) um
+   * - Block routing
+     - Signals on Metal2 to TopMetal1, cell rails on Metal1
+   * - Supply pins
+     - TopMetal1 straps (see Supply)
+   * - Left to the chip
+     - All of TopMetal2, and every third Metal5 track between the block's
+       Metal5 straps (see Reserved tracks and keep-out)
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed block into
+``build/flow/views/``. The list below gives each view's purpose and file
+pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Files
+     - Purpose
+   * - ``scatter_fusion.gds``
+     - Layout of the routed block, SRAM macros included, for the chip's
+       stream-out
+   * - ``scatter_fusion.lef``
+     - Abstract for chip placement and routing, with the outline, the signal
+       and supply pins and the obstructions
+   * - ``scatter_fusion.v``
+     - Gate-level netlist of the routed block, for chip simulation and
+       equivalence
+   * - ``scatter_fusion*.v``, a second netlist
+     - The same netlist with ``VDD`` and ``VSS`` connections, for chip LVS
+   * - ``scatter_fusion*.sdc``, one file a mode
+     - Block constraints for the functional mode (``func``) and the scan
+       shift mode (``shift``)
+   * - ``scatter_fusion*_{slow,typ,fast}.lib``
+     - Timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C), for each mode that has a model
+   * - ``scatter_fusion_{slow,typ,fast}.spef``
+     - Extracted parasitics of the routed block at the same corners
+
+The kit's extraction rules are nominal only. Sign-off derives the slow and
+fast parasitics from the nominal extraction with 12% more and 12% less
+capacitance. The capacitance unit in the header of each SPEF view shows
+whether that view carries the scaling.
+
+Pins
+----
+
+All signal pins are on the north, west and east edges. The south edge has no
+pin. The channel buses enter on the west edge in the pin channels between the
+delay-line SRAM pairs, the defect link leaves on the east edge between the two
+output FIFO SRAMs, and the clocks, resets, AXI4-Lite port and scan ports are
+in the middle of the north edge. Pins on the north edge are on Metal2 and
+pins on the west and east edges on Metal3.
+
+The pin placer did not keep bit order within the channel buses and most of the
+AXI4-Lite buses, and it interleaved the bits of the two channels that share a
+pin channel. Those bits are listed one to a row or in short runs. The tables
+below were generated from the final database of sign-off run 1.
+
+.. include:: pin_map.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Functional mode
+     - Requirement at the block's pins
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - Core clock
+   * - ``s_axi_aclk``
+     - 60 MHz (16.667 ns)
+     - ``clk`` divided by two. Each rising edge of ``s_axi_aclk`` is aligned
+       with a rising edge of ``clk``, within 0.15 ns at every corner.
+
+The register interface crosses between the two clocks without synchronizers,
+so the alignment is part of the timing. The block's constraints add the
+0.15 ns to the clock uncertainty of every path between the two clocks, in
+both directions (0.40 ns for setup and 0.20 ns for hold, against 0.25 ns and
+0.05 ns within one clock). The chip must deliver the two clocks within that
+skew at the block's pins. Both clocks must run during every reset, since both
+resets are asserted and released through synchronizers clocked by them. In
+scan shift mode both clock pins carry the 25 MHz shift clock.
+
+Resets
+------
+
+Each clock domain has an active-low reset, asynchronous at the pin. Each
+passes a reset synchronizer clocked by its own domain's clock, so assertion
+and release both take effect at a clock edge. The core synchronizer has five
+stages and the AXI4-Lite synchronizer two.
+
+A core reset proceeds as follows, counting ``clk`` edges from the first edge F
+at which ``rst_n`` is sampled low. From edge F + 1 the core tells the
+AXI4-Lite slave to stop taking requests, from edge F + 2 every SRAM enable is
+low, and at edge F + 4 the core registers are cleared. SRAM contents, and so
+the calibration words, survive. The core leaves reset four edges after ``rst_n`` is first sampled
+high again. An AXI4-Lite reset returns the slave to idle one ``s_axi_aclk``
+edge after it is sampled, and the slave leaves reset one edge after it is
+sampled high. The core keeps running through an AXI4-Lite reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles (sampled low at four consecutive edges)
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - 2 ``s_axi_aclk`` cycles
+
+The timing of each step is given in the Interface specification, section
+Resets.
+
+Port timing budgets
+-------------------
+
+The budgets below are the block's constraints in functional mode, and the
+specification's budgets for the block. Each input and output delay counts
+from the mean arrival of the named clock at the block's registers, not from
+the clock pin. Referred to the clock pin, both move by the block's insertion
+delay, about 2.1 ns at the slow corner (see Results). The Liberty views give
+setup, hold and clock-to-output times at the pins, and the chip times the
+block's ports from them. In the constraints every input is driven by an
+``sg13g2_buf_4`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 16 16 16
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+     - Share of the period (max)
+   * - ``ch*_valid``, ``ch*_data``
+     - west
+     - ``clk``
+     - 3.75 / 0
+     - 
+     - 45%
+   * - ``defect_ready``
+     - east
+     - ``clk``
+     - 3.3 / 0
+     - 
+     - 40%
+   * - ``defect_valid``, ``defect_data``
+     - east
+     - ``clk``
+     - 
+     - 3.3 / 0
+     - 40%
+   * - ``s_axi_*`` inputs and outputs
+     - north
+     - ``s_axi_aclk``
+     - 8.3 / 0
+     - 8.3 / 0
+     - 50%
+   * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - north
+     - ``clk``
+     - 2.083 / 0
+     - 2.083 / 0
+     - 25%
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - north
+     - ``s_axi_aclk``
+     - 4.167 / 0
+     - 4.167 / 0
+     - 25%
+
+In scan shift mode the scan ports keep a quarter of the 40 ns shift period,
+10 ns each way. The reset pins carry no clocked budget. A path from ``rst_n``
+to its synchronizer may take at most one ``clk`` period (8.333 ns), and one
+from ``s_axi_aresetn`` at most one ``s_axi_aclk`` period (16.667 ns), with no
+hold requirement on either.
+
+Scan
+----
+
+Every flip-flop of the block is a scan flip-flop on one of eight chains.
+Chains 0 to 6 hold the core registers and shift on ``clk``, and chain 7 holds
+the AXI4-Lite slave's registers and shifts on ``s_axi_aclk``. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is driven directly
+by the last flip-flop of the chain. The chain lengths below are those stitched
+in the placement stage of the build that sign-off run 1 judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``clk``
+     - 917
+   * - 1
+     - ``clk``
+     - 917
+   * - 2
+     - ``clk``
+     - 918
+   * - 3
+     - ``clk``
+     - 917
+   * - 4
+     - ``clk``
+     - 918
+   * - 5
+     - ``clk``
+     - 917
+   * - 6
+     - ``clk``
+     - 918
+   * - 7
+     - ``s_axi_aclk``
+     - 102
+   * - Total
+     - 
+     - 6,524
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - Shift enable, 0 in functional operation. At 1 it selects the scan
+       input of every flip-flop, opens every clock gate, and holds every SRAM
+       enable low so that shifting leaves the SRAM contents unchanged.
+   * - ``scan_mode``
+     - Test mode, 0 in functional operation. At 1 both reset synchronizers
+       are bypassed, so ``rst_n`` and ``s_axi_aresetn`` clear the registers
+       directly and the tester controls the resets. Both reset pins must be
+       held high while the chains shift.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Chain inputs and outputs
+
+Shift runs at 25 MHz on both clock pins with ``scan_en`` and ``scan_mode``
+high. Timing is signed off in two modes, ``func`` and ``shift``. Capture at
+functional speed is not constrained as a mode of its own.
+
+SRAMs
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 10 14
+
+   * - Master
+     - Instances
+     - Orientation
+     - Lower-left (um)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``u_channel_0.u_memory.u_macro``
+     - MX
+     - (65.28, 79.38)
+   * - 
+     - ``u_channel_1.u_memory.u_macro``
+     - R0
+     - (65.28, 351.54)
+   * - 
+     - ``u_channel_2.u_memory.u_macro``
+     - MX
+     - (65.28, 559.44)
+   * - 
+     - ``u_channel_3.u_memory.u_macro``
+     - R0
+     - (65.28, 831.60)
+   * - 
+     - ``u_channel_4.u_memory.u_macro``
+     - MX
+     - (65.28, 1,043.28)
+   * - 
+     - ``u_channel_5.u_memory.u_macro``
+     - R0
+     - (65.28, 1,315.44)
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - ``u_defect_sizer.u_calibration_memory.u_macro``
+     - R0
+     - (1,748.16, 1,447.74)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``u_output_fifo.u_memory_high.u_macro``
+     - MX
+     - (1,658.88, 238.14)
+   * - 
+     - ``u_output_fifo.u_memory_low.u_macro``
+     - R0
+     - (1,658.88, 540.54)
+
+The macros are not testable from the chip. Their BIST ports are tied off in
+the block's SRAM wrappers and no BIST or memory test port reaches the block's
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro pins
+     - Connection
+   * - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``,
+       ``*_BIST_REN``
+     - 0
+   * - ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - All bits 0
+   * - ``A_BM``, ``B_BM``
+     - All bits 1, so every write writes the whole word
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_MEN``, ``B_MEN``
+     - The functional enable, forced low while ``scan_en`` is high
+   * - Two-port port A
+     - Write only (``A_WEN`` 1, ``A_REN`` 0, ``A_DOUT`` open)
+   * - Two-port port B
+     - Read only (``B_WEN`` 0, ``B_REN`` 1, ``B_DIN`` 0)
+   * - Single-port ``A_REN``
+     - The inverse of ``A_WEN``
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. The SRAM
+array supply is joined to ``VDD`` inside the block. The block's supply pins are
+its TopMetal1 straps, which run the full height of the core from y = 14.90 um
+to y = 1,568.92 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - TopMetal1 strap width
+     - 5.0 um
+   * - TopMetal1 strap pitch
+     - 120 um for each net, so ``VSS`` and ``VDD`` alternate every 60 um
+   * - TopMetal1 strap offset
+     - 30 um from the west core edge to the first strap's centre line
+   * - Strap centres
+     - ``VSS`` at x = 45.36 um and every 120 um to 2,325.36 um (20 straps),
+       ``VDD`` at x = 105.36 um and every 120 um to 2,265.36 um (19 straps)
+   * - Lower grid
+     - Metal5 straps 1.6 um wide at 40.32 um pitch for each net, Metal4 straps
+       1.6 um wide at 60.48 um pitch, Metal1 rails 0.44 um
+
+The grid expects to be fed at every TopMetal1 strap, from the chip's TopMetal2
+straps above it through TopVia2. The static drop below was computed with
+ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
+does not feed raises the drop above that figure.
+
+The specification allows 2% static drop on each rail, shared between the chip
+and the block. On the workload of sign-off run 1 at the typical corner, the
+block uses 0.105% (1.27 mV) on the worse rail, ``VDD``. That leaves 1.895%,
+about 22.7 mV at 1.2 V, for the chip's grid, the package and the pads up to
+the block's TopMetal1 straps. The block draws about 39 mA on that workload
+(47.2 mW at 1.2 V).
+
+Reserved tracks and keep-out
+----------------------------
+
+The block's Metal5 straps run east to west across the core, ``VSS`` and
+``VDD`` alternating every 20.16 um, with the first ``VSS`` strap centred at
+y = 25.20 um. Between two neighbouring straps every third Metal5 track is
+reserved for the chip's nets and carries no wire of the block. The tracks are
+counted on the floorplan's Metal5 track grid, which has a pitch of 0.42 um from
+y = 0 in the flow settings, starting with the first track that clears the
+strap below. The first reserved track is centred 1.30 um above that strap's
+upper edge (2.10 um above its centre line), and the rest follow every 1.26 um,
+14 between each pair of straps. The first reserved tracks of the block are
+therefore at y = 27.30, 28.56 and 29.82 um, and the pattern repeats every
+20.16 um.
+
+Three short ``VDD`` pieces of Metal5 also count as straps, one above the
+keep-out (centred at y = 220.92 um) and two in the gaps between the
+delay-line SRAM pairs (y = 547.26 and 1,028.16 um). In the six gaps beside
+them the count starts again from the short piece. The routed database lists
+every reservation as a Metal5 obstruction 0.2 um high across the full die
+width, 1,058 in all, and these obstructions are the reference. The chip may
+route its own nets along them over the block.
+
+A keep-out of 200 x 200 um for the chip's process monitor lies at the
+south-east corner of the core, from (2,144.80, 15.12) to (2,344.80, 215.12)
+um. It holds no standard cell and no Metal1, Metal2 or Metal3 shape of the
+block, and the block's Metal4 straps stay out of it. The block's Metal5 and
+TopMetal1 straps cross it. No signal pin lies on the die edges next to it.
+
+TopMetal2 is left entirely to the chip. The block has no shape on it.
+
+Results
+-------
+
+All figures come from sign-off run 1 on commit 4f95697, unless the last column
+says otherwise. The block's run records give the reports behind each figure.
+Timing is from extracted parasitics with the slow corner at 1.12 times the
+nominal capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack, ``func``, slow / typical / fast
+     - -0.788 ns (105 of 14,134 endpoints, TNS -15.3 ns) / +2.005 ns /
+       +2.990 ns
+     - Sign-off run 1
+   * - Hold slack, ``func``, slow / typical / fast
+     - +0.070 ns / +0.070 ns / +0.022 ns
+     - Sign-off run 1
+   * - Setup and hold slack, ``shift``
+     - setup +28.356 ns or more, hold +0.022 ns at fast
+     - Sign-off run 1
+   * - Mean clock arrival at the registers, slow
+     - 2.124 ns
+     - Sign-off run 1
+   * - Largest insertion delay, slow / typical / fast
+     - ``clk`` 2.353 / 1.546 / 1.107 ns, ``s_axi_aclk`` 2.234 / 1.434 /
+       0.995 ns
+     - ``make clock_report`` on the databases of sign-off run 1
+   * - Clock skew over registers and SRAM clock pins, slow / typical / fast
+     - 0.434 / 0.279 / 0.217 ns
+     - ``make clock_report`` on the databases of sign-off run 1
+   * - Port register skew, clock-pin slew
+     - 0.159 ns, 122 ps
+     - Sign-off run 1
+   * - Power on the workload, typical corner
+     - 47.2 mW (clock 20.9 mW, SRAMs 9.3 mW, leakage 0.019 mW)
+     - Sign-off run 1
+   * - Static drop, worse rail
+     - 0.105% (1.27 mV)
+     - Sign-off run 1
+   * - Placed cells, standard-cell area
+     - 52,791, 991,753 um2 (62.6% of the core with the macros)
+     - Sign-off run 1
+   * - Router markers, DRC markers, LVS shorts, antenna nets
+     - 642, 74, 20, 3
+     - Sign-off run 1
+
+The open items that matter to the chip are the setup miss at the slow corner,
+the router, DRC and LVS markers, among them TopVia1 pads beside the reserved
+Metal5 tracks, and three nets over the antenna ratio. Each is listed with its
+cause in the block's list of open sign-off items.
+
+Figures resting on typical or abstract SRAM models
+--------------------------------------------------
+
+The kit's SRAMs come with Liberty at slow, typical and fast, but with an
+abstract LEF and no extracted layout. The block's timing at each corner uses
+the SRAM Liberty of that corner. Inside the macros, however, nothing is
+extracted, checked or supplied by the block's own analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - What rests on the SRAM models
+   * - Power
+     - Computed at the typical corner only. The SRAMs' 9.3 mW comes from the
+       typical Liberty for the workload's accesses. No slow or fast power
+       figure exists. The activity comes from a simulation without cell
+       delays, so glitch power is left out.
+   * - Static drop
+     - Computed from the typical power. Each SRAM draws its current at its
+       supply pins, so the drop inside the macros is not included.
+   * - Setup and hold at the SRAMs
+     - From the Liberty arcs of each corner with pin capacitances only. The
+       kit's fast SRAM Liberty is characterized at -55 C, the standard cells
+       at -40 C.
+   * - Wires over the SRAMs
+     - The extraction sees each macro only as its abstract, so coupling
+       between the block's wires over a macro and the macro's own wiring is
+       not modelled.
+   * - DRC and LVS
+     - The macros are black boxes. Their interiors are not checked, only the
+       block's shapes at their edges.
