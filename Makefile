@@ -19,6 +19,7 @@ lint:
 	verilator --lint-only -Wall -DFUNCTIONAL --top-module scatter_fusion build/lint/kit.vlt $(SRAM_MODELS) $(RTL)
 
 include tb/bench.mk
+include formal/proofs.mk
 include flow/flow.mk
 
 # Landing checks, kept to about 20 minutes
