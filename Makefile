@@ -32,7 +32,8 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
 
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
-# own checks: clock trees on the extracted routes, the views, layout rules, scan shift and the four-state reset.
+# own checks: clock trees on the extracted routes, the views, layout rules, scan shift, the four-state reset
+# and the proofs that the bench's surviving mutants are invisible at the ports.
 # Every step runs, and the target fails when any of them fails.
 signoff: views
 	@status=0; \
@@ -42,6 +43,7 @@ signoff: views
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) x-sim || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	exit $$status
 
 # Layout picture of a database (default: the latest placement), for runs/
