@@ -30,6 +30,8 @@ done
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
+# SymbiYosys runs inside the work folder, so the mutant's path must not be relative.
+WORK=$(cd "$WORK" && pwd)
 python3 "$ROOT/formal/mutate.py" "$ROOT" "$MUTANT" "$WORK/mutant.sv" > "$WORK/mutate.log" 2>&1 \
   || report FAIL "mutated RTL not written ($(tail -n 1 "$WORK/mutate.log"))"
 sed -e "s#@ROOT@#$ROOT#g" -e "s#@MUTANT@#$WORK/mutant.sv#g" "$ROOT/formal/$HARNESS.sby" > "$WORK/$HARNESS.sby"
