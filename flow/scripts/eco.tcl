@@ -1,17 +1,16 @@
 # ECO on the routed block: capacitance, setup, hold and antenna repair from extracted parasitics, then
-# the nets of every changed or moved cell routed again. Clock tree cells stay where they are.
+# the nets of every new, resized or moved cell routed again. Other cells stay where they are.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 
-# Margins of this stage, the bound on setup repair passes, and the router's iterations. The routed block
+# Margins of this stage, the bound on setup repair passes, and the router's first call. The routed block
 # is timed with the same corner parasitics as sign-off, so the margins cover only the change that the
-# ECO's own rerouting makes. The router stops early because its later iterations work on the whole
-# block's remaining markers.
+# ECO's own rerouting makes.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set eco_setup_passes 10
-set eco_route_end_iteration 6
+set eco_route_end_iteration 10
 
 load_stage $build_dir/10_route.odb
 set ::clock_tree_built 1
@@ -26,6 +25,25 @@ set block [ord::get_db_block]
 # Extracted parasitics of the routed block at each corner
 read_corner_spefs $build_dir/10_route
 define_path_groups
+
+# Router markers after a call, from its report, or from its last iteration's count when it wrote none
+proc eco_route {report end_iteration} {
+  file delete -force $report
+  utl::teeStringBegin
+  detailed_route -output_drc $report -droute_end_iter $end_iteration -save_guide_updates -verbose 1
+  set text [utl::teeStringEnd]
+  set logged [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {[llength $logged] == 0} { fail "no violation count in the router's output" }
+  set count [lindex $logged end]
+  if {[file exists $report]} {
+    set drc [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  } elseif {$count != 0} {
+    fail "the router counted $count violations but wrote no report"
+  }
+  return $count
+}
 
 proc timing_line {} {
   return [format "setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" \
@@ -78,11 +96,20 @@ if {$eco_needed} {
     repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
   }
 
-  # Legalization with the padding; any cell that moves is routed again, neighbours included.
-  set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
-  foreach inst $tree_cells { $inst setPlacementStatus FIRM }
+  # Only new and resized cells move: the rest are locked while they are legalized. With every cell
+  # free, legalization moved 1,743 cells, and the 2,889 nets routed again began with 17,042 markers.
+  set new_state [cell_state]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} { continue }
+    if {[dict exists $old_state $name] && [lindex [dict get $old_state $name] 0] eq [lindex [dict get $new_state $name] 0]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+  }
   detailed_placement
-  foreach inst $tree_cells { $inst setPlacementStatus PLACED }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  }
   set final_state [cell_state]
   # Nets of every new, removed, resized or moved cell lose their wires and are routed again.
   set touched [dict create]
@@ -105,18 +132,15 @@ if {$eco_needed} {
   puts "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets to route again"
   global_route -end_incremental
   restore_reserved_tracks $reserved_boxes
-  file delete -force $report_dir/11_eco_drc.rpt
-  utl::teeStringBegin
-  detailed_route -output_drc $report_dir/11_eco_drc.rpt -droute_end_iter $eco_route_end_iteration -save_guide_updates -verbose 1
-  set text [utl::teeStringEnd]
-  set logged [regexp -all -inline {Number of violations = (\d+)} $text]
-  if {[llength $logged] == 0} { fail "no violation count in the router's output" }
-  set drc_count [lindex $logged end]
-  if {[file exists $report_dir/11_eco_drc.rpt]} {
-    set drc_count [regexp -all -line {^\s*violation type:} [read [set drc [open $report_dir/11_eco_drc.rpt]]]]
-    close $drc
-  } elseif {$drc_count != 0} {
-    fail "the router counted $drc_count violations but wrote no report"
+  # The router runs on while its markers fall, as in the route stage.
+  set drc_count [eco_route $report_dir/11_eco_drc.rpt $eco_route_end_iteration]
+  set eco_route_calls 1
+  while {$drc_count > 0 && $eco_route_calls < $route_max_calls} {
+    incr eco_route_calls
+    puts "ECO detailed route call $eco_route_calls from $drc_count markers"
+    set previous $drc_count
+    set drc_count [eco_route $report_dir/11_eco_drc.rpt $route_more_iterations]
+    if {$drc_count > (1.0 - $route_min_gain) * $previous} { break }
   }
   filler_placement $filler_cells
 } else {
@@ -129,13 +153,17 @@ if {$eco_needed} {
 }
 global_connect
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after the ECO" }
-# Legality, padding included
+# Legality, with padding misses counted. A new or resized cell whose locked neighbours leave it no
+# padded site is reported and left for the layout check, since moving the neighbours would reroute
+# far more. Every other check's warning counts as a failure; DPL-0033 is the summary of any.
 utl::teeStringBegin
 set status [catch {check_placement -verbose} message]
 set text [utl::teeStringEnd]
 set padding_misses 0
 regexp {Padding check failed \((\d+)\)} $text -> padding_misses
-if {$status} { fail "check_placement: $message" }
+set other_failures [expr {[regexp -all -line {^\[(WARNING|ERROR) DPL-\d+\]} $text] - [regexp -all -line {^\[WARNING DPL-0011\]} $text] - [regexp -all -line {^\[ERROR DPL-0033\]} $text]}]
+if {$status && ($padding_misses == 0 || $other_failures > 0)} { fail "check_placement: $message" }
+if {$padding_misses > 0} { puts "FLOW-WARNING: $padding_misses cells miss their padding after the ECO" }
 check_antennas -report_file $report_dir/11_eco_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
 write_stage 11_eco
