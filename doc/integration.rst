@@ -8,8 +8,9 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is not signed off. Its routed layout still has router, DRC and LVS
-markers and misses setup at the slow corner (see Results). Pin positions,
+The block is not signed off. Its routed layout is clean of router, DRC and LVS
+markers, but it misses setup at the slow corner and has eight nets over the
+antenna ratio (see Results). Pin positions,
 supply straps, reserved tracks and the keep-out are fixed by the floorplan and
 power grid scripts and do not change with the open work.
 
@@ -56,21 +57,26 @@ pattern.
    * - ``scatter_fusion.v``
      - Gate-level netlist of the routed block, for chip simulation and
        equivalence
-   * - ``scatter_fusion*.v``, a second netlist
+   * - ``scatter_fusion_pwr.v``
      - The same netlist with ``VDD`` and ``VSS`` connections, for chip LVS
-   * - ``scatter_fusion*.sdc``, one file a mode
-     - Block constraints for the functional mode (``func``) and the scan
-       shift mode (``shift``)
-   * - ``scatter_fusion*_{slow,typ,fast}.lib``
+   * - ``scatter_fusion_func.sdc``, ``scatter_fusion_shift.sdc``
+     - Block constraints for the functional mode and the scan shift mode,
+       with no sourced file and port delays as numbers
+   * - ``scatter_fusion_{slow,typ,fast}.lib``,
+       ``scatter_fusion_shift_{slow,typ,fast}.lib``
      - Timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C), for each mode that has a model
+       (1.32 V, -40 C), in the functional and the shift mode
    * - ``scatter_fusion_{slow,typ,fast}.spef``
      - Extracted parasitics of the routed block at the same corners
 
-The kit's extraction rules are nominal only. Sign-off derives the slow and
-fast parasitics from the nominal extraction with 12% more and 12% less
-capacitance. The capacitance unit in the header of each SPEF view shows
-whether that view carries the scaling.
+The kit's extraction rules are nominal only. The slow and fast views carry
+12% more and 12% less capacitance than the nominal extraction, written as the
+capacitance unit in each SPEF header, which is how sign-off times the block.
+The SDC files resolve each port delay against the clock arrival at the slow
+corner, so their numbers hold at that corner. The Liberty models carry no
+derate, and the chip applies its own. ``make check-views`` compares the
+abstract with the routed database and a few port arcs of each Liberty model
+with the block's own timing.
 
 Pins
 ----
@@ -85,7 +91,8 @@ pins on the west and east edges on Metal3.
 The pin placer did not keep bit order within the channel buses and most of the
 AXI4-Lite buses, and it interleaved the bits of the two channels that share a
 pin channel. Those bits are listed one to a row or in short runs. The tables
-below were generated from the final database of sign-off run 1.
+below were generated from the final database of sign-off run 1; the same
+script on the final database of sign-off run 2 gives the same table.
 
 .. include:: pin_map.rst
 
@@ -223,7 +230,7 @@ Chains 0 to 6 hold the core registers and shift on ``clk``, and chain 7 holds
 the AXI4-Lite slave's registers and shifts on ``s_axi_aclk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is driven directly
 by the last flip-flop of the chain. The chain lengths below are those stitched
-in the placement stage of the build that sign-off run 1 judged.
+in the placement stage of sign-off runs 1 and 2, which gave the same chains.
 
 .. list-table::
    :header-rows: 1
@@ -391,11 +398,11 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 1 at the typical corner, the
-block uses 0.105% (1.27 mV) on the worse rail, ``VDD``. That leaves 1.895%,
-about 22.7 mV at 1.2 V, for the chip's grid, the package and the pads up to
-the block's TopMetal1 straps. The block draws about 39 mA on that workload
-(47.2 mW at 1.2 V).
+and the block. On the workload of sign-off run 2 at the typical corner, the
+block uses 0.164% (1.96 mV) on the worse rail. That leaves 1.836%, about
+22.0 mV at 1.2 V, for the chip's grid, the package and the pads up to the
+block's TopMetal1 straps. The block draws about 45 mA on that workload
+(53.8 mW at 1.2 V).
 
 Reserved tracks and keep-out
 ----------------------------
@@ -431,10 +438,11 @@ TopMetal2 is left entirely to the chip. The block has no shape on it.
 Results
 -------
 
-All figures come from sign-off run 1 on commit 4f95697, unless the last column
-says otherwise. The block's run records give the reports behind each figure.
-Timing is from extracted parasitics with the slow corner at 1.12 times the
-nominal capacitance.
+All figures come from sign-off run 2 (one ``make signoff`` from a clean
+checkout, synthesis to detailed route at commit 7bce2b7 and the ECO onwards at
+commit b6d6a5f), unless the last column says otherwise. The block's run
+records give the reports behind each figure. Timing is from extracted
+parasitics with the slow corner at 1.12 times the nominal capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -444,45 +452,46 @@ nominal capacitance.
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - -0.788 ns (105 of 14,134 endpoints, TNS -15.3 ns) / +2.005 ns /
-       +2.990 ns
-     - Sign-off run 1
+     - -1.409 ns (358 of 14,503 endpoints, TNS -97.3 ns) / +2.135 ns /
+       +3.066 ns
+     - Sign-off run 2
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.070 ns / +0.070 ns / +0.022 ns
-     - Sign-off run 1
+     - +0.131 ns / +0.090 ns / +0.049 ns
+     - Sign-off run 2
    * - Setup and hold slack, ``shift``
-     - setup +28.356 ns or more, hold +0.022 ns at fast
-     - Sign-off run 1
+     - setup +28.126 ns or more, hold +0.052 ns at fast
+     - Sign-off run 2
    * - Mean clock arrival at the registers, slow
-     - 2.124 ns
-     - Sign-off run 1
+     - 2.245 ns ``clk``, 2.057 ns ``s_axi_aclk``
+     - Sign-off run 2
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.353 / 1.546 / 1.107 ns, ``s_axi_aclk`` 2.234 / 1.434 /
-       0.995 ns
-     - ``make clock_report`` on the databases of sign-off run 1
+     - ``clk`` 2.638 / 1.668 / 1.141 ns, ``s_axi_aclk`` 2.186 / 1.387 /
+       0.955 ns
+     - ``make clock_report`` in sign-off run 2
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.434 / 0.279 / 0.217 ns
-     - ``make clock_report`` on the databases of sign-off run 1
+     - 0.527 / 0.315 / 0.214 ns
+     - ``make clock_report`` in sign-off run 2
    * - Port register skew, clock-pin slew
-     - 0.159 ns, 122 ps
-     - Sign-off run 1
+     - 0.139 ns, 192.4 ps at one pin (150 ps allowed at typical)
+     - Sign-off run 2
    * - Power on the workload, typical corner
-     - 47.2 mW (clock 20.9 mW, SRAMs 9.3 mW, leakage 0.019 mW)
-     - Sign-off run 1
+     - 53.8 mW (clock 27.2 mW, SRAMs 9.3 mW, leakage 0.021 mW)
+     - Sign-off run 2
    * - Static drop, worse rail
-     - 0.105% (1.27 mV)
-     - Sign-off run 1
+     - 0.164% (1.96 mV)
+     - Sign-off run 2
    * - Placed cells, standard-cell area
-     - 52,791, 991,753 um2 (62.6% of the core with the macros)
-     - Sign-off run 1
-   * - Router markers, DRC markers, LVS shorts, antenna nets
-     - 642, 74, 20, 3
-     - Sign-off run 1
+     - 55,117, 1,064,147 um2 (64.6% of the core with the macros)
+     - Sign-off run 2
+   * - Router markers, DRC markers, LVS, antenna nets
+     - 0, 0, clean, 8
+     - Sign-off run 2
 
 The open items that matter to the chip are the setup miss at the slow corner,
-the router, DRC and LVS markers, among them TopVia1 pads beside the reserved
-Metal5 tracks, and three nets over the antenna ratio. Each is listed with its
-cause in the block's list of open sign-off items.
+eight nets over the antenna ratio, one clock pin over the slew limit at the
+typical corner, and clock trunk nets that use Metal2 and Metal3 for short
+hops. Each is listed with its cause in the block's list of open sign-off
+items.
 
 Figures resting on typical or abstract SRAM models
 --------------------------------------------------

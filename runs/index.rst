@@ -2,9 +2,11 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are at the slow corner in
-mode func, hold at slow and fast. Area is standard-cell area. Routed rows take
-their timing from the stage's nominal extraction, the sign-off row from the
-sign-off command, which times the slow corner with 12% more capacitance.
+mode func, hold at slow and fast. Area is standard-cell area. Routed rows up to
+sign-off run 1 take their timing from the stage's nominal extraction; from
+sign-off run 2 on, the flow extracts as sign-off does (the technology's cut
+resistance, capacitance 1.12 times nominal at slow), and the sign-off rows
+come from the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,43 @@ sign-off command, which times the slow corner with 12% more capacitance.
      - 52,791
      - 991,753
 
+   * - `Global route trials <grt_03.rst>`_
+     - working tree before 90ef29c
+     - global route (trial 5)
+     - -1.162
+     - -34.6
+     - +0.120 / +0.013
+     - 0
+     - not routed
+     - 
+     - 
+   * - `Detailed route 4 <route_04.rst>`_ (sign-off run 2)
+     - 7bce2b7
+     - detailed route, 18 iterations
+     - -1.130
+     - -59.6
+     - -0.003 / -0.056
+     - 0
+     - 0 router violations, 19 antenna nets
+     - 54,879
+     - 1,060,769
+   * - `Timing ECO 2 <eco_02.rst>`_ (sign-off run 2)
+     - b6d6a5f
+     - routed ECO
+     - -1.409
+     - -97.3
+     - +0.130 / +0.049
+     - 0
+     - 41 router violations, 8 antenna nets
+     - 55,117
+     - 1,064,147
+   * - `Sign-off run 2 <signoff_02.rst>`_
+     - 7bce2b7 to b6d6a5f
+     - GDS, views, full sign-off run, own checks
+     - -1.409
+     - -97.3
+     - +0.131 / +0.049
+     - 0
+     - 0 router, 0 DRC markers, LVS clean, 8 antenna nets
+     - 55,117
+     - 1,064,147

@@ -20,76 +20,103 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-The block is **not signed off**. It has been through every stage to GDS, and
-`signoff run` has run in full on the routed block, in modes `func` and `shift`
-at the slow, typical and fast corners. The block is flat, so it is its own
-only level and its flat timing is the level's own timing. Every item that
+The block is **not signed off**. Sign-off run 2 is one `make signoff` from a
+clean checkout with an empty build folder ([sign-off run 2](runs/signoff_02.rst)):
+synthesis to detailed route at commit 7bce2b7, and the ECO stage onwards at
+commit b6d6a5f, which changed only the ECO script, in the same build folder,
+where every earlier stage's inputs hashed equal and was not run again. The
+figures below come from that run unless a row says otherwise. Every item that
 fails stands in [signoff/pending](signoff/pending) with its figure and cause.
-Figures come from the flow of commit 4f95697 and its sign-off run
-([sign-off run 1](runs/signoff_01.rst)) unless a row says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, after placement | WNS no worse than -0.42 ns | +0.053 ns, TNS 0 | [global route 2](runs/grt_02.rst) |
-| Core clock at global route, slow | WNS >= 0 | -0.247 ns, TNS -1.42 ns | same run |
-| Hold with 50 ps at global route, slow and fast | >= 0 | +0.099 ns, +0.037 ns | same run |
-| Setup, every mode and corner, extracted | >= 0 | -0.788 ns in `func` at slow (105 of 14,134 endpoints, TNS -15.3 ns); +2.005 typical, +2.990 fast; `shift` +28.36 ns or more | `signoff run`, slack |
-| Hold, every mode and corner, extracted | >= 0 | +0.022 ns at worst (fast, both modes); +0.070 slow and typical | same |
-| Insertion delay, every corner and mode | at most 2.7 ns | 2.353 ns `clk`, 2.234 ns `s_axi_aclk` (slow); 1.546 and 1.107 ns at typical and fast | `make clock_report` on the routed and extracted block |
-| Skew, registers and SRAM clock pins of both clocks | at most 0.6 ns | 0.434 ns slow, 0.279 ns typical, 0.217 ns fast | same |
-| Skew with the clock gates' inputs as sinks too | at most 0.6 ns | 0.968 ns slow and 0.628 ns typical (missed), 0.456 ns fast | same |
-| Each SRAM clock against its capture registers | within 0.1 ns | at most 0.076 ns | same |
-| Clock at the port registers, clock-pin slew | sign-off bars | pass: port registers within 0.159 ns of the mean, clock-pin slew 122 ps | `signoff run`, clocks |
-| Global route | no overflow | 0, no antenna violation | [global route 2](runs/grt_02.rst) |
-| Detailed route | no violation | 642 router markers and 50 shorts (missed) | [detailed route 3](runs/route_03.rst), `signoff run`, routing |
-| DRC and LVS of the GDS | no marker, no mismatch | DRC 74 markers, LVS 20 shorts (missed) | `signoff run`, drc and lvs |
-| Antennas | no violation | 3 nets over the ratio after the ECO (missed) | `signoff run`, antenna |
-| Power on the workload | reported | 47.2 mW (clock 20.9 mW, SRAMs 9.3 mW) | `signoff run`, power |
-| Static IR drop | at most 2% per rail | 0.11% (1.3 mV) on VDD and VSS, fed at the TopMetal1 pins | `signoff run`, ir |
-| Clock trunks on Metal4 and Metal5, padding, reserved tracks, keep-out, TopMetal2 | project checks | keep-out and TopMetal2 pass; trunk layers (977 of 1,425 nets), padding (14 cells) and reserved tracks (6 shapes) missed | `make check-layout` on the routed block |
+| Setup, every mode and corner, extracted | >= 0 | -1.409 ns in `func` at slow (358 of 14,503 endpoints, TNS -97.3 ns), missed; +2.135 typical, +3.066 fast; `shift` +28.13 ns or more | `signoff run`, slack |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.049 ns at worst (fast, `func`); +0.131 slow, +0.090 typical | same |
+| Setup at the route stage, sign-off's extraction | >= 0 | -1.130 ns, TNS -59.6 ns (before the ECO) | [detailed route 4](runs/route_04.rst) |
+| Insertion delay, every corner and mode | at most 2.7 ns | 2.638 ns `clk`, 2.186 ns `s_axi_aclk` (slow); 1.668 and 1.141 ns for `clk` at typical and fast | `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.527 ns slow, 0.315 ns typical, 0.214 ns fast, both modes | same |
+| Skew with the clock gates' inputs (information) | none | 1.028 / 0.638 / 0.433 ns; the gates' early clock is judged by the gating checks, which pass except where the setup row says | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | at most 0.100 ns | same |
+| Port registers, clock-pin slew | sign-off bars | port registers within 0.139 ns of the mean; clock-pin slew 192.4 ps at one pin of 6,524 at typical against 150 ps, missed | `signoff run`, clocks |
+| Global route | no overflow | 0 (usage 27.5%, Metal5 24.2%, TopMetal1 4.3%) | [global route trials](runs/grt_03.rst), sign-off run 2 |
+| Detailed route | no violation | 0 router markers | `signoff run`, routing |
+| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers (extra rules and density not run), LVS clean | `signoff run`, drc and lvs |
+| Antennas | no violation | 8 nets over the ratio (236.6 to 397.6 against 200), missed | `signoff run`, antenna |
+| SRAM output capacitance and other electrical bars | sign-off bars | pass | `signoff run`, electrical |
+| Power on the workload | reported | 53.8 mW (clock 27.2 mW, SRAMs 9.3 mW, leakage 0.021 mW) | `signoff run`, power |
+| Static IR drop | at most 2% per rail | 0.164% (1.96 mV), fed at the TopMetal1 pins | `signoff run`, ir |
+| Clock trunks on Metal4 and Metal5 | project check | 1,688 of 2,328 trunk nets carry Metal2 or Metal3 beyond pin access, missed | `make check-layout` |
+| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | `make check-layout` |
+| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | `make check-views` |
 | Scan shift through all eight chains | project check | pass, 982 bits through eight chains | `make scan-sim` on the final netlist |
 | No unknown control output after reset | project check | pass on both | `make x-sim` on the synthesized and final netlists |
 | Events through merge and match | at least 750 per 1,000 cycles | 750 | bench `workload` |
 | Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | bench `flush_burst` |
-| Retirement to `defect_valid` | at most 14 cycles | 13 at most (`coexpiry`) | bench |
+| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 (`coexpiry`) | bench |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `signoff run`, coverage |
-| Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught | `signoff run`, mutants |
+| Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | `signoff run`, mutants; `make mutant-proofs` |
 | Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | `signoff run` |
-| Outline | 1.5:1, 52% starting utilization | 2,329.44 x 1,553.58 um core (die 2,360.16 x 1,583.82 um) | floorplan |
-| Placed cells | about 31,000 (corrected to about 47,000) | 52,791 placed (991,753 um2, 62.6% of the core with the macros); 37,956 synthesized | `signoff run`, placement |
+| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan, `signoff run` goals |
+| Placed cells | about 31,000 (corrected to about 47,000) | 55,117 placed (1,064,147 um2, 64.6% of the core with the macros); 37,954 logic cells | `signoff run`, placement |
 
-The run and its reports are recorded in [the sign-off record](runs/signoff_01.rst).
-Run again on the same databases with the pending list, the command ends with
-`SIGNOFF OPEN scatter_fusion (not signed off): 24 passed; open: routing,
-antenna, drc, lvs, slack, electrical`.
-Of the sign-off checks, lock, design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners,
-parasitics, clocks, sdc, constrained, exceptions and the goals pass. Routing,
-DRC and LVS fail on what the detailed router left: TopVia1 pads next to the
-reserved Metal5 tracks, shorts where antenna repair rerouted over the matching
-queue, and Metal4 shorts at the SRAM pin edges. Setup misses at the slow corner
-on clock-gate enables and the output FIFO count, and three SRAM outputs of
-channel 3 carry more than the macro's capacitance limit. The cause and next
-step of each are in [signoff/pending](signoff/pending) and the run records.
-Static IR drop is measured with the supply fed at every TopMetal1 pin of the
-block, as the chip's grid will feed it.
+Run with the pending list and `--record` on the same databases, the command
+ends with `SIGNOFF OPEN scatter_fusion (not signed off): 25 passed; open:
+antenna, slack, clocks`. Routing, DRC, LVS and the electrical bars pass: the
+Metal5 routing tracks midway between the free tracks give every TopVia1 a
+legal landing beside the reserved tracks, Metal4 is blocked 1 um beyond the
+SRAM outlines, the matching queue is spread at a placement density of 0.55,
+and each SRAM read-data capture register stands at its pin. Three items stay
+open:
 
-Four mutants survive: calibration SRAM write-through, the AXI read request's
-guard, and two delay-line SRAM enables (one without reset, one stuck high). No
-port-visible difference was found for any of them. Each was simulated beside
-the unmutated RTL through all twelve bench runs with every output compared
-each cycle, and a k-induction proof showed the read request's guard never
-decides; both were scratch runs and are not kept in the repository, so the
-survivors stay listed here rather than answered by a test.
+* Setup misses at the slow corner by 1.409 ns. The routed block before the ECO
+  missed by 1.130 ns on the output FIFO count and the sizer's first register,
+  both behind the matching queue's retire decision, and the ECO's
+  repair_design then buffered clock-gate enables with `sg13g2_buf_1`, which
+  the repair stage bars. Setup has now missed in two full runs with different
+  fixes; the next are to bar the small buffers in the ECO and to take the
+  retire decision out of the count's carry chain in the RTL.
+* Eight nets break the antenna ratio after the ECO, which repaired 11 of the
+  route stage's 19 with one diode round.
+* One clock pin of 6,524 has 192.4 ps of slew at the typical corner (150 ps
+  allowed), on a clock leaf net that the ECO rerouted for an antenna.
 
-### RTL freeze
+The project's clock trunk check also fails: 1,688 of 2,328 trunk nets carry
+Metal2 or Metal3 wire beyond pin access, because the detailed router takes the
+lower layers for short hops. The other own checks pass: clock report, view
+checks, padding, reserved tracks, keep-out, TopMetal2, scan shift, the
+four-state reset and the mutant proofs.
 
-The RTL is ready to freeze. The routed block's misses are closure work in the
-flow (the same paths met timing at placement), not RTL changes. Synthesis gives
-37,956 cells and 608,953 um2 of standard cells, with 1,272,765 um2 of SRAM
-macros. At 52% utilization and 1.5:1 the core is 2,329.44 x 1,553.58 um and the
-die 2,360.16 x 1,583.82 um. From now on an RTL change needs a reason from a
-report, a review or a failing test.
+### Mutants
+
+Four mutants of sign-off's draw survive the bench, and `make mutant-proofs`
+proves that no port can see any of them. Each proof is a SymbiYosys run on a
+miter of the unit as written beside a copy that `formal/mutate.py` mutates from
+the RTL text at run time. The miters start from zeros with `scan_en` and
+`scan_mode` at 0, and the register path miter uses the interface's clocks.
+`make mutant-proofs-selftest` runs each harness on a mutant that the ports do
+see and passes only when the proof fails with a counterexample. Both targets
+passed at commit b6d6a5f (sizer 10 s, channel 18 s and 16 s, register path
+715 s).
+
+| Mutant | Change | Answered by |
+|---|---|---|
+| 12 | calibration SRAM read enable stuck at 1, so each calibration write also loads DOUT | sizer miter: the sizer only uses DOUT after a read of its own; the miter compares the inputs of the interpolation at each load, not the two multipliers, whose direct comparison did not finish |
+| 14 | channel 4 SRAM enable without reset | channel miter: every word the head FIFO takes comes from a slot written since the channel was last enabled, and is the same in both designs |
+| 104 | channel 5 SRAM enable stuck at 1 | channel miter, as for 14 |
+| 22 | AXI read request raised without waiting for the core's read done to fall | register path miter: with `s_axi_aclk` at half of `clk` and aligned edges, read done has always fallen by the next `s_axi_aclk` edge |
+
+### Power
+
+The power figure is sign-off's: the `workload` bench run (seed 1) simulated
+on the final netlist gives each pin's activity, and the power is computed at
+the typical corner with the extracted parasitics.
+
+### RTL freeze and outline
+
+The RTL is frozen at the netlist of 37,956 synthesized cells, 608,953 um2 of
+standard cells and 1,272,765 um2 of SRAMs. The core (2,329.44 x 1,553.58 um)
+and die (2,360.16 x 1,583.82 um, 3,738,054 um2) are settings derived from that
+netlist at 52% and 1.5:1, as the specification's physical plan states.
 
 ### Size and clock skew
 
@@ -99,22 +126,37 @@ the plan assumed 800, and a sizer of about 13,000 cells. QUEUE_ENTRIES is set
 to 8, the value in the accepted range of 8 to 16 nearest to the planned size,
 and the specification's size is corrected (see its Size section).
 
-The clock trees are balanced over the register and SRAM clock pins of both
-clocks, as the design plan's target table states. Measured with the clock-gate
-inputs among the sinks too, skew misses the 0.6 ns limit at the slow and typical
-corners, since each gate input leads its registers by the gate's delay and its
-buffer level.
+Skew is judged over the sinks of both trees, the register and SRAM clock
+pins. A clock gate's input is a node of the tree, clocked before its
+registers by the gate and the buffers below it, and that early arrival is
+judged by the timer's clock gating checks. The clock report gives the spread
+with the gate inputs included for information.
 
-### Not yet run
+## Release 1.0
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-sign-off command and the project's own checks. The figures above come from the
-same make targets run stage by stage in one build folder (synthesis from the
-previous run, the other stages fresh); the single command has not yet been run
-from a clean checkout. The hand-off views are written by `make views`; the
-three corners' SPEF files are equal, since the kit's extraction rules are
-nominal only.
+Release 1.0 is the commit tagged `v1.0`. Its flow is the flow of sign-off run
+2 (synthesis to detailed route from commit 7bce2b7, the ECO onwards from
+b6d6a5f); the later commits add the pending list, the records, the documents
+and the recorded figures. The release run of the sign-off command on the
+databases of sign-off run 2 ends `SIGNOFF FAIL scatter_fusion (not signed
+off): 26 passed; failed: antenna, slack, clocks`, since a release allows
+nothing open. **The block is not signed off**: it misses setup at the slow
+corner by 1.409 ns, eight nets break the antenna ratio, one clock pin is over
+the slew limit at the typical corner, and clock trunk nets use Metal2 and
+Metal3. It is handed over as the best routed database with these items
+listed in [signoff/pending](signoff/pending).
 
+The chip team builds the views with `make views` (after `make gds`, or as part
+of `make signoff`) into `build/flow/views/`: `scatter_fusion.gds`, the
+abstract `scatter_fusion.lef`, the netlists `scatter_fusion.v` and
+`scatter_fusion_pwr.v`, `scatter_fusion_func.sdc` and
+`scatter_fusion_shift.sdc`, SPEF at slow, typical and fast, and Liberty at
+each corner for both modes. `make check-views` checks the abstract against the
+routed database and the Liberty port arcs against the block's own timing; both
+passed in sign-off run 2, and `make views-test` shows each check failing on
+broken copies. The [integration notes](doc/integration.rst) give the pin map,
+clocks, resets, scan, SRAMs, supply, reserved tracks, keep-out, port budgets
+and the results with their runs.
 
 ## Building
 
@@ -130,12 +172,14 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement |
 | `make cts`, `make grt`, `make route` | Clock trees with hold repair, global route with repair from its parasitics and antenna repair, fill and detailed route |
 | `make eco` | Timing ECO on the routed block from its extracted parasitics |
-| `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views (GDS, LEF, netlist, SDC, Liberty and SPEF at slow, typical and fast) under build/flow/views |
+| `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views under build/flow/views: GDS, abstract LEF, netlist with and without supply pins, SDC of each mode, SPEF at slow, typical and fast, and Liberty at each corner in both modes |
+| `make check-views`, `make views-test` | The abstract against the routed database and Liberty port arcs against the block's own timing, and both checks on broken copies of the views |
 | `make clock_report` | Insertion delay and skew of both clocks at the slow, typical and fast corners in both modes, from extracted parasitics on the routed block |
 | `make picture`, `make routed-picture` | A picture of a placed database, or of the routed block from its GDS, for runs/ |
 | `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above; fails when any of them fails |
+| `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, view checks, layout rules, scan shift, four-state reset, mutant proofs); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
