@@ -191,6 +191,12 @@ because every entry stores what the compare needs at the time it is written:
   and merge tag − latest stays below 16,384 + 256, so this equals the
   interface's test.
 
+Every compare in the loop is written as a prefix network over the bits, since
+the mapped operators came out as chains across them. The amplitude test of a
+join compares the event's amplitude with all six amplitudes that the entry
+holds, and the event's channel then selects one result, so that no compare
+waits for the channel decode and its broadcast to the entries.
+
 Each entry also keeps its reference angle and radius for the retire port, and
 its latest slot, which the victim ranking and the expiry compare use outside
 the loop. The lowest free entry is registered, with its next value prepared
@@ -203,9 +209,15 @@ second candidates, together with the one-hot of the entry written in that
 cycle. In the next cycle the victim is the first candidate unless it is that
 entry. Free entries are ranked too, which changes nothing: a victim is needed
 only when no entry is free, and the only entry that can have been free in the
-previous cycle is the one written then. The retire port is a multiplexer from
-either the victim or the lowest-numbered expired entry into the sizer's first
-register, and only its final 2:1 selection waits for the match result.
+previous cycle is the one written then. The retire port carries both
+candidates, the victim and the lowest-numbered expired entry, each selected
+from the registered entries. The sizer holds both in cycle n whenever a retire
+is possible from the registered state alone (an event waits and no entry is
+free, or an entry has expired and the output path has room), and a register
+of the victim bit chooses between them in cycle n+1. The match result thus
+reaches the victim bit, the sizer's valid bit and the output count, and no
+wide multiplexer or clock gate enable. The output count forms count + 1 and
+count − 1 from its register, and the retire decision only selects.
 
 Sizer and output path
 ---------------------
@@ -217,9 +229,10 @@ Sizer and output path
    * - Cycle
      - Step, for a cluster retired in cycle n
    * - n
-     - The retire port loads the cluster into the sizer's first register
+     - Both retire candidates and the victim bit are loaded into the sizer's first registers
    * - n+1
-     - Six 16 x 16 partial-product arrays, reduced by carry-save adders to four rows
+     - The victim bit selects the cluster. Six 16 x 16 partial-product arrays, reduced by
+       carry-save adders to four rows
    * - n+2
      - Carry-save reduction to two rows and the final 35-bit addition
    * - n+3

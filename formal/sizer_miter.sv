@@ -18,12 +18,17 @@
 module sizer_miter (
   input logic         clk,
   input logic         rst_n,
+  input logic         retire_possible,
   input logic         retire_valid,
-  input logic [15:0]  retire_angle,
-  input logic [17:0]  retire_radius,
-  input logic [95:0]  retire_amplitude,
-  input logic [5:0]   retire_mask,
   input logic         retire_victim,
+  input logic [15:0]  victim_angle,
+  input logic [17:0]  victim_radius,
+  input logic [95:0]  victim_amplitude,
+  input logic [5:0]   victim_mask,
+  input logic [15:0]  expired_angle,
+  input logic [17:0]  expired_radius,
+  input logic [95:0]  expired_amplitude,
+  input logic [5:0]   expired_mask,
   input logic [95:0]  gain,
   input logic [1:0]   recipe,
   input logic [111:0] threshold,
@@ -52,7 +57,9 @@ module sizer_miter (
 
   defect_sizer u_reference (
     .clk, .rst_n(core_reset_n), .scan_en(1'b0), .quiesce,
-    .retire_valid, .retire_angle, .retire_radius, .retire_amplitude, .retire_mask, .retire_victim,
+    .retire_possible, .retire_valid, .retire_victim,
+    .victim_angle, .victim_radius, .victim_amplitude, .victim_mask,
+    .expired_angle, .expired_radius, .expired_amplitude, .expired_mask,
     .gain, .recipe, .threshold, .cal_request, .cal_write, .cal_address, .cal_write_data,
     .cal_done(reference_cal_done), .cal_read_data(reference_cal_read_data),
     .record_valid(reference_record_valid), .record(reference_record)
@@ -60,7 +67,9 @@ module sizer_miter (
 
   defect_sizer_mutant u_mutant (
     .clk, .rst_n(core_reset_n), .scan_en(1'b0), .quiesce,
-    .retire_valid, .retire_angle, .retire_radius, .retire_amplitude, .retire_mask, .retire_victim,
+    .retire_possible, .retire_valid, .retire_victim,
+    .victim_angle, .victim_radius, .victim_amplitude, .victim_mask,
+    .expired_angle, .expired_radius, .expired_amplitude, .expired_mask,
     .gain, .recipe, .threshold, .cal_request, .cal_write, .cal_address, .cal_write_data,
     .cal_done(mutant_cal_done), .cal_read_data(mutant_cal_read_data),
     .record_valid(mutant_record_valid), .record(mutant_record)
@@ -108,6 +117,12 @@ module sizer_miter (
     for (int stage = 1; stage <= 7; stage++) begin
       assert (u_reference.cluster[stage] == u_mutant.cluster[stage]);
     end
+    assert (u_reference.victim_held == u_mutant.victim_held);
+    assert (u_reference.expired_held == u_mutant.expired_held);
+    assert (u_reference.victim_amplitude_held == u_mutant.victim_amplitude_held);
+    assert (u_reference.expired_amplitude_held == u_mutant.expired_amplitude_held);
+    assert (u_reference.victim_taken == u_mutant.victim_taken);
+    assert (u_reference.victim_select == u_mutant.victim_select);
     assert (u_reference.amplitude == u_mutant.amplitude);
     assert (u_reference.product_rows == u_mutant.product_rows);
     assert (u_reference.sum == u_mutant.sum);

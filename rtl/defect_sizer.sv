@@ -9,12 +9,17 @@ module defect_sizer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         quiesce,
+  input  logic         retire_possible,
   input  logic         retire_valid,
-  input  logic [15:0]  retire_angle,
-  input  logic [17:0]  retire_radius,
-  input  logic [95:0]  retire_amplitude,
-  input  logic [5:0]   retire_mask,
   input  logic         retire_victim,
+  input  logic [15:0]  victim_angle,
+  input  logic [17:0]  victim_radius,
+  input  logic [95:0]  victim_amplitude,
+  input  logic [5:0]   victim_mask,
+  input  logic [15:0]  expired_angle,
+  input  logic [17:0]  expired_radius,
+  input  logic [95:0]  expired_amplitude,
+  input  logic [5:0]   expired_mask,
   input  logic [95:0]  gain,
   input  logic [1:0]   recipe,
   input  logic [111:0] threshold,
@@ -37,6 +42,7 @@ module defect_sizer (
   localparam int SLOPE_ROWS = 18;
   localparam int SLOPE_LEVELS = 4;
   localparam int SIZE_LEVELS = 2;
+  localparam int SELECT_COPIES = 16 * CHANNELS / 8;
 
   function automatic int rows_after(int rows, int levels);
     int count;
@@ -80,6 +86,12 @@ module defect_sizer (
 
   // Angle, radius, mask and victim bit travel along the pipeline.
   logic [7:1]                stage_valid;
+  logic [39:0]               victim_held;
+  logic [39:0]               expired_held;
+  logic [95:0]               victim_amplitude_held;
+  logic [95:0]               expired_amplitude_held;
+  logic                      victim_taken;
+  logic [SELECT_COPIES-1:0]  victim_select;
   logic [40:0]               cluster [1:7];
   logic [95:0]               amplitude;
   logic [SUM_BITS-1:0]       product_rows [PRODUCT_REST];
@@ -119,14 +131,47 @@ module defect_sizer (
     end
   end
 
+  // Cycle n: both retire candidates are held, and the victim bit picks one of them in cycle n+1. The
+  // queue decides between them late in cycle n, so its decision reaches one register and no enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cluster[1] <= '0;
-      amplitude <= '0;
-    end else if (retire_valid) begin
-      cluster[1] <= {retire_angle, retire_radius, retire_mask, retire_victim};
-      amplitude <= retire_amplitude;
+      victim_held <= '0;
+      expired_held <= '0;
+      victim_amplitude_held <= '0;
+      expired_amplitude_held <= '0;
+    end else if (retire_possible) begin
+      victim_held <= {victim_angle, victim_radius, victim_mask};
+      expired_held <= {expired_angle, expired_radius, expired_mask};
+      victim_amplitude_held <= victim_amplitude;
+      expired_amplitude_held <= expired_amplitude;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_taken <= 1'b0;
+    end else begin
+      victim_taken <= retire_victim;
+    end
+  end
+
+  assign cluster[1] = victim_taken ? {victim_held, 1'b1} : {expired_held, 1'b0};
+
+  // Copies of the victim bit, each selecting eight amplitude bits for the partial products. They are
+  // kept apart, since synthesis merges equal registers and one copy needed a nine-level fanout tree.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : select_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        victim_select[copy] <= 1'b0;
+      end else begin
+        victim_select[copy] <= retire_victim;
+      end
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < 16 * CHANNELS; bit_index++) begin : amplitude_select
+    assign amplitude[bit_index] = victim_select[bit_index / 8] ? victim_amplitude_held[bit_index]
+                                                               : expired_amplitude_held[bit_index];
   end
 
   for (genvar stage = 2; stage <= 7; stage++) begin : cluster_stage

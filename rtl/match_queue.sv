@@ -21,12 +21,17 @@ module match_queue #(
   input  logic [14:0] angle_window,
   input  logic [16:0] radius_window,
   input  logic        flush,
+  output logic        retire_possible,
   output logic        retire_valid,
-  output logic [15:0] retire_angle,
-  output logic [17:0] retire_radius,
-  output logic [95:0] retire_amplitude,
-  output logic [5:0]  retire_mask,
   output logic        retire_victim,
+  output logic [15:0] victim_angle,
+  output logic [17:0] victim_radius,
+  output logic [95:0] victim_amplitude,
+  output logic [5:0]  victim_mask,
+  output logic [15:0] expired_angle,
+  output logic [17:0] expired_radius,
+  output logic [95:0] expired_amplitude,
+  output logic [5:0]  expired_mask,
   output logic        queue_empty,
   output logic [4:0]  open_count
 );
@@ -100,14 +105,19 @@ module match_queue #(
   entry_vector  first_ranked;
   entry_vector  second_ranked;
 
-  logic [15:0] victim_angle;
-  logic [17:0] victim_radius;
-  logic [95:0] victim_amplitude;
-  logic [5:0]  victim_mask;
-  logic [15:0] expired_angle;
-  logic [17:0] expired_radius;
-  logic [95:0] expired_amplitude;
-  logic [5:0]  expired_mask;
+  // a < b through a prefix network over the bits, from the top bit down. Narrower operands are
+  // zero-extended. Written out because the mapped compares came out as chains across the bits.
+  function automatic logic less_than(input logic [17:0] a, input logic [17:0] b);
+    logic [17:0] lower;
+    logic [17:0] equal;
+    lower = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 18; span = 2 * span) begin
+      lower = lower | (equal & (lower << span));
+      equal = equal & (equal << span);
+    end
+    return lower[17];
+  endfunction
 
   // Event fields
   assign event_angle = merge_event[49:34];
@@ -131,7 +141,7 @@ module match_queue #(
   // Compare against every entry
   for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : compare
     logic [15:0] scan_distance;
-    logic [15:0] stored_amplitude;
+    logic [5:0]  larger_by_channel;
     logic        above_low;
     logic        below_high;
     logic        angle_inside;
@@ -139,18 +149,20 @@ module match_queue #(
     logic        slot_inside;
 
     // Angle as a circular interval
-    assign above_low = event_angle >= angle_low[e];
-    assign below_high = event_angle <= angle_high[e];
+    assign above_low = !less_than(18'(event_angle), 18'(angle_low[e]));
+    assign below_high = !less_than(18'(angle_high[e]), 18'(event_angle));
     assign angle_inside = angle_wrap[e] ? (above_low || below_high) : (above_low && below_high);
 
     // Radius, with a negative lower bound always met
-    assign radius_inside = (radius_low[e][18] || event_radius >= radius_low[e][17:0])
-                        && (radius_high[e][18] || event_radius <= radius_high[e][17:0]);
+    assign radius_inside = (radius_low[e][18] || !less_than(event_radius, radius_low[e][17:0]))
+                        && (radius_high[e][18] || !less_than(radius_high[e][17:0], event_radius));
 
     // Age test (merge_tag - latest) <= retire_age, taken as merge_tag - deadline <= 0 signed. Events arrive
     // in nondecreasing slot, and an entry that is not expired lies at most 16,384 + 255 slots behind
     // merge_tag, so the difference stays well inside half the range.
-    assign slot_inside = $signed(merge_tag - deadline[e]) < 16'sd0 || merge_tag == deadline[e];
+    // The difference's sign is the top bits' difference and the borrow out of the bits below.
+    assign slot_inside = (merge_tag[15] ^ deadline[e][15] ^ less_than(18'(merge_tag[14:0]), 18'(deadline[e][14:0])))
+                      || merge_tag == deadline[e];
 
     assign match[e] = valid[e] && !expired[e] && angle_inside && radius_inside && slot_inside;
 
@@ -158,15 +170,13 @@ module match_queue #(
     assign scan_distance = scan_slot - latest[e];
     assign age_expire[e] = !scan_distance[15] && scan_distance[14:0] > {7'd0, retire_age};
 
-    // Amplitude held for the event's channel
-    always_comb begin
-      stored_amplitude = '0;
-      for (int c = 0; c < 6; c++) begin
-        stored_amplitude = stored_amplitude | ({16{event_channel[c]}} & amplitude[e][16*c +: 16]);
-      end
+    // The event's amplitude is compared with all six held amplitudes, and the event's channel selects
+    // the result, so that the compares need not wait for the channel decode.
+    for (genvar c = 0; c < 6; c++) begin : channel_compare
+      assign larger_by_channel[c] = less_than(18'(amplitude[e][16*c +: 16]), 18'(event_amplitude));
     end
 
-    assign amplitude_larger[e] = event_amplitude > stored_amplitude;
+    assign amplitude_larger[e] = |(event_channel & larger_by_channel);
 
     // Victim rank key, expired first and then the oldest latest slot. It is taken from the latest slot
     // rather than the deadline so that expired entries held through a long writer stall still rank by
@@ -307,13 +317,11 @@ module match_queue #(
     end
   end
 
-  // Retire port
+  // Retire port. Both candidates leave the queue, and the sizer keeps the one that retire_victim names.
+  // retire_possible comes from registers alone and covers every cycle in which retire_valid can rise.
+  assign retire_possible = (take && !any_free) || (room && any_expired);
   assign retire_valid = victim_retire || (room && any_expired);
   assign retire_victim = victim_retire;
-  assign retire_angle = victim_retire ? victim_angle : expired_angle;
-  assign retire_radius = victim_retire ? victim_radius : expired_radius;
-  assign retire_amplitude = victim_retire ? victim_amplitude : expired_amplitude;
-  assign retire_mask = victim_retire ? victim_mask : expired_mask;
 
   // Status
   assign queue_empty = !(|valid);

@@ -25,6 +25,10 @@ module output_fifo (
   localparam int PLACES = STAGING_ENTRIES + 1;
 
   logic                       handshake;
+  logic [9:0]                 count_up;
+  logic [9:0]                 count_down;
+  logic [9:0]                 count_hold;
+  logic [9:0]                 count_retire;
   logic                       bypass;
   logic                       write_issue;
   logic                       read_issue;
@@ -47,16 +51,19 @@ module output_fifo (
   logic [STAGING_ENTRIES-1:0] load_here;
   logic [2:0]                 occupied;
 
-  // Output count
+  // Output count. The queue's retire decision arrives late in the cycle, so both
+  // neighbours of the count are formed from the register and retire only selects.
   assign handshake = staging_filled[0] & defect_ready;
+  assign count_up = output_count + 10'd1;
+  assign count_down = output_count - 10'd1;
+  assign count_hold = handshake ? count_down : output_count;
+  assign count_retire = handshake ? output_count : count_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
-    end else if (retire && !handshake) begin
-      output_count <= output_count + 10'd1;
-    end else if (!retire && handshake) begin
-      output_count <= output_count - 10'd1;
+    end else begin
+      output_count <= retire ? count_retire : count_hold;
     end
   end
 

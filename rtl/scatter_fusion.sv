@@ -76,12 +76,17 @@ module scatter_fusion #(
   logic         held_empty;
 
   // Queue and retire port
+  logic         retire_possible;
   logic         retire_valid;
-  logic [15:0]  retire_angle;
-  logic [17:0]  retire_radius;
-  logic [95:0]  retire_amplitude;
-  logic [5:0]   retire_mask;
   logic         retire_victim;
+  logic [15:0]  victim_angle;
+  logic [17:0]  victim_radius;
+  logic [95:0]  victim_amplitude;
+  logic [5:0]   victim_mask;
+  logic [15:0]  expired_angle;
+  logic [17:0]  expired_radius;
+  logic [95:0]  expired_amplitude;
+  logic [5:0]   expired_mask;
   logic         queue_empty;
   logic [4:0]   open_count;
 
@@ -322,12 +327,17 @@ module scatter_fusion #(
     .angle_window(angle_window),
     .radius_window(radius_window),
     .flush(flush),
+    .retire_possible(retire_possible),
     .retire_valid(retire_valid),
-    .retire_angle(retire_angle),
-    .retire_radius(retire_radius),
-    .retire_amplitude(retire_amplitude),
-    .retire_mask(retire_mask),
     .retire_victim(retire_victim),
+    .victim_angle(victim_angle),
+    .victim_radius(victim_radius),
+    .victim_amplitude(victim_amplitude),
+    .victim_mask(victim_mask),
+    .expired_angle(expired_angle),
+    .expired_radius(expired_radius),
+    .expired_amplitude(expired_amplitude),
+    .expired_mask(expired_mask),
     .queue_empty(queue_empty),
     .open_count(open_count)
   );
@@ -338,12 +348,17 @@ module scatter_fusion #(
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .quiesce(quiesce),
+    .retire_possible(retire_possible),
     .retire_valid(retire_valid),
-    .retire_angle(retire_angle),
-    .retire_radius(retire_radius),
-    .retire_amplitude(retire_amplitude),
-    .retire_mask(retire_mask),
     .retire_victim(retire_victim),
+    .victim_angle(victim_angle),
+    .victim_radius(victim_radius),
+    .victim_amplitude(victim_amplitude),
+    .victim_mask(victim_mask),
+    .expired_angle(expired_angle),
+    .expired_radius(expired_radius),
+    .expired_amplitude(expired_amplitude),
+    .expired_mask(expired_mask),
     .gain(gain),
     .recipe(recipe),
     .threshold(threshold),
@@ -411,7 +426,7 @@ module scatter_fusion #(
     .output_count(output_count),
     .drop_arrival(drop_arrival),
     .drop_read(drop_read),
-    .victim(retire_valid & retire_victim),
+    .victim(retire_victim),
     .defect_sent(defect_valid & defect_ready)
   );
 
