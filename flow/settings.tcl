@@ -130,9 +130,11 @@ set grt_adjustment_upper 0.0
 set grt_setup_margin 0.3
 # Metal4 blocked this far beyond each SRAM's outline, in um
 set macro_metal4_halo 1.0
+# Antenna diodes. With a ratio margin of 10 at global route, the detailed route left 19 nets over the
+# ratio, so the global-route repair keeps 30 percent below it.
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
-set antenna_ratio_margin 10
+set antenna_ratio_margin 30
 
 # Detailed route and fill; decap cells are left out
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -216,8 +216,7 @@ legalize
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set_max_transition $repair_max_transition [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew_and_load
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -placement

@@ -11,6 +11,10 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set eco_setup_passes 10
 set eco_route_end_iteration 10
+# Legalization moves over eco_far_move um are counted. Up to eco_antenna_rounds rounds of diodes follow
+# the first route.
+set eco_far_move 20.0
+set eco_antenna_rounds 2
 
 load_stage $build_dir/10_route.odb
 set ::clock_tree_built 1
@@ -63,6 +67,84 @@ proc cell_state {} {
   return $state
 }
 
+# Legalization of an ECO round. Only new and resized cells move, the rest are locked: with every cell
+# free, legalization moved 1,743 cells and the rerouted nets began with 17,042 markers. Freeing the
+# cells around each changed cell moved over a thousand of them and still left cells 78 um away, so the
+# locked legalization stays, and its moves are reported.
+proc eco_legalize {old_state} {
+  global eco_far_move
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set intended [cell_state]
+  set changed [dict create]
+  dict for {name cell} $intended {
+    if {![dict exists $old_state $name] || [lindex [dict get $old_state $name] 0] ne [lindex $cell 0]} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  }
+  set placed [cell_state]
+  set largest 0.0
+  set far 0
+  foreach name [dict keys $changed] {
+    lassign [dict get $intended $name] master x y
+    lassign [dict get $placed $name] master px py
+    set move [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    if {$move > $largest} { set largest $move }
+    if {$move > $eco_far_move} { incr far }
+  }
+  puts [format "ECO legalization: %d changed cells, %d moved over %.0f um, largest move %.2f um" \
+    [dict size $changed] $far $eco_far_move $largest]
+}
+
+# Wires of every net on a new, removed, resized or moved cell are destroyed, the global route of the
+# round ends, and the detailed router runs on while its markers fall. Returns the changed cells and the
+# router's last count.
+proc eco_reroute {old_state reserved_boxes report} {
+  global eco_route_end_iteration route_max_calls route_more_iterations route_min_gain
+  set block [ord::get_db_block]
+  set final_state [cell_state]
+  set changed {}
+  set touched [dict create]
+  dict for {name state} $final_state {
+    if {![dict exists $old_state $name] || [dict get $old_state $name] ne $state} {
+      lappend changed $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+      }
+    }
+  }
+  dict for {name state} $old_state {
+    if {![dict exists $final_state $name]} { lappend changed $name }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: [llength $changed] cells changed, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  restore_reserved_tracks $reserved_boxes
+  set drc_count [eco_route $report $eco_route_end_iteration]
+  set calls 1
+  while {$drc_count > 0 && $calls < $route_max_calls} {
+    incr calls
+    puts "ECO detailed route call $calls from $drc_count markers"
+    set previous $drc_count
+    set drc_count [eco_route $report $route_more_iterations]
+    if {$drc_count > (1.0 - $route_min_gain) * $previous} { break }
+  }
+  return [list $changed $drc_count]
+}
+
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -77,9 +159,12 @@ if {$eco_needed} {
   set reserved_boxes [lift_reserved_tracks]
   global_route -start_incremental
 
+  # Registers keep their size: a resized register that found no site near its own moved 172 um, and
+  # its rerouted clock leaf net grew from 262 to 1,730 um and broke the clock slew limit.
+  set register_masters [get_lib_cells {*/sg13g2_*df*}]
+  set_dont_use $register_masters
   # Capacitance and slew, then setup, then hold, each with the margins of this stage
-  set_max_transition $repair_max_transition [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_slew_and_load
   # Rebuffering is left out of the setup moves. It rebuilds a net's tree from the stored global routes,
   # and on the routed block it stopped with RSZ-0074 at a net whose guides did not reach all its pins.
   # Load splitting, cloning, sizing and pin swaps remain, and repair_design above buffers as it needs.
@@ -95,52 +180,24 @@ if {$eco_needed} {
   if {$antenna_before > 0} {
     repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
   }
+  eco_legalize $old_state
+  lassign [eco_reroute $old_state $reserved_boxes $report_dir/11_eco_drc.rpt] changed_cells drc_count
 
-  # Only new and resized cells move: the rest are locked while they are legalized. With every cell
-  # free, legalization moved 1,743 cells, and the 2,889 nets routed again began with 17,042 markers.
-  set new_state [cell_state]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} { continue }
-    if {[dict exists $old_state $name] && [lindex [dict get $old_state $name] 0] eq [lindex [dict get $new_state $name] 0]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-  }
-  set final_state [cell_state]
-  # Nets of every new, removed, resized or moved cell lose their wires and are routed again.
-  set touched [dict create]
-  dict for {name state} $final_state {
-    if {![dict exists $old_state $name] || [dict get $old_state $name] ne $state} {
-      lappend changed_cells $name
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-      }
-    }
-  }
-  dict for {name state} $old_state {
-    if {![dict exists $final_state $name]} { lappend changed_cells $name }
-  }
-  foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "ECO: [llength $changed_cells] cells changed, [dict size $touched] nets to route again"
-  global_route -end_incremental
-  restore_reserved_tracks $reserved_boxes
-  # The router runs on while its markers fall, as in the route stage.
-  set drc_count [eco_route $report_dir/11_eco_drc.rpt $eco_route_end_iteration]
-  set eco_route_calls 1
-  while {$drc_count > 0 && $eco_route_calls < $route_max_calls} {
-    incr eco_route_calls
-    puts "ECO detailed route call $eco_route_calls from $drc_count markers"
-    set previous $drc_count
-    set drc_count [eco_route $report_dir/11_eco_drc.rpt $route_more_iterations]
-    if {$drc_count > (1.0 - $route_min_gain) * $previous} { break }
+  # Rerouted nets can break the antenna rule again. Each further round puts diodes on the nets that
+  # still break it and routes their nets again.
+  check_antennas
+  set antenna_nets [ant::antenna_violation_count]
+  for {set round 1} {$round <= $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
+    puts "ECO antenna round $round on $antenna_nets nets"
+    set round_state [cell_state]
+    set reserved_boxes [lift_reserved_tracks]
+    global_route -start_incremental
+    repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
+    eco_legalize $round_state
+    lassign [eco_reroute $round_state $reserved_boxes $report_dir/11_eco_drc.rpt] round_changed drc_count
+    lappend changed_cells {*}$round_changed
+    check_antennas
+    set antenna_nets [ant::antenna_violation_count]
   }
   filler_placement $filler_cells
 } else {

@@ -75,8 +75,7 @@ set ::parasitics_source -global_routing
 update_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set_max_transition $repair_max_transition [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew_and_load
 legalize_incremental
 update_parasitics
 

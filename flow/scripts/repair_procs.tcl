@@ -6,21 +6,41 @@ proc update_parasitics {} {
   estimate_parasitics $::parasitics_source
 }
 
+# Fanout, slew and capacitance. repair_design buffers with the weakest buffer that it may use, which
+# left chains of sg13g2_buf_1 on high-fanout nets and on clock gate enables, so the small buffers are
+# barred while it runs.
+proc repair_slew_and_load {} {
+  global repair_max_transition repair_design_dont_use
+  set_max_transition $repair_max_transition [current_design]
+  set_dont_use $repair_design_dont_use
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $repair_design_dont_use
+  apply_dont_use
+}
+
 # repair_timing can string a long chain of rebuffer cells along one path and then fail on it (17 cells,
 # 2 ns, on a clock gate enable). Such chains are removed, and the nets buffered and sized again.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return $loads
+}
+
 proc rebuffer_chains {min_length} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "rebuffer*" [$inst getName]]} { continue }
-    set previous [net_driver [[$inst findITerm A] getNet]]
-    if {$previous ne "NULL" && [string match "rebuffer*" [[$previous getInst] getName]]} { continue }
+    # A chain starts below any cell but a rebuffer that drives it alone.
+    set input_net [[$inst findITerm A] getNet]
+    set previous [net_driver $input_net]
+    if {$previous ne "NULL" && [string match "rebuffer*" [[$previous getInst] getName]]
+        && [llength [net_loads $input_net]] == 1} { continue }
     set chain [list [$inst getName]]
     set current $inst
     while {1} {
-      set loads {}
-      foreach iterm [[[$current findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-      }
+      set loads [net_loads [[$current findITerm X] getNet]]
       if {[llength $loads] != 1 || ![string match "rebuffer*" [[lindex $loads 0] getName]]} { break }
       set current [lindex $loads 0]
       lappend chain [$current getName]
@@ -31,7 +51,7 @@ proc rebuffer_chains {min_length} {
 }
 
 proc remove_rebuffer_chains {} {
-  global rebuffer_chain_length repair_max_transition setup_margin
+  global rebuffer_chain_length setup_margin
   set names [rebuffer_chains $rebuffer_chain_length]
   if {[llength $names] == 0} { return }
   # remove_buffers strips every buffer when a name matches nothing, so the count is checked first.
@@ -39,8 +59,7 @@ proc remove_rebuffer_chains {} {
   puts "Removing [llength $names] buffers in rebuffer chains"
   remove_buffers {*}$names
   update_parasitics
-  set_max_transition $repair_max_transition [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_slew_and_load
   update_parasitics
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap"
   update_parasitics
