@@ -105,6 +105,9 @@ report_worst_slack -min -digits 3
 # Diodes only, on a route without overflow; repair_antennas legalizes them with the padding and routes
 # again. Jumpers are left out, as they add layer changes that the detailed router then has to fit.
 repair_antennas $antenna_diode -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# repair_antennas left a diode inside a register's padding at a ratio margin of 30, so the cells are
+# legalized once more with the padding.
+if {[legalize_incremental]} { puts "Cells moved far in legalization after antenna repair" }
 check_antennas -report_file $report_dir/9_grt_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
 set diodes 0
