@@ -67,6 +67,20 @@ proc cell_state {} {
   return $state
 }
 
+# Nets of every cell, so that the nets of a removed buffer are routed again
+proc cell_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
+    }
+    dict set nets [$inst getName] $names
+  }
+  return $nets
+}
+
 # Legalization of an ECO round. Only new and resized cells move, the rest are locked: with every cell
 # free, legalization moved 1,743 cells and the rerouted nets began with 17,042 markers. Freeing the
 # cells around each changed cell moved over a thousand of them and still left cells 78 um away, so the
@@ -108,7 +122,7 @@ proc eco_legalize {old_state} {
 # Wires of every net on a new, removed, resized or moved cell are destroyed, the global route of the
 # round ends, and the detailed router runs on while its markers fall. Returns the changed cells and the
 # router's last count.
-proc eco_reroute {old_state reserved_boxes report} {
+proc eco_reroute {old_state old_nets reserved_boxes report} {
   global eco_route_end_iteration route_max_calls route_more_iterations route_min_gain
   set block [ord::get_db_block]
   set final_state [cell_state]
@@ -124,7 +138,12 @@ proc eco_reroute {old_state reserved_boxes report} {
     }
   }
   dict for {name state} $old_state {
-    if {![dict exists $final_state $name]} { lappend changed $name }
+    if {![dict exists $final_state $name]} {
+      lappend changed $name
+      foreach net_name [dict get $old_nets $name] {
+        if {[$block findNet $net_name] ne "NULL"} { dict set touched $net_name 1 }
+      }
+    }
   }
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
@@ -155,6 +174,7 @@ set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $elec
 set changed_cells {}
 if {$eco_needed} {
   set old_state [cell_state]
+  set old_nets [cell_nets]
   remove_fillers
   set reserved_boxes [lift_reserved_tracks]
   global_route -start_incremental
@@ -172,8 +192,34 @@ if {$eco_needed} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
       -sequence "unbuffer,sizeup,swap,clone,split"
   }
+  # Hold
+  # Hold repair before the route put delay cells on drivers whose loads are both hold and setup critical.
+  # On the placement of sign-off run 3 every worst failing setup path ran through one of two such cells.
+  # They go, and hold is repaired again without setup violations allowed, so that the delay lands on the
+  # hold-critical loads alone. Only if hold still fails are setup violations allowed.
+  set hold_on_setup [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold\d+)/X$} [get_full_name [get_property $point pin]] -> cell]} { dict set hold_on_setup $cell 1 }
+    }
+  }
+  if {[dict size $hold_on_setup] > 0} {
+    set names [dict keys $hold_on_setup]
+    # remove_buffers strips every buffer when a name matches nothing, so the count is checked first.
+    if {[llength [get_cells $names]] != [llength $names]} { fail "hold cells on setup paths not found" }
+    puts "Removing [llength $names] hold cells on failing setup paths: $names"
+    remove_buffers {*}$names
+    set left [llength [get_cells -quiet $names]]
+    if {$left > 0} { puts "FLOW-WARNING: $left of the hold cells were not removed" }
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
+      -sequence "unbuffer,sizeup,swap,clone,split"
+  }
   unset_dont_use $hold_buffer_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[sta::worst_slack -min] < 0.0} {
+    puts [format "Hold %.3f ns after repair within setup: repairing with setup violations allowed" [sta::worst_slack -min]]
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  }
   apply_dont_use
 
   # Antennas that the router left, with diodes only
@@ -181,7 +227,7 @@ if {$eco_needed} {
     repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
   }
   eco_legalize $old_state
-  lassign [eco_reroute $old_state $reserved_boxes $report_dir/11_eco_drc.rpt] changed_cells drc_count
+  lassign [eco_reroute $old_state $old_nets $reserved_boxes $report_dir/11_eco_drc.rpt] changed_cells drc_count
 
   # Rerouted nets can break the antenna rule again. Each further round puts diodes on the nets that
   # still break it and routes their nets again.
@@ -190,11 +236,12 @@ if {$eco_needed} {
   for {set round 1} {$round <= $eco_antenna_rounds && $antenna_nets > 0} {incr round} {
     puts "ECO antenna round $round on $antenna_nets nets"
     set round_state [cell_state]
+    set round_nets [cell_nets]
     set reserved_boxes [lift_reserved_tracks]
     global_route -start_incremental
     repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
     eco_legalize $round_state
-    lassign [eco_reroute $round_state $reserved_boxes $report_dir/11_eco_drc.rpt] round_changed drc_count
+    lassign [eco_reroute $round_state $round_nets $reserved_boxes $report_dir/11_eco_drc.rpt] round_changed drc_count
     lappend changed_cells {*}$round_changed
     check_antennas
     set antenna_nets [ant::antenna_violation_count]
