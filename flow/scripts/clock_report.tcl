@@ -66,10 +66,17 @@ proc note {name value} {
 set leaf_arrivals {}
 set all_arrivals {}
 set arrival_of [dict create]
+set register_clock_pins {CLK GATE GATE_N}
+set skipped [dict create]
 foreach port {clk s_axi_aclk} {
   set by_kind [dict create register {} gate {} sram {}]
   foreach sink [clock_sinks $port] {
     lassign $sink iterm kind
+    # Antenna diodes and the tree's dummy loads on clock nets are no clock pins.
+    if {$kind eq "register" && [[$iterm getMTerm] getName] ni $register_clock_pins} {
+      dict incr skipped [[[$iterm getInst] getMaster] getName]
+      continue
+    }
     set arrival [sink_arrival $iterm]
     dict lappend by_kind $kind $arrival
     dict set arrival_of [iterm_name $iterm] $arrival
@@ -87,6 +94,7 @@ foreach port {clk s_axi_aclk} {
   lappend leaf_arrivals {*}$leaves
   lappend all_arrivals {*}$leaves {*}[dict get $by_kind gate]
 }
+dict for {master count} $skipped { add_line "not a clock pin: $count inputs of $master" }
 # Skew is judged over the sinks of both trees, register and SRAM clock pins. A clock gate's input is a
 # node of the tree, and its early arrival is judged by the timer's gating checks, so the spread with the
 # gate inputs is given for information only.

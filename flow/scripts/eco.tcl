@@ -14,7 +14,11 @@ set eco_route_end_iteration 10
 # Legalization moves over eco_far_move um are counted. Up to eco_antenna_rounds rounds of diodes follow
 # the first route.
 set eco_far_move 20.0
+# Buffer that replaces a delay cell on a failing setup path
+set eco_hold_swap_buffer sg13g2_buf_4
 set eco_antenna_rounds 2
+# Rounds that reroute the nets at the router's remaining markers
+set eco_ripup_rounds 2
 
 load_stage $build_dir/10_route.odb
 set ::clock_tree_built 1
@@ -84,7 +88,8 @@ proc cell_nets {} {
 # Legalization of an ECO round. Only new and resized cells move, the rest are locked: with every cell
 # free, legalization moved 1,743 cells and the rerouted nets began with 17,042 markers. Freeing the
 # cells around each changed cell moved over a thousand of them and still left cells 78 um away, so the
-# locked legalization stays, and its moves are reported.
+# locked legalization stays. A resized cell that moves far loses its gain and more (one moved 202 um
+# in sign-off run 3), so it goes back to its old size.
 proc eco_legalize {old_state} {
   global eco_far_move
   set block [ord::get_db_block]
@@ -92,7 +97,7 @@ proc eco_legalize {old_state} {
   set intended [cell_state]
   set changed [dict create]
   dict for {name cell} $intended {
-    if {![dict exists $old_state $name] || [lindex [dict get $old_state $name] 0] ne [lindex $cell 0]} {
+    if {![dict exists $old_state $name] || [lrange [dict get $old_state $name] 0 2] ne [lrange $cell 0 2]} {
       dict set changed $name 1
     }
   }
@@ -105,7 +110,36 @@ proc eco_legalize {old_state} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
   }
+  # Resized cells that found no site near their own go back to their old size and place, and the new
+  # cells are legalized around them again.
   set placed [cell_state]
+  set reverted {}
+  foreach name [dict keys $changed] {
+    if {![dict exists $old_state $name]} { continue }
+    lassign [dict get $intended $name] master x y
+    lassign [dict get $placed $name] master px py
+    if {(abs($px - $x) + abs($py - $y)) / double($dbu) <= $eco_far_move} { continue }
+    lassign [dict get $old_state $name] old_master old_x old_y old_orient
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $old_master]
+    $inst setLocation $old_x $old_y
+    $inst setOrient $old_orient
+    lappend reverted $name
+  }
+  if {[llength $reverted] > 0} {
+    puts "ECO legalization: [llength $reverted] resized cells moved over $eco_far_move um and go back to their old size"
+    foreach name $reverted { dict unset changed $name }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
+    set placed [cell_state]
+  }
   set largest 0.0
   set far 0
   foreach name [dict keys $changed] {
@@ -123,7 +157,7 @@ proc eco_legalize {old_state} {
 # round ends, and the detailed router runs on while its markers fall. Returns the changed cells and the
 # router's last count.
 proc eco_reroute {old_state old_nets reserved_boxes report} {
-  global eco_route_end_iteration route_max_calls route_more_iterations route_min_gain
+  global eco_route_end_iteration route_max_calls route_more_iterations route_min_gain eco_ripup_rounds
   set block [ord::get_db_block]
   set final_state [cell_state]
   set changed {}
@@ -161,6 +195,26 @@ proc eco_reroute {old_state old_nets reserved_boxes report} {
     set drc_count [eco_route $report $route_more_iterations]
     if {$drc_count > (1.0 - $route_min_gain) * $previous} { break }
   }
+  # Markers that the calls leave: the nets at each marker lose their wires and are routed again from
+  # their guides.
+  for {set round 1} {$drc_count > 0 && $round <= $eco_ripup_rounds} {incr round} {
+    set drc [open $report]
+    set text [read $drc]
+    close $drc
+    set marker_nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set marker_nets $name 1 }
+    set destroyed 0
+    foreach name [dict keys $marker_nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {"\\" ""} $name]] }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "ECO rip-up round $round: $destroyed nets at $drc_count markers routed again"
+    if {$destroyed == 0} { break }
+    set drc_count [eco_route $report $route_more_iterations]
+  }
   return [list $changed $drc_count]
 }
 
@@ -179,10 +233,59 @@ if {$eco_needed} {
   set reserved_boxes [lift_reserved_tracks]
   global_route -start_incremental
 
+  # Delay cells on failing setup paths
+  # Hold repair before the route put delay cells on drivers whose loads are both hold and setup critical.
+  # On sign-off run 3 every worst failing setup path ran through one of two such cells, of 0.65 to
+  # 0.75 ns. They are taken out first, judged on the extracted routes, and hold is repaired below
+  # without setup violations allowed, so that the delay lands on the hold-critical loads alone.
+  set hold_on_setup [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold\d+)/X$} [get_full_name [get_property $point pin]] -> cell]} { dict set hold_on_setup $cell 1 }
+    }
+  }
+  # The cells become plain buffers. Removing them inside the incremental global route stops with
+  # GRT-0703, since the merged net's stored route does not reach the moved pins.
+  foreach name [dict keys $hold_on_setup] {
+    puts "Hold cell $name on a failing setup path becomes $eco_hold_swap_buffer"
+    replace_cell [get_cells $name] $eco_hold_swap_buffer
+  }
+
   # Registers keep their size: a resized register that found no site near its own moved 172 um, and
   # its rerouted clock leaf net grew from 262 to 1,730 um and broke the clock slew limit.
   set register_masters [get_lib_cells {*/sg13g2_*df*}]
   set_dont_use $register_masters
+  # SRAM inputs over their slew limit
+  # repair_design did not see these on the routed block, since it times the nets that it works on
+  # without the extraction: an inv_2 drove two SRAM read enables 380 um apart at 1.008 ns against 0.595.
+  # A driver of such a pin is replaced by a stronger cell of its kind, and a tie cell is moved to the pin.
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 3
+  set slew_text [utl::teeStringEnd]
+  foreach line [split $slew_text "\n"] {
+    if {![regexp {^(\S+)/([A-Z_]+(\[\d+\])?)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} { continue }
+    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { continue }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} { fail "SRAM pin $inst_name/$pin_name not found" }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} { continue }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[string match "sg13g2_tie*" $driver_master]} {
+      set pin_box [$iterm getBBox]
+      $driver_inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      puts "SRAM pin $inst_name/$pin_name: tie cell [$driver_inst getName] moved to the pin"
+    } elseif {[regexp {^(sg13g2_[a-z0-9]+)_\d+$} $driver_master -> family] && [llength [get_lib_cells -quiet */${family}_8]] > 0} {
+      if {$driver_master ne "${family}_8"} {
+        replace_cell [get_cells [$driver_inst getName]] ${family}_8
+        puts "SRAM pin $inst_name/$pin_name: driver [$driver_inst getName] from $driver_master to ${family}_8"
+      }
+    } else {
+      puts "FLOW-WARNING: SRAM pin $inst_name/$pin_name over its slew limit, driver $driver_master left as it is"
+    }
+  }
+
   # Capacitance and slew, then setup, then hold, each with the margins of this stage
   repair_slew_and_load
   # Rebuffering is left out of the setup moves. It rebuilds a net's tree from the stored global routes,
@@ -192,28 +295,7 @@ if {$eco_needed} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
       -sequence "unbuffer,sizeup,swap,clone,split"
   }
-  # Hold
-  # Hold repair before the route put delay cells on drivers whose loads are both hold and setup critical.
-  # On the placement of sign-off run 3 every worst failing setup path ran through one of two such cells.
-  # They go, and hold is repaired again without setup violations allowed, so that the delay lands on the
-  # hold-critical loads alone. Only if hold still fails are setup violations allowed.
-  set hold_on_setup [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    foreach point [get_property $path points] {
-      if {[regexp {^(hold\d+)/X$} [get_full_name [get_property $point pin]] -> cell]} { dict set hold_on_setup $cell 1 }
-    }
-  }
-  if {[dict size $hold_on_setup] > 0} {
-    set names [dict keys $hold_on_setup]
-    # remove_buffers strips every buffer when a name matches nothing, so the count is checked first.
-    if {[llength [get_cells $names]] != [llength $names]} { fail "hold cells on setup paths not found" }
-    puts "Removing [llength $names] hold cells on failing setup paths: $names"
-    remove_buffers {*}$names
-    set left [llength [get_cells -quiet $names]]
-    if {$left > 0} { puts "FLOW-WARNING: $left of the hold cells were not removed" }
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
-      -sequence "unbuffer,sizeup,swap,clone,split"
-  }
+  # Hold, within setup first
   unset_dont_use $hold_buffer_cells
   repair_timing -hold -hold_margin $eco_hold_margin
   if {[sta::worst_slack -min] < 0.0} {
