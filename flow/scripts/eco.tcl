@@ -14,11 +14,15 @@ set eco_route_end_iteration 10
 # Legalization moves over eco_far_move um are counted. Up to eco_antenna_rounds rounds of diodes follow
 # the first route.
 set eco_far_move 20.0
-# Buffer that replaces a delay cell on a failing setup path
+# Buffer that replaces a delay cell on a setup path with less slack than eco_hold_swap_slack. In the
+# first ECO of sign-off run 3 only the cell on the failing path was taken, and a second one, on a path
+# just above zero before the ECO, then held the worst path (-0.591 ns).
 set eco_hold_swap_buffer sg13g2_buf_4
+set eco_hold_swap_slack 0.3
 set eco_antenna_rounds 2
-# Rounds that reroute the nets at the router's remaining markers
-set eco_ripup_rounds 2
+# Rounds that reroute the nets at the router's remaining markers. In sign-off run 3 two rounds took the
+# count from 31 to 42, so none are run.
+set eco_ripup_rounds 0
 
 load_stage $build_dir/10_route.odb
 set ::clock_tree_built 1
@@ -236,10 +240,12 @@ if {$eco_needed} {
   # Delay cells on failing setup paths
   # Hold repair before the route put delay cells on drivers whose loads are both hold and setup critical.
   # On sign-off run 3 every worst failing setup path ran through one of two such cells, of 0.65 to
-  # 0.75 ns. They are taken out first, judged on the extracted routes, and hold is repaired below
-  # without setup violations allowed, so that the delay lands on the hold-critical loads alone.
+  # 0.75 ns. Those on paths within eco_hold_swap_slack are taken out first, judged on the extracted
+  # routes, and hold is repaired below without setup violations allowed, so that the delay lands on the
+  # hold-critical loads alone.
   set hold_on_setup [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $eco_hold_swap_slack] {
     foreach point [get_property $path points] {
       if {[regexp {^(hold\d+)/X$} [get_full_name [get_property $point pin]] -> cell]} { dict set hold_on_setup $cell 1 }
     }
@@ -258,7 +264,7 @@ if {$eco_needed} {
   # SRAM inputs over their slew limit
   # repair_design did not see these on the routed block, since it times the nets that it works on
   # without the extraction: an inv_2 drove two SRAM read enables 380 um apart at 1.008 ns against 0.595.
-  # A driver of such a pin is replaced by a stronger cell of its kind, and a tie cell is moved to the pin.
+  # A driver of such a pin is replaced by a stronger cell of its kind.
   utl::teeStringBegin
   report_check_types -max_slew -violators -digits 3
   set slew_text [utl::teeStringEnd]
@@ -272,10 +278,10 @@ if {$eco_needed} {
     if {$driver eq "NULL"} { continue }
     set driver_inst [$driver getInst]
     set driver_master [[$driver_inst getMaster] getName]
+    # A tie cell moved to its SRAM pin left the router 16 to 42 markers in the pin channel that no
+    # further call cleared (sign-off run 3), so tie cells stay where they are.
     if {[string match "sg13g2_tie*" $driver_master]} {
-      set pin_box [$iterm getBBox]
-      $driver_inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      puts "SRAM pin $inst_name/$pin_name: tie cell [$driver_inst getName] moved to the pin"
+      puts "FLOW-WARNING: SRAM pin $inst_name/$pin_name over its slew limit, driven by tie cell [$driver_inst getName]"
     } elseif {[regexp {^(sg13g2_[a-z0-9]+)_\d+$} $driver_master -> family] && [llength [get_lib_cells -quiet */${family}_8]] > 0} {
       if {$driver_master ne "${family}_8"} {
         replace_cell [get_cells [$driver_inst getName]] ${family}_8
