@@ -398,11 +398,11 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 2 at the typical corner, the
-block uses 0.164% (1.96 mV) on the worse rail. That leaves 1.836%, about
-22.0 mV at 1.2 V, for the chip's grid, the package and the pads up to the
+and the block. On the workload of sign-off run 3 at the typical corner, the
+block uses 0.192% (2.31 mV) on the worse rail. That leaves 1.808%, about
+21.7 mV at 1.2 V, for the chip's grid, the package and the pads up to the
 block's TopMetal1 straps. The block draws about 45 mA on that workload
-(53.8 mW at 1.2 V).
+(54.5 mW at 1.2 V).
 
 Reserved tracks and keep-out
 ----------------------------
@@ -438,11 +438,12 @@ TopMetal2 is left entirely to the chip. The block has no shape on it.
 Results
 -------
 
-All figures come from sign-off run 2 (one ``make signoff`` from a clean
-checkout, synthesis to detailed route at commit 7bce2b7 and the ECO onwards at
-commit b6d6a5f), unless the last column says otherwise. The block's run
-records give the reports behind each figure. Timing is from extracted
-parasitics with the slow corner at 1.12 times the nominal capacitance.
+All figures come from sign-off run 3 (one ``make signoff`` from a clean
+checkout, synthesis to the clock tree at commit 1178521, global and detailed
+route at 5126e40 and the ECO onwards at cec8060), unless the last column says
+otherwise. The block's run records give the reports behind each figure.
+Timing is from extracted parasitics with the slow corner at 1.12 times the
+nominal capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -452,46 +453,46 @@ parasitics with the slow corner at 1.12 times the nominal capacitance.
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - -1.409 ns (358 of 14,503 endpoints, TNS -97.3 ns) / +2.135 ns /
-       +3.066 ns
-     - Sign-off run 2
+     - -0.591 ns (108 of 14,820 endpoints, TNS -22.4 ns) / +2.133 ns /
+       +3.098 ns
+     - Sign-off run 3
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.131 ns / +0.090 ns / +0.049 ns
-     - Sign-off run 2
+     - +0.157 ns / +0.107 ns / +0.055 ns
+     - Sign-off run 3
    * - Setup and hold slack, ``shift``
-     - setup +28.126 ns or more, hold +0.052 ns at fast
-     - Sign-off run 2
+     - setup +28.12 ns or more, hold +0.055 ns at fast
+     - Sign-off run 3
    * - Mean clock arrival at the registers, slow
-     - 2.245 ns ``clk``, 2.057 ns ``s_axi_aclk``
-     - Sign-off run 2
+     - 2.259 ns ``clk``, 2.071 ns ``s_axi_aclk``
+     - Sign-off run 3
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.638 / 1.668 / 1.141 ns, ``s_axi_aclk`` 2.186 / 1.387 /
-       0.955 ns
-     - ``make clock_report`` in sign-off run 2
+     - ``clk`` 2.813 / 1.869 / 1.338 ns, ``s_axi_aclk`` 2.196 ns at slow
+     - ``make clock_report`` in sign-off run 3
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.527 / 0.315 / 0.214 ns
-     - ``make clock_report`` in sign-off run 2
-   * - Port register skew, clock-pin slew
-     - 0.139 ns, 192.4 ps at one pin (150 ps allowed at typical)
-     - Sign-off run 2
+     - 0.657 / 0.500 / 0.394 ns
+     - ``make clock_report`` in sign-off run 3
+   * - Clock-pin slew at typical
+     - 213.7 ps at two pins (150 ps allowed)
+     - Sign-off run 3
    * - Power on the workload, typical corner
-     - 53.8 mW (clock 27.2 mW, SRAMs 9.3 mW, leakage 0.021 mW)
-     - Sign-off run 2
+     - 54.5 mW (clock 27.3 mW, SRAMs 9.3 mW, leakage 0.022 mW)
+     - Sign-off run 3
    * - Static drop, worse rail
-     - 0.164% (1.96 mV)
-     - Sign-off run 2
+     - 0.192% (2.31 mV)
+     - Sign-off run 3
    * - Placed cells, standard-cell area
-     - 55,117, 1,064,147 um2 (64.6% of the core with the macros)
-     - Sign-off run 2
+     - 57,380, 1,098,033 um2 (65.5% of the core with the macros)
+     - Sign-off run 3
    * - Router markers, DRC markers, LVS, antenna nets
-     - 0, 0, clean, 8
-     - Sign-off run 2
+     - 0, 0, clean, 1
+     - Sign-off run 3
 
 The open items that matter to the chip are the setup miss at the slow corner,
-eight nets over the antenna ratio, one clock pin over the slew limit at the
-typical corner, and clock trunk nets that use Metal2 and Metal3 for short
-hops. Each is listed with its cause in the block's list of open sign-off
-items.
+one net over the antenna ratio, the slew at three SRAM input pins, two clock
+pins over the slew limit at the typical corner, the insertion delay, skew and
+SRAM clock offsets at slow, and clock trunk nets that use Metal2 and Metal3
+for short hops. Each is listed with its cause in the block's list of open
+sign-off items.
 
 Figures resting on typical or abstract SRAM models
 --------------------------------------------------

@@ -182,3 +182,43 @@ come from the sign-off command.
      - 0 router, 0 DRC markers, LVS clean, 8 antenna nets
      - 55,117
      - 1,064,147
+   * - `Placement trials 3 <place_03.rst>`_ (trial D)
+     - 4e51d2f
+     - clock tree
+     - +0.084
+     - 0.000
+     - +0.142 / +0.033
+     - 
+     - not routed
+     - 55,834
+     - 1,078,677
+   * - `Detailed route 5 <route_05.rst>`_ (sign-off run 3)
+     - 5126e40
+     - detailed route, 16 iterations
+     - -0.264
+     - -3.71
+     - +0.078 / -0.037
+     - 0
+     - 0 router violations, 33 antenna nets
+     - 57,197
+     - 1,095,647
+   * - `Sign-off run 3 <signoff_03.rst>`_
+     - 1178521 to cec8060
+     - GDS, views, full sign-off run, own checks
+     - -0.591
+     - -22.4
+     - +0.157 / +0.055
+     - 0
+     - 0 router, 0 DRC markers, LVS clean, 1 antenna net
+     - 57,380
+     - 1,098,033
+   * - Sign-off run 3, second and third ECO (stopped)
+     - 48a477c, 8b2e37d
+     - routed ECO
+     - 
+     - 
+     - 
+     - 0
+     - 42 and 14 router violations
+     - 
+     - 

@@ -20,35 +20,38 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-The block is **not signed off**. Sign-off run 2 is one `make signoff` from a
-clean checkout with an empty build folder ([sign-off run 2](runs/signoff_02.rst)):
-synthesis to detailed route at commit 7bce2b7, and the ECO stage onwards at
-commit b6d6a5f, which changed only the ECO script, in the same build folder,
-where every earlier stage's inputs hashed equal and was not run again. The
-figures below come from that run unless a row says otherwise. Every item that
-fails stands in [signoff/pending](signoff/pending) with its figure and cause.
+The block is **not signed off**. Sign-off run 3 is one `make signoff` from a
+clean checkout with an empty build folder ([sign-off run 3](runs/signoff_03.rst)):
+synthesis to the clock tree at commit 1178521, global and detailed route at
+5126e40 and the ECO onwards at cec8060, in the same build folder, where the
+earlier stages' inputs hashed equal and did not run again. Two later ECO
+versions (commits 48a477c and 8b2e37d) were tried on the same routed block and
+stopped with 42 and 14 router markers; the figures below come from the ECO of
+commit cec8060, whose databases were restored for the recorded sign-off run.
+The ECO script in this checkout is therefore not the one that made them. Every
+item that fails stands in [signoff/pending](signoff/pending) with its figure
+and cause.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner, extracted | >= 0 | -1.409 ns in `func` at slow (358 of 14,503 endpoints, TNS -97.3 ns), missed; +2.135 typical, +3.066 fast; `shift` +28.13 ns or more | `signoff run`, slack |
-| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.049 ns at worst (fast, `func`); +0.131 slow, +0.090 typical | same |
-| Setup at the route stage, sign-off's extraction | >= 0 | -1.130 ns, TNS -59.6 ns (before the ECO) | [detailed route 4](runs/route_04.rst) |
-| Insertion delay, every corner and mode | at most 2.7 ns | 2.638 ns `clk`, 2.186 ns `s_axi_aclk` (slow); 1.668 and 1.141 ns for `clk` at typical and fast | `make clock_report` on the routed and extracted block |
-| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.527 ns slow, 0.315 ns typical, 0.214 ns fast, both modes | same |
-| Skew with the clock gates' inputs (information) | none | 1.028 / 0.638 / 0.433 ns; the gates' early clock is judged by the gating checks, which pass except where the setup row says | same |
-| Each SRAM clock against its capture registers | within 0.1 ns | at most 0.100 ns | same |
-| Port registers, clock-pin slew | sign-off bars | port registers within 0.139 ns of the mean; clock-pin slew 192.4 ps at one pin of 6,524 at typical against 150 ps, missed | `signoff run`, clocks |
-| Global route | no overflow | 0 (usage 27.5%, Metal5 24.2%, TopMetal1 4.3%) | [global route trials](runs/grt_03.rst), sign-off run 2 |
+| Setup, every mode and corner, extracted | >= 0 | -0.591 ns in `func` at slow (108 of 14,820 endpoints, TNS -22.4 ns), missed in a third run; +2.133 typical, +3.098 fast; `shift` +28.12 ns or more | `signoff run`, slack |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.055 ns at worst (fast, `func`); +0.157 slow, +0.107 typical | same |
+| Setup at the route stage, sign-off's extraction | >= 0 | -0.264 ns, TNS -3.7 ns (before the ECO) | [detailed route 5](runs/route_05.rst) |
+| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.813 ns at slow, missed (the read-data capture registers of channel 2); 1.869 and 1.338 ns at typical and fast; `s_axi_aclk` 2.196 ns at slow | `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.657 ns slow, missed; 0.500 ns typical, 0.394 ns fast | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | channel 2 0.149 to 0.225 ns at every corner and channel 1 0.116 ns at slow, missed; the other nine pins at most 0.089 ns | same |
+| Port registers, clock-pin slew | sign-off bars | port registers pass; clock-pin slew 213.7 ps at two pins of 6,671 at typical against 150 ps, missed | `signoff run`, clocks |
+| Global route | no overflow | 0 (usage 27.5%) | [detailed route 5](runs/route_05.rst) |
 | Detailed route | no violation | 0 router markers | `signoff run`, routing |
 | DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers (extra rules and density not run), LVS clean | `signoff run`, drc and lvs |
-| Antennas | no violation | 8 nets over the ratio (236.6 to 397.6 against 200), missed | `signoff run`, antenna |
-| SRAM output capacitance and other electrical bars | sign-off bars | pass | `signoff run`, electrical |
-| Power on the workload | reported | 53.8 mW (clock 27.2 mW, SRAMs 9.3 mW, leakage 0.021 mW) | `signoff run`, power |
-| Static IR drop | at most 2% per rail | 0.164% (1.96 mV), fed at the TopMetal1 pins | `signoff run`, ir |
-| Clock trunks on Metal4 and Metal5 | project check | 1,688 of 2,328 trunk nets carry Metal2 or Metal3 beyond pin access, missed | `make check-layout` |
+| Antennas | no violation | 1 net at a ratio of 201.4 against 200, missed in a third run | `signoff run`, antenna |
+| SRAM pin slew and other electrical bars | sign-off bars | SRAM read enables of channels 0 and 1 at 1.008 ns against 0.595, one mask pin at 0.390 ns against 0.380 (fast), missed; capacitance and fanout pass | `signoff run`, electrical |
+| Power on the workload | reported | 54.5 mW (clock 27.3 mW, SRAMs 9.3 mW, leakage 0.022 mW) | `signoff run`, power |
+| Static IR drop | at most 2% per rail | 0.192% (2.31 mV), fed at the TopMetal1 pins | `signoff run`, ir |
+| Clock trunks on Metal4 and Metal5 | project check | 1,737 of 2,339 trunk nets carry Metal2 or Metal3 beyond pin access, missed | `make check-layout` |
 | Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | `make check-layout` |
 | Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | `make check-views` |
-| Scan shift through all eight chains | project check | pass, 982 bits through eight chains | `make scan-sim` on the final netlist |
+| Scan shift through all eight chains | project check | pass | `make scan-sim` on the final netlist |
 | No unknown control output after reset | project check | pass on both | `make x-sim` on the synthesized and final netlists |
 | Events through merge and match | at least 750 per 1,000 cycles | 750 | bench `workload` |
 | Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | bench `flush_burst` |
@@ -57,34 +60,28 @@ fails stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | `signoff run`, mutants; `make mutant-proofs` |
 | Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | `signoff run` |
 | Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan, `signoff run` goals |
-| Placed cells | about 31,000 (corrected to about 47,000) | 55,117 placed (1,064,147 um2, 64.6% of the core with the macros); 37,954 logic cells | `signoff run`, placement |
+| Placed cells | about 31,000 (corrected to about 47,000) | 57,380 placed (1,098,033 um2, 65.5% of the core with the macros); 39,558 logic cells | `signoff run`, placement |
 
-Run with the pending list and `--record` on the same databases, the command
-ends with `SIGNOFF OPEN scatter_fusion (not signed off): 25 passed; open:
-antenna, slack, clocks`. Routing, DRC, LVS and the electrical bars pass: the
-Metal5 routing tracks midway between the free tracks give every TopVia1 a
-legal landing beside the reserved tracks, Metal4 is blocked 1 um beyond the
-SRAM outlines, the matching queue is spread at a placement density of 0.55,
-and each SRAM read-data capture register stands at its pin. Three items stay
-open:
+Run with the pending list and `--record` on the databases of that ECO, the
+command ends with `SIGNOFF OPEN scatter_fusion (not signed off): 24 passed;
+open: antenna, slack, clocks, electrical`.
 
-* Setup misses at the slow corner by 1.409 ns. The routed block before the ECO
-  missed by 1.130 ns on the output FIFO count and the sizer's first register,
-  both behind the matching queue's retire decision, and the ECO's
-  repair_design then buffered clock-gate enables with `sg13g2_buf_1`, which
-  the repair stage bars. Setup has now missed in two full runs with different
-  fixes; the next are to bar the small buffers in the ECO and to take the
-  retire decision out of the count's carry chain in the RTL.
-* Eight nets break the antenna ratio after the ECO, which repaired 11 of the
-  route stage's 19 with one diode round.
-* One clock pin of 6,524 has 192.4 ps of slew at the typical corner (150 ps
-  allowed), on a clock leaf net that the ECO rerouted for an antenna.
+Setup improved from -1.409 to -0.591 ns between runs 2 and 3. The RTL now
+keeps the queue's late retire decision off the sizer's wide registers, their
+clock gates and the output count's carry chain, and the loop's compares are
+prefix networks ([placement trials 3](runs/place_03.rst)); the routed block
+missed by 0.264 ns before its ECO, through a 0.7 ns hold delay cell that hold
+repair had put ahead of a whole fanout tree. The ECO then lost ground: its
+repair timed the nets it changed without the extraction, and 70 of its new
+cells found no site within 20 um. Routing, DRC and LVS pass, and one antenna
+net remains at a ratio of 201.4.
 
-The project's clock trunk check also fails: 1,688 of 2,328 trunk nets carry
-Metal2 or Metal3 wire beyond pin access, because the detailed router takes the
-lower layers for short hops. The other own checks pass: clock report, view
-checks, padding, reserved tracks, keep-out, TopMetal2, scan shift, the
-four-state reset and the mutant proofs.
+The other open items are the slew at three SRAM input pins, two clock pins at
+the typical corner, the clock report at slow (insertion, skew and the SRAM
+clock offsets of channels 1 and 2, all from the read-data capture registers
+placed at the SRAM pins), and the clock trunk layers. The other own checks
+pass: view checks, padding, reserved tracks, keep-out, TopMetal2, scan shift,
+the four-state reset and the mutant proofs.
 
 ### Mutants
 
@@ -94,16 +91,23 @@ miter of the unit as written beside a copy that `formal/mutate.py` mutates from
 the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
-see and passes only when the proof fails with a counterexample. Both targets
-passed at commit b6d6a5f (sizer 10 s, channel 18 s and 16 s, register path
-715 s).
+see and passes only when the proof fails with a counterexample. The proofs
+passed in sign-off run 3 (sizer 6 s, channel 12 s and 10 s, register path
+506 s); the self-test last ran on the RTL before commit 4e51d2f, and its sizer
+harness again on that commit's RTL.
+
+The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
+amplitude test stuck true for one bit of the channel select, which no bench
+run caught. The `segments` run now ends with rounds in which every channel
+joins every queue entry with falling and rising amplitudes; they fail with
+the mutant (28 errors) and the sign-off draw counts it as caught.
 
 | Mutant | Change | Answered by |
 |---|---|---|
 | 12 | calibration SRAM read enable stuck at 1, so each calibration write also loads DOUT | sizer miter: the sizer only uses DOUT after a read of its own; the miter compares the inputs of the interpolation at each load, not the two multipliers, whose direct comparison did not finish |
-| 14 | channel 4 SRAM enable without reset | channel miter: every word the head FIFO takes comes from a slot written since the channel was last enabled, and is the same in both designs |
-| 104 | channel 5 SRAM enable stuck at 1 | channel miter, as for 14 |
-| 22 | AXI read request raised without waiting for the core's read done to fall | register path miter: with `s_axi_aclk` at half of `clk` and aligned edges, read done has always fallen by the next `s_axi_aclk` edge |
+| 15 | channel 4 SRAM enable without reset | channel miter: every word the head FIFO takes comes from a slot written since the channel was last enabled, and is the same in both designs |
+| 104 | channel 5 SRAM enable stuck at 1 | channel miter, as for 15 |
+| 27 | AXI read request raised without waiting for the core's read done to fall | register path miter: with `s_axi_aclk` at half of `clk` and aligned edges, read done has always fallen by the next `s_axi_aclk` edge |
 
 ### Power
 
@@ -113,10 +117,13 @@ the typical corner with the extracted parasitics.
 
 ### RTL freeze and outline
 
-The RTL is frozen at the netlist of 37,956 synthesized cells, 608,953 um2 of
-standard cells and 1,272,765 um2 of SRAMs. The core (2,329.44 x 1,553.58 um)
-and die (2,360.16 x 1,583.82 um, 3,738,054 um2) are settings derived from that
-netlist at 52% and 1.5:1, as the specification's physical plan states.
+The core (2,329.44 x 1,553.58 um) and die (2,360.16 x 1,583.82 um,
+3,738,069 um2) are settings derived at 52% and 1.5:1 from the netlist of the
+RTL freeze (37,956 synthesized cells), as the specification's physical plan
+states. The RTL changed once after the freeze, at commit 4e51d2f, for the
+setup misses that the routed block of sign-off run 2 reported (the commit
+message and [placement trials 3](runs/place_03.rst) give the paths). The
+port and register behaviour is unchanged, and the outline stands.
 
 ### Size and clock skew
 
@@ -134,7 +141,8 @@ with the gate inputs included for information.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its flow is the flow of sign-off run
+Release 1.0 predates sign-off run 3 and stays as it was. It is the commit
+tagged `v1.0`, and its flow is the flow of sign-off run
 2 (synthesis to detailed route from commit 7bce2b7, the ECO onwards from
 b6d6a5f); the later commits add the pending list, the records, the documents
 and the recorded figures. The release run of the sign-off command on the
