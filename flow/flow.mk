@@ -49,7 +49,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt route eco final gds views image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco final gds views image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -62,6 +62,7 @@ repair: $(FLOW_BUILD)/6_repair.odb
 dpl: $(FLOW_BUILD)/7_dpl.odb
 cts: $(FLOW_BUILD)/8_cts.odb
 grt: $(FLOW_BUILD)/9_grt.odb
+trunks: $(FLOW_BUILD)/10_trunks.odb
 route: $(FLOW_BUILD)/10_route.odb
 place: dpl image check_floorplan
 
@@ -135,15 +136,20 @@ $(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/8_cts.odb FORCE
 $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
 	$(call flow_run_stage,grt)
 
-# Filler cells and detailed route
-$(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/9_grt.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/route.tcl,)
+# Filler cells and the clock trunks, then the detailed route of the other nets
+$(FLOW_BUILD)/stamps/trunks: $(FLOW_BUILD)/9_grt.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/trunks.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
+$(FLOW_BUILD)/10_trunks.odb: $(FLOW_BUILD)/stamps/trunks
+	$(call flow_run_stage,trunks,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/10_trunks.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/route.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call flow_run_stage,route,$(ROUTE_THREADS))
 
 # Timing ECO on the routed block from its extracted parasitics
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/10_route.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/eco.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/eco.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/stamps/eco
 	$(call flow_run_stage,eco,$(ROUTE_THREADS))
 

@@ -530,6 +530,164 @@ set hold_buffers [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
 puts "Hold buffers by cell: $hold_masters"
 foreach inst $tree_cells { $inst setPlacementStatus PLACED }
 optimize_mirroring
+
+# Clock pins clear of Metal4
+# The trunk nets keep to Metal4 and Metal5 and reach their pins by via stacks. A pin under a Metal4
+# supply strap has no such stack, and in a trial on sign-off run 4's global route 262 trunk nets ended
+# in shorts against the straps. Tree cells move clear once the placement is final.
+# Metal4 that a clock pin's via stack must keep away from: supply straps and SRAMs with their halo
+proc metal4_keep_clear {clearance} {
+  global macro_metal4_halo
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $clearance]
+  set halo [ord::microns_to_dbu [expr {$macro_metal4_halo + $clearance}]]
+  set boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal4"} { continue }
+        lappend boxes [list [expr {[$sbox xMin] - $margin}] [$sbox yMin] [expr {[$sbox xMax] + $margin}] [$sbox yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $boxes
+}
+proc boxes_overlap {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+# Boxes of an instance's pins on clock nets, relative to its origin
+proc clock_pin_offsets {inst} {
+  lassign [$inst getLocation] x0 y0
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    set box [$iterm getBBox]
+    lappend offsets [list [expr {[$box xMin] - $x0}] [expr {[$box yMin] - $y0}] [expr {[$box xMax] - $x0}] [expr {[$box yMax] - $y0}]]
+  }
+  return $offsets
+}
+# A pin is blocked unless keep_clear leaves it an open stretch of clock_pin_open um in x, or all of a
+# narrower pin
+proc pins_blocked {offsets x y keep_clear} {
+  global clock_pin_open
+  set open [ord::microns_to_dbu $clock_pin_open]
+  foreach offset $offsets {
+    lassign $offset x1 y1 x2 y2
+    set px1 [expr {$x + $x1}]
+    set px2 [expr {$x + $x2}]
+    set py1 [expr {$y + $y1}]
+    set py2 [expr {$y + $y2}]
+    set cuts {}
+    foreach box $keep_clear {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} { lappend cuts [list $bx1 $bx2] }
+    }
+    set longest 0
+    set start $px1
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut c1 c2
+      if {$c1 > $start} { set longest [expr {max($longest, $c1 - $start)}] }
+      set start [expr {max($start, $c2)}]
+    }
+    if {$px2 > $start} { set longest [expr {max($longest, $px2 - $start)}] }
+    if {$longest < min($open, $px2 - $px1)} { return 1 }
+  }
+  return 0
+}
+# Each tree cell whose clock pins meet the keep-clear Metal4 moves along its row to the nearest site
+# where they do not, free of other cells where one is in reach. Returns moved and overlapping counts.
+proc clear_clock_pins {cells clearance reach_sites} {
+  set block [ord::get_db_block]
+  set keep_clear [metal4_keep_clear $clearance]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set occupancy [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    dict lappend occupancy [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set tree [dict create]
+  foreach inst $cells { dict set tree [$inst getName] 1 }
+  set moved 0
+  set overlapping 0
+  set stuck {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set offsets [clock_pin_offsets $inst]
+    if {![pins_blocked $offsets $x $y $keep_clear]} { continue }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set segment ""
+    if {[dict exists $rows [$box yMin]]} {
+      foreach candidate [dict get $rows [$box yMin]] {
+        if {[lindex $candidate 0] <= $x && $x < [lindex $candidate 1]} { set segment $candidate }
+      }
+    }
+    if {$segment eq ""} { lappend stuck [$inst getName]; continue }
+    lassign $segment row_x1 row_x2 site
+    set choice ""
+    foreach pass {free movable} {
+      for {set step 1} {$step <= $reach_sites && $choice eq ""} {incr step} {
+        foreach sign {-1 1} {
+          set nx [expr {$x + $sign * $step * $site}]
+          if {$nx < $row_x1 || $nx + $width > $row_x2} { continue }
+          if {[pins_blocked $offsets $nx $y $keep_clear]} { continue }
+          set cell_box [list $nx [$box yMin] [expr {$nx + $width}] [$box yMax]]
+          set bad 0
+          foreach blockage $blockages { if {[boxes_overlap $cell_box $blockage]} { set bad 1; break } }
+          if {$bad} { continue }
+          foreach other [dict get $occupancy [$box yMin]] {
+            lassign $other ox1 ox2 oname
+            if {$oname eq [$inst getName] || $ox2 <= $nx || $ox1 >= $nx + $width} { continue }
+            if {$pass eq "free" || [dict exists $tree $oname]} { set bad 1; break }
+          }
+          if {!$bad} { set choice $nx; break }
+        }
+      }
+      if {$choice ne ""} {
+        if {$pass eq "movable"} { incr overlapping }
+        break
+      }
+    }
+    if {$choice eq ""} { lappend stuck [$inst getName]; continue }
+    $inst setLocation $choice $y
+    set entries {}
+    foreach other [dict get $occupancy [$box yMin]] {
+      if {[lindex $other 2] ne [$inst getName]} { lappend entries $other }
+    }
+    lappend entries [list $choice [expr {$choice + $width}] [$inst getName]]
+    dict set occupancy [$box yMin] $entries
+    incr moved
+  }
+  return [list $moved $overlapping $stuck]
+}
+lassign [clear_clock_pins $tree_cells $clock_pin_clearance $clock_pin_reach] clock_pin_moves clock_pin_overlaps
+if {$clock_pin_overlaps > 0} {
+  foreach inst $tree_cells { $inst setPlacementStatus FIRM }
+  legalize
+  foreach inst $tree_cells { $inst setPlacementStatus PLACED }
+}
+lassign [clear_clock_pins $tree_cells $clock_pin_clearance 0] unused unused blocked_clock_cells
+puts "Tree cells moved clear of Metal4: $clock_pin_moves ($clock_pin_overlaps onto other cells),\
+  still blocked: [llength $blocked_clock_cells] [lrange $blocked_clock_cells 0 9]"
 utl::teeStringBegin
 set status [catch {check_placement -verbose} message]
 set text [utl::teeStringEnd]
@@ -549,6 +707,8 @@ foreach corner {slow fast} {
 puts $out "hold_buffers $hold_buffers"
 dict for {master count} $hold_masters { puts $out "hold_cells_$master $count" }
 puts $out "balance_buffers $balance_buffers"
+puts $out "clock_pin_moves $clock_pin_moves"
+puts $out "clock_pins_blocked [llength $blocked_clock_cells]"
 close $out
 report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/8_cts_paths.rpt

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] trunk_procs.tcl]
 
 # Margins of this stage, the bound on setup repair passes, and the router's first call. The routed block
 # is timed with the same corner parasitics as sign-off, so the margins cover only the change that the
@@ -41,11 +42,21 @@ read_corner_spefs $build_dir/10_route
 define_path_groups
 
 # Router markers after a call, from its report, or from its last iteration's count when it wrote none
+# The routed trunk nets are held as special wires meanwhile, as in the route stage. A trunk net whose
+# wire the ECO destroyed is routed with the others and counted.
+set eco_trunk_reroutes [dict create]
 proc eco_route {report end_iteration} {
+  global eco_trunk_reroutes
+  set trunks [trunk_nets]
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} { dict set eco_trunk_reroutes [$net getName] 1 }
+  }
+  hold_trunks $trunks
   file delete -force $report
   utl::teeStringBegin
   detailed_route -output_drc $report -droute_end_iter $end_iteration -save_guide_updates -verbose 1
   set text [utl::teeStringEnd]
+  release_trunks
   set logged [regexp -all -inline {Number of violations = (\d+)} $text]
   if {[llength $logged] == 0} { fail "no violation count in the router's output" }
   set count [lindex $logged end]
@@ -407,6 +418,8 @@ puts $out "drc_violations $drc_count"
 puts $out "check_markers $check_markers"
 puts $out "padding_misses $padding_misses"
 puts $out "antenna_violating_nets $antenna_nets"
+puts $out "trunk_nets_rerouted [dict size $eco_trunk_reroutes]"
+puts $out "trunk_nets_off_clock_layers [trunk_layer_misses [trunk_nets] $trunk_pin_access]"
 foreach corner {slow fast} {
   puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
   puts $out [format "setup_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -max]]

@@ -1,21 +1,21 @@
-# Filler cells and detailed route
+# Detailed route of the nets other than the clock trunks
 source [file join [file dirname [info script]] common.tcl]
-load_stage $build_dir/9_grt.odb
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] trunk_procs.tcl]
+load_stage $build_dir/10_trunks.odb
 set ::clock_tree_built 1
 read_constraints func
 set_layer_parasitics
 apply_padding
 set block [ord::get_db_block]
 
-# Filler cells
-# Placed ahead of the router, fillers route clean on this kit; decap cells are never used.
-filler_placement $filler_cells
-global_connect
-if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after fill" }
-utl::teeStringBegin
-set status [catch {check_placement -verbose} message]
-set text [utl::teeStringEnd]
-if {$status} { fail "check_placement: $message" }
+# Trunk nets held
+# The trunk stage routed the clock trunk nets. Each is held as special wires, which the router keeps as
+# they are, while the other nets are routed; a trunk net that the trunk stage left unrouted is routed
+# with them.
+set trunks [trunk_nets]
+set trunks_held [hold_trunks $trunks]
+puts "Trunk nets: [llength $trunks], held: $trunks_held"
 
 # Routing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -53,6 +53,8 @@ while {$drc_count > 0 && $route_calls < $route_max_calls} {
   set drc_count [route_and_count $report_dir/10_route_drc.rpt $route_more_iterations]
   if {$drc_count > (1.0 - $route_min_gain) * $previous} { break }
 }
+release_trunks
+set trunk_misses [trunk_layer_misses $trunks $trunk_pin_access]
 check_antennas -report_file $report_dir/10_route_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
 # Antennas that the router leaves are repaired with diodes in the ECO stage.
@@ -67,6 +69,9 @@ set out [open $report_dir/10_route.rpt w]
 puts $out "drc_violations $drc_count"
 puts $out "antenna_violating_nets $antenna_nets"
 puts $out "route_calls $route_calls"
+puts $out "trunk_nets [llength $trunks]"
+puts $out "trunk_nets_held $trunks_held"
+puts $out "trunk_nets_off_clock_layers $trunk_misses"
 foreach corner {slow fast} {
   puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
   puts $out [format "setup_tns_${corner}_ns %.3f" [sta::total_negative_slack -corner $corner -max]]

@@ -1,0 +1,224 @@
+# Clock trunk nets: found, routed alone on the clock layers, and held while the other nets are routed
+
+# Output net of a buffer, inverter or clock gate that the clock enters at iterm, "" for a sink, and
+# "skip" for a cell without an output (an antenna diode). The layout check walks the tree the same way.
+proc trunk_next_net {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set inputs 0
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} { continue }
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { lappend outputs [$mterm getName] }
+  }
+  if {[llength $outputs] == 0} { return skip }
+  if {[is_clock_gate [$master getName]]} {
+    if {[[$iterm getMTerm] getName] ne "CLK"} { return "" }
+  } elseif {$inputs != 1 || [llength $outputs] != 1 || [$master isBlock]} {
+    return ""
+  }
+  set net [[$inst findITerm [lindex $outputs 0]] getNet]
+  return [expr {$net eq "NULL" ? "skip" : $net}]
+}
+
+# Nets of the clock network that drive only buffers and clock gates, from the root to the last buffer level
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {clk s_axi_aclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "clock port $port not found or unconnected" }
+    lappend pending [$bterm getNet]
+  }
+  set seen [dict create]
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getId]]} { continue }
+    dict set seen [$net getId] 1
+    set loads 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set next [trunk_next_net $iterm]
+      if {$next eq "skip"} { continue }
+      incr loads
+      if {$next eq ""} {
+        incr sinks
+      } else {
+        lappend pending $next
+      }
+    }
+    if {$loads > 0 && $sinks == 0} { lappend trunks $net }
+  }
+  return $trunks
+}
+
+# Segments and vias of a routed wire: {wire layer x1 y1 x2 y2} or {via definition x y}
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $shapes
+}
+
+# Trunk nets alone on the clock layers
+# Every other signal net is set special, which both routers pass over, and loses its guides, which are
+# written to guide_file and read back after. The trunk nets get a global route of their own within the
+# clock layers, and the detailed router then reaches their pins by via stacks alone. The trunk nets at
+# the router's remaining markers lose their wires and are routed with the other nets. Returns the
+# names of those nets.
+proc route_trunks {trunks guide_file report end_iteration} {
+  global clock_min_routing_layer clock_max_routing_layer
+  set block [ord::get_db_block]
+  write_guides $guide_file
+  set trunk_ids [dict create]
+  foreach net $trunks { dict set trunk_ids [$net getId] 1 }
+  set others {}
+  foreach net [$block getNets] {
+    if {[dict exists $trunk_ids [$net getId]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    $net setSpecial
+    $net clearGuides
+    lappend others $net
+  }
+  foreach net $trunks { $net clearGuides }
+  set_routing_layers -signal $clock_min_routing_layer-$clock_max_routing_layer \
+    -clock $clock_min_routing_layer-$clock_max_routing_layer
+  set reserved_boxes [lift_reserved_tracks]
+  global_route -allow_congestion
+  restore_reserved_tracks $reserved_boxes
+  write_guides $guide_file.trunks
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
+  foreach net $others { $net clearSpecial }
+  # Guides of the other nets as they were, and of the trunk nets from their own global route
+  set trunk_names [dict create]
+  foreach net $trunks { dict set trunk_names [$net getName] 1 }
+  set out [open $guide_file.merged w]
+  foreach file [list $guide_file $guide_file.trunks] {
+    set in [open $file]
+    set keep 1
+    set name ""
+    while {[gets $in line] >= 0} {
+      if {$name eq ""} {
+        set name [string trim $line]
+        set keep [expr {$file ne $guide_file || ![dict exists $trunk_names $name]}]
+      } elseif {[string trim $line] eq ")"} {
+        if {$keep} { puts $out $line }
+        set name ""
+        continue
+      }
+      if {$keep} { puts $out $line }
+    }
+    close $in
+  }
+  close $out
+  foreach net [$block getNets] { $net clearGuides }
+  read_guides $guide_file.merged
+  # Trunk nets at the remaining markers
+  set failed [dict create]
+  if {[file exists $report]} {
+    set drc [open $report]
+    set text [read $drc]
+    close $drc
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet [string map {"\\" ""} $name]]
+      if {$net ne "NULL" && [dict exists $trunk_ids [$net getId]]} { dict set failed [$net getName] 1 }
+    }
+  }
+  foreach name [dict keys $failed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return [dict keys $failed]
+}
+
+# Each routed trunk net becomes special, with its wire copied into special wires, which the detailed
+# router keeps as they are; its own wire is set aside until release_trunks. Without this, the router
+# moved the trunk wires with the signal nets and took Metal2 and Metal3 for them.
+proc hold_trunks {trunks} {
+  set held 0
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} { continue }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    $wire detach
+    set ::held_trunk_wire([$net getId]) $wire
+    $net setSpecial
+    incr held
+  }
+  return $held
+}
+
+proc release_trunks {} {
+  set block [ord::get_db_block]
+  foreach id [array names ::held_trunk_wire] {
+    set net [odb::dbNet_getNet $block $id]
+    $net destroySWires
+    $net clearSpecial
+    $::held_trunk_wire($id) attach $net
+  }
+  array unset ::held_trunk_wire
+}
+
+# Trunk nets with routing-layer wire off the clock layers beyond pin access, as the layout check counts them
+proc trunk_layer_misses {trunks pin_access_um} {
+  global clock_min_routing_layer clock_max_routing_layer
+  set margin [ord::microns_to_dbu $pin_access_um]
+  set misses 0
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] ne "wire"} { continue }
+      lassign $shape kind layer x1 y1 x2 y2
+      if {[$layer getName] in [list $clock_min_routing_layer $clock_max_routing_layer]} { continue }
+      set inside 0
+      foreach pin $pins {
+        lassign $pin px1 py1 px2 py2
+        if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} { set inside 1; break }
+      }
+      if {!$inside} { incr misses; break }
+    }
+  }
+  return $misses
+}
