@@ -106,34 +106,13 @@ proc route_trunks {trunks guide_file report end_iteration} {
   set reserved_boxes [lift_reserved_tracks]
   global_route -allow_congestion
   restore_reserved_tracks $reserved_boxes
-  write_guides $guide_file.trunks
   file delete -force $report
   detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
   foreach net $others { $net clearSpecial }
-  # Guides of the other nets as they were, and of the trunk nets from their own global route
-  set trunk_names [dict create]
-  foreach net $trunks { dict set trunk_names [$net getName] 1 }
-  set out [open $guide_file.merged w]
-  foreach file [list $guide_file $guide_file.trunks] {
-    set in [open $file]
-    set keep 1
-    set name ""
-    while {[gets $in line] >= 0} {
-      if {$name eq ""} {
-        set name [string trim $line]
-        set keep [expr {$file ne $guide_file || ![dict exists $trunk_names $name]}]
-      } elseif {[string trim $line] eq ")"} {
-        if {$keep} { puts $out $line }
-        set name ""
-        continue
-      }
-      if {$keep} { puts $out $line }
-    }
-    close $in
-  }
-  close $out
+  # Guides of the other nets as they were. Routed trunk nets keep none, since the detailed router treats
+  # a held net's guides as unconnected (DRT-0218).
   foreach net [$block getNets] { $net clearGuides }
-  read_guides $guide_file.merged
+  read_guides $guide_file
   # Trunk nets at the remaining markers
   set failed [dict create]
   if {[file exists $report]} {
@@ -145,9 +124,12 @@ proc route_trunks {trunks guide_file report end_iteration} {
       if {$net ne "NULL" && [dict exists $trunk_ids [$net getId]]} { dict set failed [$net getName] 1 }
     }
   }
-  foreach name [dict keys $failed] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach net $trunks {
+    if {[dict exists $failed [$net getName]]} {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    } else {
+      $net clearGuides
+    }
   }
   return [dict keys $failed]
 }
@@ -173,6 +155,7 @@ proc hold_trunks {trunks} {
     $wire detach
     set ::held_trunk_wire([$net getId]) $wire
     $net setSpecial
+    $net clearGuides
     incr held
   }
   return $held
