@@ -116,11 +116,10 @@ set clock_leaf_reach 150.0
 set clock_balance_buffer sg13g2_buf_8
 set clock_min_routing_layer Metal4
 set clock_max_routing_layer Metal5
-# A tree cell's clock pins are reached from Metal4 by a via stack, so each keeps an open stretch of
-# clock_pin_open um (or the whole pin, if narrower) at least clock_pin_clearance um from the Metal4 supply
-# straps and the SRAMs' Metal4 halo. A cell that misses moves along its row by up to clock_pin_reach sites.
+# A tree cell's clock pins are reached from Metal4 by a via stack, so each pin keeps clock_pin_clearance
+# um from the Metal4 supply straps and the SRAMs' Metal4 halo. A cell that misses moves along its row by
+# up to clock_pin_reach sites.
 set clock_pin_clearance 0.6
-set clock_pin_open 0.5
 set clock_pin_reach 64
 # Detailed router iterations for the trunk nets alone, ahead of the other nets. A trunk net's wire off
 # Metal4 and Metal5 counts as pin access within trunk_pin_access um of its pins, as the layout check has it.

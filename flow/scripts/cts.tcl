@@ -534,7 +534,8 @@ optimize_mirroring
 # Clock pins clear of Metal4
 # The trunk nets keep to Metal4 and Metal5 and reach their pins by via stacks. A pin under a Metal4
 # supply strap has no such stack, and in a trial on sign-off run 4's global route 262 trunk nets ended
-# in shorts against the straps. Tree cells move clear once the placement is final.
+# in shorts against the straps. Tree cells move clear once the placement is final. Keeping only part of
+# each pin clear left 84 trunk nets at such shorts in sign-off run 5.
 # Metal4 that a clock pin's via stack must keep away from: supply straps and SRAMs with their halo
 proc metal4_keep_clear {clearance} {
   global macro_metal4_halo
@@ -574,31 +575,15 @@ proc clock_pin_offsets {inst} {
   }
   return $offsets
 }
-# A pin is blocked unless keep_clear leaves it an open stretch of clock_pin_open um in x, or all of a
-# narrower pin
+# The detailed router reaches a pin at an access point that it picks before routing, anywhere on the
+# pin, so a pin is blocked if any part of it meets the keep-clear Metal4.
 proc pins_blocked {offsets x y keep_clear} {
-  global clock_pin_open
-  set open [ord::microns_to_dbu $clock_pin_open]
   foreach offset $offsets {
     lassign $offset x1 y1 x2 y2
-    set px1 [expr {$x + $x1}]
-    set px2 [expr {$x + $x2}]
-    set py1 [expr {$y + $y1}]
-    set py2 [expr {$y + $y2}]
-    set cuts {}
+    set pin [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     foreach box $keep_clear {
-      lassign $box bx1 by1 bx2 by2
-      if {$bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} { lappend cuts [list $bx1 $bx2] }
+      if {[boxes_overlap $pin $box]} { return 1 }
     }
-    set longest 0
-    set start $px1
-    foreach cut [lsort -integer -index 0 $cuts] {
-      lassign $cut c1 c2
-      if {$c1 > $start} { set longest [expr {max($longest, $c1 - $start)}] }
-      set start [expr {max($start, $c2)}]
-    }
-    if {$px2 > $start} { set longest [expr {max($longest, $px2 - $start)}] }
-    if {$longest < min($open, $px2 - $px1)} { return 1 }
   }
   return 0
 }

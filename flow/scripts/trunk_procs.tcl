@@ -134,22 +134,27 @@ proc route_trunks {trunks guide_file report end_iteration} {
   return [dict keys $failed]
 }
 
-# Each routed trunk net becomes special, with its wire copied into special wires, which the detailed
-# router keeps as they are; its own wire is set aside until release_trunks. Without this, the router
-# moved the trunk wires with the signal nets and took Metal2 and Metal3 for them.
+# Each routed trunk net is held while other nets are routed: its shapes become obstructions, the net
+# becomes special, which the router passes over, and its own wire is set aside until release_trunks.
+# Without this, the router moved the trunk wires with the signal nets and took Metal2 and Metal3 for
+# them. Held as special wires of their own nets instead, the router crashed at its end in a session read
+# from the database (ODB access points, sign-off run 5).
 proc hold_trunks {trunks} {
+  set block [ord::get_db_block]
   set held 0
   foreach net $trunks {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} { continue }
-    set swire [odb::dbSWire_create $net ROUTED]
     foreach shape [wire_shapes $wire] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
-        odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          lappend ::held_trunk_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
         lassign $shape kind layer x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        lappend ::held_trunk_obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
       }
     }
     $wire detach
@@ -163,9 +168,12 @@ proc hold_trunks {trunks} {
 
 proc release_trunks {} {
   set block [ord::get_db_block]
+  if {[info exists ::held_trunk_obstructions]} {
+    foreach obstruction $::held_trunk_obstructions { odb::dbObstruction_destroy $obstruction }
+    unset ::held_trunk_obstructions
+  }
   foreach id [array names ::held_trunk_wire] {
     set net [odb::dbNet_getNet $block $id]
-    $net destroySWires
     $net clearSpecial
     $::held_trunk_wire($id) attach $net
   }
