@@ -108,6 +108,11 @@ proc route_trunks {trunks guide_file report end_iteration} {
   restore_reserved_tracks $reserved_boxes
   file delete -force $report
   detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
+  # Antennas of the trunk nets, for the stage report. Only the trunk nets are checked, since the others
+  # are special. A diode repair here, with a second route call, corrupted the session's memory in a
+  # trial, so the ECO repairs what the route leaves.
+  check_antennas
+  set ::trunk_antenna_nets [ant::antenna_violation_count]
   foreach net $others { $net clearSpecial }
   # Guides of the other nets as they were. Routed trunk nets keep none, since the detailed router treats
   # a held net's guides as unconnected (DRT-0218).

@@ -1,4 +1,4 @@
-# Filler cells, then the clock trunk nets routed alone on the clock layers
+# The clock trunk nets routed alone on the clock layers, then filler cells
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] trunk_procs.tcl]
@@ -9,16 +9,6 @@ set_layer_parasitics
 apply_padding
 set block [ord::get_db_block]
 
-# Filler cells
-# Placed ahead of the router, fillers route clean on this kit; decap cells are never used.
-filler_placement $filler_cells
-global_connect
-if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after fill" }
-utl::teeStringBegin
-set status [catch {check_placement -verbose} message]
-set text [utl::teeStringEnd]
-if {$status} { fail "check_placement: $message" }
-
 # Clock trunks
 # The detailed router has no layer range for single nets, and with the other nets beside them it took
 # Metal2 or Metal3 for the hop from most trunk pins to Metal4 (1,727 of 2,344 trunk nets in sign-off
@@ -28,10 +18,21 @@ if {$status} { fail "check_placement: $message" }
 set trunks [trunk_nets]
 set failed [route_trunks $trunks $build_dir/10_trunks.guide $report_dir/10_trunks_drc.rpt $trunk_route_end_iteration]
 set misses [trunk_layer_misses $trunks $trunk_pin_access]
+
+# Filler cells
+# Placed ahead of the signal route, fillers route clean on this kit; decap cells are never used.
+filler_placement $filler_cells
+global_connect
+if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after fill" }
+utl::teeStringBegin
+set status [catch {check_placement -verbose} message]
+set text [utl::teeStringEnd]
+if {$status} { fail "check_placement: $message" }
 puts "Trunk nets: [llength $trunks], left to the signal route: [llength $failed] $failed"
 write_stage 10_trunks
 set out [open $report_dir/10_trunks.rpt w]
 puts $out "trunk_nets [llength $trunks]"
 puts $out "trunk_nets_signal_route [llength $failed]"
 puts $out "trunk_nets_off_clock_layers $misses"
+puts $out "trunk_antenna_nets $::trunk_antenna_nets"
 close $out
