@@ -81,6 +81,16 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# At the end of each call the detailed router replaces every access point of the block but records new
+# ones only on the pins of the nets that it routes. Pins of special nets kept references to the removed
+# points, and the ECO's global route and the router's next call crashed on them (sign-off run 5), so
+# these references are cleared.
+proc clear_access_points {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+  }
+}
+
 # Trunk nets alone on the clock layers
 # Every other signal net is set special, which both routers pass over, and loses its guides, which are
 # written to guide_file and read back after. The trunk nets get a global route of their own within the
@@ -113,6 +123,7 @@ proc route_trunks {trunks guide_file report end_iteration} {
   # trial, so the ECO repairs what the route leaves.
   check_antennas
   set ::trunk_antenna_nets [ant::antenna_violation_count]
+  clear_access_points $others
   foreach net $others { $net clearSpecial }
   # Guides of the other nets as they were. Routed trunk nets keep none, since the detailed router treats
   # a held net's guides as unconnected (DRT-0218).
@@ -179,6 +190,7 @@ proc release_trunks {} {
   }
   foreach id [array names ::held_trunk_wire] {
     set net [odb::dbNet_getNet $block $id]
+    clear_access_points [list $net]
     $net clearSpecial
     $::held_trunk_wire($id) attach $net
   }
