@@ -341,6 +341,15 @@ the band trees from the ``clk`` port. Within each band the free registers' tree 
 the gated registers' mean arrival, and the bands are then delayed to the latest
 band, with buffers measured in rounds on the placement's estimates.
 
+The trunk nets, from each clock port to the last buffer level, are routed
+before any other net and alone, with the router held to Metal4 and Metal5, so
+that each pin is reached by a via stack. A via stack cannot land under a
+Metal4 supply strap, so the clock tree stage keeps every clock pin of the
+tree's buffers and gates at least 0.6 um from the straps and from the SRAMs'
+Metal4 halo, moving a cell along its row where needed. While the other nets
+are routed, in the route stage and in the ECO, the trunk wires stand as
+obstructions and the trunk nets are left out of routing.
+
 The clock trees are built to an insertion delay of at most 2.7 ns and a skew
 of at most 0.6 ns at every corner and in both modes. Skew is the spread of
 clock arrival over the sinks of both trees together, the register clock pins

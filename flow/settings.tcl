@@ -117,10 +117,11 @@ set clock_balance_buffer sg13g2_buf_8
 set clock_min_routing_layer Metal4
 set clock_max_routing_layer Metal5
 # A tree cell's clock pins are reached from Metal4 by a via stack, so each pin keeps clock_pin_clearance
-# um from the Metal4 supply straps and the SRAMs' Metal4 halo. A cell that misses moves along its row by
-# up to clock_pin_reach sites.
+# um from the Metal4 supply straps and the SRAMs' Metal4 halo. A cell that misses moves by up to
+# clock_pin_reach sites along its row, or along the rows up to clock_pin_rows above and below.
 set clock_pin_clearance 0.6
 set clock_pin_reach 64
+set clock_pin_rows 3
 # Detailed router iterations for the trunk nets alone, ahead of the other nets. A trunk net's wire off
 # Metal4 and Metal5 counts as pin access within trunk_pin_access um of its pins, as the layout check has it.
 set trunk_route_end_iteration 10

@@ -587,16 +587,19 @@ proc pins_blocked {offsets x y keep_clear} {
   }
   return 0
 }
-# Each tree cell whose clock pins meet the keep-clear Metal4 moves along its row to the nearest site
-# where they do not, free of other cells where one is in reach. Returns moved and overlapping counts.
+# Each tree cell whose clock pins meet the keep-clear Metal4 moves to the nearest site where they do not,
+# along its row first and then in the rows up to clock_pin_rows above and below, free of other cells where
+# one is in reach. Returns the moved count, the count placed over movable cells, and the cells left.
 proc clear_clock_pins {cells clearance reach_sites} {
+  global clock_pin_rows
   set block [ord::get_db_block]
   set keep_clear [metal4_keep_clear $clearance]
   set rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
   }
+  set row_ys [lsort -integer -unique [dict keys $rows]]
   set occupancy [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { continue }
@@ -610,6 +613,15 @@ proc clear_clock_pins {cells clearance reach_sites} {
   }
   set tree [dict create]
   foreach inst $cells { dict set tree [$inst getName] 1 }
+  set row_reach [expr {$reach_sites == 0 ? 0 : $clock_pin_rows}]
+  set moves {}
+  for {set step 1} {$step <= $reach_sites} {incr step} { lappend moves [list 0 -$step] [list 0 $step] }
+  for {set rank 1} {$rank <= $row_reach} {incr rank} {
+    foreach row_step [list -$rank $rank] {
+      lappend moves [list $row_step 0]
+      for {set step 1} {$step <= $reach_sites} {incr step} { lappend moves [list $row_step -$step] [list $row_step $step] }
+    }
+  }
   set moved 0
   set overlapping 0
   set stuck {}
@@ -620,31 +632,51 @@ proc clear_clock_pins {cells clearance reach_sites} {
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     set height [expr {[$box yMax] - [$box yMin]}]
-    set segment ""
-    if {[dict exists $rows [$box yMin]]} {
-      foreach candidate [dict get $rows [$box yMin]] {
-        if {[lindex $candidate 0] <= $x && $x < [lindex $candidate 1]} { set segment $candidate }
-      }
-    }
-    if {$segment eq ""} { lappend stuck [$inst getName]; continue }
-    lassign $segment row_x1 row_x2 site
+    set orient [$inst getOrient]
+    set row_index [lsearch -exact -integer -sorted $row_ys [$box yMin]]
+    set site [lindex [dict get $rows [lindex $row_ys [expr {max($row_index, 0)}]]] 0 2]
+    # Keep-clear boxes within reach of this cell
+    set span [expr {($reach_sites + 1) * $site + $width}]
+    set near [list [expr {$x - $span}] [expr {$y - ($row_reach + 1) * $height}] \
+                [expr {$x + $span}] [expr {$y + ($row_reach + 2) * $height}]]
+    set local {}
+    foreach keep $keep_clear { if {[boxes_overlap $keep $near]} { lappend local $keep } }
     set choice ""
     foreach pass {free movable} {
-      for {set step 1} {$step <= $reach_sites && $choice eq ""} {incr step} {
-        foreach sign {-1 1} {
-          set nx [expr {$x + $sign * $step * $site}]
-          if {$nx < $row_x1 || $nx + $width > $row_x2} { continue }
-          if {[pins_blocked $offsets $nx $y $keep_clear]} { continue }
-          set cell_box [list $nx [$box yMin] [expr {$nx + $width}] [$box yMax]]
-          set bad 0
-          foreach blockage $blockages { if {[boxes_overlap $cell_box $blockage]} { set bad 1; break } }
-          if {$bad} { continue }
-          foreach other [dict get $occupancy [$box yMin]] {
+      foreach move $moves {
+        lassign $move row_step site_step
+        set target_index [expr {$row_index + $row_step}]
+        if {$row_index < 0 || $target_index < 0 || $target_index >= [llength $row_ys]} { continue }
+        set ny [lindex $row_ys $target_index]
+        set nx [expr {$x + $site_step * $site}]
+        set segment ""
+        foreach candidate [dict get $rows $ny] {
+          if {[lindex $candidate 0] <= $nx && $nx + $width <= [lindex $candidate 1]} { set segment $candidate }
+        }
+        if {$segment eq ""} { continue }
+        set row_orient [lindex $segment 3]
+        set moved_offsets $offsets
+        if {$row_orient ne $orient} {
+          set moved_offsets [lmap offset $offsets {
+            lassign $offset x1 y1 x2 y2
+            list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]
+          }]
+        }
+        if {[pins_blocked $moved_offsets $nx $ny $local]} { continue }
+        set cell_box [list $nx $ny [expr {$nx + $width}] [expr {$ny + $height}]]
+        set bad 0
+        foreach blockage $blockages { if {[boxes_overlap $cell_box $blockage]} { set bad 1; break } }
+        if {$bad} { continue }
+        if {[dict exists $occupancy $ny]} {
+          foreach other [dict get $occupancy $ny] {
             lassign $other ox1 ox2 oname
             if {$oname eq [$inst getName] || $ox2 <= $nx || $ox1 >= $nx + $width} { continue }
             if {$pass eq "free" || [dict exists $tree $oname]} { set bad 1; break }
           }
-          if {!$bad} { set choice $nx; break }
+        }
+        if {!$bad} {
+          set choice [list $nx $ny $row_orient]
+          break
         }
       }
       if {$choice ne ""} {
@@ -653,13 +685,15 @@ proc clear_clock_pins {cells clearance reach_sites} {
       }
     }
     if {$choice eq ""} { lappend stuck [$inst getName]; continue }
-    $inst setLocation $choice $y
+    lassign $choice nx ny row_orient
+    $inst setOrient $row_orient
+    $inst setLocation $nx $ny
     set entries {}
     foreach other [dict get $occupancy [$box yMin]] {
       if {[lindex $other 2] ne [$inst getName]} { lappend entries $other }
     }
-    lappend entries [list $choice [expr {$choice + $width}] [$inst getName]]
     dict set occupancy [$box yMin] $entries
+    dict lappend occupancy $ny [list $nx [expr {$nx + $width}] [$inst getName]]
     incr moved
   }
   return [list $moved $overlapping $stuck]
