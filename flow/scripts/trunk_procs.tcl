@@ -119,8 +119,8 @@ proc route_trunks {trunks guide_file report end_iteration} {
   file delete -force $report
   detailed_route -output_drc $report -droute_end_iter $end_iteration -verbose 1
   # Antennas of the trunk nets, for the stage report. Only the trunk nets are checked, since the others
-  # are special. A diode repair here, with a second route call, corrupted the session's memory in a
-  # trial, so the ECO repairs what the route leaves.
+  # are special. A diode repair here, with a second route call, crashed the session in a trial run before
+  # the access point references were cleared, so the ECO repairs what the route leaves.
   check_antennas
   set ::trunk_antenna_nets [ant::antenna_violation_count]
   clear_access_points $others
