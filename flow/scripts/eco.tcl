@@ -42,21 +42,20 @@ read_corner_spefs $build_dir/10_route
 define_path_groups
 
 # Router markers after a call, from its report, or from its last iteration's count when it wrote none
-# The routed trunk nets are held as special wires meanwhile, as in the route stage. A trunk net whose
-# wire the ECO destroyed is routed with the others and counted.
+# A trunk net whose wire the ECO destroyed is routed with the others and counted. The trunk nets are not
+# held here as in the route stage: held during the ECO's calls, the router crashed at the end of a call
+# (ODB access points) or stopped with DRT-0053 on the markers of the whole-block check (sign-off run 5
+# and a trial on its routes).
 set eco_trunk_reroutes [dict create]
 proc eco_route {report end_iteration} {
   global eco_trunk_reroutes
-  set trunks [trunk_nets]
-  foreach net $trunks {
+  foreach net [trunk_nets] {
     if {[$net getWire] eq "NULL"} { dict set eco_trunk_reroutes [$net getName] 1 }
   }
-  hold_trunks $trunks
   file delete -force $report
   utl::teeStringBegin
   detailed_route -output_drc $report -droute_end_iter $end_iteration -save_guide_updates -verbose 1
   set text [utl::teeStringEnd]
-  release_trunks
   set logged [regexp -all -inline {Number of violations = (\d+)} $text]
   if {[llength $logged] == 0} { fail "no violation count in the router's output" }
   set count [lindex $logged end]
