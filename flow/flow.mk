@@ -127,7 +127,7 @@ $(FLOW_BUILD)/7_dpl.odb: $(FLOW_BUILD)/stamps/dpl
 
 # Clock trees with setup and hold repair, then global route with antenna repair
 $(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/7_dpl.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/cts.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/cts.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl $(SF_FLOW)/scripts/clock_pins.tcl,)
 $(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call flow_run_stage,cts)
 
@@ -138,7 +138,7 @@ $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
 
 # Filler cells and the clock trunks, then the detailed route of the other nets
 $(FLOW_BUILD)/stamps/trunks: $(FLOW_BUILD)/9_grt.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/trunks.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/trunks.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl $(SF_FLOW)/scripts/repair_procs.tcl $(SF_FLOW)/scripts/clock_pins.tcl,)
 $(FLOW_BUILD)/10_trunks.odb: $(FLOW_BUILD)/stamps/trunks
 	$(call flow_run_stage,trunks,$(ROUTE_THREADS))
 

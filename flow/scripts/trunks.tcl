@@ -2,12 +2,27 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] trunk_procs.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] clock_pins.tcl]
 load_stage $build_dir/9_grt.odb
 set ::clock_tree_built 1
 read_constraints func
 set_layer_parasitics
 apply_padding
 set block [ord::get_db_block]
+
+# Clock pins clear of Metal4
+# The global route stage legalizes its repair and antenna cells, and in sign-off run 6 that moved 128
+# tree cells and turned mirrored ones back to their rows' orientation, which put 20 clock pins beside
+# the Metal4 straps again. They are cleared once more here, before any net is routed.
+set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
+lassign [clear_clock_pins $tree_cells $clock_pin_clearance $clock_pin_reach] clock_pin_moves clock_pin_overlaps
+foreach inst $tree_cells { $inst setPlacementStatus FIRM }
+legalize
+foreach inst $tree_cells { $inst setPlacementStatus PLACED }
+lassign [clear_clock_pins $tree_cells $clock_pin_clearance 0] unused unused blocked_clock_cells
+puts "Tree cells moved clear of Metal4: $clock_pin_moves ($clock_pin_overlaps onto other cells),\
+  still blocked: [llength $blocked_clock_cells] [lrange $blocked_clock_cells 0 9]"
 
 # Clock trunks
 # The detailed router has no layer range for single nets, and with the other nets beside them it took
@@ -31,6 +46,8 @@ if {$status} { fail "check_placement: $message" }
 puts "Trunk nets: [llength $trunks], left to the signal route: [llength $failed] $failed"
 write_stage 10_trunks
 set out [open $report_dir/10_trunks.rpt w]
+puts $out "clock_pin_moves $clock_pin_moves"
+puts $out "clock_pins_blocked [llength $blocked_clock_cells]"
 puts $out "trunk_nets [llength $trunks]"
 puts $out "trunk_nets_signal_route [llength $failed]"
 puts $out "trunk_nets_off_clock_layers $misses"
