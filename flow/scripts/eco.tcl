@@ -23,6 +23,9 @@ set eco_hold_swap_slack 0.3
 set eco_antenna_rounds 2
 # Rounds of the whole-block check, each rerouting the nets at its markers
 set eco_check_rounds 2
+# Rounds of setup repair by sizing on the ECO's own routes, while setup is under eco_recovery_margin ns
+set eco_recovery_rounds 2
+set eco_recovery_margin 0.02
 # Rounds that reroute the nets at the router's remaining markers. In sign-off run 3 two rounds took the
 # count from 31 to 42, so none are run.
 set eco_ripup_rounds 0
@@ -328,6 +331,28 @@ if {$eco_needed} {
   }
   eco_legalize $old_state
   lassign [eco_reroute $old_state $old_nets $reserved_boxes $report_dir/11_eco_drc.rpt] changed_cells drc_count
+
+  # Setup on the new routes
+  # Buffers that repair_design puts in for slew, load and fanout are placed and timed without routes. In
+  # sign-off run 6 two such buffers on a clock gate's enable took setup from +0.268 to -0.041 ns once
+  # routed. The block is extracted again and setup repaired by sizing and pin swaps alone, which add no
+  # cell for fanout to break, in up to eco_recovery_rounds rounds.
+  for {set round 1} {$round <= $eco_recovery_rounds} {incr round} {
+    write_corner_spefs $build_dir/11_eco_recovery
+    read_corner_spefs $build_dir/11_eco_recovery
+    set recovery_wns [sta::worst_slack -max]
+    puts [format "ECO setup recovery round %d: setup %.3f ns" $round $recovery_wns]
+    if {$recovery_wns >= $eco_recovery_margin} { break }
+    set round_state [cell_state]
+    set round_nets [cell_nets]
+    set reserved_boxes [lift_reserved_tracks]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
+      -sequence "sizeup,swap"
+    eco_legalize $round_state
+    lassign [eco_reroute $round_state $round_nets $reserved_boxes $report_dir/11_eco_drc.rpt] round_changed drc_count
+    lappend changed_cells {*}$round_changed
+  }
 
   # Rerouted nets can break the antenna rule again. Each further round puts diodes on the nets that
   # still break it and routes their nets again.
