@@ -40,6 +40,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$clock_max_routing_layer
 set block [ord::get_db_block]
 
+# Guides of the trunk nets
+# The route stage holds the trunk nets without guides, and the ECO's router can tear up any net near its
+# work. Trunk nets without guides get them from their wires.
+write_guides $build_dir/11_eco.guide
+set trunk_guides [append_trunk_guides [trunk_nets] $build_dir/11_eco.guide]
+read_guides $build_dir/11_eco.guide
+puts "Trunk nets given guides from their wires: $trunk_guides"
+
 # Extracted parasitics of the routed block at each corner
 read_corner_spefs $build_dir/10_route
 define_path_groups

@@ -230,3 +230,49 @@ proc trunk_layer_misses {trunks pin_access_um} {
   }
   return $misses
 }
+
+# Guides of routed trunk nets without any, from their wires: each segment and via pad widened to whole
+# global route cells on its layer, appended to guide_file. A net that the router tears up reroutes from
+# its guides, and in sign-off run 6 the ECO's router left a trunk net without guides open.
+proc append_trunk_guides {trunks guide_file} {
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set out [open $guide_file a]
+  set written 0
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [llength [$net getGuides]] > 0} { continue }
+    set boxes [dict create]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        set parts {}
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} { continue }
+          lappend parts [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        set parts [list [list [$layer getName] $x1 $y1 $x2 $y2]]
+      }
+      foreach part $parts {
+        lassign $part name x1 y1 x2 y2
+        set gx1 [expr {int(floor(double($x1) / $step)) * $step}]
+        set gy1 [expr {int(floor(double($y1) / $step)) * $step}]
+        set gx2 [expr {max($gx1 + $step, int(ceil(double($x2) / $step)) * $step)}]
+        set gy2 [expr {max($gy1 + $step, int(ceil(double($y2) / $step)) * $step)}]
+        dict set boxes "$gx1 $gy1 $gx2 $gy2 $name" 1
+      }
+    }
+    puts $out [$net getName]
+    puts $out "("
+    foreach box [dict keys $boxes] { puts $out $box }
+    puts $out ")"
+    incr written
+  }
+  close $out
+  return $written
+}
