@@ -83,8 +83,9 @@ proc wire_shapes {wire} {
 
 # At the end of each call the detailed router replaces every access point of the block but records new
 # ones only on the pins of the nets that it routes. Pins of special nets kept references to the removed
-# points, and the ECO's global route and the router's next call crashed on them (sign-off run 5), so
-# these references are cleared.
+# points, and the ECO's global route and the router's next call crashed on them (sign-off run 5); a pin
+# that entered a call with such a reference crashed the call's end (sign-off run 7). The references are
+# cleared before a net turns special and again when it turns back.
 proc clear_access_points {nets} {
   foreach net $nets {
     foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
@@ -106,6 +107,7 @@ proc route_trunks {trunks guide_file report end_iteration} {
   set others {}
   foreach net [$block getNets] {
     if {[dict exists $trunk_ids [$net getId]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    clear_access_points [list $net]
     $net setSpecial
     $net clearGuides
     lappend others $net
@@ -175,6 +177,7 @@ proc hold_trunks {trunks} {
     }
     $wire detach
     set ::held_trunk_wire([$net getId]) $wire
+    clear_access_points [list $net]
     $net setSpecial
     $net clearGuides
     incr held
