@@ -43,8 +43,57 @@ set block [ord::get_db_block]
 # Guides of the trunk nets
 # The route stage holds the trunk nets without guides, and the ECO's router can tear up any net near its
 # work. Trunk nets without guides get them from their wires.
+# Guides of routed trunk nets without any, from their wires: every global route cell that a wire or via
+# of the net touches, on each layer from Metal1 to the top clock layer, appended to guide_file. A net
+# that the router tears up reroutes from its guides, and in sign-off run 6 the ECO's router left a
+# trunk net without guides open. Guides along the wires alone (run 7) broke the router's reading of
+# guides (DRT-0229, DRT-0218) where a wire ran against its layer's direction.
+proc append_trunk_cell_guides {trunks guide_file} {
+  global clock_max_routing_layer
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} { continue }
+    lappend layers [$layer getName]
+    if {[$layer getName] eq $clock_max_routing_layer} { break }
+  }
+  set out [open $guide_file a]
+  set written 0
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [llength [$net getGuides]] > 0} { continue }
+    set cells [dict create]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        set box [list $x $y $x $y]
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2
+        set box [list $x1 $y1 [expr {max($x1, $x2 - 1)}] [expr {max($y1, $y2 - 1)}]]
+      }
+      lassign $box x1 y1 x2 y2
+      for {set gx [expr {$x1 / $step}]} {$gx <= $x2 / $step} {incr gx} {
+        for {set gy [expr {$y1 / $step}]} {$gy <= $y2 / $step} {incr gy} { dict set cells "$gx $gy" 1 }
+      }
+    }
+    puts $out [$net getName]
+    puts $out "("
+    foreach cell [dict keys $cells] {
+      lassign $cell gx gy
+      foreach name $layers {
+        puts $out "[expr {$gx * $step}] [expr {$gy * $step}] [expr {($gx + 1) * $step}] [expr {($gy + 1) * $step}] $name"
+      }
+    }
+    puts $out ")"
+    incr written
+  }
+  close $out
+  return $written
+}
 write_guides $build_dir/11_eco.guide
-set trunk_guides [append_trunk_guides [trunk_nets] $build_dir/11_eco.guide]
+set trunk_guides [append_trunk_cell_guides [trunk_nets] $build_dir/11_eco.guide]
 read_guides $build_dir/11_eco.guide
 puts "Trunk nets given guides from their wires: $trunk_guides"
 
