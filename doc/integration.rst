@@ -398,8 +398,8 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 4 at the typical corner, the
-block uses 0.112% (1.35 mV) on the worse rail. That leaves 1.888%, about
+and the block. On the workload of sign-off run 7 at the typical corner, the
+block uses 0.112% (1.34 mV) on the worse rail. That leaves 1.888%, about
 22.7 mV at 1.2 V, for the chip's grid, the package and the pads up to the
 block's TopMetal1 straps. The block draws about 44 mA on that workload
 (53.1 mW at 1.2 V).
@@ -438,10 +438,10 @@ TopMetal2 is left entirely to the chip. The block has no shape on it.
 Results
 -------
 
-All figures come from sign-off run 4 (one ``make signoff`` from a clean
-checkout, synthesis to detailed placement at commit bd41349, the clock tree to
-the first ECO at a30bd61 and the second ECO onwards at c06602f), unless the
-last column says otherwise. The block's run records give the reports behind
+All figures come from sign-off run 7 (one ``make signoff`` from a clean
+checkout, synthesis to global route at commit bba34c1, the trunk and route
+stages at 9c438b9 and the ECO onwards at c8af843), unless the last column
+says otherwise. The block's run records give the reports behind
 each figure. Timing is from extracted parasitics with the slow corner at 1.12
 times the nominal capacitance. The sign-off command ends ``SIGNOFF PASS
 scatter_fusion: 28 passed`` on this block.
@@ -454,43 +454,44 @@ scatter_fusion: 28 passed`` on this block.
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - +0.210 ns / +2.111 ns / +3.074 ns
-     - Sign-off run 4
+     - +0.114 ns / +2.107 ns / +3.099 ns
+     - Sign-off run 7
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.152 ns / +0.099 ns / +0.051 ns
-     - Sign-off run 4
+     - +0.154 ns / +0.103 ns / +0.051 ns
+     - Sign-off run 7
    * - Setup and hold slack, ``shift``
-     - setup +28.18 ns or more, hold +0.054 ns at fast
-     - Sign-off run 4
+     - setup +28.13 ns or more, hold +0.052 ns at fast
+     - Sign-off run 7
    * - Mean clock arrival at the registers, slow
-     - 2.167 ns ``clk``, 2.058 ns ``s_axi_aclk``
-     - Sign-off run 4
+     - 2.289 ns ``clk``, 2.170 ns ``s_axi_aclk``
+     - Sign-off run 7
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.386 / 1.554 / 1.083 ns, ``s_axi_aclk`` 2.189 / 1.388 /
-       0.953 ns
-     - ``make clock_report`` in sign-off run 4
+     - ``clk`` 2.480 / 1.648 / 1.175 ns, ``s_axi_aclk`` 2.206 / 1.400 /
+       0.963 ns
+     - ``make clock_report`` in sign-off run 7
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.454 / 0.302 / 0.210 ns
-     - ``make clock_report`` in sign-off run 4
+     - 0.564 / 0.400 / 0.299 ns
+     - ``make clock_report`` in sign-off run 7
    * - Largest clock-pin slew
-     - 78.8 ps (150 ps allowed)
-     - Sign-off run 4
+     - 82.9 ps (150 ps allowed)
+     - Sign-off run 7
    * - Power on the workload, typical corner
-     - 53.1 mW (clock 26.2 mW, SRAMs 9.3 mW, leakage 0.021 mW)
-     - Sign-off run 4
+     - 53.1 mW (clock 26.1 mW, SRAMs 9.3 mW, leakage 0.021 mW)
+     - Sign-off run 7
    * - Static drop, worse rail
-     - 0.112% (1.35 mV)
-     - Sign-off run 4
+     - 0.112% (1.34 mV)
+     - Sign-off run 7
    * - Placed cells, standard-cell area
-     - 56,327, 1,079,593 um2 (65.0% of the core with the macros)
-     - Sign-off run 4
+     - 56,530, 1,081,901 um2 (65.1% of the core with the macros)
+     - Sign-off run 7
    * - Router markers, DRC markers, LVS, antenna nets
      - 0, 0, clean, 0
-     - Sign-off run 4
+     - Sign-off run 7
 
-The one open item is a layout rule of the project: clock trunk nets use Metal2
-and Metal3 for short hops between a pin and the first Metal4 track. It is
-listed with its cause in the block's list of open sign-off items. The clock
+The one open item is a layout rule of the project: 50 of the 2,344 clock trunk
+nets use Metal2 or Metal3 for short hops between a pin and Metal4, all of them
+routed again by the timing ECO. It is listed with its cause in the block's
+list of open sign-off items. The clock
 trees of ``clk`` are built in bands between the SRAMs, so the chip sees one
 clock input whose insertion delay is given above.
 

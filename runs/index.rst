@@ -252,3 +252,43 @@ come from the sign-off command.
      - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS
      - 56,327
      - 1,079,593
+   * - `Clock trunk trials 1 <trunks_01.rst>`_, sign-off run 5, route stage (ECO crashed)
+     - 3e58b7d
+     - detailed route, 1 call
+     - +0.288
+     - 0.000
+     - +0.064 / -0.016
+     - 0
+     - 0 router violations, 25 antenna nets; 21 trunk nets off Metal4 and Metal5
+     - 56,319
+     - 1,079,724
+   * - `Clock trunk trials 1 <trunks_01.rst>`_, sign-off run 6
+     - 5159659, 7b542ba
+     - GDS, views, full sign-off run, own checks
+     - -0.041
+     - -0.043
+     - +0.166 / +0.051
+     - 0
+     - 1 open trunk net (routing, lvs, parasitics fail); SIGNOFF FAIL; 19 trunk nets off Metal4 and Metal5
+     - 56,572
+     - 1,082,478
+   * - `Sign-off run 7 <signoff_07.rst>`_, route stage
+     - 9c438b9
+     - detailed route, 1 call
+     - +0.266
+     - 0.000
+     - +0.060 / -0.020
+     - 0
+     - 0 router violations, 32 antenna nets; 0 trunk nets off Metal4 and Metal5
+     - 56,376
+     - 1,080,111
+   * - `Sign-off run 7 <signoff_07.rst>`_
+     - bba34c1 to c8af843
+     - GDS, views, full sign-off run, own checks
+     - +0.114
+     - 0.000
+     - +0.154 / +0.051
+     - 0
+     - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS; 50 trunk nets off Metal4 and Metal5
+     - 56,530
+     - 1,081,901

@@ -42,12 +42,10 @@ set block [ord::get_db_block]
 
 # Guides of the trunk nets
 # The route stage holds the trunk nets without guides, and the ECO's router can tear up any net near its
-# work. Trunk nets without guides get them from their wires.
-# Guides of routed trunk nets without any, from their wires: every global route cell that a wire or via
-# of the net touches, on each layer from Metal1 to the top clock layer, appended to guide_file. A net
-# that the router tears up reroutes from its guides, and in sign-off run 6 the ECO's router left a
-# trunk net without guides open. Guides along the wires alone (run 7) broke the router's reading of
-# guides (DRT-0229, DRT-0218) where a wire ran against its layer's direction.
+# work: in sign-off run 6 it left such a trunk net open. Each routed trunk net without guides gets one
+# on every global route cell that a wire or via of it touches, on each layer from Metal1 to the top
+# clock layer, appended to guide_file. Guides along the wires alone broke the router's reading of guides
+# (DRT-0229, DRT-0218) where a wire ran against its layer's direction (sign-off run 7).
 proc append_trunk_cell_guides {trunks guide_file} {
   global clock_max_routing_layer
   set block [ord::get_db_block]
@@ -104,8 +102,8 @@ define_path_groups
 # Router markers after a call, from its report, or from its last iteration's count when it wrote none
 # A trunk net whose wire the ECO destroyed is routed with the others and counted. The trunk nets are not
 # held here as in the route stage: held during the ECO's calls, the router crashed at the end of a call
-# (ODB access points) or stopped with DRT-0053 on the markers of the whole-block check (sign-off run 5
-# and a trial on its routes).
+# (ODB access points) or stopped with DRT-0053 in its second call (sign-off run 5 and a trial on its
+# routes).
 set eco_trunk_reroutes [dict create]
 proc eco_route {report end_iteration} {
   global eco_trunk_reroutes
