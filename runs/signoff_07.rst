@@ -158,3 +158,23 @@ Own checks
   48 Liberty arc tables agree with the block's own timing within 5 ps.
 * ``make check-layout``: padding, reserved tracks, keep-out and TopMetal2
   pass; clock trunk layers fail, 50 of 2,344 trunk nets.
+* ``make scan-sim``: all eight chains shift without a mismatch.
+* ``make x-sim``: pass on the synthesized and the final netlist.
+* ``make mutant-proofs``: the four proofs pass (sizer 9 s, channel 20 s and
+  23 s, register path 627 s).
+
+``make signoff`` therefore ends with an error, from ``make check-layout``
+alone.
+
+What failed or went unchecked
+-----------------------------
+
+* Clock trunk layers, the one pending row: 50 of 2,344 trunk nets, all routed
+  again by the ECO, which routes without the hold (`clock trunk trials 1
+  <trunks_01.rst>`_).
+* The kit's extra DRC rules and density were not run by the sign-off command.
+* The mutant-proof self-test was not rerun; the RTL has not changed since it
+  last ran.
+* Two antenna diodes sit on clock nets (the clock report lists their inputs
+  as not clock pins).
+

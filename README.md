@@ -108,7 +108,7 @@ the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
 see and passes only when the proof fails with a counterexample. The proofs
-passed in sign-off run 4 (sizer 7 s, channel 13 s and 10 s, register path 492 s); the self-test last ran on the RTL
+passed in sign-off run 7 (sizer 9 s, channel 20 s and 23 s, register path 627 s); the self-test last ran on the RTL
 before commit 4e51d2f, and its sizer harness again on that commit's RTL.
 
 The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
