@@ -173,8 +173,7 @@ What failed or went unchecked
   again by the ECO, which routes without the hold (`clock trunk trials 1
   <trunks_01.rst>`_).
 * The kit's extra DRC rules and density were not run by the sign-off command.
-* The mutant-proof self-test was not rerun; the RTL has not changed since it
-  last ran.
+* The mutant-proof self-test was not rerun in this run.
 * Two antenna diodes sit on clock nets (the clock report lists their inputs
   as not clock pins).
 
