@@ -67,7 +67,9 @@ applicable); from this checkout, `signoff run --only lock` passes 2 of 2 items.
 
 Against sign-off run 4, the trunk nets off Metal4 and Metal5 went from 1,727
 to 50, and after the route stage to none. Setup (+0.114 against +0.210 ns),
-hold and skew (0.564 against 0.454 ns at slow) moved little. The changes:
+hold and skew (0.564 against 0.454 ns at slow) stay within their limits;
+skew rose by about 0.1 ns at every corner, likely from the tree cells moved
+off the straps. The changes:
 
 * Trunk stage. The detailed router has no layer range for single nets, and
   beside the other nets it took Metal2 or Metal3 for the hop from a pin to
