@@ -339,13 +339,16 @@ stays on Metal4 and Metal5, cannot run upright across them. The sinks of
 between two SRAMs, and the rest of the core forms a north and a south band.
 Each band has a tree of its own, and a clock gate whose registers lie in two
 bands has a copy in each. A spine of buffers down the column's east edge feeds
-the band trees from the ``clk`` port. Each gate copy clocks at most eight
-registers, and drives them through a single buffer at their centre
-(``sg13g2_buf_8`` for more than four, else ``sg13g2_buf_4``) instead of a tree
-of its own. The band trees end in ``sg13g2_buf_8`` leaf clusters. Within each
-band the free registers' tree is delayed to the gated registers' mean
-arrival, and the bands are then delayed to the latest band, with buffers
-measured in rounds on the placement's estimates.
+the band trees from the ``clk`` port. Each gate copy clocks at most sixteen
+registers within 300 um (width plus height), and drives each cluster of at
+most eight of them through one buffer at its centre (``sg13g2_buf_8`` for
+more than four registers, else ``sg13g2_buf_4``) instead of a tree of its own.
+The band trees are built of ``sg13g2_buf_8`` alone, from their roots to their
+leaf clusters. Within each band the free registers' tree is delayed to the
+gated registers' mean arrival, and the bands are then delayed to the latest
+band, with buffers measured in rounds on the placement's estimates. A gate's
+leaf cluster that still comes more than 0.15 ns before the mean register
+arrival gets delay buffers at its buffer's input.
 
 The trunk nets, from each clock port to the last buffer level, are routed
 before any other net and alone, with the router held to Metal4 and Metal5, so

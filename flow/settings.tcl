@@ -94,15 +94,23 @@ set merge_register_pattern {u_merge_tree.*}
 set sizer_register_pattern {u_defect_sizer.*}
 
 # Clock tree
-# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks. The builder
+# takes sg13g2_buf_8 for its whole tree, levels, root and leaf clusters alike. Given sg13g2_buf_16 as
+# well, it used that at every level, 3,303 buffers of it and 22 mW in release 1.1. The band, spine and
+# feed buffers above the builder's trees stay sg13g2_buf_16.
+set cts_buffers {sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
-# Leaf clusters of the band trees are driven by sg13g2_buf_8, which carries eight sinks within the
-# cluster diameter; the builder otherwise used sg13g2_buf_16 there too. A gate copy's one buffer is
-# sg13g2_buf_8 above cts_gate_buffer_split registers and sg13g2_buf_4 up to it.
+set cts_tree_buffer sg13g2_buf_8
 set cts_sink_buffer sg13g2_buf_8
-set cts_gate_buffer_split 4
 set cts_cluster_size 8
+# A clock gate copy serves up to cts_gate_group_size registers within cts_gate_group_diameter um (width
+# plus height), through one buffer for each leaf cluster of at most cts_cluster_size of them. A leaf
+# buffer is sg13g2_buf_8 above cts_gate_buffer_split registers and sg13g2_buf_4 up to it.
+set cts_gate_group_size 16
+set cts_gate_group_diameter 300
+set cts_gate_buffer_split 4
+# A gate output longer than this (um, width plus height) gets an sg13g2_buf_8 beside the gate.
+set cts_gate_drive_reach 60
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 # Clock gates are clustered like macros; the default diameter spans the whole core.
@@ -116,6 +124,9 @@ set clock_band_offset 10.0
 set clock_spine_group 3
 set clock_feed_distance 400.0
 set clock_band_step 0.10
+# A gate leaf net whose registers come more than clock_leaf_trim ns before the mean register pin of clk
+# gets delay buffers.
+set clock_leaf_trim 0.15
 # A register that the tree builder left on a trunk net moves to a leaf net whose buffer is this near, in um
 set clock_leaf_reach 150.0
 set clock_balance_buffer sg13g2_buf_8

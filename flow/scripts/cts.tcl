@@ -57,21 +57,21 @@ proc band_of {x y} {
 # Clock gates
 # A gate with a buffer tree below it is clocked that tree's delay before its registers, and its enable
 # loses the same time (0.5 ns on the worst gating checks of the first routed block). Each gate therefore
-# gets a copy for every group of at most cts_cluster_size registers, placed at the group's centre, so
-# that it drives its registers directly. The original keeps the first group. A gate whose registers lie
-# in two bands gets a copy in each.
-proc span_groups {sinks} {
-  global cts_cluster_size
+# gets a copy for every group of at most cts_gate_group_size registers within cts_gate_group_diameter um
+# (width plus height), placed at the group's centre. The original keeps the first group. A gate whose
+# registers lie in two bands gets a copy in each.
+proc span_groups {sinks size {diameter 0}} {
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
   set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
   set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $sinks] <= $cts_cluster_size} {
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && ($diameter == 0 || $dx + $dy <= $diameter))} {
     return [list $sinks]
   }
   set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]]] [span_groups [lrange $sorted $half end]]]
+  return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+    [span_groups [lrange $sorted $half end] $size $diameter]]
 }
 proc place_at_centre {inst sinks} {
   set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
@@ -95,7 +95,8 @@ foreach gate $gates {
   set by_band [dict create]
   foreach sink $sinks { dict lappend by_band [band_of [lindex $sink 1] [lindex $sink 2]] $sink }
   set groups {}
-  dict for {band members} $by_band { lappend groups {*}[span_groups $members] }
+  set diameter [expr {$cts_gate_group_diameter * $dbu}]
+  dict for {band members} $by_band { lappend groups {*}[span_groups $members $cts_gate_group_size $diameter] }
   if {[llength $groups] < 2} { continue }
   incr split_gates
   place_at_centre $gate [lindex $groups 0]
@@ -225,7 +226,7 @@ foreach inst [$block getInsts] {
   set port [expr {[[[$inst findITerm CLK] getNet] getName] eq [[[$block findBTerm s_axi_aclk] getNet] getName] ? "s_axi_aclk" : "clk"}]
   dict set gate_ports [$inst getName] $port
 }
-clock_tree_synthesis -clk_nets $tree_roots -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -clk_nets $tree_roots -buf_list $cts_buffers -root_buf $cts_tree_buffer -tree_buf $cts_tree_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
@@ -267,36 +268,53 @@ dict for {name port} $gate_ports {
   puts "Clock gate $name left unconnected by the builder joins [$best getName]"
 }
 
-# One buffer below each gate
-# sg13g2_buf_8 for more than cts_gate_buffer_split registers, else sg13g2_buf_4, at the centre of the
-# gate's registers. The gate is an sg13g2_slgcp_1, the library's one clock gate with a test enable and
-# the weakest of drives, so it drives that buffer alone.
+# Buffers below each gate
+# Each group of at most cts_cluster_size registers of a gate copy gets one buffer at its centre,
+# sg13g2_buf_8 for more than cts_gate_buffer_split registers, else sg13g2_buf_4. The gate is an
+# sg13g2_slgcp_1, the library's one clock gate with a test enable and the weakest of drives, so it
+# drives only these buffers.
 set gate_buffers 0
+set gate_drivers 0
 dict for {name port} $gate_ports {
   set net [[[$block findInst $name] findITerm GCLK] getNet]
   if {$net eq "NULL"} { continue }
-  set loads {}
-  set xs {}
-  set ys {}
-  set first ""
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
-    if {$first eq ""} { set first $iterm }
-    lappend loads [get_pins [iterm_name $iterm]]
     lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    lappend sinks [list $iterm $x $y]
   }
-  if {[llength $loads] == 0} { continue }
-  set centre_x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
-  set centre_y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-  set cell [expr {[llength $loads] > $cts_gate_buffer_split ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  incr gate_buffers
-  insert_buffer -buffer_cell $cell -load_pins $loads -location [list $centre_x $centre_y] \
-    -buffer_name clock_gate_leaf_$gate_buffers -net_name clock_gate_leaf_$gate_buffers
-  [$first getNet] setSigType CLOCK
+  if {[llength $sinks] == 0} { continue }
+  foreach group [span_groups $sinks $cts_cluster_size] {
+    set loads [lmap sink $group {get_pins [iterm_name [lindex $sink 0]]}]
+    set centre_x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]]
+    set centre_y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]]
+    set cell [expr {[llength $loads] > $cts_gate_buffer_split ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    incr gate_buffers
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $centre_x $centre_y] \
+      -buffer_name clock_gate_leaf_$gate_buffers -net_name clock_gate_leaf_$gate_buffers
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+  }
+  $net setSigType CLOCK
+  # Long gate outputs
+  # The gate is weak: in a trial on the global routes, one sg13g2_slgcp_1 took 0.47 ns to drive two
+  # leaf buffers over 322 um. A gate whose output spans more than cts_gate_drive_reach um drives one
+  # sg13g2_buf_8 beside it, which drives the leaf buffers.
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $cts_gate_drive_reach * $dbu} {
+    lassign [[$block findInst $name] getLocation] x y
+    incr gate_drivers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_gate_drive_$gate_drivers -net_name clock_gate_drive_$gate_drivers
+    set gate_net [[[$block findInst $name] findITerm GCLK] getNet]
+    $gate_net setSigType CLOCK
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} { [[lindex [output_iterms [$iterm getInst]] 0] getNet] setSigType CLOCK }
+    }
+  }
 }
-puts "Gate buffers: $gate_buffers, gates reconnected: $gates_reconnected"
+puts "Gate buffers: $gate_buffers, gate drive buffers: $gate_drivers, gates reconnected: $gates_reconnected"
 
 # Each SRAM clock pin joins the free-running leaf net that clocks most of its capture registers.
 foreach entry $sram_clocks {
@@ -549,6 +567,34 @@ for {set round 0} {$round < 8} {incr round} {
 puts [format "Mean insertion delay after %d balance buffers: %s %.3f ns, %s %.3f ns" \
   $balance_buffers $late $late_mean $early $early_mean]
 
+# Early gate leaves
+# A gate copy that the builder clocks early takes its registers early with it, since each of its leaf
+# buffers sits one stage below it. A leaf net whose registers come more than clock_leaf_trim ns before
+# the mean of all register pins of clk gets delay buffers at its leaf buffer's input.
+set register_arrivals {}
+foreach sink [clock_sinks clk] {
+  if {[lindex $sink 1] eq "register"} { lappend register_arrivals [sink_arrival [lindex $sink 0]] }
+}
+set register_mean [mean $register_arrivals]
+set leaf_delays 0
+set trimmed_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match "clock_gate_leaf_*" [$inst getName]]} { continue }
+  set arrivals [lmap iterm [[[lindex [output_iterms $inst] 0] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    sink_arrival $iterm
+  }]
+  if {[llength $arrivals] == 0} { continue }
+  set early [expr {$register_mean - [mean $arrivals]}]
+  if {$early <= $clock_leaf_trim} { continue }
+  set count [expr {int(floor(($early - $clock_leaf_trim) / $clock_band_step)) + 1}]
+  delay_pin [$inst getName] A clock_trim_$trimmed_leaves $count
+  incr trimmed_leaves
+  incr leaf_delays $count
+}
+estimate_parasitics -placement
+puts [format "Early gate leaves: %d given %d delay buffers, register mean %.3f ns" $trimmed_leaves $leaf_delays $register_mean]
+
 # Tree cells
 # The trees are legalized on their own. Their buffers and gates then stay in place while repair and
 # hold cells are legalized, so that cells pushed out of a full pin channel never move a clock buffer.
@@ -639,6 +685,9 @@ puts $out "hold_buffers $hold_buffers"
 dict for {master count} $hold_masters { puts $out "hold_cells_$master $count" }
 puts $out "gate_buffers $gate_buffers"
 puts $out "gates_reconnected $gates_reconnected"
+puts $out "gate_copies $gate_copies"
+puts $out "gate_drive_buffers $gate_drivers"
+puts $out "leaf_trim_buffers $leaf_delays"
 puts $out "balance_buffers $balance_buffers"
 puts $out "clock_pin_moves $clock_pin_moves"
 puts $out "clock_pins_blocked [llength $blocked_clock_cells]"
