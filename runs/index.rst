@@ -332,3 +332,33 @@ come from the sign-off command.
      - not routed; clock power 17.9 mW against 26.5 at the clock tree stage (placement estimate)
      - 
      - 
+   * - `Clock power trial 2 <clock_power_02.rst>`_, E9, builder of ``sg13g2_buf_8``, gate copies of 16
+     - 6271074 with the trial's change
+     - global route
+     - +0.029
+     - 0.000
+     - +0.170 / +0.032
+     - 0
+     - not routed; clock power 13.0 mW at the clock tree stage (placement estimate); clk arrival up to 2.696 ns
+     - 
+     - 
+   * - `Clock power trial 2 <clock_power_02.rst>`_, E12, the flow's tree plan 2
+     - 35fca51
+     - global route
+     - +0.018
+     - 0.000
+     - +0.182 / +0.052
+     - 0
+     - not routed; clock power 13.3 mW at the clock tree stage (placement estimate); arrival 2.004 to 2.482 ns
+     - 
+     - 
+   * - `Sign-off run 9 <signoff_09.rst>`_, the tree plan of 5266d96
+     - 6271074
+     - GDS, views, full sign-off run, own checks
+     - +0.310
+     - 0.000
+     - +0.156 / +0.048
+     - 0
+     - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF FAIL on the pending row of a met goal alone; 44.27 mW
+     - 54,301
+     - 968,764
