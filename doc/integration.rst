@@ -398,11 +398,11 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 8 at the typical corner, the
-block uses 0.112% (1.34 mV) on the worse rail. That leaves 1.888%, about
-22.7 mV at 1.2 V, for the chip's grid, the package and the pads up to the
-block's TopMetal1 straps. The block draws about 44 mA on that workload
-(53.1 mW at 1.2 V).
+and the block. On the workload of sign-off run 10 at the typical corner, the
+block uses 0.115% (1.38 mV) on the worse rail. That leaves 1.885%, about
+22.6 mV at 1.2 V, for the chip's grid, the package and the pads up to the
+block's TopMetal1 straps. The block draws about 37 mA on that workload
+(44.3 mW at 1.2 V).
 
 Reserved tracks and keep-out
 ----------------------------
@@ -438,8 +438,8 @@ TopMetal2 is left entirely to the chip. The block has no shape on it.
 Results
 -------
 
-All figures come from sign-off run 8, the run of release 1.1 (one ``make
-signoff`` from a clean checkout of commit 328acb1, followed by the release
+All figures come from sign-off run 10, the run of release 1.2 (one ``make
+signoff`` from a clean checkout of commit 2207066, followed by the release
 run of the sign-off command on the same build), unless the last column says
 otherwise. The block's run records give the reports behind each figure.
 Timing is from extracted parasitics with the slow corner at 1.12 times the
@@ -454,43 +454,43 @@ scatter_fusion`` on this block, in its release run too.
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - +0.124 ns / +2.106 ns / +3.098 ns
-     - Sign-off run 8
+     - +0.310 ns / +2.252 ns / +3.157 ns
+     - Sign-off run 10
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.154 ns / +0.101 ns / +0.048 ns
-     - Sign-off run 8
+     - +0.156 ns / +0.104 ns / +0.048 ns
+     - Sign-off run 10
    * - Setup and hold slack, ``shift``
-     - setup +28.13 ns or more, hold +0.048 ns at fast
-     - Sign-off run 8
+     - setup +28.26 ns or more, hold +0.048 ns at fast
+     - Sign-off run 10
    * - Mean clock arrival at the registers, slow
-     - 2.289 ns ``clk``, 2.173 ns ``s_axi_aclk``
-     - ``make clock_report`` in sign-off run 8
+     - 2.126 ns ``clk``, 2.099 ns ``s_axi_aclk``
+     - ``make clock_report`` in sign-off run 10
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.489 / 1.631 / 1.160 ns, ``s_axi_aclk`` 2.206 / 1.400 /
-       0.966 ns
-     - ``make clock_report`` in sign-off run 8
+     - ``clk`` 2.310 / 1.494 / 1.052 ns, ``s_axi_aclk`` 2.123 / 1.342 /
+       0.925 ns
+     - ``make clock_report`` in sign-off run 10
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.573 / 0.383 / 0.284 ns
-     - ``make clock_report`` in sign-off run 8
+     - 0.309 / 0.198 / 0.148 ns
+     - ``make clock_report`` in sign-off run 10
    * - Largest clock-pin slew
-     - 83.3 ps (150 ps allowed)
-     - Sign-off run 8
+     - 149.0 ps (150 ps allowed)
+     - Sign-off run 10
    * - Power on the workload, typical corner
-     - 53.1 mW (clock 26.1 mW, SRAMs 9.3 mW, leakage 0.021 mW)
-     - Sign-off run 8
+     - 44.3 mW (clock 17.5 mW, SRAMs 9.3 mW, leakage 0.017 mW)
+     - Sign-off run 10
    * - Static drop, worse rail
-     - 0.112% (1.34 mV)
-     - Sign-off run 8
+     - 0.115% (1.38 mV)
+     - Sign-off run 10
    * - Placed cells, standard-cell area
-     - 56,530, 1,081,901 um2 (65.1% of the core with the macros)
-     - Sign-off run 8
+     - 54,301, 968,764 um2 (61.9% of the core with the macros)
+     - Sign-off run 10
    * - Router markers, DRC markers, LVS, antenna nets
      - 0, 0, clean, 0
-     - Sign-off run 8
+     - Sign-off run 10
 
 Every clock trunk net, from each clock port to the last buffer level, runs on
-Metal4 and Metal5 beyond pin access (0 of 2,344 nets off those layers,
-``make check-layout`` in sign-off run 8). The clock trees of ``clk`` are
+Metal4 and Metal5 beyond pin access (0 of 1,415 nets off those layers,
+``make check-layout`` in sign-off run 10). The clock trees of ``clk`` are
 built in bands between the SRAMs, so the chip sees one clock input whose
 insertion delay is given above.
 

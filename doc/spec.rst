@@ -296,10 +296,10 @@ lies above the planned size, and QUEUE_ENTRIES is 8, the value nearest to it.
 At 8 entries synthesis gives about 37,000 cells and placement about 41,000.
 The block's size is corrected to about 47,000 placed cells before the clock
 tree (2,446 of them tie cells that split the constant nets), and about 50,000
-with the clock tree and hold repair. The routed block of sign-off run 8 has
-56,530 cells. The queue still holds
-more than the six clusters that one slot can open, so the entry count does not
-limit the event rate (victim retirement keeps the queue ready).
+with the clock tree and hold repair. The routed block of sign-off run 10 has
+54,301 cells. The queue still holds more than the six clusters that one slot
+can open, so the entry count does not limit the event rate (victim retirement
+keeps the queue ready).
 
 Physical plan
 -------------

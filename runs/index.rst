@@ -362,3 +362,23 @@ come from the sign-off command.
      - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF FAIL on the pending row of a met goal alone; 44.27 mW
      - 54,301
      - 968,764
+   * - `Sign-off run 10, release 1.2 <signoff_10.rst>`_
+     - 2207066
+     - GDS, views, full sign-off run, release run, own checks
+     - +0.310
+     - 0.000
+     - +0.156 / +0.048
+     - 0
+     - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS; 44.27 mW
+     - 54,301
+     - 968,764
+   * - `Sign-off run 11 <signoff_11.rst>`_, clock tree plan 2
+     - 35fca51
+     - GDS, views, full sign-off run, own checks
+     - +0.171
+     - 0.000
+     - +0.184 / +0.040
+     - 0
+     - SIGNOFF FAIL: one Metal3 short and one Metal2 spacing fault at gate-to-leaf trunk hops; 39.74 mW
+     - 54,299
+     - 959,943

@@ -1,0 +1,119 @@
+Sign-off run 11, clock tree plan 2
+==================================
+
+Source: ``make signoff THREADS=6 ROUTE_THREADS=7 SIGNOFF_ARGS=--record``
+from a clean clone of commit 35fca51 with an empty build folder, beside the
+specification's locked limits and beside sign-off run 10. The clock tree
+stage carries plan 2 (trial E12 in `clock power trial 2
+<clock_power_02.rst>`_): a builder of ``sg13g2_buf_8`` alone, gate copies of
+up to 16 registers within 300 um, a drive buffer at each long gate output and
+delay buffers at early gate leaves.
+
+Stage times at 6 threads (trunk, route, ECO and repair stages at 7)::
+
+    synth 72 s, synth_odb 3 s, floorplan 2 s, scan 1 s, pdn 9 s, gpl 92 s,
+    repair 418 s, dpl 94 s, cts 454 s, grt 496 s, trunks 161 s,
+    route 1,251 s, eco 1,872 s, trunk_repair 172 s, route_repair 423 s,
+    final 10 s
+
+Result
+------
+
+The sign-off command ended::
+
+    SIGNOFF FAIL scatter_fusion (not signed off): 26 passed; failed: routing, drc, lvs
+
+Two faults in the routing fail all three checks, and everything else passes.
+
+* A Metal3 short between ``clock_gate_copy_265_clock`` and
+  ``clock_gate_leaf_3359868`` at (1,714.555, 770.280) um, which LVS reports
+  as the same short.
+* A Metal2 spacing fault (M2.b) between ``clock_gate_copy_569_clock`` and the
+  scan enable net ``net11104`` at (1,256.160, 807.447) um.
+
+Both first nets join a gate copy's output to its one leaf buffer a few um
+away (``clock_gate_copy_265`` at 1,706.40 um and its buffer at 1,713.12 um).
+Such a net feeds a buffer, so the trunk stages route it as a trunk net, on
+Metal4 and Metal5 with a via stack down to each pin, and hold it while the
+other nets are routed. The route repair stage's own check ended with 0
+markers. Why its check did not see the two faults, and whether the trunk
+stages should take such short hops at all, is not yet known. Release 1.2's
+tree has the same hop below every one of its 918 gates, and its runs 9 and 10
+had no such fault.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (release 1.2)
+     - Run 11
+   * - Workload power (clock)
+     - 44.266 mW (17.536)
+     - 39.741 mW (12.899)
+   * - Setup, ``func``, slow / typical / fast (ns)
+     - +0.310 / +2.252 / +3.157
+     - +0.171 / +2.069 / +3.048
+   * - Hold, ``func``, slow / typical / fast (ns)
+     - +0.156 / +0.104 / +0.048
+     - +0.184 / +0.111 / +0.040
+   * - Clock-pin slew, worst, typical
+     - 149.0 ps
+     - 115.7 ps
+   * - Insertion ``clk``, slow (clock report)
+     - 2.310 ns
+     - 2.409 ns
+   * - Skew, slow / typical (clock report)
+     - 0.309 / 0.198 ns
+     - 0.447 / 0.312 ns
+   * - SRAM clock offset, worst
+     - 0.025 ns
+     - 0.042 ns
+   * - Placed cells, standard-cell area
+     - 54,301, 968,764 um2
+     - 54,299, 959,943 um2
+   * - Trunk nets
+     - 1,415
+     - 1,373
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow (ns)
+     - Hold slow / fast (ns)
+     - Markers
+     - Trunk nets off Metal4 and Metal5
+   * - Global route (no overflow, usage 26.0%)
+     - +0.018
+     - +0.182 / +0.052
+     - 
+     - 
+   * - Route stage (31 antenna nets)
+     - +0.399
+     - +0.099 / -0.005
+     - 0
+     - 0 of 1,373
+   * - ECO (260 cells changed)
+     - +0.172
+     - +0.184 / +0.047
+     - 0
+     - 39 of 1,373
+   * - Trunk repair (39 nets routed again)
+     - 
+     - 
+     - 21
+     - 0 of 1,373
+   * - Route repair (8 nets routed again)
+     - +0.171
+     - +0.184 / +0.040
+     - 0
+     - 0 of 1,373
+
+The ECO's legalization left 96 cells more than 20 um from where repair put
+them, the largest 124.81 um. Plan 2 saves 4.5 mW at sign-off against release
+1.2 and takes the worst clock-pin slew from 149.0 to 115.7 ps, but costs
+0.14 ns of skew and 0.14 ns of setup at slow. It is the flow of this checkout
+and is not released.

@@ -20,31 +20,32 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.1 is signed off. `signoff run --release` ends **SIGNOFF PASS
+Release 1.2 is signed off. `signoff run --release` ends **SIGNOFF PASS
 scatter_fusion** with nothing open, and every one of the project's own
-checks passes. All figures come from sign-off run 8
-([sign-off run 8, release 1.1](runs/signoff_08.rst)), one `make signoff
+checks passes. All figures come from sign-off run 10
+([sign-off run 10, release 1.2](runs/signoff_10.rst)), one `make signoff
 THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of
-commit 328acb1 with an empty build folder and the specification's locked
-limits beside it, followed by the release run on the same build.
+commit 2207066 with an empty build folder and the specification's locked
+limits beside it, followed by the release run on the same build. The flow of
+this checkout has changed since then (see [Since release 1.2](#since-release-12)).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner, extracted | >= 0 | +0.124 ns in `func` at slow, +2.106 typical, +3.098 fast; `shift` +28.13 ns or more | `signoff run`, slack |
-| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.048 ns at worst (fast, `func` and `shift`); +0.154 slow, +0.101 typical | same |
-| Setup at the route stage, sign-off's extraction | >= 0 | +0.266 ns (before the ECO) | [sign-off run 8](runs/signoff_08.rst) |
-| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.489 / 1.631 / 1.160 ns at slow, typical and fast; `s_axi_aclk` 2.206 ns at slow | `make clock_report` on the routed and extracted block |
-| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.573 ns slow, 0.383 ns typical, 0.284 ns fast | same |
+| Setup, every mode and corner, extracted | >= 0 | +0.310 ns in `func` at slow, +2.252 typical, +3.157 fast; `shift` +28.26 ns or more | `signoff run`, slack |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.048 ns at worst (fast, `func` and `shift`); +0.156 slow, +0.104 typical | same |
+| Setup at the route stage, sign-off's extraction | >= 0 | +0.497 ns (before the ECO) | [sign-off run 10](runs/signoff_10.rst) |
+| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.310 / 1.494 / 1.052 ns at slow, typical and fast; `s_axi_aclk` 2.123 ns at slow | `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.309 ns slow, 0.198 ns typical, 0.148 ns fast | same |
 | Each SRAM clock against its capture registers | within 0.1 ns | 0.025 ns at most, every corner | same |
-| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 83.3 ps at most against 150 ps | `signoff run`, clocks |
-| Global route | no overflow | 0 (usage 27.8%) | [sign-off run 8](runs/signoff_08.rst) |
+| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 149.0 ps at most against 150 ps | `signoff run`, clocks |
+| Global route | no overflow | 0 (usage 26.3%) | [sign-off run 10](runs/signoff_10.rst) |
 | Detailed route | no violation | 0 router markers | `signoff run`, routing |
 | DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers (extra rules and density not run), LVS clean | `signoff run`, drc and lvs |
 | Antennas | no violation | 0 nets | `signoff run`, antenna |
 | SRAM pin slew and other electrical bars | sign-off bars | pass | `signoff run`, electrical |
-| Power on the workload | reported | 53.1 mW (clock 26.1 mW, SRAMs 9.3 mW, leakage 0.021 mW) | `signoff run`, power |
-| Static IR drop | at most 2% per rail | 0.112% (1.34 mV), fed at the TopMetal1 pins | `signoff run`, ir |
-| Clock trunks on Metal4 and Metal5 | project check | 0 of 2,344 trunk nets with Metal2 or Metal3 beyond pin access | `make check-layout` |
+| Power on the workload | at most 45 mW (the project's goal) | 44.27 mW (clock 17.54 mW, SRAMs 9.26 mW, leakage 0.017 mW); 53.1 mW in release 1.1 | `signoff run`, power and goals |
+| Static IR drop | at most 2% per rail | 0.115% (1.38 mV), fed at the TopMetal1 pins | `signoff run`, ir |
+| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,415 trunk nets with Metal2 or Metal3 beyond pin access | `make check-layout` |
 | Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | `make check-layout` |
 | Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | `make check-views` |
 | Scan shift through all eight chains | project check | pass (chains of 938 to 939 cells and one of 102, no mismatch) | `make scan-sim` on the final netlist |
@@ -56,13 +57,13 @@ limits beside it, followed by the release run on the same build.
 | Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | `signoff run`, mutants; `make mutant-proofs` |
 | Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | `signoff run` |
 | Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan, `signoff run` goals |
-| Placed cells | about 31,000 (corrected to about 47,000) | 56,530 placed (1,081,901 um2, 65.1% of the core with the macros); 39,558 logic cells | `signoff run`, placement |
+| Placed cells | about 31,000 (corrected to about 47,000) | 54,301 placed (968,764 um2, 61.9% of the core with the macros); 39,558 logic cells | `signoff run`, placement |
 
 The clock trunks are routed in their own stages. The detailed router has no
 layer range for single nets, and beside the other nets it took Metal2 or
 Metal3 for the hop from a pin to Metal4.
 
-* Trunk stage. The 2,344 trunk nets are routed first and alone, globally and
+* Trunk stage. The 1,415 trunk nets are routed first and alone, globally and
   in detail, with the router held to Metal4 and Metal5, so that each pin is
   reached by a via stack. The route stage then holds the trunk wires as
   obstructions, with the trunk nets left out of routing, while it routes the
@@ -71,10 +72,10 @@ Metal3 for the hop from a pin to Metal4.
   strap, so the clock tree stage, and the trunk stage again after the global
   route stage's legalization, move any tree cell whose clock pin lies within
   0.6 um of a strap or of an SRAM's Metal4 halo, along its row or up to three
-  rows away (1,658 and 25 cells in run 8).
+  rows away (526 and 141 cells in run 10).
 * Trunk repair and route repair. The ECO routes the nets of the cells that it
   changes without the hold, and its router tears up trunk nets near its work
-  and routes them again on every layer (51 in run 8). A trunk repair stage
+  and routes them again on every layer (17 in run 10). A trunk repair stage
   then routes each such net again alone on Metal4 and Metal5 with every other
   net held, and a route repair stage checks the whole block with the trunk
   nets held and routes the signal nets at its markers again. Each is a
@@ -82,12 +83,11 @@ Metal3 for the hop from a pin to Metal4.
 * ECO. It gives the trunk nets guides from their wires, extracts its own
   routes and repairs setup by sizing, and legalizes within 20 um first; the
   cells that find no site within the bound are placed by a second pass and
-  named in its report (24 in run 8, the largest move 119.37 um, all at SRAM
-  inputs in the pin channels).
+  named in its report (22 in run 10, the largest move 64.29 um, all hold
+  cells but one fanout buffer).
 
-Against sign-off run 7, the trunk nets off Metal4 and Metal5 went from 50 to
-none. The rerouted trunks cost 3 ps of hold at fast and 9 ps of skew at slow;
-setup rose from +0.114 to +0.124 ns. The trials and faults on the way are in
+These stages came with release 1.1, where they took the trunk nets off
+Metal4 and Metal5 from 50 to none. The trials and faults on the way are in
 [clock trunk trials 1](runs/trunks_01.rst) and
 [clock trunk trials 2](runs/trunks_02.rst).
 
@@ -100,8 +100,9 @@ the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
 see and passes only when the proof fails with a counterexample. The proofs
-passed in sign-off run 8 (sizer 8 s, channel 20 s and 16 s, register path 579 s); the self-test last ran on the RTL
-before commit 4e51d2f, and its sizer harness again on that commit's RTL.
+passed in sign-off run 10 (sizer 8 s, channel 16 s and 14 s, register path
+661 s). The self-test passed on the RTL of release 1.2, each of its three
+harnesses failing on its visible mutant.
 
 The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
 amplitude test stuck true for one bit of the channel select, which no bench
@@ -120,10 +121,26 @@ the mutant (28 errors) and the sign-off draw counts it as caught.
 
 The power figure is sign-off's: the `workload` bench run (seed 1) simulated
 on the final netlist gives each pin's activity, and the power is computed at
-the typical corner with the extracted parasitics. `openroad -no_init -exit
--python scripts/power_breakdown.py build/flow/final.odb
-build/signoff/full/power/instances.tsv` splits sign-off's per-instance power
-by cell group, unit and clock tree level.
+the typical corner with the extracted parasitics. The project's sign-off
+configuration holds it to a goal of at most 45 mW beside the specification's
+limits. `openroad -no_init -exit -python scripts/power_breakdown.py
+build/flow/final.odb build/signoff/full/power/instances.tsv` splits
+sign-off's per-instance power by cell group, unit and clock tree level.
+
+Release 1.1 measured 53.1 mW, half of it in the clock network, where the tree
+builder had put `sg13g2_buf_16` at every level, 2,751 of them below the clock
+gates ([power breakdown of release 1.1](runs/power_01.rst)). In release 1.2
+the tree builder no longer runs below the gates. Each gate copy, which
+clocks at most eight registers, drives them through one `sg13g2_buf_8` or
+`sg13g2_buf_4` at their centre, and the band trees end in `sg13g2_buf_8`
+leaf clusters. That took the clock network from 26.1 to 17.5 mW and the
+block from 53.1 to 44.27 mW ([clock power trial 1](runs/clock_power_01.rst),
+[sign-off run 10](runs/signoff_10.rst)).
+
+Of the other large items, the delay-line SRAMs' accesses in slots without an
+event offer nothing on the workload, which puts an event into every slot of
+every channel. The fanout buffers (1.9 mW) and hold cells (0.55 mW) were
+left as they are.
 
 ### RTL freeze and outline
 
@@ -149,13 +166,16 @@ registers by the gate and the buffers below it, and that early arrival is
 judged by the timer's clock gating checks. The clock report gives the spread
 with the gate inputs included for information.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`, 328acb1, and its figures are those
-of sign-off run 8 above. The release run, `signoff run
+Release 1.2 is the commit tagged `v1.2`, 2207066, and its figures are those
+of sign-off run 10 above. The release run, `signoff run
 signoff/scatter_fusion.toml --release`, on that run's build ended `SIGNOFF
 PASS scatter_fusion` with an empty pending list, and `make signoff` passed
-every one of the project's own checks.
+every one of the project's own checks. Against release 1.1 it changes only
+the clock tree stage, which takes the workload power from 53.1 to 44.27 mW
+and the skew at slow from 0.573 to 0.309 ns. The worst clock-pin slew rose
+from 83.3 to 149.0 ps, 1 ps under sign-off's bar.
 
 The chip team builds the views with `make views` (after `make gds`, or as part
 of `make signoff`) into `build/flow/views/`: `scatter_fusion.gds`, the
@@ -164,36 +184,35 @@ abstract `scatter_fusion.lef`, the netlists `scatter_fusion.v` and
 `scatter_fusion_shift.sdc`, SPEF at slow, typical and fast, and Liberty at
 each corner for both modes. `make check-views` checks the abstract against the
 routed database and the Liberty port arcs against the block's own timing; both
-passed in sign-off runs 2, 4, 7 and 8, and `make views-test` shows each check failing on
-broken copies. The [integration notes](doc/integration.rst) give the pin map,
-clocks, resets, scan, SRAMs, supply, reserved tracks, keep-out, port budgets
-and the results with their runs.
+passed in sign-off runs 2, 4, 7, 8, 9 and 10, and `make views-test` shows each
+check failing on broken copies. The [integration notes](doc/integration.rst)
+give the pin map, clocks, resets, scan, SRAMs, supply, reserved tracks,
+keep-out, port budgets and the results with their runs.
 
-Release 1.0, tagged `v1.0`, is an earlier release that was not signed off.
-Its flow is the flow of sign-off run 2 (synthesis to detailed route from
+Release 1.1, tagged `v1.1` (328acb1), is the earlier signed-off release, with
+the figures of [sign-off run 8](runs/signoff_08.rst) and 53.1 mW of workload
+power. Release 1.0, tagged `v1.0`, is an earlier release that was not signed
+off. Its flow is the flow of sign-off run 2 (synthesis to detailed route from
 commit 7bce2b7, the ECO onwards from b6d6a5f), and its release run ended
 `SIGNOFF FAIL scatter_fusion (not signed off): 26 passed; failed: antenna,
-slack, clocks`.
+slack, clocks`. Release 1.1 builds from its tag with `make signoff`; it was not
+rebuilt for release 1.2.
 
-## Since release 1.1
+## Since release 1.2
 
-The project's sign-off configuration now carries a goal of at most 45 mW of
-workload power. Release 1.1 measures 53.1 mW, so the goal stands open in
-[signoff/pending](signoff/pending). Half of the power is the clock network,
-where the tree builder places `sg13g2_buf_16` everywhere, 2,751 of them below
-the clock gates ([power breakdown of release 1.1](runs/power_01.rst)).
-
-The clock tree stage of this checkout therefore differs from release 1.1's.
-Each gate copy drives its registers through one buffer at their centre
-instead of a tree of its own, and the band trees end in `sg13g2_buf_8` leaf
-clusters. Judged at the clock tree stage on release 1.1's placement, the
-estimated workload power fell from 53.4 to 44.7 mW and the clock's share from
-26.5 to 17.9 mW, skew from 0.421 to 0.307 ns and setup rose from -0.023 to
-+0.069 ns; at global route setup is +0.018 ns and one SRAM address input
-misses hold by 0.082 ns at fast. The plan has not been routed, and no
-sign-off run has been made of this checkout's flow, so the figures above
-remain release 1.1's, from commit 328acb1
-([clock power trial 1](runs/clock_power_01.rst)).
+The clock tree stage of this checkout carries a second plan (commit 35fca51,
+[clock power trial 2](runs/clock_power_02.rst)). The tree builder uses
+`sg13g2_buf_8` at every level, where it had kept `sg13g2_buf_16` for its
+levels, a gate copy serves up to 16 registers within 300 um, a gate with a
+long output drives a buffer beside it, and early gate leaves get delay
+buffers. Sign-off run 11 built it from a clean clone
+([sign-off run 11](runs/signoff_11.rst)): 39.74 mW of workload power, the
+worst clock-pin slew 115.7 ps, skew 0.447 ns, setup +0.171 ns and hold
++0.040 ns. It ended `SIGNOFF FAIL` on two routing faults, a Metal3 short and
+a Metal2 spacing fault, each at the few-um net between a gate copy and its one
+leaf buffer, which the trunk stages route on Metal4 and Metal5 and hold. The
+route repair stage's own check reported no marker there. The cause is open,
+and this checkout's flow is not signed off.
 
 ## Building
 
