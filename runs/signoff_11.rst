@@ -36,10 +36,30 @@ away (``clock_gate_copy_265`` at 1,706.40 um and its buffer at 1,713.12 um).
 Such a net feeds a buffer, so the trunk stages route it as a trunk net, on
 Metal4 and Metal5 with a via stack down to each pin, and hold it while the
 other nets are routed. The route repair stage's own check ended with 0
-markers. Why its check did not see the two faults, and whether the trunk
-stages should take such short hops at all, is not yet known. Release 1.2's
-tree has the same hop below every one of its 918 gates, and its runs 9 and 10
-had no such fault.
+markers. Release 1.2's tree has the same hop below every one of its 918
+gates, and its runs 9 and 10 had no such fault.
+
+Cause
+-----
+
+The router's whole-block check on the run's final database, in a session of
+its own with no net held, found exactly sign-off's two faults. The stage's
+check and its routing ran with the trunk nets held, and a held net stands as
+obstructions built from its wire's paths and vias (``wire_shapes`` in the
+trunk procedures). Each trunk net's wire also carries the router's patches,
+short rectangles on Metal2 and Metal3 at its via stacks, which the path
+iterator does not return. At ``clock_gate_copy_265``'s buffer the net's
+Metal2 and Metal3 paths consist of one point at (1,714.08, 770.28) um with a
+patch, and the obstructions there hold only the three vias; the short lies
+beside them, from 1,714.46 to 1,714.65 um. So a held trunk net loses its
+patches, the router can route other nets into them, and a check with the
+nets held cannot see it. The same gap applies to every stage that holds nets:
+the route stage, the trunk repair and the route repair. Runs 9 and 10 met no
+such case; that is not shown to hold for other trees.
+
+The fix is to build the held obstructions from the patches as well, and to
+end the route repair stage with a check in which no net is held. It has not
+been made.
 
 Figures
 -------

@@ -211,7 +211,11 @@ worst clock-pin slew 115.7 ps, skew 0.447 ns, setup +0.171 ns and hold
 +0.040 ns. It ended `SIGNOFF FAIL` on two routing faults, a Metal3 short and
 a Metal2 spacing fault, each at the few-um net between a gate copy and its one
 leaf buffer, which the trunk stages route on Metal4 and Metal5 and hold. The
-route repair stage's own check reported no marker there. The cause is open,
+route repair stage's own check reported no marker there. A held net stands as
+obstructions built from its wire's paths and vias, which leave out the
+router's patches at its via stacks, so other nets can be routed into them
+unseen; a check with no net held finds both faults. The fix, obstructions
+from the patches too and a closing check with no net held, is not made yet,
 and this checkout's flow is not signed off.
 
 ## Building
