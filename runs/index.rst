@@ -382,3 +382,13 @@ come from the sign-off command.
      - SIGNOFF FAIL: one Metal3 short and one Metal2 spacing fault at gate-to-leaf trunk hops; 39.74 mW
      - 54,299
      - 959,943
+   * - `Sign-off run 11 <signoff_11.rst>`_, route repair again with held patches
+     - 35fca51 with the held-patch fix, from run 11's trunk repair database
+     - route repair, GDS, full sign-off run
+     - +0.172
+     - 0.000
+     - +0.184 / +0.040
+     - 0
+     - 0 router, 0 DRC markers, LVS clean; failed only the record check (figures of release 1.1); 39.74 mW
+     - 54,299
+     - 959,943

@@ -57,9 +57,33 @@ nets held cannot see it. The same gap applies to every stage that holds nets:
 the route stage, the trunk repair and the route repair. Runs 9 and 10 met no
 such case; that is not shown to hold for other trees.
 
-The fix is to build the held obstructions from the patches as well, and to
-end the route repair stage with a check in which no net is held. It has not
-been made.
+Fix and trial
+-------------
+
+The trunk procedures now read each held wire's patches from its encoding and
+add them to the obstructions (``wire_patches``). Across the ECO's
+database of this run, 54,637 routed nets carry 93,726 patches, and reading
+them all takes 3.6 s, so the trunk repair stage, which holds every net but the
+trunk nets, held none of those patches before.
+
+The route repair stage ran again with the fix on this run's trunk repair
+database, at 12 threads. Its check with the trunk nets held now found 25
+markers against 18, ``clock_gate_leaf_3359868`` and ``net11104`` among their
+nets, routed 9 nets again and ended with 0 violations; setup +0.172 ns and
+hold +0.040 ns at fast. The router's check of the result with no net held,
+in a session of its own, found none. Final, GDS, views and the sign-off
+command then ran on that database (``make signoff`` without ``--record`` in a
+copy of this run's build, where only the route repair database had been
+replaced)::
+
+    SIGNOFF FAIL scatter_fusion (not signed off): 29 passed; failed: record
+
+Routing, DRC and LVS passed. The one failure is the record check, which
+compared the figures with the checkout's runs/signoff.csv of release 1.1
+(power 39.741 against 53.106 mW, cell area, wire length and excepted
+endpoints); a run with ``--record`` writes them instead. This is a trial on
+one stage: plan 2 with the fix has not been run from a clean clone, and the
+route and trunk repair stages, which hold nets too, did not run with it.
 
 Figures
 -------

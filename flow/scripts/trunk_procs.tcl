@@ -152,6 +152,60 @@ proc route_trunks {trunks guide_file report end_iteration} {
   return [dict keys $failed]
 }
 
+# Patches of a wire
+# The router adds short rectangles at via stacks to meet the minimum area. The path iterator does not
+# return them, and the decoder's rectangle call cannot be used from Tcl, so they are read from the wire's
+# encoding: opcode 14 holds four offsets from the point before it, found by walking back as the database
+# does (opcodes 0 and 1 name the layer, 2 jumps to a junction, 4 and 5 hold x and y, 7 and 8 are vias
+# whose exit layer bit is 0x80).
+proc wire_prev_point {wire idx} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set x ""
+  set y ""
+  set layer ""
+  while {$idx >= 0} {
+    set op [odb::dbWire_getOpcode $wire $idx]
+    set data [odb::dbWire_getData $wire $idx]
+    switch -- [expr {$op & 0x1F}] {
+      0 - 1 {
+        if {$layer eq ""} { set layer [odb::dbTechLayer_getTechLayer $tech $data] }
+      }
+      2 {
+        set idx $data
+        continue
+      }
+      4 {
+        if {$x eq ""} { set x $data }
+      }
+      5 {
+        if {$y eq ""} { set y $data }
+      }
+      7 - 8 {
+        if {$layer eq ""} {
+          set via [expr {($op & 0x1F) == 7 ? [odb::dbVia_getVia $block $data] : [odb::dbTechVia_getTechVia $tech $data]}]
+          set layer [expr {$op & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+        }
+      }
+    }
+    if {$x ne "" && $y ne "" && $layer ne ""} { return [list $x $y $layer] }
+    incr idx -1
+  }
+  fail "no point ahead of a patch of [[$wire getNet] getName]"
+}
+proc wire_patches {wire} {
+  set patches {}
+  set count [odb::dbWire_length $wire]
+  for {set idx 0} {$idx < $count} {incr idx} {
+    if {([odb::dbWire_getOpcode $wire $idx] & 0x1F) != 14} { continue }
+    lassign [wire_prev_point $wire [expr {$idx - 1}]] x y layer
+    lassign [lmap offset {0 1 2 3} {odb::dbWire_getData $wire [expr {$idx + $offset}]}] dx1 dy1 dx2 dy2
+    lappend patches [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+      [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+  }
+  return $patches
+}
+
 # Each routed net in nets is held while other nets are routed: its shapes become obstructions, the net
 # becomes special, which the router passes over, and its own wire is set aside until release_nets.
 # Without this, the router moved the trunk wires with the signal nets and took Metal2 and Metal3 for
@@ -174,6 +228,12 @@ proc hold_nets {nets} {
         lassign $shape kind layer x1 y1 x2 y2
         lappend ::held_obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
       }
+    }
+    # Without its patches a held net lost them to other nets: sign-off run 11 found a short and a
+    # spacing fault at two of them that the checks with the nets held did not see.
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x1 y1 x2 y2
+      lappend ::held_obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
     }
     $wire detach
     set ::held_wire([$net getId]) $wire

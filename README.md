@@ -214,9 +214,12 @@ leaf buffer, which the trunk stages route on Metal4 and Metal5 and hold. The
 route repair stage's own check reported no marker there. A held net stands as
 obstructions built from its wire's paths and vias, which leave out the
 router's patches at its via stacks, so other nets can be routed into them
-unseen; a check with no net held finds both faults. The fix, obstructions
-from the patches too and a closing check with no net held, is not made yet,
-and this checkout's flow is not signed off.
+unseen; a check with no net held finds both faults. The trunk procedures now
+add each held wire's patches to its obstructions. Run again with the fix on
+run 11's trunk repair database, the route repair stage saw and mended both
+faults, and the sign-off command on the result failed only its record check,
+against release 1.1's recorded figures. Plan 2 with the fix has not been run
+from a clean clone, so this checkout's flow is not signed off.
 
 ## Building
 
