@@ -78,7 +78,11 @@ replaced)::
 
     SIGNOFF FAIL scatter_fusion (not signed off): 29 passed; failed: record
 
-Routing, DRC and LVS passed. The one failure is the record check, which
+Routing, DRC and LVS passed, and so did the project's own checks on that
+build: clock report (skew 0.447, 0.312 and 0.221 ns at slow, typical and
+fast), trunk layers (0 of 1,373 off Metal4 and Metal5), view checks, scan
+shift, four-state reset and the four mutant proofs. The one failure is the
+record check, which
 compared the figures with the checkout's runs/signoff.csv of release 1.1
 (power 39.741 against 53.106 mW, cell area, wire length and excepted
 endpoints); a run with ``--record`` writes them instead. This is a trial on
