@@ -32,8 +32,9 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
 
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
-# own checks: clock trees on the extracted routes, the views, layout rules, scan shift, the four-state reset
-# and the proofs that the bench's surviving mutants are invisible at the ports.
+# own checks: clock trees on the extracted routes, the route checks with and without held nets, the views,
+# layout rules, scan shift, the four-state reset and the proofs that the bench's surviving mutants are
+# invisible at the ports.
 # Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
@@ -41,6 +42,7 @@ signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) held-checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) scan-sim || status=1; \

@@ -93,6 +93,24 @@ set queue_register_pattern {*match_queue*}
 set merge_register_pattern {u_merge_tree.*}
 set sizer_register_pattern {u_defect_sizer.*}
 
+# Spare cells for metal-only changes
+# Base clusters stand on a square grid of spare_pitch um over the standard-cell area, and at the same
+# pitch along the middle of each pin channel, each gap between back-to-back pairs and the strip west of
+# the macro column. A grid point on a macro or the keep-out moves to the nearest row within half a pitch.
+# A dense cluster stands at the centre of each grid square that holds at least spare_dense_registers
+# registers of the units most likely to change. Every register must have a cluster within spare_reach um
+# in a straight line, and the stage fails otherwise. A tie cell drives at most spare_tie_fanout inputs,
+# the Liberty fanout limit.
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_base_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1}
+set spare_dense_cells {sg13g2_inv_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 \
+  sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1}
+set spare_dense_units {u_control_registers u_axi_lite_slave u_match_queue u_defect_sizer u_output_fifo}
+set spare_dense_registers 50
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+
 # Clock tree
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks. The builder
 # takes sg13g2_buf_8 for its whole tree, levels, root and leaf clusters alike. Given sg13g2_buf_16 as

@@ -1,6 +1,7 @@
-# Layout picture of a database: macros, keep-out, and cells coloured by unit.
+# Layout picture of a database: macros, keep-out, and cells coloured by unit, or the spare cells alone.
 #   openroad -no_init -exit -python scripts/layout_picture.py dump DB.odb BOXES.txt
 #   $PYTHON_EXE scripts/layout_picture.py render BOXES.txt PICTURE.png
+#   $PYTHON_EXE scripts/layout_picture.py spares BOXES.txt PICTURE.png
 import sys
 
 UNITS = [
@@ -18,6 +19,10 @@ UNITS = [
 OTHER = 0xa0a0a0
 MACRO = 0x404040
 KEEPOUT = 0xf0e060
+PALE = 0xdcdcdc
+SPARE = 0xd02020
+# Spare cells are drawn this much larger on each side, in um, so that a cluster shows at picture scale
+SPARE_GROW = 3.0
 
 
 def dump(database, out_path):
@@ -51,7 +56,7 @@ def colour_of(name):
     return OTHER
 
 
-def render(boxes_path, picture_path, width=900):
+def render(boxes_path, picture_path, width=900, spares=False):
     import klayout.db as kdb
     import klayout.lay as lay
     layout = kdb.Layout()
@@ -78,8 +83,11 @@ def render(boxes_path, picture_path, width=900):
             colour = KEEPOUT
         elif kind == "macro":
             colour = MACRO
+        elif spares and words[5].startswith("spare_"):
+            colour = SPARE
+            box = box.enlarged(SPARE_GROW, SPARE_GROW)
         else:
-            colour = colour_of(words[5])
+            colour = PALE if spares else colour_of(words[5])
         top.shapes(layer_for(colour)).insert(box)
     outline = layout.layer(100, 0)
     top.shapes(outline).insert(die)
@@ -91,7 +99,7 @@ def render(boxes_path, picture_path, width=900):
     index = view.create_layout(True)
     view.active_cellview().layout().assign(layout)
     view.active_cellview().cell_name = "block"
-    order = [KEEPOUT, MACRO, OTHER] + [colour for _, colour in UNITS]
+    order = [PALE, KEEPOUT, MACRO, OTHER] + [colour for _, colour in UNITS] + [SPARE]
     for colour in sorted(layers, key=lambda value: order.index(value) if value in order else 99):
         props = lay.LayerPropertiesNode()
         props.source = f"{layers[colour] + 1}/0@{index + 1}"
@@ -114,6 +122,9 @@ def render(boxes_path, picture_path, width=900):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in ("dump", "render"):
-        sys.exit("usage: layout_picture.py dump DB.odb BOXES.txt | render BOXES.txt PICTURE.png")
-    (dump if sys.argv[1] == "dump" else render)(sys.argv[2], sys.argv[3])
+    if len(sys.argv) != 4 or sys.argv[1] not in ("dump", "render", "spares"):
+        sys.exit("usage: layout_picture.py dump DB.odb BOXES.txt | render BOXES.txt PICTURE.png | spares BOXES.txt PICTURE.png")
+    if sys.argv[1] == "dump":
+        dump(sys.argv[2], sys.argv[3])
+    else:
+        render(sys.argv[2], sys.argv[3], spares=sys.argv[1] == "spares")
