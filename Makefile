@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scatter_fusion.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture routed-picture
+.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture spare-picture routed-picture
 
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -56,6 +56,13 @@ picture:
 	mkdir -p build/picture
 	openroad -no_init -exit -python scripts/layout_picture.py dump $(PICTURE_ODB) build/picture/boxes.txt
 	$(PYTHON_EXE) scripts/layout_picture.py render build/picture/boxes.txt build/picture/layout.png
+
+# Spare cells over the placed or routed block, for runs/
+SPARE_PICTURE_ODB ?= build/flow/final.odb
+spare-picture:
+	mkdir -p build/picture
+	openroad -no_init -exit -python scripts/layout_picture.py dump $(SPARE_PICTURE_ODB) build/picture/spare_boxes.txt
+	$(PYTHON_EXE) scripts/layout_picture.py spares build/picture/spare_boxes.txt build/picture/spares.png
 
 # Picture of the routed block from its GDS, for runs/
 PICTURE_GDS ?= build/flow/final.gds

@@ -50,7 +50,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco trunk_repair route_repair final gds views image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco trunk_repair route_repair route_check final gds views image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -167,8 +167,16 @@ $(FLOW_BUILD)/stamps/route_repair: $(FLOW_BUILD)/12_trunk_repair.odb FORCE
 $(FLOW_BUILD)/13_route_repair.odb: $(FLOW_BUILD)/stamps/route_repair
 	$(call flow_run_stage,route_repair,$(ROUTE_THREADS))
 
+# Closing check: the router's check of the whole block with no net held, in a session of its own. Sign-off
+# run 11 passed the stages' own checks, which hold the trunk nets, and failed at sign-off, so the final
+# stage waits for this check to pass.
+$(FLOW_BUILD)/stamps/route_check: $(FLOW_BUILD)/13_route_repair.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/route_check.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
+$(FLOW_BUILD)/reports/14_route_check.rpt: $(FLOW_BUILD)/stamps/route_check
+	$(call flow_run_stage,route_check,$(ROUTE_THREADS))
+
 # Final database, DEF and netlist, then the GDS streamed by KLayout with the cell and SRAM layouts merged
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/13_route_repair.odb FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/13_route_repair.odb $(FLOW_BUILD)/reports/14_route_check.rpt FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/final.tcl,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final
 	$(call flow_run_stage,final)
@@ -199,7 +207,33 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 eco: $(FLOW_BUILD)/11_eco.odb
 trunk_repair: $(FLOW_BUILD)/12_trunk_repair.odb
 route_repair: $(FLOW_BUILD)/13_route_repair.odb
+route_check: $(FLOW_BUILD)/reports/14_route_check.rpt
 final: $(FLOW_BUILD)/final.odb
+
+# The router's check of each database that the stages with held nets write, once with the trunk nets held
+# as those stages hold them and once with nothing held, for the run record. Different counts show shapes
+# that the held obstructions leave out, or faults between two held nets. Three sessions run side by side.
+HELD_CHECK_STAGES := 10_route 12_trunk_repair 13_route_repair
+HELD_CHECK_THREADS ?= 4
+.PHONY: held-checks
+held-checks: $(FLOW_BUILD)/13_route_repair.odb
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@status=0; for hold in 1 0; do \
+	  for stage in $(HELD_CHECK_STAGES); do \
+	    $(FLOW_STAGE_ENV) SF_THREADS=$(HELD_CHECK_THREADS) SF_CHECK_STAGE=$$stage SF_CHECK_HOLD=$$hold SF_CHECK_RECORD=1 \
+	      SF_CHECK_REPORT=held_check_$${stage}_$$hold openroad -no_init -threads $(HELD_CHECK_THREADS) -exit \
+	      $(SF_FLOW)/scripts/route_check.tcl > $(FLOW_BUILD)/logs/held_check_$${stage}_$$hold.log 2>&1 & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	done; \
+	printf "%-18s %14s %14s\n" database "trunks held" "nothing held"; \
+	for stage in $(HELD_CHECK_STAGES); do \
+	  held=$$(awk '$$1 == "markers" {print $$2}' $(FLOW_BUILD)/reports/held_check_$${stage}_1.rpt 2>/dev/null); \
+	  free=$$(awk '$$1 == "markers" {print $$2}' $(FLOW_BUILD)/reports/held_check_$${stage}_0.rpt 2>/dev/null); \
+	  [ -n "$$held" ] && [ -n "$$free" ] || status=1; \
+	  printf "%-18s %14s %14s\n" $$stage "$${held:-failed}" "$${free:-failed}"; \
+	done | tee $(FLOW_BUILD)/reports/held_checks.txt; \
+	exit $$status
 gds: $(FLOW_BUILD)/final.gds
 
 # Hand-off views: GDS, LEF abstract, netlists, SDC of each mode, SPEF at each corner, Liberty at each corner and mode.

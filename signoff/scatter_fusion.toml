@@ -67,7 +67,7 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the registers are 32-bit words, so the byte address bits are ignored"
 
-# Workload power with the clock tree planned to its loads, beside the specification's limits
+# Workload power with the clock tree planned to its loads (plan 2), beside the specification's limits
 [[goal]]
 figure = "power_mw"
-max = 45.0
+max = 41.0

@@ -9,7 +9,10 @@ source [file join [file dirname [info script]] trunk_procs.tcl]
 # is timed with the same corner parasitics as sign-off, so the margins cover only the change that the
 # ECO's own rerouting makes.
 set eco_setup_margin 0.1
-set eco_hold_margin 0.05
+# The hold margin covers the change from the ECO's extraction to sign-off's, which was 0.007 ns at most
+# in sign-off runs 10 and 11. At 0.05 the ECO of run 11 repaired 139 endpoints, 137 of them already
+# above zero, and most of those cells found no site near their spot.
+set eco_hold_margin 0.03
 set eco_setup_passes 10
 set eco_route_end_iteration 10
 # Legalization places each new or resized cell within eco_move_bound um of where repair put it. Up to
@@ -394,6 +397,29 @@ if {$eco_needed} {
   }
   apply_dont_use
 
+  # New hold cells start at their loads
+  # Repair puts a delay cell halfway between its driver and its load. In sign-off run 11 that spot lay
+  # inside an SRAM, or among the port buffers west of the macro column, for 93 of the ECO's 139 hold
+  # cells, and legalization then moved them 20 to 125 um. Each new hold cell starts at the centre of its
+  # loads instead, where their rows have room, and its move is measured from there.
+  set hold_cells_anchored 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_state [$inst getName]] || [[$inst getMaster] getName] ni $hold_buffer_cells} { continue }
+    set net [[lindex [output_iterms $inst] 0] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} { continue }
+    $inst setLocation [expr {round([mean $xs]) - [[$inst getMaster] getWidth] / 2}] [expr {round([mean $ys])}]
+    incr hold_cells_anchored
+  }
+  puts "New hold cells placed at their loads: $hold_cells_anchored"
+
   # Antennas that the router left, with diodes only
   if {$antenna_before > 0} {
     repair_antennas $antenna_diode -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
@@ -514,6 +540,28 @@ puts $out "antenna_violating_nets $antenna_nets"
 puts $out [format "legalization_largest_move_um %.2f" $eco_largest_move]
 puts $out "legalization_cells_beyond_bound [llength $eco_unbounded_cells]"
 foreach cell $eco_unbounded_cells { puts $out "legalization_beyond_bound $cell" }
+# Distance of each hold cell that the ECO added from the nearest of its loads
+set hold_far 0
+set hold_distance_max 0.0
+if {$eco_needed} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_state [$inst getName]] || [[$inst getMaster] getName] ni $hold_buffer_cells} { continue }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach iterm [[[lindex [output_iterms $inst] 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set box [$iterm getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double([$block getDbUnitsPerMicron])}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq ""} { continue }
+    if {$nearest > $eco_move_bound} { incr hold_far }
+    set hold_distance_max [expr {max($hold_distance_max, $nearest)}]
+  }
+}
+puts $out "hold_cells_anchored [expr {$eco_needed ? $hold_cells_anchored : 0}]"
+puts $out "hold_cells_beyond_bound_from_load $hold_far"
+puts $out [format "hold_cell_load_distance_max_um %.2f" $hold_distance_max]
 puts $out "trunk_nets_rerouted [dict size $eco_trunk_reroutes]"
 puts $out "trunk_nets_off_clock_layers [trunk_layer_misses [trunk_nets] $trunk_pin_access]"
 foreach corner {slow fast} {
