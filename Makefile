@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scatter_fusion.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture spare-picture routed-picture
+.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture spare-picture spare-table routed-picture
 
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -63,6 +63,10 @@ spare-picture:
 	mkdir -p build/picture
 	openroad -no_init -exit -python scripts/layout_picture.py dump $(SPARE_PICTURE_ODB) build/picture/spare_boxes.txt
 	$(PYTHON_EXE) scripts/layout_picture.py spares build/picture/spare_boxes.txt build/picture/spares.png
+
+# Spare cluster table of the integration notes, from the routed database
+spare-table:
+	openroad -no_init -exit -python scripts/spare_table.py $(SPARE_PICTURE_ODB) doc/spare_clusters.rst
 
 # Picture of the routed block from its GDS, for runs/
 PICTURE_GDS ?= build/flow/final.gds

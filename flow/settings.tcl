@@ -98,8 +98,9 @@ set sizer_register_pattern {u_defect_sizer.*}
 # pitch along the middle of each pin channel, each gap between back-to-back pairs and the strip west of
 # the macro column. A grid point on a macro or the keep-out moves to the nearest row within half a pitch.
 # A dense cluster stands at the centre of each grid square that holds at least spare_dense_registers
-# registers of the units most likely to change. Every register must have a cluster within spare_reach um
-# in a straight line, and the stage fails otherwise. A tie cell drives at most spare_tie_fanout inputs,
+# registers of the units most likely to change. A cluster with no register within spare_reach um is left
+# out. Every register must have a cluster within spare_reach um in a straight line, and the stage fails
+# otherwise. A tie cell drives at most spare_tie_fanout inputs,
 # the Liberty fanout limit.
 set spare_pitch 200.0
 set spare_reach 150.0

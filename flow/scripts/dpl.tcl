@@ -93,6 +93,24 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $pitch} {
   }
 }
 
+# Clusters with a register within reach
+# The grid also covers the empty south-east of the core and the strips beside the macros. A cluster
+# that no register lies within spare_reach of can serve no change, so it is left out.
+set reach [ord::microns_to_dbu $spare_reach]
+set kept {}
+foreach cluster $clusters {
+  lassign $cluster kind x y
+  foreach point $registers {
+    lassign $point rx ry
+    if {hypot($rx - $x, $ry - $y) <= $reach} {
+      lappend kept $cluster
+      break
+    }
+  }
+}
+puts "Spare clusters with a register within reach: [llength $kept] of [llength $clusters]"
+set clusters $kept
+
 # Cells of each cluster side by side on the row at its point, legalized with every other cell below
 set tie_master [[ord::get_db] findMaster $spare_tie_cell]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
