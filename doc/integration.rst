@@ -8,11 +8,10 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is not signed off. Its routed layout is clean of router, DRC and LVS
-markers, but it misses setup at the slow corner and has eight nets over the
-antenna ratio (see Results). Pin positions,
-supply straps, reserved tracks and the keep-out are fixed by the floorplan and
-power grid scripts and do not change with the open work.
+The block is signed off as release 1.3 (see Results). Pin positions, supply
+straps, reserved tracks and the keep-out are fixed by the floorplan and power
+grid scripts. The block carries spare cells for later changes in metal alone
+(see Spare cells).
 
 Outline and layers
 ------------------
@@ -398,11 +397,11 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 10 at the typical corner, the
-block uses 0.115% (1.38 mV) on the worse rail. That leaves 1.885%, about
+and the block. On the workload of sign-off run 12 at the typical corner, the
+block uses 0.113% (1.35 mV) on the worse rail. That leaves 1.887%, about
 22.6 mV at 1.2 V, for the chip's grid, the package and the pads up to the
-block's TopMetal1 straps. The block draws about 37 mA on that workload
-(44.3 mW at 1.2 V).
+block's TopMetal1 straps. The block draws about 33 mA on that workload
+(39.6 mW at 1.2 V).
 
 Reserved tracks and keep-out
 ----------------------------
@@ -435,11 +434,48 @@ TopMetal1 straps cross it. No signal pin lies on the die edges next to it.
 
 TopMetal2 is left entirely to the chip. The block has no shape on it.
 
+Spare cells
+-----------
+
+The block carries spare cells for a later change in metal and vias alone. The
+Specification's section on spare cells gives the plan. Every spare cell is
+named ``spare_NNN_CELL`` after its cluster, dont_touch, with its inputs tied
+low through the cluster's own ``sg13g2_tielo`` cells (``spare_NNN_tieK``
+driving net ``spare_NNN_lowK``) and its output open. A change that uses a
+spare cuts its inputs from the tie net and connects them and its output in
+metal. The spare flip-flops' clock and reset pins are tied low too, so a
+change that uses one connects its clock to a leaf net of the tree. The
+chip's netlist and the hand-off views carry the spare cells like any other
+cell, and they draw leakage alone.
+
+.. list-table:: Spare cells by type (release 1.3, sign-off run 12)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Clusters
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+     - 79 each
+     - base clusters
+   * - ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``,
+       ``sg13g2_sdfrbpq_1``
+     - 26 each
+     - dense clusters
+   * - ``sg13g2_tielo`` (tie cells of the pool)
+     - 131
+     - every cluster
+
+Each cluster is listed below with the mean position of its cells in the
+routed database.
+
+.. include:: spare_clusters.rst
+
 Results
 -------
 
-All figures come from sign-off run 10, the run of release 1.2 (one ``make
-signoff`` from a clean checkout of commit 2207066, followed by the release
+All figures come from sign-off run 12, the run of release 1.3 (one ``make
+signoff`` from a clean checkout of commit f26ba88, followed by the release
 run of the sign-off command on the same build), unless the last column says
 otherwise. The block's run records give the reports behind each figure.
 Timing is from extracted parasitics with the slow corner at 1.12 times the
@@ -454,43 +490,44 @@ scatter_fusion`` on this block, in its release run too.
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - +0.310 ns / +2.252 ns / +3.157 ns
-     - Sign-off run 10
+     - +0.084 ns / +2.089 ns / +3.063 ns
+     - Sign-off run 12
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.156 ns / +0.104 ns / +0.048 ns
-     - Sign-off run 10
+     - +0.162 ns / +0.091 ns / +0.032 ns
+     - Sign-off run 12
    * - Setup and hold slack, ``shift``
-     - setup +28.26 ns or more, hold +0.048 ns at fast
-     - Sign-off run 10
+     - setup +28.23 ns or more, hold +0.032 ns at fast
+     - Sign-off run 12
    * - Mean clock arrival at the registers, slow
-     - 2.126 ns ``clk``, 2.099 ns ``s_axi_aclk``
-     - ``make clock_report`` in sign-off run 10
+     - 2.055 ns ``clk``, 1.956 ns ``s_axi_aclk``
+     - Sign-off run 12
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.310 / 1.494 / 1.052 ns, ``s_axi_aclk`` 2.123 / 1.342 /
-       0.925 ns
-     - ``make clock_report`` in sign-off run 10
+     - ``clk`` 2.390 / 1.534 / 1.056 ns, ``s_axi_aclk`` 2.126 / 1.338 /
+       0.911 ns
+     - ``make clock_report`` in sign-off run 12
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.309 / 0.198 / 0.148 ns
-     - ``make clock_report`` in sign-off run 10
+     - 0.422 / 0.291 / 0.202 ns
+     - ``make clock_report`` in sign-off run 12
    * - Largest clock-pin slew
-     - 149.0 ps (150 ps allowed)
-     - Sign-off run 10
+     - 116.1 ps (150 ps allowed)
+     - Sign-off run 12
    * - Power on the workload, typical corner
-     - 44.3 mW (clock 17.5 mW, SRAMs 9.3 mW, leakage 0.017 mW)
-     - Sign-off run 10
+     - 39.6 mW (clock 12.9 mW, SRAMs 9.3 mW, leakage 0.017 mW)
+     - Sign-off run 12
    * - Static drop, worse rail
-     - 0.115% (1.38 mV)
-     - Sign-off run 10
+     - 0.113% (1.35 mV)
+     - Sign-off run 12
    * - Placed cells, standard-cell area
-     - 54,301, 968,764 um2 (61.9% of the core with the macros)
-     - Sign-off run 10
+     - 54,652, 963,321 um2 (61.8% of the core with the macros), 550 of the
+       cells spare
+     - Sign-off run 12
    * - Router markers, DRC markers, LVS, antenna nets
      - 0, 0, clean, 0
-     - Sign-off run 10
+     - Sign-off run 12
 
 Every clock trunk net, from each clock port to the last buffer level, runs on
-Metal4 and Metal5 beyond pin access (0 of 1,415 nets off those layers,
-``make check-layout`` in sign-off run 10). The clock trees of ``clk`` are
+Metal4 and Metal5 beyond pin access (0 of 1,373 nets off those layers,
+``make check-layout`` in sign-off run 12). The clock trees of ``clk`` are
 built in bands between the SRAMs, so the chip sees one clock input whose
 insertion delay is given above.
 

@@ -296,8 +296,8 @@ lies above the planned size, and QUEUE_ENTRIES is 8, the value nearest to it.
 At 8 entries synthesis gives about 37,000 cells and placement about 41,000.
 The block's size is corrected to about 47,000 placed cells before the clock
 tree (2,446 of them tie cells that split the constant nets), and about 50,000
-with the clock tree and hold repair. The routed block of sign-off run 10 has
-54,301 cells. The queue still holds more than the six clusters that one slot
+with the clock tree and hold repair. The routed block of sign-off run 12
+(release 1.3) has 54,652 cells, 550 of them spare cells. The queue still holds more than the six clusters that one slot
 can open, so the entry count does not limit the event rate (victim retirement
 keeps the queue ready).
 
@@ -377,3 +377,63 @@ not a sink. It is clocked earlier than its own registers by the gate and any
 buffers below it, and that early arrival is judged by the timer's clock
 gating setup and hold checks. The clock report gives the spread with the gate
 inputs included for information.
+
+Spare cells
+-----------
+
+The block carries a pool of spare cells, so that a fault found after tape-out
+can be mended by a change of metal and vias alone. The pool is placed by the
+detailed placement stage, after global placement and repair, as clusters of
+cells named ``spare_NNN_CELL``. Their inputs are tied low through tie cells of
+their own cluster (``spare_NNN_tieK`` driving net ``spare_NNN_lowK``, at most
+eight inputs each, the Liberty fanout limit), their outputs are open, and
+every spare cell and tie net is dont_touch, so that no later repair uses or
+moves them beyond legalization. They are padded like any other cell and lie
+outside the keep-out. The spare flip-flops' clock pins are tied low as well,
+because a dont_touch flip-flop on a clock net stops the tree builder, so a
+change that uses one also connects its clock. ``get_cells spare_*`` finds the
+whole pool.
+
+.. list-table:: Spare cluster kinds
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Where
+   * - base
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+     - on a square grid of 200 um over the standard-cell area, and at the
+       same pitch along the middle of each pin channel, each gap between
+       back-to-back SRAM pairs and the strip west of the macro column
+   * - dense
+     - ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``,
+       ``sg13g2_sdfrbpq_1``
+     - at the centre of each grid square that holds at least 50 registers of
+       the register file, the AXI4-Lite slave, the matching queue, the sizer
+       or the output FIFO
+
+A grid point that falls on an SRAM or the keep-out moves to the nearest row
+within half a pitch. A cluster with no register within 150 um is left out,
+and the stage fails if any register lies more than 150 um in a straight line
+from the nearest cluster. On a 200 um grid the farthest point of a square is
+141 um from its nearest corner, which leaves room for the points that move
+off the SRAMs.
+
+The size follows from what a metal fix needs. A fix after tape-out is
+usually a handful to a few tens of gates next to the logic that it changes,
+so every register needs the universal gates within reach, and the units that
+hold the programmable behaviour and the interfaces need the richer set. The
+NAND, NOR and AOI gates of a base cluster build any small function, and with
+tied inputs an inverter. A dense cluster adds an inverter, an OAI, a
+multiplexer for a new read path or select, an XOR for a compare, a buffer and
+a delay cell for a timing repair, and a scan flip-flop for new state. Placed
+at that reach, the pool comes to about 1% of the logic cells. It costs
+leakage alone, since every input is tied, and a fraction of a percent of the
+standard-cell area.
+
+In release 1.3 (sign-off run 12) the pool holds 105 clusters, 79 base and 26
+dense, with 419 gates (1.06% of the 39,558 logic cells) and 131 tie cells, in
+6,352 um2 (0.66% of the standard-cell area). Every register has a cluster
+within 142.1 um. The integration notes list the clusters with their places,
+and the spare cells leak 0.07 uW at the typical corner.

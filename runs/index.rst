@@ -392,3 +392,13 @@ come from the sign-off command.
      - 0 router, 0 DRC markers, LVS clean; failed only the record check (figures of release 1.1); 39.74 mW
      - 54,299
      - 959,943
+   * - `Sign-off run 12, release 1.3 <signoff_12.rst>`_
+     - f26ba88
+     - GDS, views, full sign-off run, release run, own checks
+     - +0.084
+     - 0.000
+     - +0.162 / +0.032
+     - 0
+     - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS; 39.57 mW; 550 spare cells
+     - 54,652
+     - 963,321

@@ -2,16 +2,16 @@ name,figure,value
 scatter_fusion,bench_events_per_kcycle,750
 scatter_fusion,bench_retire_to_output_cycles,8
 scatter_fusion,bench_sizer_defects_per_kcycle,1000
-scatter_fusion,cell_area_um2,968764
+scatter_fusion,cell_area_um2,963321
 scatter_fusion,core_area_um2,3.61897e+06
 scatter_fusion,die_area_um2,3.73807e+06
-scatter_fusion,excepted_endpoints,12670
+scatter_fusion,excepted_endpoints,12660
 scatter_fusion,exceptions,8
-scatter_fusion,hold_slack_ns,0.048228
+scatter_fusion,hold_slack_ns,0.03183
 scatter_fusion,max_delays_ns,64.999
 scatter_fusion,period_ns,8.333
-scatter_fusion,power_mw,44.2657
-scatter_fusion,setup_slack_ns,0.309693
+scatter_fusion,power_mw,39.5737
+scatter_fusion,setup_slack_ns,0.083991
 scatter_fusion,synth_cells,48916
-scatter_fusion,timed_endpoints,41736
-scatter_fusion,wire_length_um,3.62361e+06
+scatter_fusion,timed_endpoints,41385
+scatter_fusion,wire_length_um,3.58755e+06

@@ -20,32 +20,31 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.2 is signed off. `signoff run --release` ends **SIGNOFF PASS
+Release 1.3 is signed off. `signoff run --release` ends **SIGNOFF PASS
 scatter_fusion** with nothing open, and every one of the project's own
-checks passes. All figures come from sign-off run 10
-([sign-off run 10, release 1.2](runs/signoff_10.rst)), one `make signoff
+checks passes. All figures come from sign-off run 12
+([sign-off run 12, release 1.3](runs/signoff_12.rst)), one `make signoff
 THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of
-commit 2207066 with an empty build folder and the specification's locked
-limits beside it, followed by the release run on the same build. The flow of
-this checkout has changed since then (see [Since release 1.2](#since-release-12)).
+commit f26ba88 with an empty build folder and the specification's locked
+limits beside it, followed by the release run on the same build.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner, extracted | >= 0 | +0.310 ns in `func` at slow, +2.252 typical, +3.157 fast; `shift` +28.26 ns or more | `signoff run`, slack |
-| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.048 ns at worst (fast, `func` and `shift`); +0.156 slow, +0.104 typical | same |
-| Setup at the route stage, sign-off's extraction | >= 0 | +0.497 ns (before the ECO) | [sign-off run 10](runs/signoff_10.rst) |
-| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.310 / 1.494 / 1.052 ns at slow, typical and fast; `s_axi_aclk` 2.123 ns at slow | `make clock_report` on the routed and extracted block |
-| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.309 ns slow, 0.198 ns typical, 0.148 ns fast | same |
-| Each SRAM clock against its capture registers | within 0.1 ns | 0.025 ns at most, every corner | same |
-| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 149.0 ps at most against 150 ps | `signoff run`, clocks |
-| Global route | no overflow | 0 (usage 26.3%) | [sign-off run 10](runs/signoff_10.rst) |
-| Detailed route | no violation | 0 router markers | `signoff run`, routing |
+| Setup, every mode and corner, extracted | >= 0 | +0.084 ns in `func` at slow, +2.089 typical, +3.063 fast; `shift` +28.23 ns or more | `signoff run`, slack |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.032 ns at worst (fast, `func` and `shift`); +0.162 slow, +0.091 typical | same |
+| Setup at the route stage, sign-off's extraction | >= 0 | +0.380 ns (before the ECO) | [sign-off run 12](runs/signoff_12.rst) |
+| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.390 / 1.534 / 1.056 ns at slow, typical and fast; `s_axi_aclk` 2.126 ns at slow | `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.422 ns slow, 0.291 ns typical, 0.202 ns fast | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | 0.042 ns at most, every corner | same |
+| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 116.1 ps at most against 150 ps | `signoff run`, clocks |
+| Global route | no overflow | 0 (usage 26.0%) | [sign-off run 12](runs/signoff_12.rst) |
+| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | `signoff run`, routing; route check stage |
 | DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers (extra rules and density not run), LVS clean | `signoff run`, drc and lvs |
 | Antennas | no violation | 0 nets | `signoff run`, antenna |
 | SRAM pin slew and other electrical bars | sign-off bars | pass | `signoff run`, electrical |
-| Power on the workload | at most 45 mW (the project's goal) | 44.27 mW (clock 17.54 mW, SRAMs 9.26 mW, leakage 0.017 mW); 53.1 mW in release 1.1 | `signoff run`, power and goals |
-| Static IR drop | at most 2% per rail | 0.115% (1.38 mV), fed at the TopMetal1 pins | `signoff run`, ir |
-| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,415 trunk nets with Metal2 or Metal3 beyond pin access | `make check-layout` |
+| Power on the workload | at most 41 mW (the project's goal) | 39.57 mW (clock 12.91 mW, SRAMs 9.26 mW, leakage 0.017 mW); 44.27 mW in release 1.2 | `signoff run`, power and goals |
+| Static IR drop | at most 2% per rail | 0.113% (1.35 mV), fed at the TopMetal1 pins | `signoff run`, ir |
+| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,373 trunk nets with Metal2 or Metal3 beyond pin access | `make check-layout` |
 | Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | `make check-layout` |
 | Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | `make check-views` |
 | Scan shift through all eight chains | project check | pass (chains of 938 to 939 cells and one of 102, no mismatch) | `make scan-sim` on the final netlist |
@@ -57,13 +56,14 @@ this checkout has changed since then (see [Since release 1.2](#since-release-12)
 | Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | `signoff run`, mutants; `make mutant-proofs` |
 | Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | `signoff run` |
 | Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan, `signoff run` goals |
-| Placed cells | about 31,000 (corrected to about 47,000) | 54,301 placed (968,764 um2, 61.9% of the core with the macros); 39,558 logic cells | `signoff run`, placement |
+| Placed cells | about 31,000 (corrected to about 47,000) | 54,652 placed (963,321 um2, 61.8% of the core with the macros), 550 of them spare cells; 39,558 logic cells | `signoff run`, placement |
+| Spare cells | a cluster within 150 um of every register | 105 clusters, 419 gates and 131 tie cells; 142.1 um at most | detailed placement stage report |
 
 The clock trunks are routed in their own stages. The detailed router has no
 layer range for single nets, and beside the other nets it took Metal2 or
 Metal3 for the hop from a pin to Metal4.
 
-* Trunk stage. The 1,415 trunk nets are routed first and alone, globally and
+* Trunk stage. The 1,373 trunk nets are routed first and alone, globally and
   in detail, with the router held to Metal4 and Metal5, so that each pin is
   reached by a via stack. The route stage then holds the trunk wires as
   obstructions, with the trunk nets left out of routing, while it routes the
@@ -72,19 +72,28 @@ Metal3 for the hop from a pin to Metal4.
   strap, so the clock tree stage, and the trunk stage again after the global
   route stage's legalization, move any tree cell whose clock pin lies within
   0.6 um of a strap or of an SRAM's Metal4 halo, along its row or up to three
-  rows away (526 and 141 cells in run 10).
+  rows away (575 and 7 cells in run 12).
 * Trunk repair and route repair. The ECO routes the nets of the cells that it
   changes without the hold, and its router tears up trunk nets near its work
-  and routes them again on every layer (17 in run 10). A trunk repair stage
+  and routes them again on every layer (2 in run 12). A trunk repair stage
   then routes each such net again alone on Metal4 and Metal5 with every other
   net held, and a route repair stage checks the whole block with the trunk
   nets held and routes the signal nets at its markers again. Each is a
-  session of its own with one router call.
+  session of its own with one router call. A held net's obstructions carry
+  its wire's patches at the via stacks as well as its paths and vias, since
+  without them sign-off run 11 found a short and a spacing fault that the
+  checks with the nets held did not see.
+* Route check. A last stage runs the router's check of the whole block with
+  nothing held, in a session of its own, and stops the flow on any marker
+  before the final stage. `make held-checks` compares that check with the
+  held one on the route, trunk repair and route repair databases (0 and 0 on
+  each in run 12).
 * ECO. It gives the trunk nets guides from their wires, extracts its own
-  routes and repairs setup by sizing, and legalizes within 20 um first; the
-  cells that find no site within the bound are placed by a second pass and
-  named in its report (22 in run 10, the largest move 64.29 um, all hold
-  cells but one fanout buffer).
+  routes and repairs setup by sizing and hold with a margin of 0.03 ns. Each
+  new hold cell starts at the centre of its loads, and legalization holds
+  every cell within 20 um of its start first; the cells that find no site
+  within the bound are placed by a second pass and named in its report (8 in
+  run 12, the largest move 53.66 um, against 96 and 124.81 um in run 11).
 
 These stages came with release 1.1, where they took the trunk nets off
 Metal4 and Metal5 from 50 to none. The trials and faults on the way are in
@@ -100,9 +109,9 @@ the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
 see and passes only when the proof fails with a counterexample. The proofs
-passed in sign-off run 10 (sizer 8 s, channel 16 s and 14 s, register path
-661 s). The self-test passed on the RTL of release 1.2, each of its three
-harnesses failing on its visible mutant.
+passed in sign-off run 12 (sizer 6 s, channel 11 s and 9 s, register path
+461 s). The self-test passed on the RTL of release 1.2, which release 1.3
+keeps, each of its three harnesses failing on its visible mutant.
 
 The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
 amplitude test stuck true for one bit of the channel select, which no bench
@@ -122,7 +131,7 @@ the mutant (28 errors) and the sign-off draw counts it as caught.
 The power figure is sign-off's: the `workload` bench run (seed 1) simulated
 on the final netlist gives each pin's activity, and the power is computed at
 the typical corner with the extracted parasitics. The project's sign-off
-configuration holds it to a goal of at most 45 mW beside the specification's
+configuration holds it to a goal of at most 41 mW beside the specification's
 limits. `openroad -no_init -exit -python scripts/power_breakdown.py
 build/flow/final.odb build/signoff/full/power/instances.tsv` splits
 sign-off's per-instance power by cell group, unit and clock tree level.
@@ -130,17 +139,21 @@ sign-off's per-instance power by cell group, unit and clock tree level.
 Release 1.1 measured 53.1 mW, half of it in the clock network, where the tree
 builder had put `sg13g2_buf_16` at every level, 2,751 of them below the clock
 gates ([power breakdown of release 1.1](runs/power_01.rst)). In release 1.2
-the tree builder no longer runs below the gates. Each gate copy, which
-clocks at most eight registers, drives them through one `sg13g2_buf_8` or
-`sg13g2_buf_4` at their centre, and the band trees end in `sg13g2_buf_8`
-leaf clusters. That took the clock network from 26.1 to 17.5 mW and the
-block from 53.1 to 44.27 mW ([clock power trial 1](runs/clock_power_01.rst),
-[sign-off run 10](runs/signoff_10.rst)).
+the tree builder no longer ran below the gates: each gate copy drove its
+registers through one buffer at their centre, which took the block to
+44.27 mW ([clock power trial 1](runs/clock_power_01.rst),
+[sign-off run 10](runs/signoff_10.rst)). Release 1.3 carries clock tree
+plan 2 ([clock power trial 2](runs/clock_power_02.rst)): the builder uses
+`sg13g2_buf_8` at every level, a gate copy serves up to 16 registers within
+300 um, a gate with a long output drives a buffer beside it, and early gate
+leaves get delay buffers. The clock network takes 12.91 mW and the block
+39.57 mW.
 
 Of the other large items, the delay-line SRAMs' accesses in slots without an
 event offer nothing on the workload, which puts an event into every slot of
-every channel. The fanout buffers (1.9 mW) and hold cells (0.55 mW) were
-left as they are.
+every channel. The fanout buffers and hold cells were left as they are. The
+output FIFO SRAMs draw only their idle clock power on the workload, since the
+writer is always ready and every record bypasses them.
 
 ### RTL freeze and outline
 
@@ -166,60 +179,61 @@ registers by the gate and the buffers below it, and that early arrival is
 judged by the timer's clock gating checks. The clock report gives the spread
 with the gate inputs included for information.
 
-## Release 1.2
+## Releases
 
-Release 1.2 is the commit tagged `v1.2`, 2207066, and its figures are those
-of sign-off run 10 above. The release run, `signoff run
-signoff/scatter_fusion.toml --release`, on that run's build ended `SIGNOFF
-PASS scatter_fusion` with an empty pending list, and `make signoff` passed
-every one of the project's own checks. Against release 1.1 it changes only
-the clock tree stage, which takes the workload power from 53.1 to 44.27 mW
-and the skew at slow from 0.573 to 0.309 ns. The worst clock-pin slew rose
-from 83.3 to 149.0 ps, 1 ps under sign-off's bar.
+Each release is one commit, built by one `make signoff` from a clean clone
+of it with an empty build folder, followed by `signoff run
+signoff/scatter_fusion.toml --release` on that build.
+
+| Release | Commit | Sign-off | Workload power | Run record |
+|---|---|---|---|---|
+| 1.0 | b6d6a5f (stages up to the detailed route built from 7bce2b7) | not signed off: `SIGNOFF FAIL` on antenna, slack and clocks | not measured | [sign-off run 2](runs/signoff_02.rst) |
+| 1.1 | 328acb1 | `SIGNOFF PASS`, nothing open | 53.1 mW | [sign-off run 8](runs/signoff_08.rst) |
+| 1.2 | 2207066 | `SIGNOFF PASS`, nothing open | 44.27 mW | [sign-off run 10](runs/signoff_10.rst) |
+| 1.3 | f26ba88 | `SIGNOFF PASS`, nothing open | 39.57 mW | [sign-off run 12](runs/signoff_12.rst) |
+
+Release 1.3 is the signed-off release. The releases before it were not
+rebuilt for it.
+
+## Release 1.3
+
+Release 1.3 is commit f26ba88, and its figures are those of sign-off run 12
+above. The release run, `signoff run signoff/scatter_fusion.toml -j 6
+--release`, on that run's build ended `SIGNOFF PASS scatter_fusion: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and `make signoff`
+passed every one of the project's own checks. Against release 1.2 it brings
+these changes.
+
+* Clock tree plan 2, which takes the workload power from 44.27 to 39.57 mW
+  and the worst clock-pin slew from 149.0 to 116.1 ps, for skew (0.422 ns at
+  slow, against 0.309) and setup (+0.084 ns, against +0.310).
+* Held nets keep their via-stack patches in the route, trunk repair and
+  route repair stages, and a closing route check with nothing held stops the
+  flow on any marker. Sign-off run 11, the first run of plan 2, had failed on
+  two such faults ([sign-off run 11](runs/signoff_11.rst)).
+* The ECO places its hold cells at their loads, with a margin of 0.03 ns:
+  128 cells changed, 8 over 20 um from their start (largest 53.66 um),
+  against 96 (124.81 um) in run 11.
+* A pool of 550 spare cells for metal-only changes, in 105 clusters over the
+  standard-cell area, denser in the register file, AXI4-Lite slave, queue,
+  sizer and output FIFO, with a cluster within 142.1 um of every register.
+  The specification's Spare cells section gives the plan, the integration
+  notes list every cluster, and [the spare cell picture](runs/spares.png)
+  shows them.
+
+![spare cells](runs/spares.png)
 
 The chip team builds the views with `make views` (after `make gds`, or as part
 of `make signoff`) into `build/flow/views/`: `scatter_fusion.gds`, the
 abstract `scatter_fusion.lef`, the netlists `scatter_fusion.v` and
 `scatter_fusion_pwr.v`, `scatter_fusion_func.sdc` and
 `scatter_fusion_shift.sdc`, SPEF at slow, typical and fast, and Liberty at
-each corner for both modes. `make check-views` checks the abstract against the
-routed database and the Liberty port arcs against the block's own timing; both
-passed in sign-off runs 2, 4, 7, 8, 9 and 10, and `make views-test` shows each
-check failing on broken copies. The [integration notes](doc/integration.rst)
-give the pin map, clocks, resets, scan, SRAMs, supply, reserved tracks,
-keep-out, port budgets and the results with their runs.
-
-Release 1.1, tagged `v1.1` (328acb1), is the earlier signed-off release, with
-the figures of [sign-off run 8](runs/signoff_08.rst) and 53.1 mW of workload
-power. Release 1.0, tagged `v1.0`, is an earlier release that was not signed
-off. Its flow is the flow of sign-off run 2 (synthesis to detailed route from
-commit 7bce2b7, the ECO onwards from b6d6a5f), and its release run ended
-`SIGNOFF FAIL scatter_fusion (not signed off): 26 passed; failed: antenna,
-slack, clocks`. Release 1.1 builds from its tag with `make signoff`; it was not
-rebuilt for release 1.2.
-
-## Since release 1.2
-
-The clock tree stage of this checkout carries a second plan (commit 35fca51,
-[clock power trial 2](runs/clock_power_02.rst)). The tree builder uses
-`sg13g2_buf_8` at every level, where it had kept `sg13g2_buf_16` for its
-levels, a gate copy serves up to 16 registers within 300 um, a gate with a
-long output drives a buffer beside it, and early gate leaves get delay
-buffers. Sign-off run 11 built it from a clean clone
-([sign-off run 11](runs/signoff_11.rst)): 39.74 mW of workload power, the
-worst clock-pin slew 115.7 ps, skew 0.447 ns, setup +0.171 ns and hold
-+0.040 ns. It ended `SIGNOFF FAIL` on two routing faults, a Metal3 short and
-a Metal2 spacing fault, each at the few-um net between a gate copy and its one
-leaf buffer, which the trunk stages route on Metal4 and Metal5 and hold. The
-route repair stage's own check reported no marker there. A held net stands as
-obstructions built from its wire's paths and vias, which leave out the
-router's patches at its via stacks, so other nets can be routed into them
-unseen; a check with no net held finds both faults. The trunk procedures now
-add each held wire's patches to its obstructions. Run again with the fix on
-run 11's trunk repair database, the route repair stage saw and mended both
-faults, and the sign-off command on the result failed only its record check,
-against release 1.1's recorded figures. Plan 2 with the fix has not been run
-from a clean clone, so this checkout's flow is not signed off.
+each corner for both modes, each corner written in a session of its own.
+`make check-views` checks the abstract against the routed database and the
+Liberty port arcs against the block's own timing; both passed in sign-off run
+12, and `make views-test` shows each check failing on broken copies. The
+[integration notes](doc/integration.rst) give the pin map, clocks, resets,
+scan, SRAMs, supply, reserved tracks, keep-out, spare cells, port budgets and
+the results with their runs.
 
 ## Building
 
@@ -232,18 +246,21 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `.ci/run` | The landing checks (the project's test command) |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | The twelve bench runs on the RTL |
-| `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement |
+| `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement with the spare cells |
 | `make cts`, `make grt`, `make trunks`, `make route` | Clock trees with hold repair, global route with repair from its parasitics and antenna repair, the clock trunk nets routed alone on Metal4 and Metal5 with fill, and the detailed route of the other nets |
 | `make eco` | Timing ECO on the routed block from its extracted parasitics |
 | `make trunk_repair`, `make route_repair` | Trunk nets that the ECO routed off Metal4 and Metal5 routed again alone on them, then the whole block checked with the trunk nets held and the nets at its markers routed again |
+| `make route_check` | The router's check of the whole routed block with no net held, which the final stage waits for |
+| `make held-checks` | The same check on the route, trunk repair and route repair databases with the trunk nets held and with nothing held |
 | `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views under build/flow/views: GDS, abstract LEF, netlist with and without supply pins, SDC of each mode, SPEF at slow, typical and fast, and Liberty at each corner in both modes |
 | `make check-views`, `make views-test` | The abstract against the routed database and Liberty port arcs against the block's own timing, and both checks on broken copies of the views |
 | `make clock_report` | Insertion delay and skew of both clocks at the slow, typical and fast corners in both modes, from extracted parasitics on the routed block |
-| `make picture`, `make routed-picture` | A picture of a placed database, or of the routed block from its GDS, for runs/ |
+| `make picture`, `make routed-picture`, `make spare-picture` | A picture of a placed database, of the routed block from its GDS, or of the spare cells, for runs/ |
+| `make spare-table` | The integration notes' table of spare clusters, from the routed database |
 | `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, view checks, layout rules, scan shift, four-state reset, mutant proofs); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
