@@ -154,3 +154,105 @@ run record that covers the finding.
      - The tag counter stops while the oldest held event is 16,384 slots old,
        and events read meanwhile are dropped and counted.
      - ``long_stall``
+
+Review of metal-only ECO 1
+--------------------------
+
+ECO 1 adds two read-only bits to ``STATUS``: output high (bit 3, output count
+384 or more) and output full (bit 4, count 512). Before the patch was written
+the change was read by a reviewer who had only the requirements, the
+interface specification and the change. The reviewer worked the count
+crossing 384 and 512 in the cycle of a read, a reset of either domain, the
+flags with every channel disabled, and the timing of the new paths at slow
+and fast. The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Id
+     - Failing or undecided case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The writer stalled at 383 and a cluster retired in the cycle of a
+       ``STATUS`` read. The change did not say which cycle's count the read
+       returns, so the bench could not predict bit 3 and a flag one cycle
+       late would pass.
+     - serious
+     - The interface states that bits 1, 3 and 4 come from the output count
+       of the same cycle, with the read timing of bit 1.
+     - ``registers``: reads at the crossing edge and one edge either side of
+       383 to 384, 384 to 383, 511 to 512 and 512 to 511 (24 cases),
+       checked against the model
+   * - E2
+     - A ``STATUS`` read and then an ``OUTPUT_LEVEL`` read are two reads at
+       least two cycles apart, so they can disagree by the count's change.
+       Within one read only four combinations of bits 1, 3 and 4 can occur.
+     - note
+     - None. The two registers are separate reads.
+     - Every ``STATUS`` read of every run checks that bit 4 implies bit 3,
+       that bit 1 excludes bit 3 and that bits 31:5 are 0
+   * - E3
+     - With a steady backlog and the writer taking one record every few
+       cycles, the count moves between 511 and 512 and bit 4 reads 0 in
+       single cycles.
+     - minor
+     - None in the design. Bit 4 is the count of the sampled cycle, and
+       firmware that watches back-pressure reads bit 3.
+     - ``registers``: the writer ready one cycle in four at 512, with reads
+       in each phase
+   * - E4
+     - "The queue has no room" is inexact: the matching queue can be empty
+       while the output count is 512, so idle and output full are both 1
+       (``STATUS`` 0x1D).
+     - minor
+     - The interface names bit 4 output full, the output count at 512, and
+       does not tie it to the matching queue.
+     - ``registers``: 0x05 at 383, 0x0D at 384 and 0x1D at 512 with every
+       channel disabled
+   * - E5
+     - A read refused at a core reset must return 0. If the flags joined the
+       read data after the read register or after the zeroing of a refused
+       read, such a read would return 0x18.
+     - minor
+     - The patch ORs the flags into the read value ahead of the read data
+       register, as the patched RTL does.
+     - ``registers`` and ``resets``; equivalence of the ECO's netlist with
+       the patched RTL's synthesis
+   * - E6
+     - New gates 150 um or more away from the read registers, with new loads
+       on the output count, could cost setup at slow on the read path or on
+       the output FIFO's own paths.
+     - minor
+     - The patch takes each count bit from its copy nearest the read
+       registers and uses the spare cells nearest to them.
+     - The ECO stage's timing report of the read data registers' D pins at
+       slow and fast, and sign-off's slack on the ECO
+   * - E7
+     - Hold at fast on the new paths into the read data registers.
+     - note
+     - None unless a report shows a miss.
+     - As E6, at the fast corner
+   * - E8
+     - Metal-only routes cannot add diodes, and must keep off the reserved
+       Metal5 tracks and out of the keep-out.
+     - note
+     - None in the design.
+     - The ECO's antenna check, its closing route check and
+       ``make eco1-check-layout``
+   * - E9
+     - If bit 1 reached the read register through a register of its own,
+       the flags would need spare flip-flops to keep the same timing.
+     - note
+     - Bit 1 is read from the output count directly, so the flags need no
+       register.
+     - ``registers`` (E1's reads at exact edges)
+   * - E10
+     - One interface document would describe both release 1.3, where bits 3
+       and 4 read 0, and ECO 1.
+     - minor
+     - The interface patch marks the bits as present from release 1.4 on;
+       the frozen design's bench is unchanged.
+     - The frozen bench on release 1.3 and the patched bench on ECO 1

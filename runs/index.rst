@@ -402,3 +402,23 @@ come from the sign-off command.
      - 0 router, 0 DRC markers, LVS clean, 0 antenna nets; SIGNOFF PASS; 39.57 mW; 550 spare cells
      - 54,652
      - 963,321
+   * - `ECO 1 trial A <eco1_01.rst>`_, on run 12's final database
+     - f26ba88 with the ECO scripts of this record
+     - ECO route, GDS, full sign-off run of the ECO configuration
+     - +0.084
+     - 0.000
+     - +0.163 / +0.030
+     - 
+     - 0 router markers, 1 marker in the closing check; SIGNOFF FAIL on equiv, rtl (bit 4 written as count == 512) and record
+     - 54,652
+     - 963,321
+   * - `ECO 1 trial G <eco1_01.rst>`_, on run 12's final database
+     - f26ba88 with the ECO scripts of this record
+     - ECO route, closing check, GDS, full sign-off run of the ECO configuration
+     - +0.084
+     - 0.000
+     - +0.162 / +0.030
+     - 
+     - 0 router markers, 0 in the closing check; SIGNOFF FAIL on record alone (no row yet); 43 nets changed, 0 cells changed
+     - 54,652
+     - 963,321

@@ -235,6 +235,25 @@ Liberty port arcs against the block's own timing; both passed in sign-off run
 scan, SRAMs, supply, reserved tracks, keep-out, spare cells, port budgets and
 the results with their runs.
 
+## Since release 1.3
+
+Metal-only ECO 1 adds two read-only bits to `STATUS`, output high (bit 3,
+output count 384 or more) and output full (bit 4, count 512), built from
+release 1.3's spare cells with new metal and vias alone. It is work in
+progress and not signed off: release 1.4 has not been built. The RTL, model,
+testbench and interface changes are patches in `eco/eco1/`, which `make
+eco1-src` applies to copies under `build/eco1/src`. `make eco1` runs the ECO
+on release 1.3's final database (patch map, patch and route, the closing
+route check with nothing held, final database and GDS), and `make signoff`
+now ends with `make eco1-signoff`, the sign-off command with
+`signoff/scatter_fusion_eco1.toml` and the ECO's own checks. The trials, on
+the build of sign-off run 12, are in [ECO 1 trials](runs/eco1_01.rst). The
+patch uses six spares and routes with new wires on Metal2 and Metal3; shapes
+change on Metal1 to Metal4 and Via1 to Via3. On the last trial the ECO's
+sign-off run passed every check but the record check, which needs the
+release run's `--record`. The review of the change is in the
+[design review](doc/design_review.rst).
+
 ## Building
 
 The project needs these installed tools: `signoff` (the project's sign-off
@@ -243,7 +262,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The landing checks (the project's test command) |
+| `.ci/run` | The landing checks (the project's test command), the ECO 1 bench among them |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | The twelve bench runs on the RTL |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement with the spare cells |
@@ -260,7 +279,8 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs), then ECO 1 with its sign-off; fails when any of them fails |
+| `make eco1-src`, `make eco1-bench`, `make eco1-synth`, `make eco1`, `make eco1-signoff` | Metal-only ECO 1 (work in progress): patched copies of the sources, the bench on them, their synthesis, the ECO on release 1.3's final database, and its sign-off with its own checks |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
