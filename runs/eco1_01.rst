@@ -170,11 +170,21 @@ drop and power (39.573 mW, release 1.3's 39.574 mW within rounding). The
 record check found no row for the ECO in runs/signoff.csv; the release run
 writes it with ``--record``.
 
+Views of trial G
+----------------
+
+The hand-off views of trial G, written by the flow's view script one corner
+and mode a session, pass both view checks: the abstract against the ECO's
+database (0 of 6 checks failed) and 48 Liberty arc tables within 5 ps of the
+block's own timing. Against release 1.3's views, the abstract LEF is
+identical. The Liberty views differ by at most 0.078 ns at slow (0.025 ns at
+fast) on ``scan_out[2]``'s clock-to-output, whose net was among the
+neighbours routed again, and by at most 0.018 ns on ``s_axi_rdata``
+outputs; every other arc moves by rounding. A chip team taking ECO 1 gets
+the two ``STATUS`` bits, new Liberty at every corner and the same abstract.
+
 Not done
 --------
 
 * Release 1.4: one ``make signoff`` from a clean clone (release 1.3, then
   the ECO with its sign-off and checks) and the ECO's release run.
-* The ECO's views, their checks and their comparison with release 1.3's
-  views; ``make eco1-views`` and ``make eco1-check-views`` exist but were
-  not run.
