@@ -26,7 +26,10 @@ checks passes. All figures come from sign-off run 12
 ([sign-off run 12, release 1.3](runs/signoff_12.rst)), one `make signoff
 THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of
 commit f26ba88 with an empty build folder and the specification's locked
-limits beside it, followed by the release run on the same build.
+limits beside it, followed by the release run on the same build. This
+checkout adds metal-only ECO 1, which is not signed off (see
+[Since release 1.3](#since-release-13)); the stages that build release 1.3
+are unchanged.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
