@@ -170,6 +170,24 @@ drop and power (39.573 mW, release 1.3's 39.574 mW within rounding). The
 record check found no row for the ECO in runs/signoff.csv; the release run
 writes it with ``--record``.
 
+The make targets
+----------------
+
+``make eco1-signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record``, the
+part that ``make signoff`` now ends with, ran in a scratch checkout of
+2617344 whose ``build/flow`` was sign-off run 12's build, with an empty
+``build/eco1``. No stage of release 1.3 ran again (their inputs hashed
+equal), and the ECO's synthesis, patch map, route at 12 threads, closing
+check, final database, GDS and views followed. The route gave trial G's
+figures exactly. It ended in 22 minutes with exit status 0::
+
+    SIGNOFF PASS scatter_fusion_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the ECO's layout check (trunk layers, padding, reserved tracks,
+keep-out, TopMetal2) and both view checks passing. This is not release 1.4:
+it was neither a clean clone nor a release run, and the record check was
+written, not compared.
+
 Views of trial G
 ----------------
 

@@ -422,3 +422,13 @@ come from the sign-off command.
      - 0 router markers, 0 in the closing check; SIGNOFF FAIL on record alone (no row yet); 43 nets changed, 0 cells changed
      - 54,652
      - 963,321
+   * - `ECO 1, make eco1-signoff <eco1_01.rst>`_, on run 12's build
+     - 2617344
+     - ECO synthesis, route, closing check, GDS, views, sign-off run with --record, own checks
+     - +0.084
+     - 0.000
+     - +0.162 / +0.032
+     - 
+     - 0 router markers, 0 DRC markers, LVS clean; SIGNOFF PASS scatter_fusion_eco1 (not a release run)
+     - 54,652
+     - 963,321

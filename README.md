@@ -252,9 +252,10 @@ now ends with `make eco1-signoff`, the sign-off command with
 `signoff/scatter_fusion_eco1.toml` and the ECO's own checks. The trials, on
 the build of sign-off run 12, are in [ECO 1 trials](runs/eco1_01.rst). The
 patch uses six spares and routes with new wires on Metal2 and Metal3; shapes
-change on Metal1 to Metal4 and Via1 to Via3. On the last trial the ECO's
-sign-off run passed every check but the record check, which needs the
-release run's `--record`. The review of the change is in the
+change on Metal1 to Metal4 and Via1 to Via3. `make eco1-signoff
+SIGNOFF_ARGS=--record` on that build ended `SIGNOFF PASS scatter_fusion_eco1`
+with its own checks passing, but release 1.4, one clean-clone `make signoff`
+and the ECO's release run, has not been built. The review of the change is in the
 [design review](doc/design_review.rst).
 
 ## Building
