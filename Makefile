@@ -5,7 +5,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scatter_fusion.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: lint ci ci-signoff ci-eco1 ci-flow ci-early ci-floorplan signoff picture spare-picture spare-table routed-picture
+.PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture spare-picture spare-table routed-picture
 
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -21,17 +21,12 @@ lint:
 include tb/bench.mk
 include formal/proofs.mk
 include flow/flow.mk
-include eco/eco1/eco1.mk
 
 # Landing checks, kept to about 20 minutes
-ci: ci-signoff ci-eco1 ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-flow ci-early ci-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
-
-# The bench of metal-only ECO 1 on the patched sources
-ci-eco1: eco1-src
-	signoff run signoff/scatter_fusion_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco1
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
@@ -39,8 +34,7 @@ ci-early: ci-flow
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
 # own checks: clock trees on the extracted routes, the route checks with and without held nets, the views,
 # layout rules, scan shift, the four-state reset and the proofs that the bench's surviving mutants are
-# invisible at the ports. Metal-only ECO 1 follows on the routed block, with its own sign-off and checks.
-# Every step runs, and the target fails when any of them fails.
+# invisible at the ports. Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff: views
@@ -53,7 +47,6 @@ signoff: views
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) x-sim || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # Layout picture of a database (default: the latest placement), for runs/

@@ -437,3 +437,25 @@ dense, with 419 gates (1.06% of the 39,558 logic cells) and 131 tie cells, in
 6,352 um2 (0.66% of the standard-cell area). Every register has a cluster
 within 142.1 um. The integration notes list the clusters with their places,
 and the spare cells leak 0.07 uW at the typical corner.
+
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Change
+     - Reason
+   * - 2.0
+     - ``STATUS`` bit 3 (output high, output count 384 or more) and bit 4
+       (output full, output count 512)
+     - This is the function of metal-only ECO 1 in release 1.4, made there
+       from spare cells and reviewed in E1 to E10 of the design review.
+       Release 2.0 is a new mask set, so the function moves into the RTL and
+       the spare cells return to the pool. Bit 4 is written as a compare of
+       the output count with 512, which for a 10-bit count is exactly its
+       bit 9, the form that ECO 1 used. An equivalence proof of the register
+       file against release 1.4's patched RTL (Yosys ``equiv_induct``)
+       passed, and failed as it should on a copy with an equality compare.

@@ -55,6 +55,8 @@ module control_registers #(
   logic [11:0]  read_word;
   logic         idle;
   logic         output_empty;
+  logic         output_high;
+  logic         output_full;
   logic [95:0]  drop_count;
   logic [101:0] drop_sum;
   logic [95:0]  drop_next;
@@ -92,6 +94,8 @@ module control_registers #(
   // Status
   assign idle = (channel_enable == 6'd0) & held_empty & queue_empty;
   assign output_empty = output_count == 10'd0;
+  assign output_high = output_count >= 10'd384;
+  assign output_full = output_count >= 10'd512;
 
   // Write decode
   assign write_word = {write_address[11:2], 2'b00};
@@ -311,7 +315,7 @@ module control_registers #(
     case (read_word)
       12'h000: read_value[5:0] = channel_enable;
       12'h004: read_value = '0;
-      12'h008: read_value[2:0] = {idle, output_empty, queue_empty};
+      12'h008: read_value[4:0] = {output_full, output_high, idle, output_empty, queue_empty};
       12'h010: read_value[7:0] = retire_age;
       12'h014: read_value[14:0] = angle_window;
       12'h018: read_value[16:0] = radius_window;

@@ -20,7 +20,9 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.4 is signed off. It is release 1.3 with metal-only ECO 1, which
+Release 1.4 is signed off, and main is moving to release 2.0, a full-mask
+release with ECO 1's function in the RTL (open, see [Release
+2.0](#release-20)). Release 1.4 is release 1.3 with metal-only ECO 1, which
 adds two read-only bits to `STATUS` from release 1.3's spare cells with new
 metal and vias alone (see [Release 1.4](#release-14)). For both releases
 `signoff run --release` ends **SIGNOFF PASS** with nothing open, and every
@@ -264,9 +266,10 @@ gives the spares, nets, changed layers, stage times and views in detail.
 Commit 6022824 adds to 0e8fef4 only the ECO's own clock report, netlist
 simulations, mutant proofs and view changes inside `make signoff`.
 
-The frozen design's RTL and scripts are unchanged, so `make` still builds
-release 1.3. The RTL, model, testbench and interface changes are patches in
-`eco/eco1/`, which `make eco1-src` applies to copies under `build/eco1/src`.
+Release 1.4 builds from its own commit: there `make` builds release 1.3
+from the frozen RTL and scripts, and the RTL, model, testbench and interface
+changes are patches in `eco/eco1/`, which `make eco1-src` applies to copies
+under `build/eco1/src`.
 The ECO is a stage on release 1.3's final database. It makes the patch from
 six spare cells of release 1.3 (three AOI21 cells, two inverters and a NAND2
 with its inputs joined, 104 to 230 um from the read data registers), routes
@@ -274,7 +277,9 @@ it on Metal2 and Metal3 with every other net held apart from 26 neighbours
 whose wires crossed the patch's pins, and ends with the closing route check
 with nothing held. `make signoff` builds release 1.3, runs its sign-off and
 own checks, then builds the ECO and runs `signoff run
-signoff/scatter_fusion_eco1.toml` and the ECO's own checks.
+signoff/scatter_fusion_eco1.toml` and the ECO's own checks. From release 2.0
+on, main holds the ECO's change in its sources, and the patches, the ECO
+stage and its configuration are no longer part of main.
 
 | Figure | Release 1.3 | Release 1.4 |
 |---|---|---|
@@ -300,6 +305,15 @@ notes.
 
 ![ECO 1 patch](runs/eco1_patch.png)
 
+## Release 2.0
+
+Release 2.0 is the next full-mask release, built from the sources like
+release 1.3. Its RTL carries `STATUS` bits 3 and 4 of release 1.4 (the
+specification's list of changes after RTL freeze gives the reason), and the
+testbench is release 1.4's. Fill, the kit's whole rule deck and the density
+rules are its other work, and it is open until its sign-off run is recorded
+here.
+
 ## Building
 
 The project needs these installed tools: `signoff` (the project's sign-off
@@ -308,7 +322,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The landing checks (the project's test command), the ECO 1 bench among them |
+| `.ci/run` | The landing checks (the project's test command) |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | The twelve bench runs on the RTL |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement with the spare cells |
@@ -325,9 +339,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs), then ECO 1 with its sign-off, the same own checks apart from the held-net checks, its count of changed layers and its view changes; fails when any of them fails |
-| `make eco1-src`, `make eco1-bench`, `make eco1-synth`, `make eco1`, `make eco1-signoff` | Metal-only ECO 1 of release 1.4: patched copies of the sources, the bench on them, their synthesis, the ECO on release 1.3's final database (patch map, patch and route, closing check, final database, GDS, views), and its sign-off with its own checks |
-| `make eco1-clock-report`, `make eco1-netlist-sims`, `make eco1-mutant-proofs`, `make eco1-view-changes`, `make eco1-picture` | ECO 1's clock report from its route's parasitics, scan shift and four-state reset of its netlists, the mutant proofs on the patched RTL, its views against release 1.3's, and the patch picture for runs/; all but the picture are part of `make eco1-signoff` |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
