@@ -21,6 +21,7 @@ lint:
 include tb/bench.mk
 include formal/proofs.mk
 include flow/flow.mk
+include flow/density.mk
 
 # Landing checks, kept to about 20 minutes
 ci: ci-signoff ci-flow ci-early ci-floorplan

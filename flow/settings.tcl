@@ -193,8 +193,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
-# Detailed route and fill; decap cells are left out
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Detailed route and filler cells. Decap cells take the wide gaps, since the plain filler cells leave
+# Activ at 33% of the die against the kit's minimum of 35%; with decap cells it reaches about 37%.
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # Detailed router iterations. The first call runs to route_end_iteration; runs of this block fell to
 # about 500 markers by the ninth iteration and then by about 20 an iteration. Further calls of
 # route_more_iterations follow while each removes at least route_min_gain of the markers.

@@ -49,10 +49,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL only declares the scan ports"
 
-# The kit's extra rules are left out, as at a release of a block this size; metal density is the chip's.
-[decks]
-extra_rules = false
-
 [power]
 mode = "func"
 workload = "test=workload,seed=1"

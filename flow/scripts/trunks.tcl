@@ -35,7 +35,7 @@ set failed [route_trunks $trunks $build_dir/10_trunks.guide $report_dir/10_trunk
 set misses [trunk_layer_misses $trunks $trunk_pin_access]
 
 # Filler cells
-# Placed ahead of the signal route, fillers route clean on this kit; decap cells are never used.
+# Placed ahead of the signal route, so that the router sees the decap cells' Metal1.
 filler_placement $filler_cells
 global_connect
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after fill" }
