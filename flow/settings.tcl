@@ -149,6 +149,12 @@ set clock_leaf_trim 0.15
 # A register that the tree builder left on a trunk net moves to a leaf net whose buffer is this near, in um
 set clock_leaf_reach 150.0
 set clock_balance_buffer sg13g2_buf_8
+# A clock gate whose gating check has less setup slack than clock_gate_late_slack ns after the first
+# setup repair gets up to clock_gate_late_buffers delay buffers in front of its clock input, as long as
+# its registers stay within clock_gate_late_skew ns of the earliest register or SRAM clock pin.
+set clock_gate_late_slack 0.4
+set clock_gate_late_buffers 3
+set clock_gate_late_skew 0.38
 set clock_min_routing_layer Metal4
 set clock_max_routing_layer Metal5
 # A tree cell's clock pins are reached from Metal4 by a via stack, so each pin keeps clock_pin_clearance

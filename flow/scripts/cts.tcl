@@ -73,15 +73,29 @@ proc span_groups {sinks size {diameter 0}} {
   return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
     [span_groups [lrange $sorted $half end] $size $diameter]]
 }
+# The tree builder finds each sink of a net by its location, so of two gates on one spot it reconnects
+# only one and leaves the other's clock input open. In release 1.3 clock_gate_copy_391 and
+# clock_gate_copy_427 had their groups' centres on the same spot. A gate whose spot is taken moves east
+# by one site until it is free.
 proc place_at_centre {inst sinks} {
+  global gate_spots site_width gates_moved
   set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
+  if {[dict exists $gate_spots "$x $y"]} { incr gates_moved }
+  while {[dict exists $gate_spots "$x $y"]} { incr x $site_width }
+  dict set gate_spots "$x $y" 1
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gates {}
+set gate_spots [dict create]
+set gates_moved 0
 foreach inst [$block getInsts] {
-  if {[is_clock_gate [[$inst getMaster] getName]]} { lappend gates $inst }
+  if {[is_clock_gate [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    dict set gate_spots [$inst getLocation] 1
+  }
 }
 set gate_copies 0
 set split_gates 0
@@ -118,7 +132,7 @@ foreach gate $gates {
 }
 global_connect
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected after the gate copies" }
-puts "Clock gates split: $split_gates, copies added: $gate_copies"
+puts "Clock gates split: $split_gates, copies added: $gate_copies, moved off a taken spot: $gates_moved"
 
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them apart from their capture
@@ -226,47 +240,35 @@ foreach inst [$block getInsts] {
   set port [expr {[[[$inst findITerm CLK] getNet] getName] eq [[[$block findBTerm s_axi_aclk] getNet] getName] ? "s_axi_aclk" : "clk"}]
   dict set gate_ports [$inst getName] $port
 }
+set tree_sinks {}
+foreach name $tree_roots {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} { lappend tree_sinks $iterm }
+  }
+}
 clock_tree_synthesis -clk_nets $tree_roots -buf_list $cts_buffers -root_buf $cts_tree_buffer -tree_buf $cts_tree_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
 
-# Gate clock inputs that the builder left unconnected
-# The builder clusters each band's gates like macros, and in a trial it left one gate copy's clock input
-# unconnected, with its registers unclocked. Such a gate joins the nearest tree net of its clock that
-# already feeds gates and has room.
-set gates_reconnected 0
-dict for {name port} $gate_ports {
-  set gate [$block findInst $name]
-  if {[[$gate findITerm CLK] getNet] ne "NULL"} { continue }
-  lassign [$gate getLocation] gate_x gate_y
-  set best ""
-  set best_distance ""
-  foreach inst [clock_tree_cells $port] {
-    if {![is_clock_repeater [[$inst getMaster] getName]]} { continue }
-    set net [[lindex [output_iterms $inst] 0] getNet]
-    if {$net eq "NULL"} { continue }
-    set gate_loads 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      incr loads
-      if {[is_clock_gate [[[$iterm getInst] getMaster] getName]]} { incr gate_loads }
-    }
-    if {$gate_loads == 0 || $loads >= $cts_cluster_size} { continue }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { fail "no tree net with room for the clock input of $name" }
-  [$gate findITerm CLK] connect $best
-  incr gates_reconnected
-  puts "Clock gate $name left unconnected by the builder joins [$best getName]"
+# Sinks that the builder left unconnected
+# Each input on a tree's root net before the builder, and each clock gate's clock input, must be on a
+# net of the tree after it.
+set open_sinks {}
+foreach iterm $tree_sinks {
+  if {[$iterm getNet] eq "NULL"} { lappend open_sinks [iterm_name $iterm] }
 }
+dict for {name port} $gate_ports {
+  set iterm [[$block findInst $name] findITerm CLK]
+  if {[$iterm getNet] eq "NULL" && [lsearch -exact $open_sinks [iterm_name $iterm]] < 0} {
+    lappend open_sinks [iterm_name $iterm]
+  }
+}
+if {[llength $open_sinks] > 0} {
+  fail "[llength $open_sinks] clock sinks left unconnected by the tree builder: [lrange $open_sinks 0 9]"
+}
+puts "Clock sinks on the trees after the builder: [llength $tree_sinks], gate clock inputs: [dict size $gate_ports]"
 
 # Buffers below each gate
 # Each group of at most cts_cluster_size registers of a gate copy gets one buffer at its centre,
@@ -314,7 +316,7 @@ dict for {name port} $gate_ports {
     }
   }
 }
-puts "Gate buffers: $gate_buffers, gate drive buffers: $gate_drivers, gates reconnected: $gates_reconnected"
+puts "Gate buffers: $gate_buffers, gate drive buffers: $gate_drivers"
 
 # Each SRAM clock pin joins the free-running leaf net that clocks most of its capture registers.
 foreach entry $sram_clocks {
@@ -626,6 +628,66 @@ if {$wns >= -$repair_full_effort_wns} {
 
 remove_rebuffer_chains
 
+# Late clock gates
+# A gate's clock input sits at a leaf of its band's tree, while the registers that launch its enable sit
+# one gate and one or two buffers further down, so each gating check starts about 0.45 ns short of a
+# register path. With an enable that spreads over many gate copies, such checks were the worst setup
+# paths of release 1.3 at sign-off (clock_gate_copy_537/GATE, +0.084 ns). A gate whose gating check is
+# below clock_gate_late_slack gets delay buffers in front of its clock input, and its registers come
+# later with it. The delay stays within the setup slack of the paths that leave those registers, the hold
+# slack of its enable, and clock_gate_late_skew over the register and SRAM clock pins of both clocks.
+set clock_arrivals {}
+foreach port {clk s_axi_aclk} {
+  foreach sink [clock_sinks $port] {
+    if {[lindex $sink 1] ne "gate"} { lappend clock_arrivals [sink_arrival [lindex $sink 0]] }
+  }
+}
+set earliest_clock [tcl::mathfunc::min {*}$clock_arrivals]
+set latest_clock [tcl::mathfunc::max {*}$clock_arrivals]
+set late_gates {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [[$inst getMaster] getName]]} { continue }
+  set enable [sta::find_pin [$inst getName]/GATE]
+  set slack [get_property $enable slack_max]
+  if {$slack eq "" || $slack >= $clock_gate_late_slack} { continue }
+  set register_latest 0.0
+  set launch_slack 1e9
+  foreach sink [clock_sinks_below [[$inst findITerm GCLK] getNet]] {
+    set register_latest [expr {max($register_latest, [sink_arrival [lindex $sink 0]])}]
+    foreach output [output_iterms [[lindex $sink 0] getInst]] {
+      set output_slack [get_property [sta::find_pin [iterm_name $output]] slack_max]
+      if {$output_slack ne "" && $output_slack < $launch_slack} { set launch_slack $output_slack }
+    }
+  }
+  set enable_hold [get_property $enable slack_min]
+  if {$enable_hold eq ""} { continue }
+  set room [expr {min($launch_slack - $clock_gate_late_slack, $enable_hold - $hold_margin,
+    $earliest_clock + $clock_gate_late_skew - $register_latest)}]
+  set count [expr {min($clock_gate_late_buffers, int(ceil(($clock_gate_late_slack - $slack) / $clock_band_step)),
+    int(floor($room / $clock_band_step)))}]
+  if {$count < 1} { continue }
+  lappend late_gates [list $inst $count $slack]
+}
+set late_cells {}
+foreach entry $late_gates {
+  lassign $entry inst count slack
+  delay_pin [$inst getName] CLK clock_late_[llength $late_cells] $count
+  set buffer [[net_driver [[$inst findITerm CLK] getNet]] getInst]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend late_cells $buffer
+    set buffer [[net_driver [[$buffer findITerm A] getNet]] getInst]
+  }
+}
+lappend tree_cells {*}$late_cells
+estimate_parasitics -placement
+set late_slacks [lmap entry $late_gates { get_property [sta::find_pin [[lindex $entry 0] getName]/GATE] slack_max }]
+puts [format "Late clock gates: %d given %d delay buffers, register and SRAM pins %.3f to %.3f ns before" \
+  [llength $late_gates] [tcl::mathop::+ 0 {*}[lmap entry $late_gates {lindex $entry 1}]] $earliest_clock $latest_clock]
+if {[llength $late_gates] > 0} {
+  puts [format "Late clock gates: gating check slack %.3f ns before, %.3f ns after" \
+    [tcl::mathfunc::min {*}[lmap entry $late_gates {lindex $entry 2}]] [tcl::mathfunc::min {*}$late_slacks]]
+}
+
 repair_hold
 
 # Placement
@@ -684,10 +746,11 @@ foreach corner {slow fast} {
 puts $out "hold_buffers $hold_buffers"
 dict for {master count} $hold_masters { puts $out "hold_cells_$master $count" }
 puts $out "gate_buffers $gate_buffers"
-puts $out "gates_reconnected $gates_reconnected"
 puts $out "gate_copies $gate_copies"
+puts $out "gate_copies_moved $gates_moved"
 puts $out "gate_drive_buffers $gate_drivers"
 puts $out "leaf_trim_buffers $leaf_delays"
+puts $out "late_gate_buffers [llength $late_cells]"
 puts $out "balance_buffers $balance_buffers"
 puts $out "clock_pin_moves $clock_pin_moves"
 puts $out "clock_pins_blocked [llength $blocked_clock_cells]"
