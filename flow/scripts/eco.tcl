@@ -1,5 +1,6 @@
 # ECO on the routed block: capacitance, setup, hold and antenna repair from extracted parasitics, then
-# the nets of every new, resized or moved cell routed again. Other cells stay where they are.
+# the nets of every new, resized or moved cell routed again. Other cells stay where they are, except the
+# neighbours that a new hold cell pushes along their row.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
@@ -18,6 +19,18 @@ set eco_route_end_iteration 10
 # Legalization places each new or resized cell within eco_move_bound um of where repair put it. Up to
 # eco_antenna_rounds rounds of diodes follow the first route.
 set eco_move_bound 20
+# A new hold cell stands within the first of the eco_hold_reach distances (um, cell centre to the
+# centre of its loads) that has room for it. Where its rows have no gap that near, the cells of one row
+# are pushed aside, none by more than eco_hold_max_shift um for any one hold cell, and each um of
+# pushing counts eco_hold_push_weight times a um of distance. In release 1.3 the rows at the west port
+# buffers and the output FIFO's registers had no gap of nine sites within 20 um, and legalization left
+# 15 of 43 hold cells 22 to 48 um from their loads.
+set eco_hold_reach {10 15}
+set eco_hold_max_shift 5
+set eco_hold_push_weight 3
+# The count of hold cells over eco_move_bound from their loads is reported; a cell over
+# eco_hold_fail_distance um stops the stage, since no legal spot was found anywhere near its load.
+set eco_hold_fail_distance 30
 # Buffer that replaces a delay cell on a setup path with less slack than eco_hold_swap_slack. In the
 # first ECO of sign-off run 3 only the cell on the failing path was taken, and a second one, on a path
 # just above zero before the ECO, then held the worst path (-0.591 ns).
@@ -309,6 +322,227 @@ proc eco_reroute {old_state old_nets reserved_boxes report} {
   return [list $changed $drc_count]
 }
 
+# Placed cells of each row with the legalizer's padding, as a dict of row index to {x1 x2 name movable}
+# sorted by x1. Movable is 0 for cells in fixed and the clock tree's own cells, 2 for clock sinks such as
+# registers, whose leaf nets are then routed again, and 1 for the rest.
+proc row_cells {fixed} {
+  global padding_sites
+  set block [ord::get_db_block]
+  set padded [dict create]
+  foreach name [padded_masters] { dict set padded $name 1 }
+  set rows [$block getRows]
+  set site_w [[[lindex $rows 0] getSite] getWidth]
+  set row_h [[[lindex $rows 0] getSite] getHeight]
+  set y0 [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 1}]]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    if {[dict exists $padded [[$inst getMaster] getName]]} {
+      incr x1 [expr {-$padding_sites * $site_w}]
+      incr x2 [expr {$padding_sites * $site_w}]
+    }
+    set movable [expr {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]
+                       && [$box yMax] - [$box yMin] == $row_h && ![dict exists $fixed [$inst getName]]}]
+    foreach iterm [$inst getITerms] {
+      if {!$movable || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} { continue }
+      set movable [expr {[$iterm isOutputSignal] ? 0 : 2}]
+    }
+    for {set r [expr {([$box yMin] - $y0) / $row_h}]} {$r * $row_h + $y0 < [$box yMax]} {incr r} {
+      dict lappend cells $r [list $x1 $x2 [$inst getName] $movable]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    for {set r [expr {([$box yMin] - $y0) / $row_h}]} {$r * $row_h + $y0 < [$box yMax]} {incr r} {
+      dict lappend cells $r [list [$box xMin] [$box xMax] "" 0]
+    }
+  }
+  dict for {r list} $cells { dict set cells $r [lsort -integer -index 0 $list] }
+  return $cells
+}
+
+# Room for a cell of width w at x in one row: the cells in the way are pushed left and right until the
+# row's gaps take them up, clock sinks only with sinks set. Returns {total_shift largest_shift moves},
+# moves as {name dx}, or nothing when a fixed cell or the row's end is in the way.
+proc push_room {list rx1 rx2 x w sinks} {
+  set k 0
+  foreach cell $list {
+    lassign $cell x1 x2
+    if {($x1 + $x2) / 2 >= $x + $w / 2} { break }
+    incr k
+  }
+  set moves {}
+  set total 0
+  set largest 0
+  set edge [expr {$x + $w}]
+  for {set i $k} {$i < [llength $list]} {incr i} {
+    lassign [lindex $list $i] x1 x2 name movable
+    if {$x1 >= $edge} { break }
+    if {$movable == 0 || ($movable == 2 && !$sinks)} { return {} }
+    set shift [expr {$edge - $x1}]
+    lappend moves [list $name $shift]
+    incr total $shift
+    set largest [expr {max($largest, $shift)}]
+    set edge [expr {$x2 + $shift}]
+  }
+  if {$edge > $rx2} { return {} }
+  set edge $x
+  for {set i [expr {$k - 1}]} {$i >= 0} {incr i -1} {
+    lassign [lindex $list $i] x1 x2 name movable
+    if {$x2 <= $edge} { break }
+    if {$movable == 0 || ($movable == 2 && !$sinks)} { return {} }
+    set shift [expr {$x2 - $edge}]
+    lappend moves [list $name [expr {-$shift}]]
+    incr total $shift
+    set largest [expr {max($largest, $shift)}]
+    set edge [expr {$x1 - $shift}]
+  }
+  if {$edge < $rx1} { return {} }
+  return [list $total $largest $moves]
+}
+
+# Cheapest spot for a cell of width w within reach of (px, py), all in dbu. Returns
+# {cost distance x row y orient moves}, or nothing.
+proc hold_site {rows_by_index cells w px py reach max_shift push_weight sinks} {
+  set best {}
+  dict for {r segments} $rows_by_index {
+    foreach segment $segments {
+      lassign $segment rx1 rx2 ry site_w row_h orient
+      set dy [expr {abs($ry + $row_h / 2 - $py)}]
+      if {$dy > $reach} { continue }
+      set list [expr {[dict exists $cells $r] ? [dict get $cells $r] : {}}]
+      set reach_x [expr {$reach - $dy}]
+      set x [expr {$rx1 + int(ceil(double($px - $w / 2 - $reach_x - $rx1) / $site_w)) * $site_w}]
+      for {set x [expr {max($x, $rx1)}]} {$x + $w / 2 <= $px + $reach_x && $x + $w <= $rx2} {incr x $site_w} {
+        set push [push_room $list $rx1 $rx2 $x $w $sinks]
+        if {$push eq ""} { continue }
+        lassign $push total largest moves
+        if {$largest > $max_shift} { continue }
+        set distance [expr {abs($x + $w / 2 - $px) + $dy}]
+        set cost [expr {$push_weight * $total + $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $distance $x $r $ry $orient $moves] }
+      }
+    }
+  }
+  return $best
+}
+
+# New hold cells to their loads
+# Each new hold cell takes the cheapest spot within eco_hold_reach of the centre of its loads, and the
+# cells that it pushes aside move along their row. Clock sinks are pushed only where no other spot is
+# found within the largest reach. Both stay locked through legalization, since they already stand on
+# legal sites. Cells in keep (new and resized cells before legalization) are not pushed. Returns the
+# pushed cells, the clock sinks among them and the hold cells that found no spot, which legalization
+# places from the centre of their loads.
+proc place_hold_cells {names keep} {
+  global eco_hold_reach eco_hold_max_shift eco_hold_push_weight
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set max_shift [expr {round($eco_hold_max_shift * $dbu)}]
+  set rows [$block getRows]
+  set row_h [[[lindex $rows 0] getSite] getHeight]
+  set y0 [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 1}]]
+  set rows_by_index [dict create]
+  foreach row $rows {
+    set box [$row getBBox]
+    dict lappend rows_by_index [expr {([$box yMin] - $y0) / $row_h}] \
+      [list [$box xMin] [$box xMax] [$box yMin] [[$row getSite] getWidth] $row_h [$row getOrient]]
+  }
+  foreach name $names { [$block findInst $name] setPlacementStatus UNPLACED }
+  set cells [row_cells $keep]
+  set pushed [dict create]
+  set pushed_sinks [dict create]
+  set unplaced {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [[[lindex [output_iterms $inst] 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set w [[$inst getMaster] getWidth]
+    set site {}
+    if {[llength $xs] > 0} {
+      set px [expr {round([mean $xs])}]
+      set py [expr {round([mean $ys])}]
+      foreach {reach_um sinks} [concat {*}[lmap reach_um $eco_hold_reach {list $reach_um 0}] [lindex $eco_hold_reach end] 1] {
+        set site [hold_site $rows_by_index $cells $w $px $py [expr {round($reach_um * $dbu)}] $max_shift \
+          $eco_hold_push_weight $sinks]
+        if {$site ne ""} { break }
+      }
+      if {$site eq ""} { $inst setLocation [expr {$px - $w / 2}] $py }
+    }
+    if {$site eq ""} {
+      $inst setPlacementStatus PLACED
+      lappend unplaced $name
+      continue
+    }
+    lassign $site cost distance x r y orient moves
+    set list [dict get $cells $r]
+    foreach move $moves {
+      lassign $move moved dx
+      set other [$block findInst $moved]
+      lassign [$other getLocation] ox oy
+      $other setPlacementStatus PLACED
+      $other setLocation [expr {$ox + $dx}] $oy
+      $other setPlacementStatus LOCKED
+      dict set pushed $moved 1
+      set i [lsearch -exact -index 2 $list $moved]
+      lassign [lindex $list $i] x1 x2 moved_name movable
+      lset list $i [list [expr {$x1 + $dx}] [expr {$x2 + $dx}] $moved $movable]
+      if {$movable == 2} { dict set pushed_sinks $moved 1 }
+    }
+    lappend list [list $x [expr {$x + $w}] $name 1]
+    dict set cells $r [lsort -integer -index 0 $list]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+  }
+  return [list [dict keys $pushed] [dict keys $pushed_sinks] $unplaced]
+}
+
+# Distance of a hold cell from the nearest of its loads in um, from the cell's origin to the pin's
+# centre, or nothing when it drives no cell
+proc hold_load_distance {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach iterm [[[lindex [output_iterms $inst] 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set box [$iterm getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  return $nearest
+}
+
+# Hold cells over bound um from their loads are listed, and any over limit um fails the stage.
+# Returns {count_over largest}.
+proc check_hold_distances {names bound limit} {
+  set block [ord::get_db_block]
+  set far {}
+  set largest 0.0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set distance [hold_load_distance $inst]
+    if {$distance eq ""} { continue }
+    set largest [expr {max($largest, $distance)}]
+    if {$distance > $bound} { lappend far [format "%s %.2f" $name $distance] }
+  }
+  puts [format "ECO hold cells: %d, %d over %s um from their loads, largest %.2f um" \
+    [llength $names] [llength $far] $bound $largest]
+  foreach cell $far { puts "ECO hold cell far from its loads: $cell um" }
+  if {$largest > $limit} { fail [format "a hold cell stands %.2f um from its loads, over %s um" $largest $limit] }
+  return [list [llength $far] $largest]
+}
+
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -397,28 +631,23 @@ if {$eco_needed} {
   }
   apply_dont_use
 
-  # New hold cells start at their loads
-  # Repair puts a delay cell halfway between its driver and its load. In sign-off run 11 that spot lay
-  # inside an SRAM, or among the port buffers west of the macro column, for 93 of the ECO's 139 hold
-  # cells, and legalization then moved them 20 to 125 um. Each new hold cell starts at the centre of its
-  # loads instead, where their rows have room, and its move is measured from there.
-  set hold_cells_anchored 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $old_state [$inst getName]] || [[$inst getMaster] getName] ni $hold_buffer_cells} { continue }
-    set net [[lindex [output_iterms $inst] 0] getNet]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] == 0} { continue }
-    $inst setLocation [expr {round([mean $xs]) - [[$inst getMaster] getWidth] / 2}] [expr {round([mean $ys])}]
-    incr hold_cells_anchored
+  # New hold cells at their loads
+  # Repair puts a delay cell halfway between its driver and its load, which in sign-off run 11 lay inside
+  # an SRAM or among the port buffers for 93 of 139 hold cells.
+  set eco_hold_cells {}
+  set keep [dict create]
+  dict for {name cell} [cell_state] {
+    if {[dict exists $old_state $name] && [lrange [dict get $old_state $name] 0 2] eq [lrange $cell 0 2]} { continue }
+    dict set keep $name 1
+    if {![dict exists $old_state $name] && [lindex $cell 0] in $hold_buffer_cells} { lappend eco_hold_cells $name }
   }
-  puts "New hold cells placed at their loads: $hold_cells_anchored"
+  lassign [place_hold_cells $eco_hold_cells $keep] hold_pushed hold_pushed_sinks hold_unplaced
+  set hold_cells_anchored [expr {[llength $eco_hold_cells] - [llength $hold_unplaced]}]
+  puts "New hold cells placed at their loads: $hold_cells_anchored of [llength $eco_hold_cells],\
+    [llength $hold_pushed] neighbours pushed along their rows, [llength $hold_pushed_sinks] of them clock sinks"
+  foreach name $hold_unplaced {
+    puts "ECO hold cell $name: no spot within [lindex $eco_hold_reach end] um of its loads, left to legalization"
+  }
 
   # Antennas that the router left, with diodes only
   if {$antenna_before > 0} {
@@ -525,6 +754,11 @@ if {$status && ($padding_misses == 0 || $other_failures > 0)} { fail "check_plac
 if {$padding_misses > 0} { puts "FLOW-WARNING: $padding_misses cells miss their padding after the ECO" }
 check_antennas -report_file $report_dir/11_eco_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
+set hold_far 0
+set hold_distance_max 0.0
+if {$eco_needed} {
+  lassign [check_hold_distances $eco_hold_cells $eco_move_bound $eco_hold_fail_distance] hold_far hold_distance_max
+}
 write_stage 11_eco
 
 # Timing from a fresh extraction at each corner
@@ -540,26 +774,10 @@ puts $out "antenna_violating_nets $antenna_nets"
 puts $out [format "legalization_largest_move_um %.2f" $eco_largest_move]
 puts $out "legalization_cells_beyond_bound [llength $eco_unbounded_cells]"
 foreach cell $eco_unbounded_cells { puts $out "legalization_beyond_bound $cell" }
-# Distance of each hold cell that the ECO added from the nearest of its loads
-set hold_far 0
-set hold_distance_max 0.0
-if {$eco_needed} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $old_state [$inst getName]] || [[$inst getMaster] getName] ni $hold_buffer_cells} { continue }
-    lassign [$inst getLocation] x y
-    set nearest ""
-    foreach iterm [[[lindex [output_iterms $inst] 0] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      set box [$iterm getBBox]
-      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double([$block getDbUnitsPerMicron])}]
-      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
-    if {$nearest eq ""} { continue }
-    if {$nearest > $eco_move_bound} { incr hold_far }
-    set hold_distance_max [expr {max($hold_distance_max, $nearest)}]
-  }
-}
+puts $out "hold_cells_added [expr {$eco_needed ? [llength $eco_hold_cells] : 0}]"
 puts $out "hold_cells_anchored [expr {$eco_needed ? $hold_cells_anchored : 0}]"
+puts $out "hold_cell_neighbours_pushed [expr {$eco_needed ? [llength $hold_pushed] : 0}]"
+puts $out "hold_cell_clock_sinks_pushed [expr {$eco_needed ? [llength $hold_pushed_sinks] : 0}]"
 puts $out "hold_cells_beyond_bound_from_load $hold_far"
 puts $out [format "hold_cell_load_distance_max_um %.2f" $hold_distance_max]
 puts $out "trunk_nets_rerouted [dict size $eco_trunk_reroutes]"
