@@ -34,8 +34,9 @@ ci-early: ci-flow
 
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
 # own checks: clock trees on the extracted routes, the route checks with and without held nets, the views,
-# layout rules, scan shift, the four-state reset and the proofs that the bench's surviving mutants are
-# invisible at the ports. Every step runs, and the target fails when any of them fails.
+# layout rules, scan shift, the four-state reset, the proofs that the bench's surviving mutants are
+# invisible at the ports, the kit's density deck and the timing with the fill counted as metal. Every
+# step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff: views
@@ -48,6 +49,8 @@ signoff: views
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) x-sim || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) density || status=1; \
+	$(MAKE) fill-timing || status=1; \
 	exit $$status
 
 # Layout picture of a database (default: the latest placement), for runs/

@@ -50,7 +50,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco trunk_repair route_repair route_check final gds views image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco trunk_repair route_repair route_check fill final gds fill-timing views image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -175,8 +175,14 @@ $(FLOW_BUILD)/stamps/route_check: $(FLOW_BUILD)/13_route_repair.odb FORCE
 $(FLOW_BUILD)/reports/14_route_check.rpt: $(FLOW_BUILD)/stamps/route_check
 	$(call flow_run_stage,route_check,$(ROUTE_THREADS))
 
+# Metal fill as database fill shapes, after the closing check, then checked on the written database
+$(FLOW_BUILD)/stamps/fill: $(FLOW_BUILD)/13_route_repair.odb $(FLOW_BUILD)/reports/14_route_check.rpt FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/fill.tcl $(SF_FLOW)/scripts/fill_shapes.py $(SF_FLOW)/scripts/clock_tree.tcl,)
+$(FLOW_BUILD)/15_fill.odb: $(FLOW_BUILD)/stamps/fill
+	$(call flow_run_stage,fill,4)
+
 # Final database, DEF and netlist, then the GDS streamed by KLayout with the cell and SRAM layouts merged
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/13_route_repair.odb $(FLOW_BUILD)/reports/14_route_check.rpt FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/15_fill.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/final.tcl,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final
 	$(call flow_run_stage,final)
@@ -208,6 +214,7 @@ eco: $(FLOW_BUILD)/11_eco.odb
 trunk_repair: $(FLOW_BUILD)/12_trunk_repair.odb
 route_repair: $(FLOW_BUILD)/13_route_repair.odb
 route_check: $(FLOW_BUILD)/reports/14_route_check.rpt
+fill: $(FLOW_BUILD)/15_fill.odb
 final: $(FLOW_BUILD)/final.odb
 
 # The router's check of each database that the stages with held nets write, once with the trunk nets held
@@ -269,7 +276,7 @@ views-test:
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
 # The routed stages write one SPEF a corner, PREFIX_slow.spef, PREFIX_typ.spef and PREFIX_fast.spef.
 CLOCK_REPORT_SPEF ?= $(strip \
-  $(if $(filter %final.odb %13_route_repair.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/13_route_repair, \
+  $(if $(filter %final.odb %15_fill.odb %13_route_repair.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/13_route_repair, \
   $(if $(filter %11_eco.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/11_eco, \
   $(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route,))))
 # Reports and logs go under CLOCK_REPORT_DIR, the flow's build folder unless another database's is given.
@@ -284,6 +291,23 @@ clock_report: $(CLOCK_REPORT_ODB)
 	    > $(CLOCK_REPORT_DIR)/logs/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
 	  if [ -s $(CLOCK_REPORT_DIR)/reports/clock_$${mode}_$$corner.rpt ]; then cat $(CLOCK_REPORT_DIR)/reports/clock_$${mode}_$$corner.rpt; \
 	  else tail -n 5 $(CLOCK_REPORT_DIR)/logs/clock_report_$${mode}_$$corner.log; status=1; fi; \
+	done; done; exit $$status
+
+# Setup and hold of the final block with its fill counted as grounded metal, at each corner and mode, one
+# corner a session; fails on a negative slack. Sign-off's extraction leaves the fill out.
+FILL_TIMING_DIR := $(FLOW_BUILD)/fill_timing
+fill-timing: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FILL_TIMING_DIR) $(FLOW_BUILD)/logs
+	$(FLOW_STAGE_ENV) SF_FILL_PHASE=extract SF_FILL_ODB=$< SF_FILL_PREFIX=$(FILL_TIMING_DIR)/final_fill \
+	  openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/fill_timing.tcl > $(FLOW_BUILD)/logs/fill_timing_extract.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/logs/fill_timing_extract.log; exit 1; }
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  sdc=$(SF_FLOW)/sdc/scatter_fusion.sdc; [ $$mode = shift ] && sdc=$(SF_FLOW)/sdc/scatter_fusion_shift.sdc; \
+	  $(FLOW_STAGE_ENV) SF_SDC_FUNC=$$sdc SF_FILL_PHASE=sta SF_FILL_ODB=$< SF_FILL_PREFIX=$(FILL_TIMING_DIR)/final_fill \
+	    SF_FILL_CORNER=$$corner SF_FILL_MODE=$$mode SF_FILL_REPORT=$(FILL_TIMING_DIR)/fill_$${mode}_$$corner.rpt \
+	    openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/fill_timing.tcl \
+	    > $(FLOW_BUILD)/logs/fill_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "Fill as metal\|FLOW-ERROR" $(FLOW_BUILD)/logs/fill_timing_$${mode}_$$corner.log || { echo "no result for $$mode $$corner"; status=1; }; \
 	done; done; exit $$status
 
 # Placement picture

@@ -202,6 +202,22 @@ set antenna_ratio_margin 30
 # Detailed route and filler cells. Decap cells take the wide gaps, since the plain filler cells leave
 # Activ at 33% of the die against the kit's minimum of 35%; with decap cells it reaches about 37%.
 set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# Metal fill, per layer: space to drawn metal, space between fill shapes, minimum and maximum width,
+# and the largest cell that holds one fill shape, in um. The kit's filler rules are 0.42, 0.42, 1.0 and
+# 5.0 on Metal1 to Metal5 and 3.0, 3.0, 5.0 and 10.0 on TopMetal1. The cell size sets the density in
+# open areas (5 um in 7 um, about 51%), while slivers between wires are filled up to the rules.
+set fill_rules {
+  Metal1    {0.45 0.45 1.0 5.0 7.0}
+  Metal2    {0.45 0.45 1.0 5.0 7.0}
+  Metal3    {0.45 0.45 1.0 5.0 7.0}
+  Metal4    {0.45 0.45 1.0 5.0 7.0}
+  Metal5    {0.45 0.45 1.0 5.0 7.0}
+  TopMetal1 {3.05 3.05 5.0 10.0 15.0}
+}
+# Fill keeps fill_quiet_distance um from the clock nets and from nets with less than fill_quiet_slack ns
+# of setup slack at slow, on their layer and the layers next to it.
+set fill_quiet_distance 1.0
+set fill_quiet_slack 0.5
 # Detailed router iterations. The first call runs to route_end_iteration; runs of this block fell to
 # about 500 markers by the ninth iteration and then by about 20 an iteration. Further calls of
 # route_more_iterations follow while each removes at least route_min_gain of the markers.

@@ -64,7 +64,7 @@ puts $out "parasitics $spef"
 puts $out [format "setup_worst_slack %.4f" $setup]
 puts $out [format "hold_worst_slack %.4f" $hold]
 close $out
-report_checks -path_delay max -format full_clock_expanded -digits 4 > ${report}.setup_path
-report_checks -path_delay min -format full_clock_expanded -digits 4 > ${report}.hold_path
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 4 > ${report}.setup_path
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 4 > ${report}.hold_path
 puts [format "Fill as metal, %s %s: setup %.4f ns, hold %.4f ns" $corner $mode $setup $hold]
 if {$setup < 0 || $hold < 0} { fail "negative slack with the fill counted as metal at $corner in mode $mode" }

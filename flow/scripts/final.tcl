@@ -1,6 +1,6 @@
-# Final database, DEF and netlist of the routed block
+# Final database, DEF and netlist of the routed and filled block
 source [file join [file dirname [info script]] common.tcl]
-load_stage $build_dir/13_route_repair.odb
+load_stage $build_dir/15_fill.odb
 if {[supply_unconnected_count] > 0} { fail "[supply_unconnected_count] supply pins unconnected" }
 set block [ord::get_db_block]
 set unplaced 0
