@@ -438,20 +438,44 @@ TopMetal2 is left entirely to the chip. The block has no shape on it.
 Fill and density
 ----------------
 
-The block has filler cells in its rows but no fill shapes on any layer. On
-its own it misses the kit's density rules on Activ (33.05% against at least
-35%), Metal1 to Metal5 (10.66 to 27.71% against at least 35%), TopMetal1
-(9.73% against at least 25%) and TopMetal2, which it leaves empty (the
-density run of release 1.4). The chip's fill step must therefore fill the
-block's outline too. It must keep fill out of the keep-out and off the
-reserved Metal5 tracks, and may not place Activ or GatPoly fill inside the
-standard-cell rows or over the SRAM macros.
+From release 2.0 the block carries its own fill. Decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``) take the wide gaps of the
+standard-cell rows ahead of the plain filler cells, which brings Activ over
+its minimum without Activ fill shapes. Metal fill lies in the database as
+fill shapes (DEF ``FILLS``) on Metal1 to Metal5 and TopMetal1, and streams to
+datatype 22 of each layer in the GDS. No fill lies in the keep-out on any
+layer, on a reserved Metal5 track or within the Metal5 spacing of one, inside
+an SRAM outline, or on TopMetal2. ``make density`` runs the kit's density deck
+on the final GDS and fails on any rule of Activ, GatPoly, Metal1 to Metal4
+and TopMetal1.
 
-A trial fill inside the outline with those keep-outs brought Metal1 to
-Metal4 and TopMetal1 within their ranges, but Activ only to 34.37% and
-Metal5 to 12.85%. The reserved Metal5 tracks leave no room for Metal5 fill
-over most of the core, so Metal5's density there comes from the chip's
-routing on those tracks.
+The chip's fill step must treat the block's outline as filled on those
+layers and add nothing there, apart from the two layers that the block
+leaves to the chip.
+
+* Metal5 stays under the kit's 35%, since every third track between the
+  straps is reserved and the gaps between reserved tracks are narrower than
+  any fill shape. The chip's nets on those tracks add to it, and the chip may
+  fill the rows of reserved tracks that its routing leaves empty, keeping
+  the Metal5 spacing from the block's shapes.
+* TopMetal2 is empty over the block, so the chip's TopMetal2 routing and fill
+  decide its density there.
+* The keep-out's fill is the chip's, together with its process monitor.
+
+The fill keeps 1 um from the clock nets and from the nets of paths with less
+than 0.5 ns of setup slack at slow, on their own layer and on the layers
+above and below, so that it adds little delay where timing is tight.
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+The extraction behind the sign-off figures and the hand-off SPEF reads net
+wires only, so neither the SPEF nor the Liberty models include the fill.
+``make fill-timing`` extracts the block again with every fill shape counted
+as grounded metal, which overstates the capacitance of floating fill, and
+times each corner and mode; the results section gives its figures. Chip
+timing that wants the fill can take the same approach or a floating-fill
+extraction of its own.
 
 Spare cells
 -----------

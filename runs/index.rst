@@ -462,3 +462,43 @@ come from the sign-off command.
      - Reports equal to run 13's; SIGNOFF PASS scatter_fusion (30) and scatter_fusion_eco1 (31, frozen 7 of 7) in the release runs
      - 54,652
      - 963,321
+   * - `The kit's extra rules on release 1.3 <extra_rules_01.rst>`_
+     - 6022824
+     - ``signoff run --only drc`` with the extra rules on sign-off run 14's release 1.3 GDS
+     - 
+     - 
+     - 
+     - 
+     - 862 rules, 0 markers, 3,111 s
+     - 54,652
+     - 963,321
+   * - `Clock gate copies <clock_gates_01.rst>`_
+     - ea5c745
+     - Clock tree and global route of the release 2.0 placement, before and after the gate spot and late gate fixes
+     - +0.024 (global route)
+     - 0.000
+     - +0.152 / +0.050
+     - 0
+     - Every tree sink built (329 of 329); worst gating check +0.091 -> +0.151 ns
+     - 
+     - 
+   * - `ECO hold cells at their loads <eco_hold_01.rst>`_
+     - 4064e0b
+     - Timing ECO on sign-off run 14's release 1.3 route, unchanged and with the hold cell placement
+     - +0.094
+     - 0.000
+     - +0.157 / +0.031
+     - 0
+     - 0 router markers; 0 of 43 hold cells over 20 um from their loads (15 before)
+     - 
+     - 
+   * - `Fill, decap cells and the timing of the fill <fill_01.rst>`_
+     - 6101321
+     - Decap cells and the fill stage on sign-off run 14's release 1.3 route; kit's density deck and filler tables; timing with fill as metal
+     - +0.046 (fill as metal)
+     - 0.000
+     - +0.186 / +0.028 (fill as metal)
+     - 
+     - Filler tables 0 markers; density passes Metal1-Metal4, TopMetal1, and Activ 37.21% with decap cells
+     - 
+     - 

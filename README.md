@@ -331,6 +331,9 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make trunk_repair`, `make route_repair` | Trunk nets that the ECO routed off Metal4 and Metal5 routed again alone on them, then the whole block checked with the trunk nets held and the nets at its markers routed again |
 | `make route_check` | The router's check of the whole routed block with no net held, which the final stage waits for |
 | `make held-checks` | The same check on the route, trunk repair and route repair databases with the trunk nets held and with nothing held |
+| `make fill` | Metal fill of the routed block as database fill shapes, clear of the keep-out, reserved tracks, SRAMs and TopMetal2 and 1 um from clock nets and nets with little setup slack, checked on the written database |
+| `make density` | The kit's density deck on the final GDS; fails on any rule of Activ, GatPoly, Metal1 to Metal4 and TopMetal1 and prints Metal5 and TopMetal2 as the chip's |
+| `make fill-timing` | Setup and hold at each corner and mode with the fill counted as grounded metal, which sign-off's extraction leaves out; fails on a negative slack |
 | `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views under build/flow/views: GDS, abstract LEF, netlist with and without supply pins, SDC of each mode, SPEF at slow, typical and fast, and Liberty at each corner in both modes |
 | `make check-views`, `make views-test` | The abstract against the routed database and Liberty port arcs against the block's own timing, and both checks on broken copies of the views |
 | `make clock_report` | Insertion delay and skew of both clocks at the slow, typical and fast corners in both modes, from extracted parasitics on the routed block |
@@ -339,7 +342,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, density, timing with the fill); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
