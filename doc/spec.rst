@@ -432,11 +432,12 @@ at that reach, the pool comes to about 1% of the logic cells. It costs
 leakage alone, since every input is tied, and a fraction of a percent of the
 standard-cell area.
 
-In release 1.3 (sign-off run 12) the pool holds 105 clusters, 79 base and 26
-dense, with 419 gates (1.06% of the 39,558 logic cells) and 131 tie cells, in
-6,352 um2 (0.66% of the standard-cell area). Every register has a cluster
-within 142.1 um. The integration notes list the clusters with their places,
-and the spare cells leak 0.07 uW at the typical corner.
+In release 2.0 (sign-off run 15) the pool holds 101 clusters, 77 base and 24
+dense, with 399 gates and 125 tie cells, and every register has a cluster
+within 143.8 um. In release 1.3 (sign-off run 12) it held 105 clusters with
+419 gates (1.06% of the 39,558 logic cells) and 131 tie cells in 6,352 um2,
+and the spare cells leaked 0.07 uW at the typical corner. The integration
+notes list the clusters with their places.
 
 Changes after RTL freeze
 ------------------------

@@ -50,7 +50,7 @@ define flow_run_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco trunk_repair route_repair route_check fill final gds fill-timing views image check_floorplan check_floorplan_test \
+.PHONY: synth floorplan scan pdn gpl repair dpl place cts clock_report grt trunks route eco trunk_repair route_repair route_fix route_check fill final gds fill-timing views image check_floorplan check_floorplan_test \
   flow_check_test flow_clean FORCE
 FORCE:
 
@@ -167,16 +167,22 @@ $(FLOW_BUILD)/stamps/route_repair: $(FLOW_BUILD)/12_trunk_repair.odb FORCE
 $(FLOW_BUILD)/13_route_repair.odb: $(FLOW_BUILD)/stamps/route_repair
 	$(call flow_run_stage,route_repair,$(ROUTE_THREADS))
 
+# Nets that the route repair left shorted to a block obstruction, routed again in a session of their own
+$(FLOW_BUILD)/stamps/route_fix: $(FLOW_BUILD)/13_route_repair.odb FORCE
+	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/route_fix.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
+$(FLOW_BUILD)/13_route_fix.odb: $(FLOW_BUILD)/stamps/route_fix
+	$(call flow_run_stage,route_fix,$(ROUTE_THREADS))
+
 # Closing check: the router's check of the whole block with no net held, in a session of its own. Sign-off
 # run 11 passed the stages' own checks, which hold the trunk nets, and failed at sign-off, so the final
 # stage waits for this check to pass.
-$(FLOW_BUILD)/stamps/route_check: $(FLOW_BUILD)/13_route_repair.odb FORCE
+$(FLOW_BUILD)/stamps/route_check: $(FLOW_BUILD)/13_route_fix.odb FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(SF_FLOW)/scripts/route_check.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/trunk_procs.tcl,)
 $(FLOW_BUILD)/reports/14_route_check.rpt: $(FLOW_BUILD)/stamps/route_check
 	$(call flow_run_stage,route_check,$(ROUTE_THREADS))
 
 # Metal fill as database fill shapes, after the closing check, then checked on the written database
-$(FLOW_BUILD)/stamps/fill: $(FLOW_BUILD)/13_route_repair.odb $(FLOW_BUILD)/reports/14_route_check.rpt FORCE
+$(FLOW_BUILD)/stamps/fill: $(FLOW_BUILD)/13_route_fix.odb $(FLOW_BUILD)/reports/14_route_check.rpt FORCE
 	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/fill.tcl $(SF_FLOW)/scripts/fill_shapes.py $(SF_FLOW)/scripts/clock_tree.tcl,)
 $(FLOW_BUILD)/15_fill.odb: $(FLOW_BUILD)/stamps/fill
 	$(call flow_run_stage,fill,4)
@@ -213,6 +219,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 eco: $(FLOW_BUILD)/11_eco.odb
 trunk_repair: $(FLOW_BUILD)/12_trunk_repair.odb
 route_repair: $(FLOW_BUILD)/13_route_repair.odb
+route_fix: $(FLOW_BUILD)/13_route_fix.odb
 route_check: $(FLOW_BUILD)/reports/14_route_check.rpt
 fill: $(FLOW_BUILD)/15_fill.odb
 final: $(FLOW_BUILD)/final.odb
@@ -276,7 +283,7 @@ views-test:
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
 # The routed stages write one SPEF a corner, PREFIX_slow.spef, PREFIX_typ.spef and PREFIX_fast.spef.
 CLOCK_REPORT_SPEF ?= $(strip \
-  $(if $(filter %final.odb %15_fill.odb %13_route_repair.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/13_route_repair, \
+  $(if $(filter %final.odb %15_fill.odb %13_route_fix.odb %13_route_repair.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/13_route_repair, \
   $(if $(filter %11_eco.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/11_eco, \
   $(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route,))))
 # Reports and logs go under CLOCK_REPORT_DIR, the flow's build folder unless another database's is given.

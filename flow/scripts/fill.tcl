@@ -7,9 +7,9 @@ set work_dir $build_dir/fill
 file mkdir $work_dir
 set rules [join [lmap {layer values} $fill_rules {concat $layer $values}] ","]
 
-load_stage $build_dir/13_route_repair.odb
+load_stage $build_dir/13_route_fix.odb
 set block [ord::get_db_block]
-if {[llength [$block getFills]] > 0} { fail "13_route_repair already holds [llength [$block getFills]] fill shapes" }
+if {[llength [$block getFills]] > 0} { fail "13_route_fix already holds [llength [$block getFills]] fill shapes" }
 
 # Quiet nets
 # Fill counted as grounded metal took the worst setup path of release 1.3 from +0.084 to -0.215 ns at
@@ -45,12 +45,12 @@ close $out
 puts "Quiet nets: $clock_count clock nets, $slow_count nets under $fill_quiet_slack ns of setup slack"
 
 # Fill shapes from the helper, which reads the same database and its DEF for the router's patches
-set def_file $work_dir/13_route_repair.def
+set def_file $work_dir/13_route_fix.def
 write_def $def_file
 set shapes_file $work_dir/fill_shapes.txt
 file delete -force $shapes_file
 if {[catch {exec openroad -no_init -threads $::env(SF_THREADS) -exit -python $helper generate \
-              $build_dir/13_route_repair.odb $shapes_file $rules $def_file $quiet_file >@ stdout 2>@ stderr} message]} {
+              $build_dir/13_route_fix.odb $shapes_file $rules $def_file $quiet_file >@ stdout 2>@ stderr} message]} {
   fail "fill shape generation failed: $message"
 }
 if {![file exists $shapes_file]} { fail "no fill shapes written" }

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] trunk_procs.tcl]
-set stage [expr {[info exists ::env(SF_CHECK_STAGE)] ? $::env(SF_CHECK_STAGE) : "13_route_repair"}]
+set stage [expr {[info exists ::env(SF_CHECK_STAGE)] ? $::env(SF_CHECK_STAGE) : "13_route_fix"}]
 set hold [expr {[info exists ::env(SF_CHECK_HOLD)] && $::env(SF_CHECK_HOLD)}]
 set report_name [expr {[info exists ::env(SF_CHECK_REPORT)] ? $::env(SF_CHECK_REPORT) : "14_route_check"}]
 load_stage $build_dir/$stage.odb
