@@ -502,3 +502,13 @@ come from the sign-off command.
      - Filler tables 0 markers; density passes Metal1-Metal4, TopMetal1, and Activ 37.21% with decap cells
      - 
      - 
+   * - `Sign-off run 15, first build of release 2.0 <signoff_15.rst>`_
+     - 6101321, 44876e8
+     - Clean-clone ``make signoff`` of 6101321, stopped at the closing route check; the same build continued at 44876e8 to the views, recording run, release run, extra-rule drc and own checks
+     - +0.296
+     - 0.000
+     - +0.165 / +0.032
+     - 0
+     - Closing check 0 markers after the route fix; density and fill timing pass; power 41.49 mW over the goal of 41.0
+     - 
+     - 971,727

@@ -20,15 +20,17 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.4 is signed off, and main is moving to release 2.0, a full-mask
-release with ECO 1's function in the RTL (open, see [Release
+Release 1.4 is signed off. Main holds release 2.0, a full-mask release with
+ECO 1's function in the RTL, decap cells and metal fill, which is not signed
+off yet: its first build met timing, routing, density and the timing of the
+fill, and missed the workload power goal (41.49 against 41 mW, see [Release
 2.0](#release-20)). Release 1.4 is release 1.3 with metal-only ECO 1, which
 adds two read-only bits to `STATUS` from release 1.3's spare cells with new
-metal and vias alone (see [Release 1.4](#release-14)). For both releases
-`signoff run --release` ends **SIGNOFF PASS** with nothing open, and every
+metal and vias alone (see [Release 1.4](#release-14)). For releases 1.3 and
+1.4 `signoff run --release` ends **SIGNOFF PASS** with nothing open, and every
 one of the project's own checks in `make signoff` passes. The kit's density
-rules, which the sign-off command does not check, are not met, since the
-block has no fill (open, see the table). The figures below are release 1.3's
+rules, which the sign-off command does not check, are not met by release
+1.4, which has no fill; release 2.0's build passes them (see the table). The figures below are release 1.3's
 from sign-off run 12 ([sign-off run 12, release 1.3](runs/signoff_12.rst)),
 one `make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a
 clean clone of commit f26ba88 with an empty build folder and the
@@ -53,7 +55,7 @@ figures agree with these in the digits shown, and its clock report is within
 | Global route | no overflow | 0 (usage 26.0%) | [sign-off run 12](runs/signoff_12.rst) |
 | Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | `signoff run`, routing; route check stage |
 | DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers (extra rules not run, density in the next row), LVS clean | `signoff run`, drc and lvs |
-| Density, the kit's rules | within each layer's range | not met, since the block has no fill: Activ 33.05% (35% or more), Metal1 to Metal5 10.66 to 27.71% (35% or more), TopMetal1 9.73% (25% or more), TopMetal2 empty by design; left to the chip's fill step (open) | kit's density deck on release 1.4, [density run](runs/density_01.rst) |
+| Density, the kit's rules | within each layer's range | release 1.4 without fill: not met, Activ 33.05%, Metal1 to Metal5 10.66 to 27.71%, TopMetal1 9.73%; release 2.0's build: every rule of Activ (37.25%), GatPoly, Metal1 to Metal4 (37.49% or more, worst window 27.77%) and TopMetal1 (32.12%) met, Metal5 12.61% and TopMetal2 left to the chip | kit's density deck, [density run](runs/density_01.rst) and [sign-off run 15](runs/signoff_15.rst) |
 | Antennas | no violation | 0 nets | `signoff run`, antenna |
 | SRAM pin slew and other electrical bars | sign-off bars | pass | `signoff run`, electrical |
 | Power on the workload | at most 41 mW (the project's goal) | 39.57 mW (clock 12.91 mW, SRAMs 9.26 mW, leakage 0.017 mW); 44.27 mW in release 1.2 | `signoff run`, power and goals |
@@ -207,6 +209,7 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 1.2 | 2207066 | `SIGNOFF PASS`, nothing open | 44.27 mW | [sign-off run 10](runs/signoff_10.rst) |
 | 1.3 | f26ba88 | `SIGNOFF PASS`, nothing open | 39.57 mW | [sign-off run 12](runs/signoff_12.rst) |
 | 1.4 | 6022824 (release 1.3 with metal-only ECO 1) | `SIGNOFF PASS`, nothing open, frozen 7 of 7 | 39.57 mW | [sign-off run 14](runs/signoff_14.rst), with the details in [sign-off run 13](runs/signoff_13.rst) |
+| 2.0 (open) | build of 6101321 continued at 44876e8 | not signed off: power goal missed (41.49 mW) | 41.49 mW | [sign-off run 15](runs/signoff_15.rst) |
 
 Release 1.4 is the signed-off release. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
@@ -308,11 +311,50 @@ notes.
 ## Release 2.0
 
 Release 2.0 is the next full-mask release, built from the sources like
-release 1.3. Its RTL carries `STATUS` bits 3 and 4 of release 1.4 (the
-specification's list of changes after RTL freeze gives the reason), and the
-testbench is release 1.4's. Fill, the kit's whole rule deck and the density
-rules are its other work, and it is open until its sign-off run is recorded
-here.
+release 1.3, and it is open. Its RTL carries `STATUS` bits 3 and 4 of release
+1.4 (the specification's list of changes after RTL freeze gives the reason),
+and the testbench is release 1.4's. Against release 1.4 the flow brings
+these changes.
+
+* Decap cells take the wide gaps of the rows, which lifts Activ to 37.25%.
+* A fill stage puts metal fill into the database on Metal1 to Metal5 and
+  TopMetal1, clear of the keep-out, the reserved tracks, the SRAMs and
+  TopMetal2, and 1 um from clock nets and nets with little setup slack.
+  `make density` runs the kit's density deck on the final GDS, and `make
+  fill-timing` times the block with the fill counted as grounded metal,
+  since sign-off's extraction leaves fill out ([fill record](runs/fill_01.rst)).
+* The sign-off run of `make signoff` runs the kit's extra rules. On release
+  1.3's GDS they found 0 markers ([extra rules](runs/extra_rules_01.rst)).
+* Clock gate copies never share a spot, which left one gate's clock open in
+  release 1.3, and the clock tree stage fails on any open sink. Gates with a
+  short gating check get delay buffers ahead of their clock input ([clock
+  gate copies](runs/clock_gates_01.rst)).
+* The ECO's hold cells stand at their loads ([hold cells](runs/eco_hold_01.rst)).
+* A route fix stage reroutes a net left shorted to a block obstruction.
+
+The first build ([sign-off run 15](runs/signoff_15.rst)) started as one
+`make signoff` from a clean clone of 6101321 and stopped at the closing route
+check on one short, which the route fix stage of 44876e8 cured. The same
+build then ran on from the route repair at 44876e8. Its figures are below;
+a complete `make signoff` of one commit from an empty build folder is still
+to be run.
+
+| Figure | Release 1.4 | Release 2.0 build |
+|---|---|---|
+| Setup at slow, sign-off / with fill as metal | +0.084 ns / no fill | +0.296 / +0.148 ns |
+| Hold at fast | +0.032 ns | +0.032 ns |
+| Skew at slow | 0.420 ns | 0.484 ns |
+| Workload power | 39.57 mW | 41.49 mW (goal 41.0, open) |
+| Density of the block's layers | fails | passes |
+| Fill shapes | 0 | 245,695 |
+| ECO hold cells over 20 um from their loads | 15 (release 1.3) | 0 |
+
+The power goal is missed by 0.49 mW. The 196 delay buffers at the clock
+gates added 1.86 mW of clock power, while setup gained more than the fill
+needs, so the next build uses fewer of them. The layout of the release 2.0
+build:
+
+![release 2.0 build](runs/layout_r20.png)
 
 ## Building
 
