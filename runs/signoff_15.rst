@@ -44,6 +44,30 @@ a recording run of the checks that carry the record's figures
 extra rules (``--only drc``). The project's own checks ran one after another
 beside them.
 
+Sign-off
+--------
+
+The release run, ``signoff run signoff/scatter_fusion.toml -j 8 --release``,
+ended::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 41.491 (at most 41)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL scatter_fusion (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, among them drc (590 rules, 0 markers, the extra
+rules left out as at any release of this size), lvs with the fill in the GDS,
+routing, antenna, slack and corners, clocks, electrical, ir, mutants and
+coverage. The drc check with the kit's extra rules (``--only drc``) passed
+too: 862 rules, 0 markers, the GDS holding every shape and cell of the
+database, in 2,322 s. The recording run passed its nine checks and wrote the
+figures that the release run's record check then read.
+
+The project's own checks of ``make signoff`` all passed on this build:
+density (653 s), fill timing (149 s), clock report (153 s), layout rules (37
+s), view checks (204 s), scan shift (54 s), four-state reset (19 s) and the
+mutant proofs (518 s). The held-net route checks were not run.
+
 Stage times
 -----------
 
@@ -148,8 +172,9 @@ Power
 -----
 
 The delay buffers that the clock tree stage puts ahead of short gating
-checks (196 of them at 138 gates) run at the full clock rate, and clock power
-rose by 1.86 mW. The decap cells add 0.07 mW of leakage. Setup at slow now
+checks (196 of them at 138 gates) run at the full clock rate. Sign-off's
+instance power gives them 1.98 mW together, about 10 uW each, which is the
+whole of the overshoot: without them the workload would take about 39.5 mW. The decap cells add 0.07 mW of leakage. Setup at slow now
 has 0.296 ns, more than the fill needs (0.148 ns left with the fill as
 metal), so the next build takes the late gate step only where a gating check
 is short by a margin closer to the fill's effect. The power goal stands in

@@ -349,6 +349,10 @@ to be run.
 | Fill shapes | 0 | 245,695 |
 | ECO hold cells over 20 um from their loads | 15 (release 1.3) | 0 |
 
+On that build the release run ended `SIGNOFF FAIL scatter_fusion: 29
+passed; failed: goals`, the power goal alone, and the drc check with the
+kit's extra rules passed (862 rules, 0 markers). Every own check of `make
+signoff` passed apart from the held-net route checks, which were not run.
 The power goal is missed by 0.49 mW. The 196 delay buffers at the clock
 gates added 1.86 mW of clock power, while setup gained more than the fill
 needs, so the next build uses fewer of them. The layout of the release 2.0
@@ -371,6 +375,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make cts`, `make grt`, `make trunks`, `make route` | Clock trees with hold repair, global route with repair from its parasitics and antenna repair, the clock trunk nets routed alone on Metal4 and Metal5 with fill, and the detailed route of the other nets |
 | `make eco` | Timing ECO on the routed block from its extracted parasitics |
 | `make trunk_repair`, `make route_repair` | Trunk nets that the ECO routed off Metal4 and Metal5 routed again alone on them, then the whole block checked with the trunk nets held and the nets at its markers routed again |
+| `make route_fix` | Nets that the route repair left shorted to a block obstruction, routed again in a session of their own with that obstruction widened |
 | `make route_check` | The router's check of the whole routed block with no net held, which the final stage waits for |
 | `make held-checks` | The same check on the route, trunk repair and route repair databases with the trunk nets held and with nothing held |
 | `make fill` | Metal fill of the routed block as database fill shapes, clear of the keep-out, reserved tracks, SRAMs and TopMetal2 and 1 um from clock nets and nets with little setup slack, checked on the written database |
