@@ -150,11 +150,17 @@ set clock_leaf_trim 0.15
 set clock_leaf_reach 150.0
 set clock_balance_buffer sg13g2_buf_8
 # A clock gate whose gating check has less setup slack than clock_gate_late_slack ns after the first
-# setup repair gets up to clock_gate_late_buffers delay buffers in front of its clock input, as long as
-# its registers stay within clock_gate_late_skew ns of the earliest register or SRAM clock pin.
+# setup repair gets up to clock_gate_late_buffers delay buffers of about clock_gate_late_step ns each in
+# front of its clock input, as long as its registers stay within clock_gate_late_skew ns of the earliest
+# register or SRAM clock pin.
 set clock_gate_late_slack 0.4
 set clock_gate_late_buffers 3
 set clock_gate_late_skew 0.38
+# Each of these buffers drives one gate's clock input. sg13g2_buf_8 drew 10 uW apiece at the workload,
+# 1.98 mW for 196 of them in release 2.0's first build, and sg13g2_buf_1 draws a quarter of that for
+# 0.117 ns of delay at the slow corner on average (0.159 ns at most, output slew under 0.11 ns).
+set clock_gate_late_buffer sg13g2_buf_1
+set clock_gate_late_step 0.12
 set clock_min_routing_layer Metal4
 set clock_max_routing_layer Metal5
 # A tree cell's clock pins are reached from Metal4 by a via stack, so each pin keeps clock_pin_clearance

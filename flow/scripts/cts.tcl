@@ -441,12 +441,13 @@ proc band_mean {band} {
   return [leaf_mean [$block findNet clock_band_${band}_clock]]
 }
 # Buffers in front of one input pin of a tree
-proc delay_pin {inst_name pin_name prefix count} {
+proc delay_pin {inst_name pin_name prefix count {cell ""}} {
   global block clock_balance_buffer
+  if {$cell eq ""} { set cell $clock_balance_buffer }
   set inst [$block findInst $inst_name]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $inst_name/$pin_name] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin_name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_$index
     [[$inst findITerm $pin_name] getNet] setSigType CLOCK
@@ -663,15 +664,15 @@ foreach inst [$block getInsts] {
   if {$enable_hold eq ""} { continue }
   set room [expr {min($launch_slack - $clock_gate_late_slack, $enable_hold - $hold_margin,
     $earliest_clock + $clock_gate_late_skew - $register_latest)}]
-  set count [expr {min($clock_gate_late_buffers, int(ceil(($clock_gate_late_slack - $slack) / $clock_band_step)),
-    int(floor($room / $clock_band_step)))}]
+  set count [expr {min($clock_gate_late_buffers, int(ceil(($clock_gate_late_slack - $slack) / $clock_gate_late_step)),
+    int(floor($room / $clock_gate_late_step)))}]
   if {$count < 1} { continue }
   lappend late_gates [list $inst $count $slack]
 }
 set late_cells {}
 foreach entry $late_gates {
   lassign $entry inst count slack
-  delay_pin [$inst getName] CLK clock_late_[llength $late_cells] $count
+  delay_pin [$inst getName] CLK clock_late_[llength $late_cells] $count $clock_gate_late_buffer
   set buffer [[net_driver [[$inst findITerm CLK] getNet]] getInst]
   for {set index 0} {$index < $count} {incr index} {
     lappend late_cells $buffer
