@@ -51,9 +51,14 @@ foreach master $sram_masters {
   read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix.lib
 }
 read_db $odb
+# As sign-off times the block: scan_en and scan_mode held by mode, and the parasitics read ahead of the
+# constraints, so that each port budget counts from a register's extracted clock arrival. With the
+# constraints read first, the budgets counted from unextracted arrivals, and the worst input path read
+# 0.1 ns better than sign-off's.
+set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
-read_constraints $mode
 read_spef $spef
+read_constraints $mode
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
