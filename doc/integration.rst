@@ -8,10 +8,10 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is signed off as release 1.4, which is release 1.3 with metal-only
-ECO 1 (see Results and Metal-only ECO 1). Release 2.0, a full-mask respin with
-ECO 1's function in the RTL, decap cells and metal fill, is not yet signed
-off; its first build missed the workload power goal. Pin positions, supply
+The block is signed off as release 2.0, a full-mask respin with ECO 1's
+function in the RTL, decap cells and metal fill (sign-off run 16, commit
+b5bc389). The Results section below still gives release 1.3's figures, and
+sign-off run 16's record gives release 2.0's. Pin positions, supply
 straps, reserved tracks and the keep-out are fixed by the floorplan and power
 grid scripts. The block carries spare cells for later changes in metal alone
 (see Spare cells).

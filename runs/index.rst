@@ -512,3 +512,13 @@ come from the sign-off command.
      - Closing check 0 markers after the route fix; density and fill timing pass; power 41.49 mW over the goal of 41.0
      - 
      - 971,727
+   * - `Sign-off run 16, release 2.0 <signoff_16.rst>`_
+     - e78689d, b5bc389
+     - Clean-clone ``make signoff`` of e78689d; pending list emptied and fill timing ordered as sign-off; ``make signoff`` again at b5bc389 with no stage rebuilt; release run SIGNOFF PASS
+     - +0.049
+     - 0.000
+     - +0.134 / +0.027
+     - 0
+     - Extra-rule drc 0 markers; density and fill timing (+0.028) pass; power 39.83 mW
+     - 
+     - 969,062

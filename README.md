@@ -20,17 +20,7 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 1.4 is signed off. Main holds release 2.0, a full-mask release with
-ECO 1's function in the RTL, decap cells and metal fill, which is not signed
-off yet: its first build met timing, routing, density and the timing of the
-fill, and missed the workload power goal (41.49 against 41 mW, see [Release
-2.0](#release-20)). Release 1.4 is release 1.3 with metal-only ECO 1, which
-adds two read-only bits to `STATUS` from release 1.3's spare cells with new
-metal and vias alone (see [Release 1.4](#release-14)). For releases 1.3 and
-1.4 `signoff run --release` ends **SIGNOFF PASS** with nothing open, and every
-one of the project's own checks in `make signoff` passes. The kit's density
-rules, which the sign-off command does not check, are not met by release
-1.4, which has no fill; release 2.0's build passes them (see the table). The figures below are release 1.3's
+Release 2.0 (commit b5bc389, built from e78689d) is signed off: `signoff run --release` ends **SIGNOFF PASS** with nothing pending, the sign-off run of `make signoff` passes with the kit's extra rules, and every own check passes, the kit's density deck among them ([sign-off run 16](runs/signoff_16.rst), with its figures against release 1.4). Release 2.0 carries ECO 1's function in the RTL, decap cells and metal fill. Release 1.4 is release 1.3 with metal-only ECO 1 (see [Release 1.4](#release-14)). The figures below are release 1.3's
 from sign-off run 12 ([sign-off run 12, release 1.3](runs/signoff_12.rst)),
 one `make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a
 clean clone of commit f26ba88 with an empty build folder and the
@@ -209,9 +199,10 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 1.2 | 2207066 | `SIGNOFF PASS`, nothing open | 44.27 mW | [sign-off run 10](runs/signoff_10.rst) |
 | 1.3 | f26ba88 | `SIGNOFF PASS`, nothing open | 39.57 mW | [sign-off run 12](runs/signoff_12.rst) |
 | 1.4 | 6022824 (release 1.3 with metal-only ECO 1) | `SIGNOFF PASS`, nothing open, frozen 7 of 7 | 39.57 mW | [sign-off run 14](runs/signoff_14.rst), with the details in [sign-off run 13](runs/signoff_13.rst) |
-| 2.0 (open) | build of 6101321 continued at 44876e8 | not signed off: power goal missed (41.49 mW) | 41.49 mW | [sign-off run 15](runs/signoff_15.rst) |
+| 2.0 (first build) | build of 6101321 continued at 44876e8 | not signed off: power goal missed (41.49 mW) | 41.49 mW | [sign-off run 15](runs/signoff_15.rst) |
+| 2.0 | b5bc389 (stages built from e78689d, no stage input changed) | `SIGNOFF PASS`, nothing open | 39.83 mW | [sign-off run 16](runs/signoff_16.rst) |
 
-Release 1.4 is the signed-off release. Sign-off runs 13 and 14 rebuilt
+Release 2.0 is the signed-off release. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
 releases before 1.3 were not rebuilt.
 
@@ -310,55 +301,51 @@ notes.
 
 ## Release 2.0
 
-Release 2.0 is the next full-mask release, built from the sources like
-release 1.3, and it is open. Its RTL carries `STATUS` bits 3 and 4 of release
-1.4 (the specification's list of changes after RTL freeze gives the reason),
-and the testbench is release 1.4's. Against release 1.4 the flow brings
-these changes.
+Release 2.0 is the full-mask release built from the sources with ECO 1's
+function in the RTL. Its RTL carries `STATUS` bits 3 and 4 of release 1.4
+(the specification's list of changes after RTL freeze gives the reason), and
+the testbench is release 1.4's. Against release 1.4 the flow brings these
+changes.
 
-* Decap cells take the wide gaps of the rows, which lifts Activ to 37.25%.
+* Decap cells take the wide gaps of the rows, which lifts Activ to 37.24%.
 * A fill stage puts metal fill into the database on Metal1 to Metal5 and
   TopMetal1, clear of the keep-out, the reserved tracks, the SRAMs and
   TopMetal2, and 1 um from clock nets and nets with little setup slack.
   `make density` runs the kit's density deck on the final GDS, and `make
   fill-timing` times the block with the fill counted as grounded metal,
   since sign-off's extraction leaves fill out ([fill record](runs/fill_01.rst)).
-* The sign-off run of `make signoff` runs the kit's extra rules. On release
-  1.3's GDS they found 0 markers ([extra rules](runs/extra_rules_01.rst)).
-* Clock gate copies never share a spot, which left one gate's clock open in
-  release 1.3, and the clock tree stage fails on any open sink. Gates with a
-  short gating check get delay buffers ahead of their clock input ([clock
-  gate copies](runs/clock_gates_01.rst)).
+* The sign-off run of `make signoff` runs the kit's extra rules.
+* Clock gate copies never share a spot, and the clock tree stage fails on any
+  open sink. Gates with a short gating check get `sg13g2_buf_1` delay
+  buffers ahead of their clock input ([clock gate copies](runs/clock_gates_01.rst)).
 * The ECO's hold cells stand at their loads ([hold cells](runs/eco_hold_01.rst)).
 * A route fix stage reroutes a net left shorted to a block obstruction.
 
-The first build ([sign-off run 15](runs/signoff_15.rst)) started as one
-`make signoff` from a clean clone of 6101321 and stopped at the closing route
-check on one short, which the route fix stage of 44876e8 cured. The same
-build then ran on from the route repair at 44876e8. Its figures are below;
-a complete `make signoff` of one commit from an empty build folder is still
-to be run.
+The first build ([sign-off run 15](runs/signoff_15.rst)) missed the power
+goal (41.49 mW) through 196 `sg13g2_buf_8` delay buffers at the clock gates.
+Release 2.0 ([sign-off run 16](runs/signoff_16.rst)) uses `sg13g2_buf_1`
+there. One `make signoff` from a clean clone of e78689d with an empty build
+folder built every stage; its sign-off run failed only on the goal check's
+request to remove the unneeded power row. After the pending list was emptied
+(a36c9d0) and the fill timing check was set to time as sign-off does
+(b5bc389), `make signoff` ran again at b5bc389 on that build, rebuilt no
+stage and passed, and the release run ended `SIGNOFF PASS scatter_fusion: 30
+passed; not applicable: frozen, rebuilt, levels, faults`.
 
-| Figure | Release 1.4 | Release 2.0 build |
+| Figure | Release 1.4 | Release 2.0 |
 |---|---|---|
-| Setup at slow, sign-off / with fill as metal | +0.084 ns / no fill | +0.296 / +0.148 ns |
-| Hold at fast | +0.032 ns | +0.032 ns |
-| Skew at slow | 0.420 ns | 0.484 ns |
-| Workload power | 39.57 mW | 41.49 mW (goal 41.0, open) |
+| Setup at slow, sign-off / with fill as metal | +0.084 ns / no fill | +0.049 / +0.028 ns |
+| Hold at fast | +0.032 ns | +0.027 ns |
+| Skew at slow | 0.420 ns | 0.425 ns |
+| Workload power | 39.57 mW | 39.83 mW |
 | Density of the block's layers | fails | passes |
-| Fill shapes | 0 | 245,695 |
+| Extra-rule DRC markers | not run | 0 (862 rules, 3,143 s) |
 | ECO hold cells over 20 um from their loads | 15 (release 1.3) | 0 |
 
-On that build the release run ended `SIGNOFF FAIL scatter_fusion: 29
-passed; failed: goals`, the power goal alone, and the drc check with the
-kit's extra rules passed (862 rules, 0 markers). Every own check of `make
-signoff` passed apart from the held-net route checks, which were not run.
-The power goal is missed by 0.49 mW. The 196 delay buffers at the clock
-gates added 1.86 mW of clock power, while setup gained more than the fill
-needs, so the next build uses fewer of them. The layout of the release 2.0
-build:
+The targets table above still gives release 1.3's figures; release 2.0's
+are in sign-off run 16. The layout of release 2.0:
 
-![release 2.0 build](runs/layout_r20.png)
+![release 2.0](runs/layout_r20.png)
 
 ## Building
 
