@@ -3,6 +3,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scatter_fusion.toml
+SIGNOFF_CONFIG_125 := signoff/scatter_fusion_125.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: lint ci ci-signoff ci-flow ci-early ci-floorplan signoff picture spare-picture spare-table routed-picture
@@ -31,6 +32,7 @@ ci-signoff:
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG_125) --early build/flow/5_gpl.odb --out build/signoff/early_125
 
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
 # own checks: clock trees on the extracted routes, the route checks with and without held nets, the views,

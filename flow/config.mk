@@ -7,7 +7,7 @@ export VERILOG_FILES = $(SF_VERILOG_FILES)
 export VERILOG_INCLUDE_DIRS = $(SF_INCLUDE_DIRS)
 export SDC_FILE = $(SF_SDC_FUNC)
 export SYNTH_HDL_FRONTEND = slang
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 
 # SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -20,9 +20,10 @@ FLOW_RTL_FILES := $(wildcard $(FLOW_BUILD)/stub/*.v)
 endif
 FLOW_INCLUDE_DIRS := $(sort $(dir $(FLOW_RTL_FILES)))
 
-# Constraints: the block's SDC once it exists, else a development copy under build/flow
-FLOW_SDC_FUNC := $(firstword $(wildcard $(SF_FLOW)/sdc/scatter_fusion.sdc) $(FLOW_BUILD)/sdc_temp/scatter_fusion.sdc)
-FLOW_SDC_FILES := $(FLOW_SDC_FUNC) $(wildcard $(SF_FLOW)/sdc/*.tcl)
+# Constraints: every stage works to the 125 MHz grade's functional SDC, the tighter of the two grades,
+# and reports both grades at its end.
+FLOW_SDC_FUNC := $(SF_FLOW)/sdc/scatter_fusion_125.sdc
+FLOW_SDC_FILES := $(wildcard $(SF_FLOW)/sdc/*.sdc) $(wildcard $(SF_FLOW)/sdc/*.tcl)
 
 FLOW_ORFS_WORK := $(FLOW_BUILD)/orfs
 FLOW_ORFS_RESULTS := $(FLOW_ORFS_WORK)/results/ihp-sg13g2/scatter_fusion/base

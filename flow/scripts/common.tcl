@@ -54,6 +54,26 @@ proc read_constraints {mode} {
   }
 }
 
+# Functional timing of both grades at the end of a stage, for its report. The stages work to the
+# 125 MHz grade's constraints. The 120 MHz part's are read last, so nothing may be timed after this.
+proc report_grades {stage} {
+  global report_dir flow_dir
+  set flow_sdc $::env(SF_SDC_FUNC)
+  set out [open $report_dir/${stage}_grades.rpt w]
+  foreach {grade sdc} {125 scatter_fusion_125.sdc 120 scatter_fusion.sdc} {
+    set ::env(SF_SDC_FUNC) $flow_dir/sdc/$sdc
+    read_constraints func
+    foreach corner {slow fast} {
+      puts $out [format "grade %s corner %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f" $grade $corner \
+        [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+        [sta::worst_slack -corner $corner -min]]
+    }
+  }
+  close $out
+  set ::env(SF_SDC_FUNC) $flow_sdc
+  puts [read [set in [open $report_dir/${stage}_grades.rpt]]][close $in]
+}
+
 # A data pin held by a tie cell has no path to time (the first stage of a reset synchronizer).
 proc tied_pin {path} {
   if {![regexp {^(.*)/([^/]+)$} $path -> inst_name pin_name]} { return 0 }

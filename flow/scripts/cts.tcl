@@ -763,3 +763,6 @@ report_checks -corner slow -path_delay max -group_path_count 1 -endpoint_path_co
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \
   -digits 3 > $report_dir/8_cts_hold.rpt
 report_stage_area $report_dir/8_cts_area.rpt
+
+# Both grades
+report_grades 8_cts

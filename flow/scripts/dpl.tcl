@@ -251,3 +251,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 lift_reserved_tracks
 global_route -allow_congestion -congestion_report_file $report_dir/7_dpl_congestion.rpt -verbose
+
+# Both grades
+report_grades 7_dpl

@@ -796,3 +796,6 @@ report_checks -corner slow -path_delay max -group_path_count 3 -format full_cloc
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \
   -digits 3 > $report_dir/11_eco_hold.rpt
 report_stage_area $report_dir/11_eco_area.rpt
+
+# Both grades
+report_grades 11_eco

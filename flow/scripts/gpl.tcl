@@ -97,3 +97,6 @@ report_worst_slack -max
 report_tns
 
 write_stage 5_gpl
+
+# Both grades
+report_grades 5_gpl

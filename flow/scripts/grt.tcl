@@ -163,3 +163,6 @@ if {$status} { fail "check_placement: $message" }
 if {$antenna_nets > 0} { fail "$antenna_nets nets break the antenna rules after repair, see $report_dir/9_grt_antennas.rpt" }
 restore_reserved_tracks $reserved_boxes
 write_stage 9_grt
+
+# Both grades
+report_grades 9_grt

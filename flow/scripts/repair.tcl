@@ -109,3 +109,6 @@ report_tns -digits 3
 
 report_stage_area $report_dir/6_repair_area.rpt
 write_stage 6_repair
+
+# Both grades
+report_grades 6_repair

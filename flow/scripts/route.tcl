@@ -88,3 +88,6 @@ report_checks -corner fast -path_delay min -group_path_count 3 -format full_cloc
 report_stage_area $report_dir/10_route_area.rpt
 if {$drc_count > 0} { puts "FLOW-WARNING: $drc_count routing violations, see $report_dir/10_route_drc.rpt" }
 if {$antenna_nets > 0} { puts "FLOW-WARNING: $antenna_nets nets break the antenna rules, see $report_dir/10_route_antennas.rpt" }
+
+# Both grades
+report_grades 10_route

@@ -94,3 +94,6 @@ report_checks -corner slow -path_delay max -group_path_count 3 -format full_cloc
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \
   -digits 3 > $report_dir/13_route_repair_hold.rpt
 if {$drc_count > 0} { puts "FLOW-WARNING: $drc_count routing violations, see $report_dir/13_route_repair_drc.rpt" }
+
+# Both grades
+report_grades 13_route_repair

@@ -1,13 +1,24 @@
-# Clocks, port budgets and exceptions of scatter_fusion, shared by both modes.
-# The mode file sets sdc_mode (func or shift) before sourcing this one.
+# Clocks, port budgets and exceptions of scatter_fusion, shared by both grades and modes.
+# The mode file sets sdc_grade (120 or 125) and sdc_mode (func or shift) before sourcing this one.
 source /opt/signoff/sdc.tcl
 
+# Grades
+# Core period, channel input, defect link and AXI4-Lite budgets of each grade in func, in ns. The
+# 125 MHz grade keeps each interface's share of the 120 MHz cycle (45%, 39.6% and 49.8%).
+array set grade_budgets {
+    120 {8.333 3.75 3.3 8.3}
+    125 {8.0 3.6 3.168 7.968}
+}
+if {![info exists grade_budgets($sdc_grade)]} { error "unknown grade $sdc_grade" }
+
 # Clocks
+# Shift runs at 25 MHz with the 120 MHz part's port budgets in both grades.
 if {$sdc_mode eq "shift"} {
     set core_period 40.0
     set axi_period 40.0
+    lassign [lrange $grade_budgets(120) 1 end] channel_budget defect_budget axi_budget
 } else {
-    set core_period 8.333
+    lassign $grade_budgets($sdc_grade) core_period channel_budget defect_budget axi_budget
     # Exactly twice the core period, so the timer finds the common edges of the
     # two clocks. 16.667 would leave a 1 ps launch-to-capture window.
     set axi_period [expr {2 * $core_period}]
@@ -60,21 +71,21 @@ set axi_edge [at_mean_arrival s_axi_aclk]
 
 # Channel buses, west edge
 set channel_inputs [get_ports {ch*_valid ch*_data[*]}]
-set_input_delay {*}$core_edge -max 3.75 $channel_inputs
+set_input_delay {*}$core_edge -max $channel_budget $channel_inputs
 set_input_delay {*}$core_edge -min 0.0 $channel_inputs
 
 # Defect link, east edge
-set_input_delay {*}$core_edge -max 3.3 [get_ports defect_ready]
+set_input_delay {*}$core_edge -max $defect_budget [get_ports defect_ready]
 set_input_delay {*}$core_edge -min 0.0 [get_ports defect_ready]
-set_output_delay {*}$core_edge -max 3.3 [get_ports {defect_valid defect_data[*]}]
+set_output_delay {*}$core_edge -max $defect_budget [get_ports {defect_valid defect_data[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {defect_valid defect_data[*]}]
 
 # AXI4-Lite, north edge
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay {*}$axi_edge -max 8.3 $axi_inputs
+set_input_delay {*}$axi_edge -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_edge -min 0.0 $axi_inputs
-set_output_delay {*}$axi_edge -max 8.3 $axi_outputs
+set_output_delay {*}$axi_edge -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 
 # Scan, north edge, a quarter of the period each way
