@@ -283,13 +283,25 @@ views-test:
 # On the routed database the arrivals come from its extracted parasitics.
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
 # The routed stages write one SPEF a corner, PREFIX_slow.spef, PREFIX_typ.spef and PREFIX_fast.spef.
+# The flow's final database is extracted on its own, since the route fix stage can change nets after
+# the route repair's extraction.
 CLOCK_REPORT_SPEF ?= $(strip \
+  $(if $(filter $(FLOW_BUILD)/final.odb,$(abspath $(CLOCK_REPORT_ODB))),$(FLOW_BUILD)/final, \
   $(if $(filter %final.odb %15_fill.odb %13_route_fix.odb %13_route_repair.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/13_route_repair, \
   $(if $(filter %11_eco.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/11_eco, \
-  $(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route,))))
+  $(if $(filter %10_route.odb,$(CLOCK_REPORT_ODB)),$(FLOW_BUILD)/10_route,)))))
 # Reports and logs go under CLOCK_REPORT_DIR, the flow's build folder unless another database's is given.
 CLOCK_REPORT_DIR ?= $(FLOW_BUILD)
-clock_report: $(CLOCK_REPORT_ODB)
+
+# Parasitics of the final database at each corner, as sign-off extracts it
+FLOW_FINAL_SPEFS := $(foreach corner,slow typ fast,$(FLOW_BUILD)/final_$(corner).spef)
+$(FLOW_FINAL_SPEFS) &: $(FLOW_BUILD)/final.odb $(SF_FLOW)/scripts/common.tcl $(SF_FLOW)/scripts/extract.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_STAGE_ENV) SF_EXTRACT_ODB=$< SF_EXTRACT_PREFIX=$(FLOW_BUILD)/final \
+	  openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/extract.tcl > $(FLOW_BUILD)/logs/extract_final.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/logs/extract_final.log; exit 1; }
+
+clock_report: $(CLOCK_REPORT_ODB) $(if $(filter $(FLOW_BUILD)/final,$(CLOCK_REPORT_SPEF)),$(FLOW_FINAL_SPEFS))
 	@mkdir -p $(CLOCK_REPORT_DIR)/reports $(CLOCK_REPORT_DIR)/logs
 	@status=0; for mode in func shift; do for corner in slow typ fast; do \
 	  sdc=$(SF_FLOW)/sdc/scatter_fusion.sdc; [ $$mode = shift ] && sdc=$(SF_FLOW)/sdc/scatter_fusion_shift.sdc; \
