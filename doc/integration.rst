@@ -10,8 +10,7 @@ and physical plan in the Specification.
 
 The block is signed off as release 2.0, a full-mask respin with ECO 1's
 function in the RTL, decap cells and metal fill (sign-off run 16, commit
-b5bc389). The Results section below still gives release 1.3's figures, and
-sign-off run 16's record gives release 2.0's. Pin positions, supply
+b5bc389), and the Results section gives its figures. Pin positions, supply
 straps, reserved tracks and the keep-out are fixed by the floorplan and power
 grid scripts. The block carries spare cells for later changes in metal alone
 (see Spare cells).
@@ -400,11 +399,11 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 12 at the typical corner, the
-block uses 0.113% (1.35 mV) on the worse rail. That leaves 1.887%, about
-22.6 mV at 1.2 V, for the chip's grid, the package and the pads up to the
-block's TopMetal1 straps. The block draws about 33 mA on that workload
-(39.6 mW at 1.2 V).
+and the block. On the workload of sign-off run 16 at the typical corner, the
+block uses 0.133% (1.60 mV) on ``VDD``, the worse rail, and 0.069% on
+``VSS``. That leaves 1.867%, about 22.4 mV at 1.2 V, for the chip's grid, the
+package and the pads up to the block's TopMetal1 straps. The block draws
+about 33 mA on that workload (39.8 mW at 1.2 V).
 
 Reserved tracks and keep-out
 ----------------------------
@@ -475,7 +474,7 @@ The extraction behind the sign-off figures and the hand-off SPEF reads net
 wires only, so neither the SPEF nor the Liberty models include the fill.
 ``make fill-timing`` extracts the block again with every fill shape counted
 as grounded metal, which overstates the capacitance of floating fill, and
-times each corner and mode; the results section gives its figures. Chip
+times each corner and mode. The Results section gives its figures. Chip
 timing that wants the fill can take the same approach or a floating-fill
 extraction of its own.
 
@@ -493,23 +492,26 @@ change that uses one connects its clock to a leaf net of the tree. The
 chip's netlist and the hand-off views carry the spare cells like any other
 cell, and they draw leakage alone.
 
-.. list-table:: Spare cells by type (release 1.3, sign-off run 12)
+.. list-table:: Spare cells by type (release 2.0, sign-off run 16)
    :header-rows: 1
 
    * - Cell
      - Count
      - Clusters
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
-     - 79 each
-     - base clusters
+     - 77 each
+     - 77 base clusters
    * - ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
        ``sg13g2_xor2_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``,
        ``sg13g2_sdfrbpq_1``
-     - 26 each
-     - dense clusters
+     - 24 each
+     - 24 dense clusters
    * - ``sg13g2_tielo`` (tie cells of the pool)
-     - 131
+     - 125
      - every cluster
+
+The 101 clusters hold 399 gates, and every register lies within 143.8 um of
+one (detailed placement stage of sign-off run 16).
 
 Each cluster is listed below with the mean position of its cells in the
 routed database.
@@ -567,11 +569,11 @@ reports equal those of sign-off run 13.
 Results
 -------
 
-All figures come from sign-off run 12, the run of release 1.3 (one ``make
-signoff`` from a clean checkout of commit f26ba88, followed by the release
-run of the sign-off command on the same build), unless the last column says
-otherwise. Release 1.4's sign-off figures agree with them in the digits
-shown, and its clock report is within 0.002 ns of them (sign-off run 14). The block's run records give the reports behind each figure.
+All figures come from sign-off run 16, the run of release 2.0, unless the
+last column says otherwise. That run was one ``make signoff`` from a clean
+clone of commit e78689d, then ``make signoff`` again at commit b5bc389 on the
+same build with no stage rebuilt, and the release run of the sign-off command
+on that build. The block's run records give the reports behind each figure.
 Timing is from extracted parasitics with the slow corner at 1.12 times the
 nominal capacitance. The sign-off command ends ``SIGNOFF PASS
 scatter_fusion`` on this block, in its release run too.
@@ -584,44 +586,53 @@ scatter_fusion`` on this block, in its release run too.
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - +0.084 ns / +2.089 ns / +3.063 ns
-     - Sign-off run 12
+     - +0.049 ns / +1.901 ns / +2.933 ns
+     - Sign-off run 16
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.162 ns / +0.091 ns / +0.032 ns
-     - Sign-off run 12
+     - +0.134 ns / +0.070 ns / +0.027 ns
+     - Sign-off run 16
    * - Setup and hold slack, ``shift``
-     - setup +28.23 ns or more, hold +0.032 ns at fast
-     - Sign-off run 12
+     - setup +28.28 ns or more, hold +0.040 ns at fast
+     - Sign-off run 16
+   * - Setup and hold slack, ``func``, with the fill as grounded metal, slow /
+       typical / fast
+     - setup +0.028 / +1.888 / +2.925 ns, hold +0.157 / +0.087 / +0.036 ns
+     - ``make fill-timing`` in sign-off run 16
    * - Mean clock arrival at the registers, slow
-     - 2.055 ns ``clk``, 1.956 ns ``s_axi_aclk``
-     - Sign-off run 12
+     - 2.062 ns ``clk``, 1.955 ns ``s_axi_aclk``
+     - Sign-off run 16
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.390 / 1.534 / 1.056 ns, ``s_axi_aclk`` 2.126 / 1.338 /
-       0.911 ns
-     - ``make clock_report`` in sign-off run 12
+     - ``clk`` 2.371 / 1.510 / 1.044 ns, ``s_axi_aclk`` 2.124 / 1.338 /
+       0.919 ns
+     - ``make clock_report`` in sign-off run 16, the same on the final
+       database's own extraction (Release 2.0 records)
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.422 / 0.291 / 0.202 ns
-     - ``make clock_report`` in sign-off run 12
+     - 0.425 / 0.273 / 0.202 ns
+     - as above
    * - Largest clock-pin slew
-     - 116.1 ps (150 ps allowed)
-     - Sign-off run 12
+     - 97.7 ps (150 ps allowed)
+     - Sign-off run 16
    * - Power on the workload, typical corner
-     - 39.6 mW (clock 12.9 mW, SRAMs 9.3 mW, leakage 0.017 mW)
-     - Sign-off run 12
+     - 39.8 mW (clock 13.1 mW, SRAMs 9.3 mW, leakage 0.088 mW)
+     - Sign-off run 16
    * - Static drop, worse rail
-     - 0.113% (1.35 mV)
-     - Sign-off run 12
+     - 0.133% (1.60 mV, ``VDD``)
+     - Sign-off run 16
+   * - Density, the kit's deck on the final GDS
+     - Activ 37.24%, Metal1 to Metal4 37.69% to 46.05%, TopMetal1 32.28%,
+       all rules met; Metal5 12.62% and TopMetal2 0% left to the chip
+     - ``make density`` in sign-off run 16
    * - Placed cells, standard-cell area
-     - 54,652, 963,321 um2 (61.8% of the core with the macros), 550 of the
+     - 54,778, 969,062 um2 (61.9% of the core with the macros), 524 of the
        cells spare
-     - Sign-off run 12
+     - Sign-off run 16
    * - Router markers, DRC markers, LVS, antenna nets
-     - 0, 0, clean, 0
-     - Sign-off run 12
+     - 0, 0 (with the kit's extra rules), clean, 0
+     - Sign-off run 16
 
 Every clock trunk net, from each clock port to the last buffer level, runs on
-Metal4 and Metal5 beyond pin access (0 of 1,373 nets off those layers,
-``make check-layout`` in sign-off run 12). The clock trees of ``clk`` are
+Metal4 and Metal5 beyond pin access (0 of 1,526 nets off those layers,
+``make check-layout`` in sign-off run 16). The clock trees of ``clk`` are
 built in bands between the SRAMs, so the chip sees one clock input whose
 insertion delay is given above.
 

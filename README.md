@@ -11,7 +11,7 @@ through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
 SG13G2 with nine SRAM macros, clocked at 120 MHz.
 
-![routed block](runs/layout.png)
+![routed block, release 2.0](runs/layout_r20.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst) and the review of the plan
@@ -20,56 +20,62 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 2.0 (commit b5bc389, built from e78689d) is signed off: `signoff run --release` ends **SIGNOFF PASS** with nothing pending, the sign-off run of `make signoff` passes with the kit's extra rules, and every own check passes, the kit's density deck among them ([sign-off run 16](runs/signoff_16.rst), with its figures against release 1.4). Release 2.0 carries ECO 1's function in the RTL, decap cells and metal fill. Release 1.4 is release 1.3 with metal-only ECO 1 (see [Release 1.4](#release-14)). The figures below are release 1.3's
-from sign-off run 12 ([sign-off run 12, release 1.3](runs/signoff_12.rst)),
-one `make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a
-clean clone of commit f26ba88 with an empty build folder and the
-specification's locked limits beside it, followed by the release run on the
-same build. Sign-off run 14 ([sign-off run 14, release 1.4](runs/signoff_14.rst)),
-the same from a clean clone of commit 6022824, rebuilt release 1.3 with
-every stage report equal to run 12's and the same sign-off figures, and built
-release 1.4 on it, as sign-off run 13 ([sign-off run 13](runs/signoff_13.rst))
-had done from commit 0e8fef4 with the same result. Release 1.4's sign-off
-figures agree with these in the digits shown, and its clock report is within
-0.002 ns of them (skew 0.420 ns at slow).
+Release 2.0 (commit b5bc389, stages built from e78689d) is signed off, and the
+picture above is its layout, drawn from its GDS. It carries ECO 1's function
+in the RTL, decap cells and metal fill. Release 1.4 is release 1.3 with
+metal-only ECO 1 (see [Release 1.4](#release-14)).
 
-| Target | Required | Measured | Source |
+The figures below are release 2.0's from sign-off run 16
+([sign-off run 16, release 2.0](runs/signoff_16.rst)). One `make signoff
+THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of
+commit e78689d with an empty build folder and the specification's locked
+limits beside it built every stage. After commits a36c9d0 and b5bc389, which
+change no input of a stage, `make signoff` ran again at b5bc389 on the same
+build, rebuilt no stage and passed, with the kit's extra rules in its DRC and
+every own check. The release run, `signoff run signoff/scatter_fusion.toml
+--release`, then ended `SIGNOFF PASS scatter_fusion: 30 passed` on that
+build. The last column names the run and the check behind each figure. The
+clock figures were confirmed on the final database's own extraction in the
+[release 2.0 records](runs/records_20.rst).
+
+| Target | Required | 120 MHz part, release 2.0 | Source |
 |---|---|---|---|
-| Setup, every mode and corner, extracted | >= 0 | +0.084 ns in `func` at slow, +2.089 typical, +3.063 fast; `shift` +28.23 ns or more | `signoff run`, slack |
-| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.032 ns at worst (fast, `func` and `shift`); +0.162 slow, +0.091 typical | same |
-| Setup at the route stage, sign-off's extraction | >= 0 | +0.380 ns (before the ECO) | [sign-off run 12](runs/signoff_12.rst) |
-| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.390 / 1.534 / 1.056 ns at slow, typical and fast; `s_axi_aclk` 2.126 ns at slow | `make clock_report` on the routed and extracted block |
-| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.422 ns slow, 0.291 ns typical, 0.202 ns fast | same |
-| Each SRAM clock against its capture registers | within 0.1 ns | 0.042 ns at most, every corner | same |
-| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 116.1 ps at most against 150 ps | `signoff run`, clocks |
-| Global route | no overflow | 0 (usage 26.0%) | [sign-off run 12](runs/signoff_12.rst) |
-| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | `signoff run`, routing; route check stage |
-| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers (extra rules not run, density in the next row), LVS clean | `signoff run`, drc and lvs |
-| Density, the kit's rules | within each layer's range | release 1.4 without fill: not met, Activ 33.05%, Metal1 to Metal5 10.66 to 27.71%, TopMetal1 9.73%; release 2.0's build: every rule of Activ (37.25%), GatPoly, Metal1 to Metal4 (37.49% or more, worst window 27.77%) and TopMetal1 (32.12%) met, Metal5 12.61% and TopMetal2 left to the chip | kit's density deck, [density run](runs/density_01.rst) and [sign-off run 15](runs/signoff_15.rst) |
-| Antennas | no violation | 0 nets | `signoff run`, antenna |
-| SRAM pin slew and other electrical bars | sign-off bars | pass | `signoff run`, electrical |
-| Power on the workload | at most 41 mW (the project's goal) | 39.57 mW (clock 12.91 mW, SRAMs 9.26 mW, leakage 0.017 mW); 44.27 mW in release 1.2 | `signoff run`, power and goals |
-| Static IR drop | at most 2% per rail | 0.113% (1.35 mV), fed at the TopMetal1 pins | `signoff run`, ir |
-| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,373 trunk nets with Metal2 or Metal3 beyond pin access | `make check-layout` |
-| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | `make check-layout` |
-| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | `make check-views` |
-| Scan shift through all eight chains | project check | pass (chains of 938 to 939 cells and one of 102, no mismatch) | `make scan-sim` on the final netlist |
-| No unknown control output after reset | project check | pass on both | `make x-sim` on the synthesized and final netlists |
-| Events through merge and match | at least 750 per 1,000 cycles | 750 | bench `workload` |
-| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | bench `flush_burst` |
-| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 (`coexpiry`) | bench |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | `signoff run`, coverage |
-| Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | `signoff run`, mutants; `make mutant-proofs` |
-| Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | `signoff run` |
-| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan, `signoff run` goals |
-| Placed cells | about 31,000 (corrected to about 47,000) | 54,652 placed (963,321 um2, 61.8% of the core with the macros), 550 of them spare cells; 39,558 logic cells | `signoff run`, placement |
-| Spare cells | a cluster within 150 um of every register | 105 clusters, 419 gates and 131 tie cells; 142.1 um at most | detailed placement stage report |
+| Setup, every mode and corner, extracted | >= 0 | +0.049 ns in `func` at slow (`defect_ready` to the enable of clock gate `_83337_`), +1.901 typical, +2.933 fast; `shift` +28.28 ns or more | sign-off run 16, `signoff run` slack |
+| Setup with the fill as grounded metal | >= 0 | +0.028 ns in `func` at slow, +1.888 typical, +2.925 fast; `shift` +28.24 ns or more | sign-off run 16, `make fill-timing` |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.027 ns at worst (fast, `func`); +0.134 slow, +0.070 typical; `shift` +0.040 ns or more; with the fill as metal +0.036 ns or more | sign-off run 16, `signoff run` slack and `make fill-timing` |
+| Setup at the route stage, sign-off's extraction | >= 0 | +0.372 ns (before the ECO) | sign-off run 16, route stage report |
+| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.371 / 1.510 / 1.044 ns at slow, typical and fast; `s_axi_aclk` 2.124 / 1.338 / 0.919 ns | sign-off run 16, `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.425 ns slow, 0.273 ns typical, 0.202 ns fast | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | 0.048 ns at most, every corner | same |
+| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 97.7 ps at most against 150 ps | sign-off run 16, `signoff run` clocks |
+| Global route | no overflow | 0 (usage 25.7%) | sign-off run 16, global route stage report |
+| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | sign-off run 16, `signoff run` routing; route check stage |
+| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers with the kit's extra rules (862 rules), LVS clean | sign-off run 16, `signoff run` drc and lvs |
+| Density, the kit's rules | within each layer's range | Activ 37.24%, GatPoly 23.71%, Metal1 41.59%, Metal2 37.69%, Metal3 37.84%, Metal4 46.05%, TopMetal1 32.28%; worst 800 um window 27.98% on Metal2 and 28.23% on Metal3; Metal5 (12.62%) and TopMetal2 left to the chip | sign-off run 16, `make density` |
+| Antennas | no violation | 0 nets | sign-off run 16, `signoff run` antenna |
+| SRAM pin slew and other electrical bars | sign-off bars | pass; worst SRAM input slew 0.420 ns against 0.595 ns at slow | sign-off run 16, `signoff run` electrical |
+| Power on the workload | at most 41 mW (the project's goal) | 39.83 mW (clock 13.06 mW, SRAMs 9.26 mW, leakage 0.088 mW) | sign-off run 16, `signoff run` power and goals |
+| Static IR drop | at most 2% per rail | 0.133% (1.60 mV) on `VDD`, 0.069% on `VSS`, fed at the TopMetal1 pins | sign-off run 16, `signoff run` ir |
+| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,526 trunk nets with Metal2 or Metal3 beyond pin access | sign-off run 16, `make check-layout` |
+| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | sign-off run 16, `make check-layout` |
+| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | sign-off run 16, `make check-views` |
+| Scan shift through all eight chains | project check | pass (chains of 938 to 939 cells and one of 102, no mismatch) | sign-off run 16, `make scan-sim` on the final netlist |
+| No unknown control output after reset | project check | pass on both | sign-off run 16, `make x-sim` on the synthesized and final netlists |
+| Events through merge and match | at least 750 per 1,000 cycles | 750 | sign-off run 16, bench `workload` |
+| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | sign-off run 16, bench `flush_burst` |
+| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 (`coexpiry`) | sign-off run 16, bench and goals |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off run 16, `signoff run` coverage |
+| Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | sign-off run 16, `signoff run` mutants; `make mutant-proofs` |
+| Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | sign-off run 16, `signoff run` |
+| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan; sign-off run 16, `signoff run` goals |
+| Placed cells | about 31,000 (corrected to about 47,000) | 54,778 placed (969,062 um2, 61.9% of the core with the macros), 524 of them spare cells; 39,503 logic cells | sign-off run 16, `signoff run` placement and size |
+| Spare cells | a cluster within 150 um of every register | 101 clusters, 399 gates and 125 tie cells; 143.8 um at most | sign-off run 16, detailed placement stage report |
 
 The clock trunks are routed in their own stages. The detailed router has no
 layer range for single nets, and beside the other nets it took Metal2 or
 Metal3 for the hop from a pin to Metal4.
 
-* Trunk stage. The 1,373 trunk nets are routed first and alone, globally and
+* Trunk stage. The trunk nets (1,526 in run 16) are routed first and alone, globally and
   in detail, with the router held to Metal4 and Metal5, so that each pin is
   reached by a via stack. The route stage then holds the trunk wires as
   obstructions, with the trunk nets left out of routing, while it routes the
@@ -78,10 +84,10 @@ Metal3 for the hop from a pin to Metal4.
   strap, so the clock tree stage, and the trunk stage again after the global
   route stage's legalization, move any tree cell whose clock pin lies within
   0.6 um of a strap or of an SRAM's Metal4 halo, along its row or up to three
-  rows away (575 and 7 cells in run 12).
+  rows away (618 and 3 cells in run 16).
 * Trunk repair and route repair. The ECO routes the nets of the cells that it
   changes without the hold, and its router tears up trunk nets near its work
-  and routes them again on every layer (2 in run 12). A trunk repair stage
+  and routes them again on every layer (6 in run 16). A trunk repair stage
   then routes each such net again alone on Metal4 and Metal5 with every other
   net held, and a route repair stage checks the whole block with the trunk
   nets held and routes the signal nets at its markers again. Each is a
@@ -92,14 +98,19 @@ Metal3 for the hop from a pin to Metal4.
 * Route check. A last stage runs the router's check of the whole block with
   nothing held, in a session of its own, and stops the flow on any marker
   before the final stage. `make held-checks` compares that check with the
-  held one on the route, trunk repair and route repair databases (0 and 0 on
-  each in run 12).
+  held one on the route, trunk repair and route repair databases. In run 16
+  both found 1 marker on the route database, a TopMetal1 spacing fault that
+  the ECO's router cleared, and 0 on the other two (see the
+  [release 2.0 records](runs/records_20.rst)).
 * ECO. It gives the trunk nets guides from their wires, extracts its own
   routes and repairs setup by sizing and hold with a margin of 0.03 ns. Each
-  new hold cell starts at the centre of its loads, and legalization holds
-  every cell within 20 um of its start first; the cells that find no site
-  within the bound are placed by a second pass and named in its report (8 in
-  run 12, the largest move 53.66 um, against 96 and 124.81 um in run 11).
+  new hold cell takes a spot within 10 um (then 15 um) of its loads and may
+  push the cells of one row aside by up to 5 um. Legalization holds every
+  other changed cell within 20 um of its start first, and the cells that find
+  no site within the bound are placed by a second pass and named in its
+  report. In run 16 all 40 hold cells stood within 16.38 um of their loads,
+  94 neighbours were pushed, none ending over 8.16 um from its routed place,
+  and 4 other cells moved over 20 um (31.33 um at most).
 
 These stages came with release 1.1, where they took the trunk nets off
 Metal4 and Metal5 from 50 to none. The trials and faults on the way are in
@@ -115,8 +126,8 @@ the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
 see and passes only when the proof fails with a counterexample. The proofs
-passed in sign-off run 12 (sizer 6 s, channel 11 s and 9 s, register path
-461 s). The self-test passed on the RTL of release 1.2, which release 1.3
+passed in sign-off run 16 (sizer 6 s, channel 14 s and 12 s, register path
+797 s), as in sign-off run 12. The self-test passed on the RTL of release 1.2, which release 1.3
 keeps, each of its three harnesses failing on its visible mutant.
 
 The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
@@ -152,8 +163,10 @@ registers through one buffer at their centre, which took the block to
 plan 2 ([clock power trial 2](runs/clock_power_02.rst)): the builder uses
 `sg13g2_buf_8` at every level, a gate copy serves up to 16 registers within
 300 um, a gate with a long output drives a buffer beside it, and early gate
-leaves get delay buffers. The clock network takes 12.91 mW and the block
-39.57 mW.
+leaves get delay buffers. In release 1.3 the clock network took 12.91 mW and
+the block 39.57 mW. In release 2.0 they take 13.06 and 39.83 mW, the late
+gate buffers of the clock tree stage 0.42 mW of it ([sign-off run
+16](runs/signoff_16.rst)).
 
 Of the other large items, the delay-line SRAMs' accesses in slots without an
 event offer nothing on the workload, which puts an event into every slot of
@@ -208,8 +221,8 @@ releases before 1.3 were not rebuilt.
 
 ## Release 1.3
 
-Release 1.3 is commit f26ba88, and its figures are those of sign-off run 12
-above. The release run, `signoff run signoff/scatter_fusion.toml -j 6
+Release 1.3 is commit f26ba88, and its figures are those of [sign-off run
+12](runs/signoff_12.rst). The release run, `signoff run signoff/scatter_fusion.toml -j 6
 --release`, on that run's build ended `SIGNOFF PASS scatter_fusion: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and `make signoff`
 passed every one of the project's own checks. Against release 1.2 it brings
 these changes.
@@ -342,10 +355,8 @@ passed; not applicable: frozen, rebuilt, levels, faults`.
 | Extra-rule DRC markers | not run | 0 (862 rules, 3,143 s) |
 | ECO hold cells over 20 um from their loads | 15 (release 1.3) | 0 |
 
-The targets table above still gives release 1.3's figures; release 2.0's
-are in sign-off run 16. The layout of release 2.0:
-
-![release 2.0](runs/layout_r20.png)
+The targets table above gives release 2.0's figures, and the picture at the
+top is its layout.
 
 ## Building
 
