@@ -80,8 +80,9 @@ times each corner and mode in a session of its own. Grounded fill gives more
 capacitance than the floating fill on the wafer, so its setup figures are
 pessimistic.
 
-With fill everywhere the rules allow, the nets gained 8.9% capacitance and
-the worst setup path (``u_merge_tree.merge_event[45]`` to the enable of
+The timing figures of this section are not valid (see Validity of the
+timing figures). With fill everywhere the rules allow, the nets gained 8.9%
+capacitance and the worst setup path (``u_merge_tree.merge_event[45]`` to the enable of
 ``clock_gate_copy_537``) fell from +0.084 to -0.215 ns at slow. Every net of a
 path with little slack had fill on both sides and above and below. The fill
 stage therefore keeps fill 1 um from the clock nets and from the nets whose
@@ -105,20 +106,20 @@ layers next to them (2,515 clock nets and 610 others here).
      - not summed
    * - Setup, slow, ``func``
      - +0.084 ns
-     - -0.215 ns
-     - +0.046 ns
+     - -0.215 ns (not valid)
+     - +0.046 ns (not valid)
    * - Hold, fast, ``func``
      - +0.032 ns
-     - +0.015 ns
-     - +0.028 ns
+     - +0.015 ns (not valid)
+     - +0.028 ns (not valid)
    * - Setup and hold, typical, ``func``
      - +2.089 and +0.091 ns
      -
-     - +2.115 and +0.057 ns
+     - +2.115 and +0.057 ns (not valid)
    * - Hold, ``shift``, slow and fast
      -
      -
-     - +0.186 and +0.028 ns
+     - +0.186 and +0.028 ns (not valid)
 
 Density with the quiet nets
 ---------------------------
@@ -164,3 +165,19 @@ wires. Metal5 stays under 35% because the reserved tracks leave 0.22 um gaps,
 and TopMetal2 is the chip's. The stage took 5.9 minutes on four threads. Not
 run on these databases: the full DRC deck with the extra rules and LVS, which
 the release run covers.
+
+Validity of the timing figures
+------------------------------
+
+The timing figures with the fill in this record are not valid. The fill
+timing script of commit 6101321 read the constraints before the parasitics
+and left ``scan_en`` and ``scan_mode`` free in ``func``, where sign-off
+holds them, so port budgets counted from unextracted clock arrivals and paths
+from the test inputs were timed. Commit b5bc389 fixed both.
+On sign-off run 15's build the first order read +0.148 ns at slow and the
+fixed one +0.279 ns, and on sign-off run 16's build +0.126 ns against
++0.028 ns, so the error runs either way by 0.1 ns or more. The database these
+figures came from, the route repair database of sign-off run 14 with the
+trial fill, no longer exists, so they could not be run again. The figures
+without fill (sign-off run 14) and the capacitance sums stand. Release 2.0's
+fill timing, run with the fixed order, is in sign-off run 16.

@@ -121,7 +121,8 @@ Results against release 1.4
      - +0.296 ns (``u_merge_tree.merge_tag[9]`` to the enable of ``_83403_``)
    * - Setup at slow with the fill as grounded metal
      - no fill
-     - +0.148 ns
+     - +0.279 ns (run again as sign-off times the block, see Fill timing
+       run again; the first check read +0.148 ns)
    * - Hold at fast, sign-off and with the fill as metal
      - +0.032 ns
      - +0.032 and +0.032 ns
@@ -176,6 +177,67 @@ checks (196 of them at 138 gates) run at the full clock rate. Sign-off's
 instance power gives them 1.98 mW together, about 10 uW each, which is the
 whole of the overshoot: without them the workload would take about 39.5 mW. The decap cells add 0.07 mW of leakage. Setup at slow now
 has 0.296 ns, more than the fill needs (0.148 ns left with the fill as
-metal), so the next build takes the late gate step only where a gating check
+metal by the first check, 0.279 ns when run again as sign-off times the
+block), so the next build takes the late gate step only where a gating check
 is short by a margin closer to the fill's effect. The power goal stands in
 the pending list with this figure.
+
+Fill timing run again
+---------------------
+
+The fill timing check of this run read the constraints before the
+parasitics and left ``scan_en`` and ``scan_mode`` free, so port budgets
+counted from unextracted clock arrivals and the test inputs were timed into
+the clock gates. Its worst path at slow in ``func`` ran from ``scan_en`` to
+the gating check of ``clock_gate_copy_439``, a path that sign-off does not
+time in that mode. Commit b5bc389 fixed the order. On this run's kept build,
+``flow/scripts/fill_timing.tcl`` of b5bc389 ran directly with OpenROAD at 4
+threads and the variables of the fill-timing recipe in ``flow/flow.mk``,
+writing to a folder of its own, so that no stage was rebuilt. Its extraction
+of the final database (245,695 fill shapes as ``VSS`` metal) equals the first
+check's SPEF line for line at every corner. The run took 159 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup, first check (ns)
+     - Setup, run again (ns)
+     - Hold, first check (ns)
+     - Hold, run again (ns)
+   * - slow, ``func``
+     - +0.148
+     - +0.279
+     - +0.171
+     - +0.184
+   * - typical, ``func``
+     - +2.024
+     - +2.043
+     - +0.097
+     - +0.097
+   * - fast, ``func``
+     - +2.981
+     - +3.011
+     - +0.032
+     - +0.032
+   * - slow, ``shift``
+     - +23.898
+     - +28.146
+     - +0.171
+     - +0.184
+   * - typical, ``shift``
+     - +26.250
+     - +28.768
+     - +0.097
+     - +0.097
+   * - fast, ``shift``
+     - +27.591
+     - +29.104
+     - +0.032
+     - +0.032
+
+The worst path with the fill at slow in ``func`` is now the sign-off run's
+own worst path, ``u_merge_tree.merge_tag[9]`` to the enable of ``_83403_``,
+at +0.279 ns against +0.296 ns without fill. The check passes at every corner
+and mode. The figures replace the +0.148 ns of the first check, which is not
+valid.
