@@ -495,9 +495,9 @@ come from the sign-off command.
    * - `Fill, decap cells and the timing of the fill <fill_01.rst>`_
      - 6101321
      - Decap cells and the fill stage on sign-off run 14's release 1.3 route; kit's density deck and filler tables; timing with fill as metal
-     - +0.046 (fill as metal)
+     - +0.046 (fill as metal, not valid: old order, database gone)
      - 0.000
-     - +0.186 / +0.028 (fill as metal)
+     - +0.186 / +0.028 (fill as metal, not valid)
      - 
      - Filler tables 0 markers; density passes Metal1-Metal4, TopMetal1, and Activ 37.21% with decap cells
      - 
@@ -522,3 +522,13 @@ come from the sign-off command.
      - Extra-rule drc 0 markers; density and fill timing (+0.028) pass; power 39.83 mW
      - 
      - 969,062
+   * - `Release 2.0 records <records_20.rst>`_
+     - b5bc389 and 8819b58 on the builds of runs 15 and 16
+     - Clock report on the final database's own extraction; fill timing of run 15's build again with the fixed order; held-check marker and ECO hold-cell push read from run 16's databases
+     - +0.279 (run 15's build, fill as metal)
+     - 0.000
+     - +0.184 / +0.032 (run 15's build, fill as metal)
+     - 
+     - Clock report equal to run 16's; 10_route marker (``net11600`` 1.34 um from a ``VDD`` TopMetal1 strap) cleared by the ECO; largest push 8.16 um
+     - 
+     - 

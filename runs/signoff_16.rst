@@ -28,6 +28,8 @@ own check passed: clock report, view checks (48 arc tables within 5 ps),
 layout rules, scan shift, four-state reset, mutant proofs, density and fill
 timing. The held-net route checks report 1 marker on 10_route with and
 without the trunk nets held and 0 on 12_trunk_repair and 13_route_repair.
+The marker is a TopMetal1 spacing fault that the ECO cleared (Release 2.0
+records).
 
 .. list-table::
    :header-rows: 1
@@ -100,4 +102,6 @@ before the parasitics and left the test inputs free, so port budgets counted
 from unextracted clock arrivals. On this build that order read +0.126 ns at
 slow, against +0.028 ns with sign-off's order, which this run uses. The
 figures of run 15 (+0.148 ns) and of the fill record came from the old
-order and were not run again.
+order and were not run again in this run. Run 15's check has since been run
+again (+0.279 ns), and the fill record's figures are marked not valid, since
+their database is gone (Release 2.0 records).
