@@ -260,3 +260,98 @@ and fast. The findings and what covers them:
      - The interface patch marks the bits as present from release 1.4 on;
        the frozen design's bench is unchanged.
      - The frozen bench on release 1.3 and the patched bench on ECO 1
+
+Review of the 125 MHz grade
+---------------------------
+
+The 125 MHz grade signs off one new layout, release 3.0, both as the 120 MHz
+part and at 125 MHz (see the Specification, section Clocks and port budgets
+by grade). Its plan was reviewed as the block's plan was, by reading the
+specification and the change, working concrete cases through them and
+recomputing the budgets at the new period. G1 to G5 are the findings of that
+review, and each has its fix in the plan, the RTL or the flow. The directed
+test written for G3 found G6, which is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The SRAM reads bound the grade. The two-port macro's B_DOUT takes
+       6.56 to 6.86 ns at slow, 6.89 to 7.20 ns with the late derate. At
+       7.5 ns (133 MHz) the worst entry is 0.27 ns short before any wire,
+       and the read would need its SRAM clock about 0.42 ns ahead of its
+       capture registers, beside the tree's spread of 0.425 ns against the
+       skew limit of 0.6 ns.
+     - serious
+     - The grade is 125 MHz (8.0 ns), where the worst entry leaves 0.23 ns
+       for wire and skew. Should a read fall short on the new layout, an
+       SRAM clock may be advanced by 0.1 to 0.2 ns within the skew limit,
+       and that SRAM's input paths are then checked again.
+     - The path table per macro at 8.0 ns (path table run 1 of the 125 MHz
+       grade): every read positive with no SRAM clock advanced, the
+       two-port reads +0.354 and +0.394 ns on release 2.0's routed block
+   * - G2
+     - Late signals into clock gate enables. ``defect_ready`` into the
+       enable of clock gate ``_83337_`` had +0.049 ns at 120 MHz and
+       −0.152 ns at 125 MHz on release 2.0's routed block, since each gate
+       is clocked about 0.45 ns before its registers.
+     - serious
+     - Enables formed from registers, with ``defect_ready`` selecting load,
+       shift or hold at the D inputs, and the clock gates inserted ahead of
+       fine synthesis (release 3.0, see the Specification, section Clock
+       gating).
+     - The clock gate enable and ``defect_ready`` families of the path
+       table, and the equivalence proof of the whole block against release
+       2.0's RTL (27,423 equivalence cells proved)
+   * - G3
+     - Retirement to output had no cycle to spare as the plan counted it.
+       A register added in the sizer would make the worst case 15 cycles,
+       while the bench could still show 14 or less.
+     - serious
+     - No register is added between the retire port and ``defect_valid``,
+       and nothing slows the retire rate.
+     - ``make retire-bound`` and ``make retire-bound-test``: worst 13 cycles
+       on the RTL, and 14 with a failed eight-cycle check on the copy with
+       one more register. The test found that the worst case with a victim
+       is 13 cycles, not 14, since the victim is always one of the expiring
+       clusters, and it found G6.
+   * - G4
+     - Sign-off times the block with the chip's wires grounded or absent,
+       which is not the worst case for setup. One Metal5 track in three is
+       reserved for the chip, and a chip wire on it switching the other way
+       doubles its coupling to the block's wire beside it. The chip's
+       TopMetal2 may cover up to 70% of the block (TM2.d).
+     - serious
+     - Chip-context timing at slow with the coupling to the reserved tracks
+       counted twice and TopMetal2 at 70% as grounded metal, for both
+       grades. Hold stays with the plain sign-off at fast.
+     - ``make chip-context`` (chip context run 1)
+   * - G5
+     - There is no bin to sort. A layout that meets 125 MHz at slow, 1.08 V
+       and 125 C runs at 125 MHz on every die, and one that does not, such
+       as release 2.0, cannot be sorted into a 125 MHz grade either.
+     - minor
+     - A new layout signs off both configurations. Its 120 MHz sign-off is
+       release 3.0 of the 120 MHz part, and release 2.0 stays buildable
+       from its commit (b5bc389) and stays the signed-off release until
+       then.
+     - Release 3.0's two release runs of the sign-off command on one build
+       (not yet run)
+   * - G6
+     - A flush issued in the expiry cycle E expires the open entries numbered
+       below the expiring clusters, and these leave ahead of them in entry
+       order. With two such entries the last of six clusters expired by age
+       leaves in cycle E + 7, and its record reaches ``defect_valid`` 15
+       cycles after expiry.
+     - serious
+     - Open, not fixed. The Interface specification exempts from the
+       latency bound only the clusters that the flush itself expires, so
+       either the retire order or that wording has to change.
+     - The directed test's ``+flush_round`` option (15 cycles on the present
+       RTL, the test fails)

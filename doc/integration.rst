@@ -100,18 +100,25 @@ script on the final database of sign-off run 2 gives the same table.
 Clocks
 ------
 
+From release 3.0 one layout is signed off in two configurations, the 120 MHz
+part and the 125 MHz grade. Release 2.0 is signed off as the 120 MHz part
+only. The chip delivers the clocks of the configuration that it uses.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 18 18 48
 
    * - Clock
-     - Functional mode
+     - 120 MHz part
+     - 125 MHz grade
      - Requirement at the block's pins
    * - ``clk``
      - 120 MHz (8.333 ns)
+     - 125 MHz (8.0 ns)
      - Core clock
    * - ``s_axi_aclk``
      - 60 MHz (16.667 ns)
+     - 62.5 MHz (16.0 ns)
      - ``clk`` divided by two. Each rising edge of ``s_axi_aclk`` is aligned
        with a rising edge of ``clk``, within 0.15 ns at every corner.
 
@@ -119,10 +126,30 @@ The register interface crosses between the two clocks without synchronizers,
 so the alignment is part of the timing. The block's constraints add the
 0.15 ns to the clock uncertainty of every path between the two clocks, in
 both directions (0.40 ns for setup and 0.20 ns for hold, against 0.25 ns and
-0.05 ns within one clock). The chip must deliver the two clocks within that
-skew at the block's pins. Both clocks must run during every reset, since both
-resets are asserted and released through synchronizers clocked by them. In
-scan shift mode both clock pins carry the 25 MHz shift clock.
+0.05 ns within one clock), in both grades. The chip must deliver the two
+clocks within that skew at the block's pins. Both clocks must run during
+every reset, since both resets are asserted and released through
+synchronizers clocked by them. In scan shift mode both clock pins carry the
+25 MHz shift clock in both grades.
+
+Each grade and mode has a constraints file of its own. Each file names its
+grade and mode and sources the shared constraints
+(``flow/sdc/scatter_fusion_common.tcl``), where one table sets the core period
+and the port budgets of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode
+     - 120 MHz part
+     - 125 MHz grade
+   * - Functional (``func``)
+     - ``flow/sdc/scatter_fusion.sdc``
+     - ``flow/sdc/scatter_fusion_125.sdc``
+   * - Scan shift (``shift``)
+     - ``flow/sdc/scatter_fusion_shift.sdc``
+     - ``flow/sdc/scatter_fusion_125_shift.sdc``
 
 Resets
 ------
@@ -162,66 +189,97 @@ Port timing budgets
 -------------------
 
 The budgets below are the block's constraints in functional mode, and the
-specification's budgets for the block. Each input and output delay counts
-from the mean arrival of the named clock at the block's registers, not from
-the clock pin. Referred to the clock pin, both move by the block's insertion
-delay, about 2.1 ns at the slow corner (see Results). The Liberty views give
-setup, hold and clock-to-output times at the pins, and the chip times the
-block's ports from them. In the constraints every input is driven by an
-``sg13g2_buf_4`` and every output drives 20 fF.
+specification's budgets for the block. In the 125 MHz grade each interface
+keeps its share of the 120 MHz part's period, so its budget scales with the
+period. Each input and output delay counts from the mean arrival of the named
+clock at the block's registers, not from the clock pin. Referred to the clock
+pin, both move by the block's insertion delay, about 2.1 ns at the slow
+corner (see Results). The Liberty views give setup, hold and clock-to-output
+times at the pins, and the chip times the block's ports from them. In the
+constraints every input is driven by an ``sg13g2_buf_4`` and every output
+drives 20 fF. Every minimum input and output delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 14 16 16 16
+   :widths: 28 9 13 12 13 13 12
 
    * - Ports
      - Edge
      - Clock
-     - Input delay, max / min (ns)
-     - Output delay, max / min (ns)
-     - Share of the period (max)
+     - Delay
+     - 120 MHz part, max (ns)
+     - 125 MHz grade, max (ns)
+     - Share of the period
    * - ``ch*_valid``, ``ch*_data``
      - west
      - ``clk``
-     - 3.75 / 0
-     - 
+     - input
+     - 3.75
+     - 3.6
      - 45%
    * - ``defect_ready``
      - east
      - ``clk``
-     - 3.3 / 0
-     - 
-     - 40%
+     - input
+     - 3.3
+     - 3.168
+     - 39.6%
    * - ``defect_valid``, ``defect_data``
      - east
      - ``clk``
-     - 
-     - 3.3 / 0
-     - 40%
+     - output
+     - 3.3
+     - 3.168
+     - 39.6%
    * - ``s_axi_*`` inputs and outputs
      - north
      - ``s_axi_aclk``
-     - 8.3 / 0
-     - 8.3 / 0
-     - 50%
+     - input and output
+     - 8.3
+     - 7.968
+     - 49.8%
    * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - north
      - ``clk``
-     - 2.083 / 0
-     - 2.083 / 0
+     - input and output
+     - 2.083
+     - 2.0
      - 25%
    * - ``scan_in[7]``, ``scan_out[7]``
      - north
      - ``s_axi_aclk``
-     - 4.167 / 0
-     - 4.167 / 0
+     - input and output
+     - 4.167
+     - 4.0
      - 25%
 
-In scan shift mode the scan ports keep a quarter of the 40 ns shift period,
-10 ns each way. The reset pins carry no clocked budget. A path from ``rst_n``
-to its synchronizer may take at most one ``clk`` period (8.333 ns), and one
-from ``s_axi_aresetn`` at most one ``s_axi_aclk`` period (16.667 ns), with no
-hold requirement on either.
+In scan shift mode both grades keep the 120 MHz part's budgets in
+nanoseconds on the 40 ns shift period, which are 3.75 ns for the channel
+inputs, 3.3 ns each way on the defect link and 8.3 ns each way on the
+AXI4-Lite port. The scan ports keep a quarter of the shift period, 10 ns each
+way.
+
+The reset pins carry no clocked budget. A path from ``rst_n`` to its
+synchronizer may take at most one ``clk`` period, and one from
+``s_axi_aresetn`` at most one ``s_axi_aclk`` period, with no hold requirement
+on either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Reset pin
+     - 120 MHz part, ``func``
+     - 125 MHz grade, ``func``
+     - ``shift``, both
+   * - ``rst_n``
+     - 8.333 ns
+     - 8.0 ns
+     - 40 ns
+   * - ``s_axi_aresetn``
+     - 16.667 ns
+     - 16.0 ns
+     - 40 ns
 
 Scan
 ----

@@ -6,7 +6,9 @@ of the wafer-inspection defect processor. It takes scatter events from six
 collector channels, lines them up in spiral-scan order, groups coincident
 events into clusters and turns each finished cluster into one sized defect
 record for the defect-map writer. It is one flat level on IHP SG13G2, clocked
-at 120 MHz, with nine SRAM macros. What is seen at the ports and registers is
+at 120 MHz, with nine SRAM macros. From release 3.0 the same layout is also
+signed off as a 125 MHz grade (see Clocks and port budgets by grade). What is
+seen at the ports and registers is
 given in the Interface specification. This document covers the structure,
 the budgets and the physical plan.
 
@@ -56,7 +58,7 @@ Units
        A_DLY/B_DLY to 1, and hold MEN low while ``scan_en`` is high
 
 Clock gates are inserted by synthesis on register banks with a shared enable,
-so the RTL has no clock gate of its own.
+so the RTL has no clock gate of its own (see Clock gating).
 
 Reset sequencing
 ----------------
@@ -252,10 +254,33 @@ Sizer and output path
    * - n+8
      - ``defect_valid``
 
-That is eight cycles from the retire port to ``defect_valid``. With up to six
-clusters expiring together and one retire cycle lost to a victim chosen from
-the previous cycle's state, the last of them leaves the queue six cycles after
-the first expired cycle, which gives the 14-cycle bound with nothing to spare.
+That is eight cycles from the retire port to ``defect_valid``. At most six
+clusters expire together, those opened in one slot, and from the first cycle E
+in which they are expired they leave one per cycle. A victim retired in cycle
+E is chosen from the state of cycle E − 1, in which the six are the oldest
+clusters of the queue, so the victim is always one of them. The six therefore
+leave in cycles E to E + 5, and the last record reaches ``defect_valid`` 13
+cycles after expiry. The bound of 14 holds in that case with one cycle to
+spare.
+
+The directed retire-bound test (``make retire-bound``) measures that case at
+the ports. Its 26 rounds at retire ages 0 to 3 send an event that finds no
+match and no free entry in each of the cycles E − 5 to E, and the worst record
+comes 13 cycles after expiry. The locked bench's ``coexpiry`` run also shows
+13 (sign-off run 16). In every round each record appears exactly eight cycles
+after its retirement. A copy of the RTL with one more sizer register shows 14
+cycles, still within the bound, and fails that check, and ``make
+retire-bound-test`` passes only when it does.
+
+A flush issued in the expiry cycle breaks this count. It expires the open
+entries that have not expired by age, and expired entries leave in entry
+order, so flushed entries numbered below some of the six leave ahead of them.
+In the directed test's ``+flush_round`` option two such entries delay the last
+of the six to cycle E + 7, and its record reaches ``defect_valid`` 15 cycles
+after expiry on the present RTL. The Interface specification, section Output
+path, exempts from its latency bound only the clusters that the flush itself
+expires, so this case exceeds the bound as stated there. It is an open item
+(G6 of the design review).
 
 The adders of the sizer are written as Kogge-Stone carry networks and the
 leading-one search as a log-depth scan. They were written that way while
@@ -267,20 +292,191 @@ SRAMs and reads on port B, with B_DOUT loaded into capture registers at the
 macro edge and a short prefetch buffer ahead of the output register, so that
 records leave one per cycle while ``defect_ready`` is high.
 
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis puts an ``sg13g2_slgcp_1`` clock gate on each bank of registers that
+share an enable. A gate is clocked about 0.45 ns before its registers and its
+enable needs about 0.2 ns of setup, so a signal that arrives late in the cycle
+must not reach an enable. Where a late signal decides whether a register
+changes, the RTL forms the register's enable from registers and lets the late
+signal select at the D inputs, written as and-or logic. In the output FIFO,
+``defect_ready`` chooses load, shift or hold of the staging entries, and the
+write and read issue signals, which depend on it, choose whether the
+addresses and write data load. The register file's defect counter is enabled
+by the registered ``defect_valid`` and counts or holds as ``defect_ready``
+selects. The output count, which the retire decision and ``defect_ready``
+both select, has no enable and is clocked in every cycle.
+
+Since release 3.0 synthesis inserts the gates right after the coarse pass,
+ahead of fine synthesis. The fine pass merges a select written as and-or logic
+back into a flip-flop's enable, so gates inserted after it would take the late
+select as their enable again. Synthesis of release 2.0's RTL gave 152 gates in
+the old order and 160 in the new one. Release 3.0's RTL gives 157 gates and
+49,733 cells, against 48,925 cells for release 2.0's RTL in the old order
+(path table run 1 of the 125 MHz grade).
+
 SRAM timing budgets
 -------------------
 
-At the slow corner the clock-to-DOUT time is 6.42 to 6.73 ns for the 512x64,
-6.56 to 6.86 ns for the two-port 512x32 and 5.26 to 5.43 ns for the 256x48
-macro. The capture register's setup (about 0.2 ns for a scan flip-flop), 0.25
-ns of uncertainty and a 5% derate on the 8.333 ns period leave 0.55 to 0.95 ns
-for wire and clock skew on those paths. Every DOUT bit therefore goes straight
-into a register placed at the macro edge, and each SRAM's clock is balanced to
-within 0.1 ns of its capture registers. The SRAM inputs need 0.3 to 1.4 ns of
-hold at the slow corner and 0.5 ns at the fast one, which the flow meets with
-delay cells in the pin channels. Where several SRAMs share an input net, such
-as the channels' write and read enables after synthesis has merged their
-equal logic, each SRAM gets a buffer of its own at its pins.
+At the slow corner the kit's Liberty gives a clock-to-DOUT time of 6.42 to
+6.73 ns for the 512x64, 6.56 to 6.86 ns for the two-port 512x32 and 5.26 to
+5.43 ns for the 256x48 macro, over its range of clock slew and load. The timer
+applies the 5% late derate to the SRAM's delay as to any cell, so 6.86 ns
+becomes 7.20 ns. A read path also carries 0.25 ns of setup uncertainty and the
+setup of its capture register. For ``sg13g2_sdfrbpq_1`` the slow Liberty gives
+0.30 to 0.36 ns of setup at D with data and clock transitions up to 0.1 ns, as
+on these paths, and about 0.2 ns only with clock transitions near 0.5 ns. The
+table counts 0.32 ns, and gives what is left of the period for wire and clock
+skew at the worst and best table entry of each macro.
+
+.. list-table:: Read budget at slow, worst / best table entry (ns)
+   :header-rows: 1
+   :widths: 22 16 16 16 15 15
+
+   * - Macro
+     - Clock to DOUT
+     - With derate
+     - Left at 8.333
+     - Left at 8.0
+     - Left at 7.5
+   * - 512x64 (delay lines)
+     - 6.73 / 6.42
+     - 7.07 / 6.74
+     - 0.70 / 1.02
+     - 0.36 / 0.69
+     - −0.14 / 0.19
+   * - 512x32 two-port (output FIFO)
+     - 6.86 / 6.56
+     - 7.20 / 6.89
+     - 0.56 / 0.88
+     - 0.23 / 0.54
+     - −0.27 / 0.04
+   * - 256x48 (calibration)
+     - 5.43 / 5.26
+     - 5.70 / 5.52
+     - 2.06 / 2.24
+     - 1.73 / 1.91
+     - 1.23 / 1.41
+
+Every DOUT bit therefore goes straight into a register placed at the macro
+edge. At 8.0 ns (125 MHz) every entry leaves a margin, and the reads close
+with the clock tree as it is. At 7.5 ns (133 MHz) the worst two-port entry is
+0.27 ns short before any wire or skew, and release 2.0's output FIFO reads
+lose another 0.15 ns from the placed block with ideal clocks to the routed
+block (table below). Such a read would need its SRAM clock about 0.42 ns
+ahead of its capture registers. The skew limit of 0.6 ns leaves 0.175 ns
+beside the tree's present spread of 0.425 ns at slow (release 2.0, sign-off
+run 16), so the faster grade stops at 125 MHz.
+
+The read paths of release 2.0 were timed at 8.0 ns at slow, once on the
+detailed placement of its RTL with ideal clocks and placement estimates, and
+once on its routed block with extracted parasitics and the clock tree (path
+table run 1 of the 125 MHz grade).
+
+.. list-table:: Worst SRAM read slack at 8.0 ns, release 2.0 (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - Placed, ideal clocks
+     - Routed
+   * - Delay lines, six 512x64
+     - +0.655 to +0.657
+     - +0.556 to +0.580
+   * - Output FIFO, two 512x32 two-port
+     - +0.507, +0.508
+     - +0.354, +0.394
+   * - Calibration, 256x48
+     - +1.876
+     - +1.829
+
+No SRAM clock is advanced for the 125 MHz grade, so each SRAM's clock still
+arrives within 0.1 ns of its capture registers. The budget of a read path
+assumes that the SRAM and its capture register share one clock arrival. An
+SRAM clock that came early would lend margin to the read but take the same
+margin from the setup of the SRAM's input paths, which already carry the delay
+cells of the macro's hold. The SRAM inputs need 0.3 to 1.4 ns of hold at the
+slow corner and 0.5 ns at the fast one, which the flow meets with delay cells
+in the pin channels. Where several SRAMs share an input net, such as the
+channels' write and read enables after synthesis has merged their equal
+logic, each SRAM gets a buffer of its own at its pins.
+
+Clocks and port budgets by grade
+--------------------------------
+
+One layout is signed off in two configurations, the 120 MHz part and the
+125 MHz grade. The 125 MHz grade shortens the functional clocks, and
+``s_axi_aclk`` stays ``clk`` divided by two. In the functional mode each
+interface keeps its share of the 120 MHz part's cycle, so its budget shrinks
+with the period. Scan shift runs at 25 MHz with the 120 MHz part's budgets in
+both grades. Every minimum input and output delay is 0, and the clock
+uncertainties (0.25 ns setup and 0.05 ns hold within a clock, 0.40 ns and
+0.20 ns between the clocks) are the same in both grades.
+
+.. list-table:: Clocks and maximum port delays by grade and mode
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Item
+     - 120 MHz part, ``func``
+     - 125 MHz grade, ``func``
+     - Both grades, ``shift``
+   * - ``clk`` period
+     - 8.333 ns (120 MHz)
+     - 8.0 ns (125 MHz)
+     - 40.0 ns (25 MHz)
+   * - ``s_axi_aclk`` period
+     - 16.667 ns (60 MHz)
+     - 16.0 ns (62.5 MHz)
+     - 40.0 ns (25 MHz)
+   * - Channel inputs, input
+     - 3.75 ns (45%)
+     - 3.6 ns (45%)
+     - 3.75 ns (9.4%)
+   * - Defect link, input and output
+     - 3.3 ns (39.6%)
+     - 3.168 ns (39.6%)
+     - 3.3 ns (8.25%)
+   * - AXI4-Lite, input and output
+     - 8.3 ns (49.8%)
+     - 7.968 ns (49.8%)
+     - 8.3 ns (20.75%)
+   * - Scan on ``clk``, input and output
+     - 2.083 ns (25%)
+     - 2.0 ns (25%)
+     - 10.0 ns (25%)
+   * - Scan on ``s_axi_aclk`` (chain 7), input and output
+     - 4.167 ns (25%)
+     - 4.0 ns (25%)
+     - 10.0 ns (25%)
+   * - Reset pins, maximum delay
+     - 8.333 ns ``rst_n``, 16.667 ns ``s_axi_aresetn``
+     - 8.0 ns ``rst_n``, 16.0 ns ``s_axi_aresetn``
+     - 40.0 ns each
+   * - Constraints
+     - ``flow/sdc/scatter_fusion.sdc``
+     - ``flow/sdc/scatter_fusion_125.sdc``
+     - ``flow/sdc/scatter_fusion_shift.sdc`` (120 MHz part),
+       ``flow/sdc/scatter_fusion_125_shift.sdc`` (125 MHz grade)
+
+Each share is of the period of the interface's clock. The four mode files
+only name their grade and mode and source the shared constraints
+(``flow/sdc/scatter_fusion_common.tcl``), where one table holds the core
+period and the channel, defect link and AXI4-Lite budgets of each grade. The
+scan budgets are a quarter of the period of their clock. The sign-off
+configurations (``signoff/scatter_fusion.toml`` and
+``signoff/scatter_fusion_125.toml``) time the same build against these modes
+and their locked limits. Their workload power goals are 41 mW for the 120 MHz
+part and 42.7 mW for the 125 MHz grade, 41 mW scaled by frequency.
+
+The flow implements the block at the 125 MHz functional constraints from
+synthesis to the ECO, and every timing stage reports both grades
+(``reports/<stage>_grades.rpt``). A layout that meets 125 MHz at slow,
+1.08 V and 125 C runs at 125 MHz on every die, so the grade is not a bin
+sorted from release 2.0. It needs a new layout, release 3.0, whose 120 MHz
+sign-off is a new release of the 120 MHz part. Release 2.0 (commit b5bc389,
+sign-off run 16) stays the signed-off release until then.
 
 Size
 ----
@@ -460,3 +656,22 @@ Changes after RTL freeze
        bit 9, the form that ECO 1 used. An equivalence proof of the register
        file against release 1.4's patched RTL (Yosys ``equiv_induct``)
        passed, and failed as it should on a copy with an equality compare.
+   * - 3.0
+     - The output FIFO's staging entries, write address and data and read
+       address, and the register file's defect counter, are clocked through
+       gates whose enables come from registers (a record staged, captured or
+       arriving, and the registered ``defect_valid``). ``defect_ready``
+       selects load, shift or hold at the D inputs. The output count is no
+       longer gated. Synthesis inserts the clock gates after the coarse pass
+       (see Clock gating).
+     - On release 2.0's routed block timed at 8.0 ns, ``defect_ready`` into
+       the enable of clock gate ``_83337_`` (a staging entry bank) had
+       −0.152 ns of slack, and the block's 7 failing endpoints were all
+       gate enables (path table run 1 of the 125 MHz grade). The same path
+       has +0.049 ns at 120 MHz (sign-off run 16). Each gate is clocked about
+       0.45 ns before its registers, so a path into its enable has that much
+       less time than one into the registers' D inputs, and the enable needs
+       0.2 ns of setup. Cycle behaviour is unchanged. A Yosys equivalence proof of the whole block against
+       release 2.0's RTL (``equiv_make``, ``equiv_simple -seq 1``,
+       ``equiv_induct``) proved all 27,423 equivalence cells, and the locked
+       bench passes unchanged.
