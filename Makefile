@@ -21,11 +21,12 @@ lint:
 
 include tb/bench.mk
 include formal/proofs.mk
+include tests/retire_bound/retire_bound.mk
 include flow/flow.mk
 include flow/density.mk
 
 # Landing checks, kept to about 20 minutes
-ci: ci-signoff ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
@@ -34,16 +35,18 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early
 	signoff run $(SIGNOFF_CONFIG_125) --early build/flow/5_gpl.odb --out build/signoff/early_125
 
-# Full rebuild from the sources to GDS and the hand-off views, every sign-off check, then the project's
-# own checks: clock trees on the extracted routes, the route checks with and without held nets, the views,
-# layout rules, scan shift, the four-state reset, the proofs that the bench's surviving mutants are
-# invisible at the ports, the kit's density deck and the timing with the fill counted as metal. Every
-# step runs, and the target fails when any of them fails.
+# Full rebuild from the sources to GDS and the hand-off views, every sign-off check of both grades, then
+# the project's own checks: clock trees on the extracted routes, the route checks with and without held
+# nets, the views, layout rules, scan shift, the four-state reset, the proofs that the bench's surviving
+# mutants are invisible at the ports, the retire-to-output directed test, the RTL's equivalence to release
+# 2.0's, the kit's density deck and the timing with the fill counted as metal. Every step runs, and the
+# target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG_125) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full_125 || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) held-checks || status=1; \
 	$(MAKE) check-views || status=1; \
@@ -51,6 +54,9 @@ signoff: views
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) x-sim || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) retire-bound-test || status=1; \
+	$(MAKE) equiv-release-test || status=1; \
+	$(MAKE) equiv-release || status=1; \
 	$(MAKE) density || status=1; \
 	$(MAKE) fill-timing || status=1; \
 	exit $$status

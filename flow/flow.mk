@@ -313,22 +313,38 @@ clock_report: $(CLOCK_REPORT_ODB) $(if $(filter $(FLOW_BUILD)/final,$(CLOCK_REPO
 	  else tail -n 5 $(CLOCK_REPORT_DIR)/logs/clock_report_$${mode}_$$corner.log; status=1; fi; \
 	done; done; exit $$status
 
-# Setup and hold of the final block with its fill counted as grounded metal, at each corner and mode, one
-# corner a session; fails on a negative slack. Sign-off's extraction leaves the fill out.
+# Setup and hold of the final block with its fill counted as grounded metal, for both grades at each
+# corner and mode, one corner a session; fails on a negative slack. Sign-off's extraction leaves the fill out.
 FILL_TIMING_DIR := $(FLOW_BUILD)/fill_timing
 fill-timing: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FILL_TIMING_DIR) $(FLOW_BUILD)/logs
 	$(FLOW_STAGE_ENV) SF_FILL_PHASE=extract SF_FILL_ODB=$< SF_FILL_PREFIX=$(FILL_TIMING_DIR)/final_fill \
 	  openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/fill_timing.tcl > $(FLOW_BUILD)/logs/fill_timing_extract.log 2>&1 || \
 	  { tail -n 20 $(FLOW_BUILD)/logs/fill_timing_extract.log; exit 1; }
-	@status=0; for mode in func shift; do for corner in slow typ fast; do \
-	  sdc=$(SF_FLOW)/sdc/scatter_fusion.sdc; [ $$mode = shift ] && sdc=$(SF_FLOW)/sdc/scatter_fusion_shift.sdc; \
+	@status=0; for grade in 120 125; do for mode in func shift; do for corner in slow typ fast; do \
+	  sdc=scatter_fusion; [ $$grade = 125 ] && sdc=$${sdc}_125; [ $$mode = shift ] && sdc=$${sdc}_shift; \
+	  sdc=$(SF_FLOW)/sdc/$$sdc.sdc; \
 	  $(FLOW_STAGE_ENV) SF_SDC_FUNC=$$sdc SF_FILL_PHASE=sta SF_FILL_ODB=$< SF_FILL_PREFIX=$(FILL_TIMING_DIR)/final_fill \
-	    SF_FILL_CORNER=$$corner SF_FILL_MODE=$$mode SF_FILL_REPORT=$(FILL_TIMING_DIR)/fill_$${mode}_$$corner.rpt \
+	    SF_FILL_CORNER=$$corner SF_FILL_MODE=$$mode SF_FILL_REPORT=$(FILL_TIMING_DIR)/fill_$${grade}_$${mode}_$$corner.rpt \
 	    openroad -no_init -threads $(THREADS) -exit $(SF_FLOW)/scripts/fill_timing.tcl \
-	    > $(FLOW_BUILD)/logs/fill_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h "Fill as metal\|FLOW-ERROR" $(FLOW_BUILD)/logs/fill_timing_$${mode}_$$corner.log || { echo "no result for $$mode $$corner"; status=1; }; \
-	done; done; exit $$status
+	    > $(FLOW_BUILD)/logs/fill_timing_$${grade}_$${mode}_$$corner.log 2>&1 || status=1; \
+	  echo -n "$$grade MHz: "; grep -h "Fill as metal\|FLOW-ERROR" $(FLOW_BUILD)/logs/fill_timing_$${grade}_$${mode}_$$corner.log || { echo "no result for $$grade $$mode $$corner"; status=1; }; \
+	done; done; done; exit $$status
+
+# Worst setup paths by family at the slow corner, one grade, as a table for the run records. A routed
+# database needs its slow-corner SPEF in PATH_TABLE_SPEF.
+PATH_TABLE_ODB ?= $(FLOW_BUILD)/7_dpl.odb
+PATH_TABLE_SPEF ?=
+PATH_TABLE_GRADE ?= 125
+PATH_TABLE_REPORT ?= $(FLOW_BUILD)/reports/path_table_$(basename $(notdir $(PATH_TABLE_ODB)))_$(PATH_TABLE_GRADE).rst
+.PHONY: path-table
+path-table:
+	@mkdir -p $(FLOW_BUILD)/logs $(dir $(PATH_TABLE_REPORT))
+	$(FLOW_STAGE_ENV) SF_TABLE_ODB=$(PATH_TABLE_ODB) SF_TABLE_GRADE=$(PATH_TABLE_GRADE) SF_TABLE_REPORT=$(PATH_TABLE_REPORT) \
+	  $(if $(PATH_TABLE_SPEF),SF_TABLE_SPEF=$(PATH_TABLE_SPEF)) openroad -no_init -threads $(THREADS) -exit \
+	  $(SF_FLOW)/scripts/path_table.tcl > $(FLOW_BUILD)/logs/path_table_$(PATH_TABLE_GRADE).log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/logs/path_table_$(PATH_TABLE_GRADE).log; exit 1; }
+	@cat $(PATH_TABLE_REPORT)
 
 # Placement picture
 $(FLOW_BUILD)/stamps/image: $(FLOW_BUILD)/7_dpl.odb FORCE

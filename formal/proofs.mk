@@ -45,3 +45,23 @@ mutant-proofs:
 
 mutant-proofs-selftest:
 	$(call run_mutant_list,$(MUTANT_SELFTESTS),visible)
+
+# Release 3.0's RTL against release 2.0's (commit b5bc389): the clock gate enable change keeps every
+# register's next state, so the two are proved equivalent register for register. The test target breaks
+# one staging enable in a copy and passes only when the proof fails there.
+EQUIV_REFERENCE ?= b5bc389
+.PHONY: equiv-release equiv-release-test
+equiv-release:
+	$(FORMAL_ROOT)/formal/equiv_release.sh $(FORMAL_ROOT) $(EQUIV_REFERENCE) $(FORMAL_ROOT) $(FORMAL_BUILD)/equiv_release
+
+equiv-release-test:
+	rm -rf $(FORMAL_BUILD)/equiv_broken_rtl
+	mkdir -p $(FORMAL_BUILD)/equiv_broken_rtl
+	cp -r $(FORMAL_ROOT)/rtl $(FORMAL_BUILD)/equiv_broken_rtl/
+	sed -i 's/assign staging_active = staging_filled\[0\] | captured_valid | record_valid;/assign staging_active = staging_filled[0] | captured_valid;/' \
+	  $(FORMAL_BUILD)/equiv_broken_rtl/rtl/output_fifo.sv
+	! cmp -s $(FORMAL_ROOT)/rtl/output_fifo.sv $(FORMAL_BUILD)/equiv_broken_rtl/rtl/output_fifo.sv
+	status=0; $(FORMAL_ROOT)/formal/equiv_release.sh $(FORMAL_ROOT) $(EQUIV_REFERENCE) $(FORMAL_BUILD)/equiv_broken_rtl \
+	  $(FORMAL_BUILD)/equiv_broken || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv-release-test FAIL: the broken copy gave exit $$status, not unproven cells"; exit 1; fi
+	@echo "equiv-release-test PASS: the broken copy is not equivalent"

@@ -29,9 +29,12 @@ module output_fifo (
   logic [9:0]                 count_down;
   logic [9:0]                 count_hold;
   logic [9:0]                 count_retire;
+  logic [9:0]                 count_next;
   logic                       bypass;
   logic                       write_issue;
+  logic                       write_active;
   logic                       read_issue;
+  logic                       read_active;
   logic [9:0]                 write_pointer;
   logic [9:0]                 read_pointer;
   logic                       fifo_empty;
@@ -49,21 +52,29 @@ module output_fifo (
   logic [STAGING_ENTRIES-1:0] staging_filled;
   logic [STAGING_ENTRIES-1:0] kept_filled;
   logic [STAGING_ENTRIES-1:0] load_here;
+  logic [STAGING_ENTRIES-1:0] shift_here;
+  logic                       staging_active;
+  logic [63:0]                load_value;
+  logic [63:0]                staging_next [STAGING_ENTRIES];
   logic [2:0]                 occupied;
 
-  // Output count. The queue's retire decision arrives late in the cycle, so both
-  // neighbours of the count are formed from the register and retire only selects.
+  // Output count. The queue's retire decision and defect_ready arrive late in the
+  // cycle, so both neighbours of the count are formed from the register and the late
+  // signals only select. The last select is written as and-or logic, which synthesis
+  // does not turn into a clock gate enable (see the clock gating notes of the
+  // specification), so the count is clocked in every cycle.
   assign handshake = staging_filled[0] & defect_ready;
   assign count_up = output_count + 10'd1;
   assign count_down = output_count - 10'd1;
   assign count_hold = handshake ? count_down : output_count;
   assign count_retire = handshake ? output_count : count_up;
+  assign count_next = ({10{retire}} & count_retire) | ({10{~retire}} & count_hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
     end else begin
-      output_count <= retire ? count_retire : count_hold;
+      output_count <= count_next;
     end
   end
 
@@ -86,10 +97,14 @@ module output_fifo (
     end
   end
 
+  // Write address and data load under an enable formed from registers. write_issue
+  // depends on defect_ready through the bypass, so it selects at the D inputs.
+  assign write_active = record_valid & ~quiesce;
+
   always_ff @(posedge clk) begin
-    if (write_issue) begin
-      write_address <= write_pointer[8:0];
-      write_data <= record;
+    if (write_active) begin
+      write_address <= ({9{write_issue}} & write_pointer[8:0]) | ({9{~write_issue}} & write_address);
+      write_data <= ({64{write_issue}} & record) | ({64{~write_issue}} & write_data);
     end
   end
 
@@ -111,9 +126,12 @@ module output_fifo (
     end
   end
 
+  // Read address, enabled from registers as the write side
+  assign read_active = ~fifo_empty & ~quiesce;
+
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_address <= read_pointer[8:0];
+    if (read_active) begin
+      read_address <= ({9{read_issue}} & read_pointer[8:0]) | ({9{~read_issue}} & read_address);
     end
   end
 
@@ -163,6 +181,21 @@ module output_fifo (
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
       load_here[entry] = (captured_moves | bypass) & ~kept_filled[entry]
                        & ((entry == 0) | kept_filled[(entry + STAGING_ENTRIES - 1) % STAGING_ENTRIES]);
+      shift_here[entry] = handshake & ~load_here[entry] & (entry < STAGING_ENTRIES - 1);
+    end
+  end
+
+  // Staging entries change only while a record is staged, captured or arriving, so
+  // their clock gates are enabled from registers. Load, shift and hold are chosen at
+  // the D inputs by and-or logic, where defect_ready arrives.
+  assign staging_active = staging_filled[0] | captured_valid | record_valid;
+  assign load_value = bypass ? record : captured_record;
+
+  always_comb begin
+    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+      staging_next[entry] = ({64{load_here[entry]}} & load_value)
+                          | ({64{shift_here[entry]}} & staging[(entry + 1) % STAGING_ENTRIES])
+                          | ({64{~load_here[entry] & ~shift_here[entry]}} & staging[entry]);
     end
   end
 
@@ -180,10 +213,8 @@ module output_fifo (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         staging[entry] <= '0;
-      end else if (load_here[entry]) begin
-        staging[entry] <= bypass ? record : captured_record;
-      end else if (handshake && entry < STAGING_ENTRIES - 1) begin
-        staging[entry] <= staging[(entry + 1) % STAGING_ENTRIES];
+      end else if (staging_active) begin
+        staging[entry] <= staging_next[entry];
       end
     end
   end

@@ -240,6 +240,7 @@ report_checks -corner slow -path_delay max -group_path_count 3 -format full_cloc
 report_checks -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end \
   -digits 3 > $report_dir/7_dpl_groups.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 > $report_dir/7_dpl_hold.rpt
+report_grades 7_dpl
 
 # Area, cells and padding
 report_stage_area $report_dir/7_dpl_area.rpt
@@ -251,6 +252,3 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 lift_reserved_tracks
 global_route -allow_congestion -congestion_report_file $report_dir/7_dpl_congestion.rpt -verbose
-
-# Both grades
-report_grades 7_dpl

@@ -9,6 +9,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # for 0.5% more logic area at synthesis and less after repair.
 set prefix_adder +/choices/sklansky.v
 synth -flatten -top $::env(DESIGN_NAME) -run :fine -extra-map $prefix_adder {*}[env_var_or_empty SYNTH_ARGS]
+
+# Clock gates
+# Gates go in on the enables that the coarse pass found, ahead of fine synthesis. A select written
+# as and-or logic in the RTL is merged into a flip-flop's enable only in the fine pass, so it stays
+# at the register's D input and out of the gate's enable.
+techmap t:\$dff* t:\$adff* t:\$sdff* t:\$aldff*
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(SF_CLOCK_GATE_MIN_BITS)
 synth -top $::env(DESIGN_NAME) -run fine: -extra-map $prefix_adder {*}[env_var_or_empty SYNTH_ARGS]
 chformal -remove
 delete t:\$print
@@ -17,9 +24,6 @@ opt -purge
 
 # Latches
 techmap -map $::env(LATCH_MAP_FILE)
-
-# Clock gates
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(SF_CLOCK_GATE_MIN_BITS)
 
 # The test enable of every clock gate is the scan_en port, so shift clocks every bank.
 yosys cd $::env(DESIGN_NAME)
