@@ -24,6 +24,7 @@ include formal/proofs.mk
 include tests/retire_bound/retire_bound.mk
 include flow/flow.mk
 include flow/density.mk
+include flow/chip_context.mk
 
 # Landing checks, kept to about 20 minutes
 ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test
@@ -39,8 +40,8 @@ ci-early: ci-flow
 # the project's own checks: clock trees on the extracted routes, the route checks with and without held
 # nets, the views, layout rules, scan shift, the four-state reset, the proofs that the bench's surviving
 # mutants are invisible at the ports, the retire-to-output directed test, the RTL's equivalence to release
-# 2.0's, the kit's density deck and the timing with the fill counted as metal. Every step runs, and the
-# target fails when any of them fails.
+# 2.0's, the kit's density deck, the timing with the fill counted as metal and the timing in the chip's
+# context. Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 signoff: views
@@ -59,6 +60,7 @@ signoff: views
 	$(MAKE) equiv-release || status=1; \
 	$(MAKE) density || status=1; \
 	$(MAKE) fill-timing || status=1; \
+	$(MAKE) chip-context || status=1; \
 	exit $$status
 
 # Layout picture of a database (default: the latest placement), for runs/

@@ -303,17 +303,23 @@ changes, the RTL forms the register's enable from registers and lets the late
 signal select at the D inputs, written as and-or logic. In the output FIFO,
 ``defect_ready`` chooses load, shift or hold of the staging entries, and the
 write and read issue signals, which depend on it, choose whether the
-addresses and write data load. The register file's defect counter is enabled
-by the registered ``defect_valid`` and counts or holds as ``defect_ready``
-selects. The output count, which the retire decision and ``defect_ready``
-both select, has no enable and is clocked in every cycle.
+addresses and write data load.
+
+The select is written as and-or logic only where it chooses between stored
+values. In a counter, synthesis turns ``count + 1`` selected against
+``count`` into an incrementer whose carry input is the select, so the late
+signal ripples through every bit. A trial with the register file's defect
+counter written that way placed at −3.85 ns, from ``defect_ready`` through a
+32-bit carry chain. The defect counter and the output count therefore keep
+the enables of release 2.0. Their gate enables met timing on release 2.0's
+routed block at 8.0 ns.
 
 Since release 3.0 synthesis inserts the gates right after the coarse pass,
 ahead of fine synthesis. The fine pass merges a select written as and-or logic
 back into a flip-flop's enable, so gates inserted after it would take the late
 select as their enable again. Synthesis of release 2.0's RTL gave 152 gates in
-the old order and 160 in the new one. Release 3.0's RTL gives 157 gates and
-49,733 cells, against 48,925 cells for release 2.0's RTL in the old order
+the old order and 160 in the new one. Release 3.0's RTL gives 158 gates and
+49,763 cells, against 48,925 cells for release 2.0's RTL in the old order
 (path table run 1 of the 125 MHz grade).
 
 SRAM timing budgets
@@ -658,12 +664,11 @@ Changes after RTL freeze
        passed, and failed as it should on a copy with an equality compare.
    * - 3.0
      - The output FIFO's staging entries, write address and data and read
-       address, and the register file's defect counter, are clocked through
-       gates whose enables come from registers (a record staged, captured or
-       arriving, and the registered ``defect_valid``). ``defect_ready``
-       selects load, shift or hold at the D inputs. The output count is no
-       longer gated. Synthesis inserts the clock gates after the coarse pass
-       (see Clock gating).
+       address are clocked through gates whose enables come from registers
+       (a record staged, captured or arriving, and a non-empty FIFO).
+       ``defect_ready`` selects load, shift or hold at the D inputs.
+       Synthesis inserts the clock gates after the coarse pass (see Clock
+       gating).
      - On release 2.0's routed block timed at 8.0 ns, ``defect_ready`` into
        the enable of clock gate ``_83337_`` (a staging entry bank) had
        −0.152 ns of slack, and the block's 7 failing endpoints were all
@@ -672,6 +677,6 @@ Changes after RTL freeze
        0.45 ns before its registers, so a path into its enable has that much
        less time than one into the registers' D inputs, and the enable needs
        0.2 ns of setup. Cycle behaviour is unchanged. A Yosys equivalence proof of the whole block against
-       release 2.0's RTL (``equiv_make``, ``equiv_simple -seq 1``,
-       ``equiv_induct``) proved all 27,423 equivalence cells, and the locked
-       bench passes unchanged.
+       release 2.0's RTL (``make equiv-release``: ``equiv_make`` and
+       ``equiv_simple -seq 1`` with registers matched by name) proved all
+       27,423 equivalence cells, and the locked bench passes unchanged.

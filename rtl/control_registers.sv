@@ -46,7 +46,6 @@ module control_registers #(
   input  logic [5:0]   drop_arrival,
   input  logic [5:0]   drop_read,
   input  logic         victim,
-  input  logic         defect_offered,
   input  logic         defect_sent
 );
 
@@ -301,9 +300,8 @@ module control_registers #(
       end
       if (write_accept & select_defect_count) begin
         defect_count <= '0;
-      end else if (defect_offered) begin
-        // defect_ready arrives late, so it selects at the D inputs under the registered valid
-        defect_count <= ({32{defect_sent}} & (defect_count + 32'd1)) | ({32{~defect_sent}} & defect_count);
+      end else if (defect_sent) begin
+        defect_count <= defect_count + 32'd1;
       end
     end
   end

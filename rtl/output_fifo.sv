@@ -29,7 +29,6 @@ module output_fifo (
   logic [9:0]                 count_down;
   logic [9:0]                 count_hold;
   logic [9:0]                 count_retire;
-  logic [9:0]                 count_next;
   logic                       bypass;
   logic                       write_issue;
   logic                       write_active;
@@ -58,23 +57,19 @@ module output_fifo (
   logic [63:0]                staging_next [STAGING_ENTRIES];
   logic [2:0]                 occupied;
 
-  // Output count. The queue's retire decision and defect_ready arrive late in the
-  // cycle, so both neighbours of the count are formed from the register and the late
-  // signals only select. The last select is written as and-or logic, which synthesis
-  // does not turn into a clock gate enable (see the clock gating notes of the
-  // specification), so the count is clocked in every cycle.
+  // Output count. The queue's retire decision arrives late in the cycle, so both
+  // neighbours of the count are formed from the register and retire only selects.
   assign handshake = staging_filled[0] & defect_ready;
   assign count_up = output_count + 10'd1;
   assign count_down = output_count - 10'd1;
   assign count_hold = handshake ? count_down : output_count;
   assign count_retire = handshake ? output_count : count_up;
-  assign count_next = ({10{retire}} & count_retire) | ({10{~retire}} & count_hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
     end else begin
-      output_count <= count_next;
+      output_count <= retire ? count_retire : count_hold;
     end
   end
 

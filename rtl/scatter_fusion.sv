@@ -427,7 +427,6 @@ module scatter_fusion #(
     .drop_arrival(drop_arrival),
     .drop_read(drop_read),
     .victim(retire_victim),
-    .defect_offered(defect_valid),
     .defect_sent(defect_valid & defect_ready)
   );
 
