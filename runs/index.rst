@@ -532,3 +532,23 @@ come from the sign-off command.
      - Clock report equal to run 16's; 10_route marker (``net11600`` 1.34 um from a ``VDD`` TopMetal1 strap) cleared by the ECO; largest push 8.16 um
      - 
      - 
+   * - `Chip-context run 1 <chip_context_01.rst>`_
+     - 2fc4ca5 on run 16's build
+     - Release 2.0's final database with the chip's TopMetal2 and its reserved-track Metal5 wires counted twice
+     - −0.570 (120 MHz), −0.903 (125 MHz)
+     - −8.24 (120 MHz)
+     - not checked
+     - 
+     - clk insertion 2.861 ns and skew 0.835 ns miss their limits
+     - 
+     - 
+   * - `Path table run 1 of the 125 MHz grade <paths_125_01.rst>`_
+     - f4a73b5, 4b11536, and run 16's build
+     - Release 2.0 timed at 8.0 ns placed and routed; release 3.0's RTL through global route at 8.0 ns
+     - −0.152 (2.0 routed at 8.0 ns); −0.107 (3.0 global route)
+     - −0.345 (3.0 global route)
+     - +0.168 / +0.053 (3.0 global route)
+     - 0
+     - 
+     - 
+     - 
