@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/scatter_fusion.sdc"
+      "flow/sdc/scatter_fusion_125.sdc"
     ]
   },
   "goal": {

@@ -251,7 +251,8 @@ held-checks: $(FLOW_BUILD)/13_route_repair.odb
 	exit $$status
 gds: $(FLOW_BUILD)/final.gds
 
-# Hand-off views: GDS, LEF abstract, netlists, SDC of each mode, SPEF at each corner, Liberty at each corner and mode.
+# Hand-off views: GDS, LEF abstract, netlists, SDC of each grade and mode, SPEF at each corner, Liberty at each
+# corner and mode.
 # The slow functional session runs first: it writes the SPEF files that the others read.
 views: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -261,6 +262,11 @@ views: $(FLOW_BUILD)/final.gds
 	    $(SF_FLOW)/scripts/views.tcl > $(FLOW_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || \
 	    { tail -n 20 $(FLOW_BUILD)/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	@for mode in func shift; do \
+	  $(FLOW_STAGE_ENV) SF_VIEW_CORNER=slow SF_VIEW_MODE=$$mode SF_VIEW_GRADE=125 openroad -no_init -threads $(THREADS) -exit \
+	    $(SF_FLOW)/scripts/views.tcl > $(FLOW_BUILD)/logs/views_125_$$mode.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/logs/views_125_$$mode.log; exit 1; }; \
+	done
 	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/scatter_fusion.gds
 	@ls -l $(FLOW_BUILD)/views
 

@@ -5,16 +5,22 @@
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(SF_VIEW_CORNER)
 set mode [expr {[info exists ::env(SF_VIEW_MODE)] ? $::env(SF_VIEW_MODE) : "func"}]
+# The 125 MHz grade's sessions (SF_VIEW_GRADE 125) write only its SDC at the slow corner. Its Liberty
+# views are the 120 MHz part's, since the arcs of the timing model do not depend on the clock period.
+set grade [expr {[info exists ::env(SF_VIEW_GRADE)] ? $::env(SF_VIEW_GRADE) : "120"}]
 array set liberty_suffix {
   slow {stdcell_slow_1p08V_125C slow_1p08V_125C}
   typ {stdcell_typ_1p20V_25C typ_1p20V_25C}
   fast {stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
-array set mode_sdc {func scatter_fusion.sdc shift scatter_fusion_shift.sdc}
+array set grade_suffix {120 "" 125 _125}
 if {![info exists liberty_suffix($corner)]} { fail "unknown corner $corner" }
-if {![info exists mode_sdc($mode)]} { fail "unknown mode $mode" }
-set sdc_file [file join [file dirname $::env(SF_SDC_FUNC)] $mode_sdc($mode)]
-set main_session [expr {$corner eq "slow" && $mode eq "func"}]
+if {$mode ni {func shift}} { fail "unknown mode $mode" }
+if {![info exists grade_suffix($grade)]} { fail "unknown grade $grade" }
+if {$grade ne "120" && $corner ne "slow"} { fail "the $grade MHz grade's views are written at the slow corner only" }
+set sdc_name scatter_fusion$grade_suffix($grade)
+set sdc_file [file join [file dirname $::env(SF_SDC_FUNC)] [expr {$mode eq "func" ? "$sdc_name.sdc" : "${sdc_name}_shift.sdc"}]]
+set main_session [expr {$corner eq "slow" && $mode eq "func" && $grade eq "120"}]
 # The chip delivers s_axi_aclk within this skew of clk at the block's pins, as the block's SDC allows.
 set clock_pin_skew 0.15
 
@@ -77,13 +83,13 @@ if {[regexp -all -line {^\[?(WARNING|Warning)} $text] > 0} { fail "SDC $sdc_file
 # added to input delays and taken from output delays, the late arrival for -max and the early one for -min,
 # as the timer takes them.
 if {$corner eq "slow"} {
-  set written $view_dir/scatter_fusion_${mode}_pins.sdc
+  set written $view_dir/${sdc_name}_${mode}_pins.sdc
   write_sdc -no_timestamp -digits 4 $written
   set in [open $written]
   set lines [split [read $in] "\n"]
   close $in
-  set out [open $view_dir/scatter_fusion_$mode.sdc w]
-  puts $out "# scatter_fusion, mode $mode, from the routed block at the slow corner"
+  set out [open $view_dir/${sdc_name}_$mode.sdc w]
+  puts $out "# scatter_fusion, $grade MHz grade, mode $mode, from the routed block at the slow corner"
   puts $out "# Port delays count from the clock edge at the block's clock pin. Each is the block's budget plus the"
   puts $out "# clock's arrival at a port register of average latency at the slow corner, as sign-off times it."
   puts $out "# The clocks arrive earlier at the typical and fast corners, so the numbers hold at the slow corner only."
@@ -105,11 +111,12 @@ if {$corner eq "slow"} {
   close $out
   file delete $written
   puts "SDC $mode: $resolved port delays resolved against the slow corner's clock arrival"
-  set out [open $view_dir/scatter_fusion_$mode.sdc]
+  set out [open $view_dir/${sdc_name}_$mode.sdc]
   set left [regexp -all {reference_pin|get_pins|\msource\M} [read $out]]
   close $out
-  if {$left > 0} { fail "scatter_fusion_$mode.sdc still names $left pins or sourced files" }
+  if {$left > 0} { fail "${sdc_name}_$mode.sdc still names $left pins or sourced files" }
 }
+if {$grade ne "120"} { exit 0 }
 
 # Timing model with ideal drivers and no load at the ports
 # write_timing_model sets aside port delays, loads and derates, but not driving cells, and it would count

@@ -19,7 +19,7 @@ RETIRE_SRAM := \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
-.PHONY: retire-bound retire-bound-test
+.PHONY: retire-bound retire-bound-test retire-bound-flush
 
 # build_and_run TAG,RTL_DIR: compiles the RTL files of design.json from RTL_DIR and runs the test into
 # $(RETIRE_BUILD)/TAG.log. The recipe fails on a missing verdict or figure line, not on the verdict.
@@ -62,3 +62,15 @@ retire-bound-test: retire-bound
 	else \
 		echo "retire-bound-test FAIL: rtl/ $$base cycles, with one more sizer stage $$late cycles"; exit 1; \
 	fi
+
+# A flush issued in the expiry cycle. The lower-numbered entries that the flush expires retire ahead of
+# the clusters expired by age, and the last record is 15 cycles late on the present RTL, so this run
+# fails and stands in signoff/pending until the retire order or the interface's wording changes.
+retire-bound-flush: retire-bound
+	$(RETIRE_BUILD)/rtl/obj/Vretire_bound_tb +verilator+rand+reset+2 +verilator+seed+7 +flush_round \
+		> $(RETIRE_BUILD)/flush.log 2>&1; \
+	grep -q '^FIGURE worst_retire_to_output_cycles [0-9]*$$' $(RETIRE_BUILD)/flush.log \
+		&& grep -qE '^RETIRE BOUND (PASS|FAIL)$$' $(RETIRE_BUILD)/flush.log \
+		|| { tail -20 $(RETIRE_BUILD)/flush.log; echo "flush: no verdict or figure"; exit 1; }
+	@grep -E '^(FIGURE|RETIRE BOUND)' $(RETIRE_BUILD)/flush.log
+	@grep -qx 'RETIRE BOUND PASS' $(RETIRE_BUILD)/flush.log

@@ -378,8 +378,8 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make held-checks` | The same check on the route, trunk repair and route repair databases with the trunk nets held and with nothing held |
 | `make fill` | Metal fill of the routed block as database fill shapes, clear of the keep-out, reserved tracks, SRAMs and TopMetal2 and 1 um from clock nets and nets with little setup slack, checked on the written database |
 | `make density` | The kit's density deck on the final GDS; fails on any rule of Activ, GatPoly, Metal1 to Metal4 and TopMetal1 and prints Metal5 and TopMetal2 as the chip's |
-| `make fill-timing` | Setup and hold at each corner and mode with the fill counted as grounded metal, which sign-off's extraction leaves out; fails on a negative slack |
-| `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views under build/flow/views: GDS, abstract LEF, netlist with and without supply pins, SDC of each mode, SPEF at slow, typical and fast, and Liberty at each corner in both modes |
+| `make fill-timing` | Setup and hold of both grades at each corner and mode with the fill counted as grounded metal, which sign-off's extraction leaves out; fails on a negative slack |
+| `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views under build/flow/views: GDS, abstract LEF, netlist with and without supply pins, SDC of each grade and mode, SPEF at slow, typical and fast, and Liberty at each corner in both modes |
 | `make check-views`, `make views-test` | The abstract against the routed database and Liberty port arcs against the block's own timing, and both checks on broken copies of the views |
 | `make clock_report` | Insertion delay and skew of both clocks at the slow, typical and fast corners in both modes, from extracted parasitics on the routed block |
 | `make picture`, `make routed-picture`, `make spare-picture` | A picture of a placed database, of the routed block from its GDS, or of the spare cells, for runs/ |
@@ -387,7 +387,11 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make scan-sim`, `make x-sim` | Scan shift through every chain and four-state reset simulations of the final netlist |
 | `make check-layout` | Clock trunk layers, padding, reserved tracks, keep-out and TopMetal2 on the routed database |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, density, timing with the fill); fails when any of them fails |
+| `make path-table` | Worst setup paths by family at the slow corner for one grade (`PATH_TABLE_GRADE`, 120 or 125) on a placed or routed database, as a table for runs/ |
+| `make chip-context` | Setup at slow for both grades and the clock trees with the chip's TopMetal2 at 70% and its wires on the reserved Metal5 tracks counted twice; fails on a negative slack or a clock limit |
+| `make retire-bound`, `make retire-bound-test` | The directed test of the retire-to-output bound on the RTL, and on a copy with one more sizer register, where it must fail |
+| `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades side by side and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
