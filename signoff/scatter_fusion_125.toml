@@ -51,7 +51,8 @@ reason = "scan chains are stitched after placement; the RTL only declares the sc
 
 [power]
 mode = "func"
-workload = "test=workload,seed=1"
+# The bench runs the workload at the 125 MHz period; its first period_ns plusarg is the one it reads.
+workload = "test=workload,seed=1 +period_ns=8.0"
 
 [[allow]]
 what = "constant_output"
