@@ -43,18 +43,13 @@ ci-early: ci-flow
 # 2.0's, the kit's density deck, the timing with the fill counted as metal and the timing in the chip's
 # context. Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record. The two grades' sign-off runs go
-# side by side with SIGNOFF_JOBS jobs each.
+# one after the other: side by side, with the extra-rule DRC of one of them, they took more than the
+# machine's 48 GB and one was stopped for lack of memory.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 6
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
-	first=$$!; \
-	signoff run $(SIGNOFF_CONFIG_125) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full_125 > build/signoff_full_125.log 2>&1 & \
-	second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat build/signoff_full.log build/signoff_full_125.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG_125) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full_125 || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) held-checks || status=1; \
 	$(MAKE) check-views || status=1; \

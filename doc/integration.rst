@@ -536,6 +536,54 @@ times each corner and mode. The Results section gives its figures. Chip
 timing that wants the fill can take the same approach or a floating-fill
 extraction of its own.
 
+Timing in the chip's context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip may route its own nets on the reserved Metal5 tracks and may cover
+the block with TopMetal2. ``make chip-context`` times the block in that
+setting at the slow corner: the fill and TopMetal2 straps at 70% density
+(the kit's maximum) as grounded metal, and a minimum-width chip wire on
+each of the 1,058 reserved tracks across the whole block, whose added
+capacitance on every block net beside it is counted twice, as for a chip
+net switching the other way. Hold stays with the plain sign-off at the fast
+corner, since the chip's wires only add capacitance. The method and its
+limits are in chip-context run 1.
+
+Every Metal5 wire of the block runs on a track next to a reserved one, so
+the chip's wires slow the ``clk`` trunks and the long wires of the matching
+queue. The build of the 125 MHz grade (sign-off run 17) does not yet meet
+the context with the chip wires counted twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Context on the 125 MHz build
+     - Setup, 120 MHz (ns)
+     - Setup, 125 MHz (ns)
+     - ``clk`` insertion (ns)
+     - Skew (ns)
+   * - Sign-off, no chip metal
+     - +0.400
+     - +0.067
+     - 2.443
+     - 0.456
+   * - Chip wires counted once
+     - +0.233
+     - −0.100
+     - 2.706
+     - 0.687
+   * - Chip wires counted twice
+     - −0.103
+     - −0.436
+     - 2.937
+     - 0.890
+
+Until the block meets the context, the chip should keep nets that switch
+with the block's clock off the reserved tracks over the block, or shield
+them, and time its own wires over the block with the block's SPEF and these
+figures in mind. TopMetal2 at up to 70% costs the block less than 0.01 ns
+(chip-context run 1).
+
 Spare cells
 -----------
 

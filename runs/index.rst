@@ -552,3 +552,23 @@ come from the sign-off command.
      - 
      - 
      - 
+   * - `Chip-context run 2 <chip_context_02.rst>`_
+     - 4b11536 with a trunk rule, in a copy of run 17's build
+     - Clock trunks at double width on Metal4 and Metal5, to the final database by hand (closing check 15 markers)
+     - −0.182 (120 MHz, chip's context)
+     - 
+     - not checked
+     - 0
+     - 15 (closing check)
+     - 
+     - 
+   * - `Sign-off run 17 <signoff_17.rst>`_
+     - stages of 4b11536, make signoff at 549b7fb
+     - Sign-off of both grades on the first 125 MHz build (not a release)
+     - +0.400 (120 MHz), +0.067 (125 MHz, ECO stage)
+     - 0.000
+     - +0.119 / +0.035
+     - 0
+     - 0 (extra rules)
+     - 55,534
+     - 970,045

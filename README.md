@@ -9,7 +9,9 @@ Each finished cluster is sized by per-channel gains and a piecewise-linear
 calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
 through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
-SG13G2 with nine SRAM macros, clocked at 120 MHz.
+SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 3.0, in work, is
+one layout that is to sign off both as the 120 MHz part and as a 125 MHz
+grade.
 
 ![routed block, release 2.0](runs/layout_r20.png)
 
@@ -214,6 +216,7 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 1.4 | 6022824 (release 1.3 with metal-only ECO 1) | `SIGNOFF PASS`, nothing open, frozen 7 of 7 | 39.57 mW | [sign-off run 14](runs/signoff_14.rst), with the details in [sign-off run 13](runs/signoff_13.rst) |
 | 2.0 (first build) | build of 6101321 continued at 44876e8 | not signed off: power goal missed (41.49 mW) | 41.49 mW | [sign-off run 15](runs/signoff_15.rst) |
 | 2.0 | b5bc389 (stages built from e78689d, no stage input changed) | `SIGNOFF PASS`, nothing open | 39.83 mW | [sign-off run 16](runs/signoff_16.rst) |
+| 3.0 (first build, not a release) | stages of 4b11536 | not signed off: timing in the chip's context and the flush case of the retire bound open | 39.76 mW (41.42 mW at 125 MHz) | [sign-off run 17](runs/signoff_17.rst) |
 
 Release 2.0 is the signed-off release. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
@@ -358,6 +361,43 @@ passed; not applicable: frozen, rebuilt, levels, faults`.
 The targets table above gives release 2.0's figures, and the picture at the
 top is its layout.
 
+## Release 3.0 (in work)
+
+Release 3.0 is one new layout that signs off as the 120 MHz part with its
+limits unchanged (`signoff/scatter_fusion.toml`) and as a 125 MHz grade with
+its own locked limits (`signoff/scatter_fusion_125.toml`). The constraints
+of both grades come from one table in `flow/sdc/scatter_fusion_common.tcl`,
+the flow implements at 125 MHz from synthesis to the ECO, and every timing
+stage reports both grades. The specification gives the clocks and budgets of
+both grades and the SRAM read budget at 8.0 ns.
+
+Release 2.0 timed at 8.0 ns failed only on clock gate enables behind
+`defect_ready` (−0.152 ns, [path table run 1](runs/paths_125_01.rst)). The
+output FIFO's staging, write and read registers now take enables formed from
+registers, with `defect_ready` selecting at their D inputs. The RTL is
+proved equivalent to release 2.0's (`make equiv-release`) and the locked
+bench passes unchanged.
+
+The first build ([sign-off run 17](runs/signoff_17.rst)) passes the plain
+sign-off at 120 MHz (setup +0.400 ns, hold +0.035 ns, skew 0.456 ns,
+39.76 mW) apart from the record of release 2.0's figures, and reaches
++0.067 ns at 125 MHz with 41.42 mW. It is not a release, for two reasons.
+
+* Timing in the chip's context (`make chip-context`) fails at both grades:
+  −0.103 ns at 120 MHz and −0.436 ns at 125 MHz, with `clk` insertion
+  2.937 ns and skew 0.890 ns, when the chip's wires on the reserved Metal5
+  tracks are counted twice. Every block Metal5 wire runs beside a reserved
+  track. Release 2.0 fails the same check by more ([chip-context run
+  1](runs/chip_context_01.rst)), and a double-width rule on the clock
+  trunks made it worse ([chip-context run 2](runs/chip_context_02.rst)).
+  These are two of the three attempts that the target gets.
+* A flush issued in the cycle in which clusters expire delays the last
+  record to 15 cycles against the bound of 14 (`make retire-bound-flush`,
+  design review G6). The worst case without a flush is 13 cycles (`make
+  retire-bound`).
+
+Release 2.0 stays the signed-off release, buildable from its own commit.
+
 ## Building
 
 The project needs these installed tools: `signoff` (the project's sign-off
@@ -391,7 +431,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make chip-context` | Setup at slow for both grades and the clock trees with the chip's TopMetal2 at 70% and its wires on the reserved Metal5 tracks counted twice; fails on a negative slack or a clock limit |
 | `make retire-bound`, `make retire-bound-test` | The directed test of the retire-to-output bound on the RTL, and on a copy with one more sizer register, where it must fail |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades side by side and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
