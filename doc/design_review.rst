@@ -331,7 +331,11 @@ test written for G3 found G6, which is open.
      - Chip-context timing at slow with the coupling to the reserved tracks
        counted twice and TopMetal2 at 70% as grounded metal, for both
        grades. Hold stays with the plain sign-off at fast.
-     - ``make chip-context`` (chip context run 1)
+     - ``make chip-context``. Open: release 2.0 gives −0.570 ns at
+       120 MHz (chip-context run 1), the first 125 MHz build −0.103 ns at
+       120 MHz and −0.436 ns at 125 MHz with ``clk`` insertion 2.937 ns and
+       skew 0.890 ns (sign-off run 17), and double-width clock trunks made
+       it worse (chip-context run 2)
    * - G5
      - There is no bin to sort. A layout that meets 125 MHz at slow, 1.08 V
        and 125 C runs at 125 MHz on every die, and one that does not, such
