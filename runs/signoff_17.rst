@@ -55,15 +55,19 @@ goal of 42.7 mW, and the supply drop passes.
    * - Setup at slow, func
      - +0.049 ns
      - +0.400 ns
-     - +0.067 ns (ECO stage report)
+     - +0.067 ns
    * - Setup at typical and fast, func
      - +1.901, +2.933 ns
      - +2.127, +3.012 ns
-     - 
+     - +1.926, +2.811 ns
+   * - Setup at slow with the fill as grounded metal
+     - +0.028 ns
+     - +0.377 ns
+     - +0.044 ns
    * - Setup in shift, slow
      - +28.28 ns
      - +28.22 ns
-     - 
+     - +28.22 ns (same constraints)
    * - Hold at slow, typical, fast (func)
      - +0.134, +0.070, +0.027 ns
      - +0.119, +0.069, +0.035 ns
@@ -113,6 +117,22 @@ goal of 42.7 mW, and the supply drop passes.
      - 2.937, 0.890 ns
      - same tree
 
+The own checks of ``make signoff`` passed apart from the chip context: the
+clock report on the final database's own extraction (tables above), held-net
+route checks (0 markers on 10_route, 12_trunk_repair and 13_route_repair,
+with and without the trunk nets held), view checks (abstract 6 of 6, 48
+Liberty arc tables within 5 ps), layout rules (0 of 1,433 trunk nets off
+Metal4 and Metal5, padding, 1,058 reserved tracks, keep-out and TopMetal2
+clear), scan shift (chains of 939 cells, no mismatch), four-state reset on
+both netlists, the four mutant proofs, the retire-bound test and its failing
+copy, the equivalence to release 2.0 and its failing copy, and the kit's
+density deck (Activ 37.22%, Metal2 and Metal3 worst windows 27.14% and
+27.86%, Metal5 left to the chip). With the fill counted as metal, setup at
+slow is +0.377 ns at 120 MHz and +0.044 ns at 125 MHz, and hold at fast
++0.038 ns. ``make retire-bound-flush`` was not part of this make signoff.
+It was run alone on the same RTL and gave 15 cycles, the failure listed in
+the pending list.
+
 The route stage read +0.297 ns at 125 MHz and the ECO's 39 hold cells and
 their 95 pushed neighbours took it to −0.021 ns, which the ECO's setup
 recovery brought back to +0.067 ns. The held-net route checks report 0
@@ -131,3 +151,8 @@ What failed or was not checked
   (chip-context run 2).
 * The flush in the expiry cycle gives 15 cycles against 14
   (``make retire-bound-flush``), listed as pending.
+* The sign-off's comparison of the RTL with the final netlist passes, but
+  notes that 4 of 22,867 compare points (``u_output_fifo.write_data[0]`` and
+  three more) rest on 20,000 random cycles rather than a proof. These are
+  registers of the FIFO's write data, whose hold select moved to the D
+  inputs in this release. Sign-off run 16's report has no such note.
