@@ -41,9 +41,12 @@ markers, 3,700 s), except the record, which compares the build with release
 the excepted endpoints from 12,682 to 12,836. A release run records the new
 figures, so this is expected of a new layout.
 
-The 125 MHz run's power and ir checks were first run alone with the fixed
-workload (``--only power,ir,goals``): power 41.42 mW against the grade's
-goal of 42.7 mW, and the supply drop passes.
+The 125 MHz sign-off run, run again alone with the fixed workload, ended
+``SIGNOFF FAIL scatter_fusion_125: 29 passed; failed: record``. Every check
+passed, the extra-rule DRC (3,610 s), slack, clocks, power (41.42 mW against
+the grade's goal of 42.7 mW), ir and the goals among them. The record check
+stopped because ``runs/signoff.csv`` has no row for the grade yet; the
+release run writes it with ``--record``.
 
 .. list-table::
    :header-rows: 1

@@ -378,10 +378,12 @@ registers, with `defect_ready` selecting at their D inputs. The RTL is
 proved equivalent to release 2.0's (`make equiv-release`) and the locked
 bench passes unchanged.
 
-The first build ([sign-off run 17](runs/signoff_17.rst)) passes the plain
-sign-off at 120 MHz (setup +0.400 ns, hold +0.035 ns, skew 0.456 ns,
-39.76 mW) apart from the record of release 2.0's figures, and reaches
-+0.067 ns at 125 MHz with 41.42 mW. It is not a release, for two reasons.
+The first build ([sign-off run 17](runs/signoff_17.rst)) passes every
+check of the sign-off command in both configurations except the record,
+which a release run writes: at 120 MHz setup +0.400 ns, hold +0.035 ns, skew
+0.456 ns and 39.76 mW, at 125 MHz setup +0.067 ns and 41.42 mW. The own
+checks pass too, with the fill as metal at +0.377 and +0.044 ns. It is not a
+release, for two reasons.
 
 * Timing in the chip's context (`make chip-context`) fails at both grades:
   −0.103 ns at 120 MHz and −0.436 ns at 125 MHz, with `clk` insertion
