@@ -288,8 +288,8 @@ Every flip-flop of the block is a scan flip-flop on one of eight chains.
 Chains 0 to 6 hold the core registers and shift on ``clk``, and chain 7 holds
 the AXI4-Lite slave's registers and shifts on ``s_axi_aclk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is driven directly
-by the last flip-flop of the chain. The chain lengths below are those stitched
-in the placement stage of sign-off runs 1 and 2, which gave the same chains.
+by the last flip-flop of the chain. The chain lengths below are those of
+release 2.0, stitched in the placement stage of sign-off run 16.
 
 .. list-table::
    :header-rows: 1
@@ -300,31 +300,31 @@ in the placement stage of sign-off runs 1 and 2, which gave the same chains.
      - Flip-flops
    * - 0
      - ``clk``
-     - 917
+     - 938
    * - 1
      - ``clk``
-     - 917
+     - 938
    * - 2
      - ``clk``
-     - 918
+     - 939
    * - 3
      - ``clk``
-     - 917
+     - 938
    * - 4
      - ``clk``
-     - 918
+     - 939
    * - 5
      - ``clk``
-     - 917
+     - 938
    * - 6
      - ``clk``
-     - 918
+     - 939
    * - 7
      - ``s_axi_aclk``
      - 102
    * - Total
      - 
-     - 6,524
+     - 6,671
 
 .. list-table::
    :header-rows: 1
