@@ -469,8 +469,11 @@ package scatter_fusion_model_pkg;
         end
       end
 
-      // Retire port for expired entries
+      // Retire port for expired entries, those expired by age first
       if (output_count < OUTPUT_ROOM && !victim_retired) begin
+        for (int i = 0; i < entries && retired < 0; i++)
+          if (queue[i].valid && queue[i].expired && queue[i].expiry_kind != RETIRED_BY_FLUSH)
+            retired = i;
         for (int i = 0; i < entries && retired < 0; i++)
           if (queue[i].valid && queue[i].expired)
             retired = i;

@@ -3,7 +3,8 @@
 // opens a new cluster, or the victim chosen from the previous cycle's state is retired and overwritten.
 // Each entry holds its window bounds and its deadline (latest slot plus retire age), so every test in the
 // match is a single magnitude compare against a stored value. Expired entries leave through the retire port
-// one per cycle, lowest number first, whenever the output path has room and no victim is retired.
+// one per cycle whenever the output path has room and no victim is retired, those expired by age ahead of
+// those expired by a flush and the lowest number first within each.
 module match_queue #(
   parameter int QUEUE_ENTRIES = 8
 ) (
@@ -50,6 +51,7 @@ module match_queue #(
   // Entry state
   entry_vector  valid;
   entry_vector  expired;
+  entry_vector  flushed;
   logic [15:0]  angle [QUEUE_ENTRIES];
   logic [17:0]  radius [QUEUE_ENTRIES];
   logic [15:0]  angle_low [QUEUE_ENTRIES];
@@ -85,6 +87,7 @@ module match_queue #(
   entry_vector lowest_match;
   entry_vector age_expire;
   entry_vector amplitude_larger;
+  entry_vector age_expired;
   entry_vector lowest_expired;
   entry_vector open_target;
   entry_vector join_write;
@@ -94,6 +97,7 @@ module match_queue #(
   entry_vector free_after_open;
   entry_vector free_after_other;
   logic        any_match;
+  logic        any_age_expired;
   logic        any_expired;
   logic        take;
   logic        open_event;
@@ -214,7 +218,11 @@ module match_queue #(
   assign any_match = |match;
   assign lowest_match = lowest_one(match);
   assign any_expired = |(valid & expired);
-  assign lowest_expired = lowest_one(valid & expired);
+
+  // Retire order, expired by age first, from registers alone
+  assign age_expired = valid & expired & ~flushed;
+  assign any_age_expired = |age_expired;
+  assign lowest_expired = any_age_expired ? lowest_one(age_expired) : lowest_one(valid & expired);
   assign expired_leave = (room && any_expired) ? lowest_expired : '0;
 
   assign victim = (|(written & victim_first)) ? victim_second : victim_first;
@@ -236,6 +244,7 @@ module match_queue #(
     if (!rst_n) begin
       valid <= '0;
       expired <= '0;
+      flushed <= '0;
       angle_wrap <= '0;
       for (int e = 0; e < QUEUE_ENTRIES; e++) begin
         angle[e] <= 16'd0;
@@ -252,6 +261,7 @@ module match_queue #(
     end else begin
       valid <= open_write | (valid & ~leave);
       expired <= ~open_write & (expired | (valid & (age_expire | {QUEUE_ENTRIES{flush}})));
+      flushed <= ~open_write & ~leave & (flushed | (valid & ~expired & {QUEUE_ENTRIES{flush}}));
       for (int e = 0; e < QUEUE_ENTRIES; e++) begin
         if (open_write[e]) begin
           angle[e] <= event_angle;
