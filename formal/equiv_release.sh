@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
-# Sequential equivalence of the block's RTL against a released commit's RTL, with the SRAMs as black
-# boxes and registers matched by name (Yosys equiv_make and equiv_simple). equiv_simple proves each
-# register's next state and each output equal, given equal matched registers and inputs, which with equal
-# reset values is an induction over every cycle. equiv_induct is not used: its SAT model stops on the
-# SRAM black boxes.
+# Sequential equivalence of the block's RTL against a released commit's RTL, with the matching queue's
+# flush input held at 0 in both designs, the SRAMs as black boxes and registers matched by name (Yosys
+# equiv_make and equiv_simple). equiv_simple proves each register's next state and each output equal, given
+# equal matched registers and inputs, which with equal reset values is an induction over every cycle.
+# equiv_induct is not used: its SAT model stops on the SRAM black boxes.
+# Release 3.0 retires entries expired by age ahead of flushed ones, which only a flush can show. With the
+# flush held at 0 the queue's flushed marks keep their reset value, which opt_dff -sat proves before it ties
+# them off, and the register file's flush pulse, read by the queue alone, drops out of the comparison.
 # Usage: equiv_release.sh ROOT COMMIT RTL_DIR WORK
 # RTL_DIR holds the design.json files under test (normally ROOT). Exit 0 only when every equivalence
 # cell is proven, 1 when some are unproven, 2 on any other failure.
@@ -34,6 +37,9 @@ read_slang --top scatter_fusion $reference_files
 hierarchy -top scatter_fusion
 proc
 flatten
+cd scatter_fusion
+connect -nomap -set u_match_queue.flush 1'b0
+cd ..
 opt_clean
 rename scatter_fusion gold
 design -stash gold
@@ -42,6 +48,10 @@ read_slang --top scatter_fusion $test_files
 hierarchy -top scatter_fusion
 proc
 flatten
+cd scatter_fusion
+connect -nomap -set u_match_queue.flush 1'b0
+opt_dff -sat w:u_match_queue.flushed %ci1
+cd ..
 opt_clean
 rename scatter_fusion gate
 design -stash gate
