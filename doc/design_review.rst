@@ -270,7 +270,7 @@ by grade). Its plan was reviewed as the block's plan was, by reading the
 specification and the change, working concrete cases through them and
 recomputing the budgets at the new period. G1 to G5 are the findings of that
 review, and each has its fix in the plan, the RTL or the flow. The directed
-test written for G3 found G6, which is open.
+test written for G3 found G6, which the retire order of release 3.0 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +354,12 @@ test written for G3 found G6, which is open.
        leaves in cycle E + 7, and its record reaches ``defect_valid`` 15
        cycles after expiry.
      - serious
-     - Open, not fixed. The Interface specification exempts from the
-       latency bound only the clusters that the flush itself expires, so
-       either the retire order or that wording has to change.
-     - The directed test's ``+flush_round`` option (15 cycles on the present
-       RTL, the test fails)
+     - The retire port takes the lowest-numbered entry expired by age, and
+       only when there is none the lowest-numbered entry expired by a flush,
+       which a registered flushed bit per entry marks (release 3.0, see the
+       Specification, section Changes after RTL freeze). The Interface
+       specification's exemption from the latency bound stays as it was.
+     - ``make retire-bound-flush``, the directed test's ``+flush_round``
+       option: 13 cycles, against 15 before the fix. ``make retire-bound``
+       stays at 13 and ``make retire-bound-test`` passes. The locked bench
+       passes with either order, so only this test covers it

@@ -194,10 +194,10 @@ Matching queue
 
 The queue holds up to QUEUE_ENTRIES open clusters (the register
 ``QUEUE_INFO`` reports the number, 8 in this design), numbered from 0. An
-entry has a valid bit, an expired bit, the reference angle and radius, six
-16-bit amplitude slots, a channel mask and the aligned slot of its latest
-event. The queue takes M in cycle n whenever M holds an event and there is
-room in the output path (see Output path), written ready(n).
+entry has a valid bit, an expired bit, a flushed bit, the reference angle and
+radius, six 16-bit amplitude slots, a channel mask and the aligned slot of its
+latest event. The queue takes M in cycle n whenever M holds an event and
+there is room in the output path (see Output path), written ready(n).
 
 Scan slot and expiry
 ~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +209,10 @@ and A of cycle n − 1, so that it comes from a register. An entry that is valid
 and not expired becomes expired at the end of cycle n when (scan slot − latest)
 taken as a signed 16-bit number is greater than the retire age. Expiry is sticky, and an expired
 entry takes no more events. A flush (register ``COMMAND``) expires every entry
-that is valid in the flush cycle.
+that is valid in the flush cycle. Those that were not yet expired are expired
+by the flush and have their flushed bit set, including an entry whose age
+would have expired it in the same cycle. An entry expired before the flush
+cycle stays expired by age.
 
 Matching
 ~~~~~~~~
@@ -246,20 +249,25 @@ Retirement
 ~~~~~~~~~~
 
 At most one cluster leaves the queue per cycle, through the retire port. In
-cycle n, when ready(n) holds and no victim is retired, the lowest-numbered
-entry that is valid and expired (as of cycle n) is retired. A retired entry is
-free from cycle n + 1. An entry written with an event in cycle n is not
-retired in cycle n.
+cycle n, when ready(n) holds and no victim is retired, one entry that is valid
+and expired (as of cycle n) is retired. It is the lowest-numbered entry
+expired by age, or when no entry is expired by age, the lowest-numbered entry
+expired by a flush. A retired entry is free from cycle n + 1. An entry
+written with an event in cycle n is not retired in cycle n.
 
 Expiry update in one cycle uses the state before the cycle's event: an entry
 that opens a new cluster in cycle n (allocation or victim) is valid and not
 expired in cycle n + 1 even if a flush is in cycle n, and an entry that an
-event joins in cycle n is expired in cycle n + 1 if a flush is in cycle n.
+event joins in cycle n is expired by the flush in cycle n + 1 if a flush is in
+cycle n.
 
 With the writer ready, the scan slot advances by one slot every eight cycles,
-at most six entries share a latest slot and so expire together, and each of
-them retires within seven cycles of expiring (one cycle can go to a victim
-chosen before the expiry was seen).
+and at most six entries share a latest slot and so expire together, first
+expired in some cycle E. A victim retired in cycle E is chosen from the state
+of cycle E − 1, in which these entries are the oldest in the queue, so the
+victim is one of them. They therefore retire in cycles E to E + 5, each within
+six cycles of expiring, and entries that a flush expires in or after cycle E
+retire after them.
 
 Tag freeze
 ~~~~~~~~~~
@@ -312,7 +320,8 @@ Latency bound. With ``defect_ready`` high and the output count at zero, a
 cluster that expires by age reaches ``defect_valid`` at most 14 cycles after
 the first cycle in which it is expired, and a victim 8 cycles after the cycle
 in which it is retired. Clusters expired by a flush retire one per cycle in
-entry order and are not held to this bound.
+entry order once no cluster expired by age is waiting, and are not held to
+this bound.
 
 Registers
 ---------
@@ -578,7 +587,8 @@ Requests that can meet
      - The first is kept, the second is dropped and counted.
    * - Flush during traffic
      - Entries valid in the flush cycle expire and retire one per cycle in entry
-       order. Events taken after the flush cycle open new clusters.
+       order, after any entries expired by age. Events taken after the flush
+       cycle open new clusters.
    * - Event in the flush cycle
      - It is matched against the entries as they were. If it joins one, that
        cluster is flushed with it. If it opens a new cluster, that cluster stays

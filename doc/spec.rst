@@ -212,14 +212,17 @@ cycle. In the next cycle the victim is the first candidate unless it is that
 entry. Free entries are ranked too, which changes nothing: a victim is needed
 only when no entry is free, and the only entry that can have been free in the
 previous cycle is the one written then. The retire port carries both
-candidates, the victim and the lowest-numbered expired entry, each selected
-from the registered entries. The sizer holds both in cycle n whenever a retire
-is possible from the registered state alone (an event waits and no entry is
-free, or an entry has expired and the output path has room), and a register
-of the victim bit chooses between them in cycle n+1. The match result thus
-reaches the victim bit, the sizer's valid bit and the output count, and no
-wide multiplexer or clock gate enable. The output count forms count + 1 and
-count − 1 from its register, and the retire decision only selects.
+candidates, the victim and the next expired entry, each selected from the
+registered entries. The next expired entry is the lowest-numbered one expired
+by age, or with none of those the lowest-numbered one expired by a flush, told
+apart by a registered flushed bit per entry. The sizer holds both in cycle n
+whenever a retire is possible from the registered state alone (an event waits
+and no entry is free, or an entry has expired and the output path has room),
+and a register of the victim bit chooses between them in cycle n+1. The match
+result thus reaches the victim bit, the sizer's valid bit and the output
+count, and no wide multiplexer or clock gate enable. The output count forms
+count + 1 and count − 1 from its register, and the retire decision only
+selects.
 
 Sizer and output path
 ---------------------
@@ -272,15 +275,15 @@ after its retirement. A copy of the RTL with one more sizer register shows 14
 cycles, still within the bound, and fails that check, and ``make
 retire-bound-test`` passes only when it does.
 
-A flush issued in the expiry cycle breaks this count. It expires the open
-entries that have not expired by age, and expired entries leave in entry
-order, so flushed entries numbered below some of the six leave ahead of them.
-In the directed test's ``+flush_round`` option two such entries delay the last
-of the six to cycle E + 7, and its record reaches ``defect_valid`` 15 cycles
-after expiry on the present RTL. The Interface specification, section Output
-path, exempts from its latency bound only the clusters that the flush itself
-expires, so this case exceeds the bound as stated there. It is an open item
-(G6 of the design review).
+A flush issued in the expiry cycle expires the open entries that have not
+expired by age. While expired entries left in entry order, flushed entries
+numbered below some of the six left ahead of them, and in the directed test's
+``+flush_round`` option two such entries delayed the last of the six to cycle
+E + 7 and its record to 15 cycles after expiry (G6 of the design review). The
+Interface specification, section Output path, exempts from its latency bound
+only the clusters that the flush itself expires. From release 3.0 entries
+expired by age leave ahead of flushed ones, and ``make retire-bound-flush``
+shows the six at 8 to 13 cycles after expiry.
 
 The adders of the sizer are written as Kogge-Stone carry networks and the
 leading-one search as a log-depth scan. They were written that way while
@@ -680,3 +683,22 @@ Changes after RTL freeze
        release 2.0's RTL (``make equiv-release``: ``equiv_make`` and
        ``equiv_simple -seq 1`` with registers matched by name) proved all
        27,423 equivalence cells, and the locked bench passes unchanged.
+   * - 3.0
+     - Retire order. Among the valid expired entries the retire port takes
+       the lowest-numbered one expired by age, and only when there is none
+       the lowest-numbered one expired by a flush. Each queue entry has a
+       flushed bit, set when a flush expires the entry while it is not yet
+       expired and cleared when the entry opens or leaves, and the choice
+       reads registers alone. Victim choice, matching and expiry are unchanged.
+     - A flush issued in the expiry cycle E expired lower-numbered open
+       entries, which then left ahead of the clusters expired by age, and
+       the last of six reached ``defect_valid`` 15 cycles after expiry
+       against the bound of 14 (G6 of the design review). The directed
+       test's flush round now shows 13 cycles (``make retire-bound-flush``),
+       and the rounds without a flush stay at 13. The two orders differ only
+       after a flush, so the equivalence proof against release 2.0's RTL now
+       holds the matching queue's flush input at 0 in both designs and
+       proves 27,421 equivalence cells. The register file's flush pulse,
+       which only the queue reads, drops out of it. The locked bench passes
+       with either order, so the order after a flush is covered by the
+       directed test alone.
