@@ -419,17 +419,18 @@ package scatter_fusion_model_pkg;
       for (int i = 0; i < entries; i++) begin
         next[i] = queue[i];
         newly_aged[i] = 0;
+        // The age test comes first, so a flush in the cycle of an age expiry leaves the entry expired by age
         if (queue[i].valid && !queue[i].expired) begin
-          if (flush) begin
-            next[i].expired = 1;
-            next[i].expiry_kind = RETIRED_BY_FLUSH;
-            next[i].expiry_cycle = bench_cycle + 1;
-            next[i].bound_applies = 0;
-          end else if ($signed(16'(scan_slot - queue[i].latest)) > $signed({8'b0, retire_age})) begin
+          if ($signed(16'(scan_slot - queue[i].latest)) > $signed({8'b0, retire_age})) begin
             next[i].expired = 1;
             next[i].expiry_kind = RETIRED_BY_AGE;
             next[i].expiry_cycle = bench_cycle + 1;
             newly_aged[i] = 1;
+          end else if (flush) begin
+            next[i].expired = 1;
+            next[i].expiry_kind = RETIRED_BY_FLUSH;
+            next[i].expiry_cycle = bench_cycle + 1;
+            next[i].bound_applies = 0;
           end
         end
       end

@@ -4,7 +4,8 @@
 // Each entry holds its window bounds and its deadline (latest slot plus retire age), so every test in the
 // match is a single magnitude compare against a stored value. Expired entries leave through the retire port
 // one per cycle whenever the output path has room and no victim is retired, those expired by age ahead of
-// those expired by a flush and the lowest number first within each.
+// those expired by a flush and the lowest number first within each. An entry whose age test holds in the
+// cycle of a flush counts as expired by age.
 module match_queue #(
   parameter int QUEUE_ENTRIES = 8
 ) (
@@ -261,7 +262,7 @@ module match_queue #(
     end else begin
       valid <= open_write | (valid & ~leave);
       expired <= ~open_write & (expired | (valid & (age_expire | {QUEUE_ENTRIES{flush}})));
-      flushed <= ~open_write & ~leave & (flushed | (valid & ~expired & {QUEUE_ENTRIES{flush}}));
+      flushed <= ~open_write & ~leave & (flushed | (valid & ~expired & ~age_expire & {QUEUE_ENTRIES{flush}}));
       for (int e = 0; e < QUEUE_ENTRIES; e++) begin
         if (open_write[e]) begin
           angle[e] <= event_angle;
