@@ -63,14 +63,17 @@ retire-bound-test: retire-bound
 		echo "retire-bound-test FAIL: rtl/ $$base cycles, with one more sizer stage $$late cycles"; exit 1; \
 	fi
 
-# A flush issued in the expiry cycle. The lower-numbered entries that the flush expires retire ahead of
-# the clusters expired by age, and the last record is 15 cycles late on the present RTL, so this run
-# fails and stands in signoff/pending until the retire order or the interface's wording changes.
+# Flush rounds with the flush in each cycle from E - 2 to E + 4 around the age expiry E of six clusters.
+# Every cluster that its age expires must meet the bound, and the run prints the worst figure per flush
+# cycle. The retire order of release 2.0, lowest number first, gives 15 cycles in the flush cycles E - 1
+# to E + 4.
 retire-bound-flush: retire-bound
 	$(RETIRE_BUILD)/rtl/obj/Vretire_bound_tb +verilator+rand+reset+2 +verilator+seed+7 +flush_round \
 		> $(RETIRE_BUILD)/flush.log 2>&1; \
 	grep -q '^FIGURE worst_retire_to_output_cycles [0-9]*$$' $(RETIRE_BUILD)/flush.log \
 		&& grep -qE '^RETIRE BOUND (PASS|FAIL)$$' $(RETIRE_BUILD)/flush.log \
-		|| { tail -20 $(RETIRE_BUILD)/flush.log; echo "flush: no verdict or figure"; exit 1; }
-	@grep -E '^(FIGURE|RETIRE BOUND)' $(RETIRE_BUILD)/flush.log
+		&& [ $$(grep -cE '^PHASE E[-+0-9]* (none expired by age|worst_retire_to_output_cycles [0-9]+)$$' \
+			$(RETIRE_BUILD)/flush.log) -eq 7 ] \
+		|| { tail -20 $(RETIRE_BUILD)/flush.log; echo "flush: no verdict, figure or phase line"; exit 1; }
+	@grep -E '^(round|PHASE|FIGURE|RETIRE BOUND)' $(RETIRE_BUILD)/flush.log
 	@grep -qx 'RETIRE BOUND PASS' $(RETIRE_BUILD)/flush.log

@@ -4,7 +4,8 @@
 // port. Each record's delay from its expiry to defect_valid is measured at the ports with the writer
 // always ready. The expiry cycle comes from the reference model and must equal the one that the slot
 // arithmetic of the interface specification gives. With +flush_round the test runs instead one round
-// with a flush in the expiry cycle, in which lower-numbered flushed entries leave ahead of the six.
+// for each flush cycle from E - 2 to E + 4, in which the clusters that their age expires must meet the
+// bound whatever the flush expires around them.
 
 `timescale 1ns/1ps
 
@@ -193,14 +194,27 @@ module retire_bound_tb;
     endcase
   endfunction
 
-  // Defect link, with the writer always ready: each cycle of defect_valid shows a new record
+  // Defect link, with the writer always ready, so each cycle of defect_valid shows a new record. A record
+  // shown out of the model's order is an error, but it is still matched to its cluster by content and moved
+  // to the front, so that the delay of every cluster is measured on a faulty order as well.
   function bit check_link(longint c);
     shown_t entry;
+    int found;
     if (!defect_valid)
       return 0;
     if (model.records.size() == 0) begin
       fail($sformatf("defect_valid with no record expected, data 0x%016h", defect_data));
       return 0;
+    end
+    found = -1;
+    foreach (model.records[i])
+      if (found < 0 && model.records[i].data == defect_data)
+        found = i;
+    if (found > 0) begin
+      fail($sformatf("defect record 0x%016h shown ahead of %0d records retired before it", defect_data, found));
+      entry.record = model.records[found];
+      model.records.delete(found);
+      model.records.push_front(entry.record);
     end
     entry.round = round_number;
     entry.record = model.records[0];
@@ -327,13 +341,36 @@ module retire_bound_tb;
     wait_drained();
   endtask
 
-  // Round with a flush next to the expiry, at retire age 2. Clusters of slot L - 1 open entries 0
-  // and 1 and are joined in slot L + 1, the six clusters of slot L open entries 2 to 7, and a flush in
-  // cycle E or E + 1 (whichever the s_axi_aclk phase allows) expires entries 0 and 1, which then
-  // leave ahead of the higher-numbered of the six.
-  task automatic run_flush_round(int serial, output longint expiry, output longint flush_cycle);
+  // Core reset, released so that the first running edge has the given parity. The calibration memory
+  // keeps its words, and the registers return to their reset values.
+  task automatic core_reset(bit start_parity);
+    bit release_parity;
+    release_parity = 0;
+    do begin
+      rst_n <= 0;
+      while (model.running || model.reset_stages != 0)
+        @(posedge clk);
+      while (edge_index % 2 != release_parity)
+        @(posedge clk);
+      rst_n <= 1;
+      while (!model.running)
+        @(posedge clk);
+      release_parity = !release_parity;
+    end while (model.start_edge % 2 != start_parity);
+    cycles(2);
+  endtask
+
+  // Flush round at retire age 2, the flush acting in cycle E + phase. Clusters of slot L - 1 open
+  // entries 0 and 1 and are joined in slot L + 1, and the six clusters of slot L open entries 2 to 7 and
+  // expire by age in cycle E. A COMMAND write is performed perform_delay edges after it leaves on an
+  // s_axi_aclk edge, so a core reset first moves E to the parity that the phase needs.
+  task automatic run_flush_round(int phase, int serial, output longint expiry, output longint flush_cycle);
     longint group_slot;
     longint issue;
+    core_reset(1'((perform_delay - phase) % 2 != 0));
+    axi_write(RETIRE_AGE, 2);
+    axi_write(CONTROL, 32'h3F);
+    cycles(10);
     group_slot = now_cycle() / 8 + 5;
     expiry = model.start_edge + 8 * (group_slot + model.retire_age + 3) + 2;
     for (int j = 0; j < 2; j++) begin
@@ -343,34 +380,43 @@ module retire_bound_tb;
     for (int c = 0; c < CHANNELS; c++)
       put_event(c, group_slot, 16'(c) * GROUP_ANGLE_STEP, 18'(16'h0400 * c + serial), 16'(1000 * (c + 1) + serial));
     // The write leaves at the first s_axi_aclk edge after it is queued
-    issue = expiry - perform_delay;
+    issue = expiry + phase - perform_delay;
     if (issue % 2 != 0)
-      issue++;
+      fail("bench setup: flush write cannot leave on an s_axi_aclk edge");
     while (edge_index < issue - 1)
       @(posedge clk);
     axi_write(COMMAND, 32'h1);
     flush_cycle = perform_edge;
-    if (flush_cycle != expiry && flush_cycle != expiry + 1)
-      fail($sformatf("bench setup: flush in core cycle %0d, expiry in core cycle %0d", flush_cycle - model.start_edge,
-                     expiry - model.start_edge));
+    if (flush_cycle != expiry + phase)
+      fail($sformatf("bench setup: flush in core cycle %0d, expiry in core cycle %0d, phase %0d",
+                     flush_cycle - model.start_edge, expiry - model.start_edge, phase));
     wait_drained();
   endtask
+
+  function automatic string phase_name(int phase);
+    if (phase == 0)
+      return "E";
+    return $sformatf("E%0s%0d", phase < 0 ? "-" : "+", phase < 0 ? -phase : phase);
+  endfunction
 
   // Round results from the records shown in it
   int worst = -1;
   int rounds_with_victim_at_expiry = 0;
 
   function void judge_round(string label, int group_expected, bit victim_expected, bit count_zero,
-                           longint expiry);
+                           longint expiry, output int round_worst, input int flushed_expected = 0);
     int group;
-    int round_worst;
+    int flushed;
     int victims_at_expiry;
     int lag;
     string line;
+    string flushed_line;
     group = 0;
+    flushed = 0;
     round_worst = -1;
     victims_at_expiry = 0;
     line = "";
+    flushed_line = "";
     foreach (shown[i]) begin
       if (shown[i].round != round_number)
         continue;
@@ -380,6 +426,11 @@ module retire_bound_tb;
                        round_number, shown[i].record.data, shown[i].record.retire_cycle, lag, OUTPUT_CYCLES));
       if (shown[i].record.kind == RETIRED_AS_VICTIM && shown[i].record.retire_cycle == expiry)
         victims_at_expiry++;
+      // Flushed clusters have no bound, so their delay from E is only listed
+      if (shown[i].record.kind == RETIRED_BY_FLUSH) begin
+        flushed++;
+        flushed_line = {flushed_line, $sformatf(" %0d", int'(shown[i].shown - expiry))};
+      end
       if (shown[i].record.kind != RETIRED_BY_AGE || shown[i].record.reference_cycle != expiry)
         continue;
       group++;
@@ -396,17 +447,24 @@ module retire_bound_tb;
     if (group != group_expected)
       fail($sformatf("round %0d: %0d records expired by age in core cycle %0d, not %0d", round_number, group,
                      expiry - model.start_edge, group_expected));
+    if (flushed != flushed_expected)
+      fail($sformatf("round %0d: %0d records expired by the flush, not %0d", round_number, flushed,
+                     flushed_expected));
     if (victims_at_expiry != int'(victim_expected))
       fail($sformatf("round %0d: %0d victims retired in the expiry cycle", round_number, victims_at_expiry));
     rounds_with_victim_at_expiry += victims_at_expiry;
     $display("round %0d: %s, expiry in core cycle %0d, %0d expired, %0d victim at expiry, cycles to defect_valid:%s",
              round_number, label, expiry - model.start_edge, group, victims_at_expiry, line);
+    if (flushed != 0)
+      $display("round %0d: %0d expired by the flush, cycles from E to defect_valid:%s", round_number, flushed,
+               flushed_line);
     if (round_worst > worst)
       worst = round_worst;
   endfunction
 
   initial begin
     longint expiry;
+    int round_worst;
     model = new(QUEUE_ENTRIES);
     for (int c = 0; c < CHANNELS; c++) begin
       ch_valid[c] = 0;
@@ -429,13 +487,22 @@ module retire_bound_tb;
 
     if ($test$plusargs("flush_round")) begin
       longint flush_cycle;
-      axi_write(RETIRE_AGE, 2);
-      axi_write(CONTROL, 32'h3F);
-      cycles(10);
-      round_number++;
-      run_flush_round(round_number, expiry, flush_cycle);
-      judge_round($sformatf("retire age 2, flush in core cycle %0d", flush_cycle - model.start_edge), 6, 0, 1,
-                  expiry);
+      int phase_worst[7];
+      // A flush in cycle E - 2 comes before the age test holds and expires all eight. From E - 1 on the six
+      // expire by age whatever the flush does.
+      for (int phase = -2; phase <= 4; phase++) begin
+        round_number++;
+        run_flush_round(phase, round_number, expiry, flush_cycle);
+        judge_round($sformatf("retire age 2, flush in core cycle %0d (%s)", flush_cycle - model.start_edge,
+                              phase_name(phase)), phase < -1 ? 0 : 6, 0, 1, expiry, round_worst,
+                    phase < -1 ? 8 : 2);
+        phase_worst[phase + 2] = round_worst;
+      end
+      for (int phase = -2; phase <= 4; phase++)
+        if (phase_worst[phase + 2] < 0)
+          $display("PHASE %s none expired by age", phase_name(phase));
+        else
+          $display("PHASE %s worst_retire_to_output_cycles %0d", phase_name(phase), phase_worst[phase + 2]);
     end else begin
       for (int a = 0; a < 4; a++) begin
         axi_write(CONTROL, 0);
@@ -451,7 +518,7 @@ module retire_bound_tb;
           run_round(a, stray, round_number, expiry);
           // A stray event takes one of the six as its victim, the oldest cluster in the queue
           judge_round($sformatf("retire age %0d, stray channel %0d", a, stray), stray >= 0 ? 5 : 6, stray == 5,
-                      stray < 0 || stray == 5, expiry);
+                      stray < 0 || stray == 5, expiry, round_worst);
         end
       end
       if (rounds_with_victim_at_expiry == 0)
