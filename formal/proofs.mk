@@ -46,9 +46,11 @@ mutant-proofs:
 mutant-proofs-selftest:
 	$(call run_mutant_list,$(MUTANT_SELFTESTS),visible)
 
-# Release 3.0's RTL against release 2.0's (commit b5bc389): the clock gate enable change keeps every
-# register's next state, so the two are proved equivalent register for register. The test target breaks
-# one staging enable in a copy and passes only when the proof fails there.
+# Release 3.0's RTL against release 2.0's (commit b5bc389), with the matching queue's flush input held at 0
+# in both designs. The clock gate enable change keeps every register's next state, so the two are proved
+# equivalent register for register. The retire order after a flush differs between the releases and is
+# left to the directed test's flush rounds. The test target breaks one staging enable in a copy and passes
+# only when the proof fails there.
 EQUIV_REFERENCE ?= b5bc389
 .PHONY: equiv-release equiv-release-test
 equiv-release:
