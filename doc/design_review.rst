@@ -270,7 +270,10 @@ by grade). Its plan was reviewed as the block's plan was, by reading the
 specification and the change, working concrete cases through them and
 recomputing the budgets at the new period. G1 to G5 are the findings of that
 review, and each has its fix in the plan, the RTL or the flow. The directed
-test written for G3 found G6, which the retire order of release 3.0 fixes.
+test written for G3 found G6, which the retire order of release 3.0 fixes. A
+review of that change, reading only the specification and the change, worked
+the cases of G6a to G6d. The first three concern the change itself, and G6d
+was there before it.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +366,57 @@ test written for G3 found G6, which the retire order of release 3.0 fixes.
        option: 13 cycles, against 15 before the fix. ``make retire-bound``
        stays at 13 and ``make retire-bound-test`` passes. The locked bench
        passes with either order, so only this test covers it
+   * - G6a
+     - Retire age 2. In slot 4 channels 0 and 1 open X and Y in entries 0
+       and 1, in slot 5 six clusters open entries 2 to 7, and in slot 6 X
+       and Y are joined. The six expire by age in cycle E = 82, since the
+       scan slot of cycle 81 is 8. A flush in cycle 81 set the flushed bit on
+       all eight, since none was expired yet, so they left in entry order in
+       cycles 82 to 89 and the record of entry 7 came at E + 15. The six
+       counted as flushed and so as exempt from the bound, which hid the miss.
+     - serious
+     - The age wins. A flush sets the flushed bit only on an entry that is
+       valid, not expired and whose age test is false in the flush cycle, and
+       an entry that its age expires in that cycle counts as expired by age
+       and keeps the bound of 14. The reference model tests the age before
+       the flush.
+     - ``make retire-bound-flush``, flush in cycle E − 1: 13 cycles. The RTL
+       of G6's change gives 15 there and fails
+   * - G6b
+     - A flush in cycles E + 1 to E + 4, while entries 4 to 7 of the six are
+       expired by age and waiting. Were the flushed bit set on them as well,
+       X and Y would leave ahead of them again.
+     - serious
+     - None needed. The flushed bit is set only on entries not yet expired,
+       as in G6's change.
+     - ``make retire-bound-flush``, flush in cycles E + 1 to E + 4: 13
+       cycles each. A copy of the RTL that sets the bit on every valid entry
+       gives 15 in E − 1 to E + 4 and fails
+   * - G6c
+     - Retire age 0, output count at 512, the writer taking one record every
+       12 cycles and channel 0 opening a new cluster every slot. Clusters
+       expired by age keep retiring ahead of a flushed cluster, which waits
+       without limit.
+     - minor
+     - No bound is promised for flushed clusters. The Interface
+       specification, section Output path, states that their wait has no
+       limit while the writer takes fewer records than new clusters open, and
+       that it ends when the writer catches up, new clusters stop or the entry
+       is taken as a victim.
+     - Documented, no test
+   * - G6d
+     - Retire age 0, six channels at peak rate with every event its own
+       cluster and the writer ready. Two flushes six cycles apart keep the
+       retire port, and so the sizer's calibration reads, busy for 17 cycles
+       in a row, three flushes four cycles apart for 19 and six for 23. The
+       Interface specification, section Write and read timing, promises a
+       calibration access a free cycle within QUEUE_ENTRIES + 8 cycles, 16 in
+       this design. Each flush expires up to eight entries, and the events
+       taken between two flushes refill the entries that the next one
+       expires.
+     - minor
+     - Open. The statement or the RTL has to change. The retire order of
+       release 2.0 gives the same 17, 19 and 23 cycles, since the order does
+       not change how many clusters leave.
+     - Simulation of the RTL at the ports with the flush writes sent back to
+       back, on a bench not kept in the project. No project test yet

@@ -209,10 +209,12 @@ and A of cycle n − 1, so that it comes from a register. An entry that is valid
 and not expired becomes expired at the end of cycle n when (scan slot − latest)
 taken as a signed 16-bit number is greater than the retire age. Expiry is sticky, and an expired
 entry takes no more events. A flush (register ``COMMAND``) expires every entry
-that is valid in the flush cycle. Those that were not yet expired are expired
-by the flush and have their flushed bit set, including an entry whose age
-would have expired it in the same cycle. An entry expired before the flush
-cycle stays expired by age.
+that is valid in the flush cycle. The flushed bit is set only on an entry that
+is valid and not expired in the flush cycle and whose age test above is false
+in that cycle. An entry whose age test holds in the flush cycle is expired by
+age, as it would be without the flush, and an entry expired before the flush
+cycle stays expired by age. The flushed bit clears when the entry is retired
+or opens a new cluster.
 
 Matching
 ~~~~~~~~
@@ -266,8 +268,8 @@ and at most six entries share a latest slot and so expire together, first
 expired in some cycle E. A victim retired in cycle E is chosen from the state
 of cycle E − 1, in which these entries are the oldest in the queue, so the
 victim is one of them. They therefore retire in cycles E to E + 5, each within
-six cycles of expiring, and entries that a flush expires in or after cycle E
-retire after them.
+six cycles of expiring. A flush in cycle E − 1 leaves them expired by age, and
+the entries that a flush expires retire after them.
 
 Tag freeze
 ~~~~~~~~~~
@@ -319,9 +321,13 @@ FIFOs and are dropped and counted once those are full.
 Latency bound. With ``defect_ready`` high and the output count at zero, a
 cluster that expires by age reaches ``defect_valid`` at most 14 cycles after
 the first cycle in which it is expired, and a victim 8 cycles after the cycle
-in which it is retired. Clusters expired by a flush retire one per cycle in
-entry order once no cluster expired by age is waiting, and are not held to
-this bound.
+in which it is retired. This holds also when a flush falls in the cycle in
+which the age expires the cluster. Clusters expired by a flush retire one per
+cycle in entry order once no cluster expired by age is waiting, and no bound is
+given for them. While the writer takes fewer records than new clusters open,
+clusters expired by age keep retiring ahead of a flushed cluster and its wait
+has no limit. The wait ends when the writer catches up, when new clusters stop
+opening, or when the entry is taken as a victim.
 
 Registers
 ---------
@@ -587,7 +593,8 @@ Requests that can meet
      - The first is kept, the second is dropped and counted.
    * - Flush during traffic
      - Entries valid in the flush cycle expire and retire one per cycle in entry
-       order, after any entries expired by age. Events taken after the flush
+       order after any entry expired by age. An entry whose age expires it in
+       the flush cycle counts as expired by age. Events taken after the flush
        cycle open new clusters.
    * - Event in the flush cycle
      - It is matched against the entries as they were. If it joins one, that

@@ -215,7 +215,11 @@ previous cycle is the one written then. The retire port carries both
 candidates, the victim and the next expired entry, each selected from the
 registered entries. The next expired entry is the lowest-numbered one expired
 by age, or with none of those the lowest-numbered one expired by a flush, told
-apart by a registered flushed bit per entry. The sizer holds both in cycle n
+apart by a registered flushed bit per entry. A flush sets that bit only on an
+entry that is valid, not expired and not expiring by age in the same cycle, so
+the age wins when both expire an entry at one edge. The age test is the one
+that already feeds the expired bit, and the retire choice still reads
+registers alone. The sizer holds both in cycle n
 whenever a retire is possible from the registered state alone (an event waits
 and no entry is free, or an entry has expired and the output path has room),
 and a register of the victim bit chooses between them in cycle n+1. The match
@@ -275,15 +279,19 @@ after its retirement. A copy of the RTL with one more sizer register shows 14
 cycles, still within the bound, and fails that check, and ``make
 retire-bound-test`` passes only when it does.
 
-A flush issued in the expiry cycle expires the open entries that have not
+A flush next to the expiry cycle expires the open entries that have not
 expired by age. While expired entries left in entry order, flushed entries
-numbered below some of the six left ahead of them, and in the directed test's
-``+flush_round`` option two such entries delayed the last of the six to cycle
-E + 7 and its record to 15 cycles after expiry (G6 of the design review). The
-Interface specification, section Output path, exempts from its latency bound
-only the clusters that the flush itself expires. From release 3.0 entries
-expired by age leave ahead of flushed ones, and ``make retire-bound-flush``
-shows the six at 8 to 13 cycles after expiry.
+numbered below some of the six left ahead of them, which delayed the last of
+the six to cycle E + 7 and its record to 15 cycles after expiry (G6 of the
+design review). The same happened when the flush fell in cycle E − 1, at the
+edge at which the age expires the six, if the flush marked them as flushed
+(G6a). The Interface specification, section Output path, exempts from its
+latency bound only the clusters that the flush itself expires. From release
+3.0 entries expired by age leave ahead of flushed ones, and an entry that its
+age expires in the flush cycle counts as expired by age. ``make
+retire-bound-flush`` runs one round for each flush cycle from E − 2 to E + 4.
+A flush in E − 2 comes before the age test holds and expires all eight, and
+from E − 1 to E + 4 the six show at 8 to 13 cycles after expiry.
 
 The adders of the sizer are written as Kogge-Stone carry networks and the
 leading-one search as a log-depth scan. They were written that way while
@@ -688,14 +696,19 @@ Changes after RTL freeze
        the lowest-numbered one expired by age, and only when there is none
        the lowest-numbered one expired by a flush. Each queue entry has a
        flushed bit, set when a flush expires the entry while it is not yet
-       expired and cleared when the entry opens or leaves, and the choice
-       reads registers alone. Victim choice, matching and expiry are unchanged.
+       expired and its age test is false in the flush cycle, and cleared when
+       the entry opens or leaves. An entry that the age and a flush expire at
+       the same edge is thus expired by age. The choice reads registers
+       alone. Victim choice, matching and expiry are unchanged.
      - A flush issued in the expiry cycle E expired lower-numbered open
        entries, which then left ahead of the clusters expired by age, and
        the last of six reached ``defect_valid`` 15 cycles after expiry
-       against the bound of 14 (G6 of the design review). The directed
-       test's flush round now shows 13 cycles (``make retire-bound-flush``),
-       and the rounds without a flush stay at 13. The two orders differ only
+       against the bound of 14 (G6 of the design review). A flush in cycle
+       E − 1 did the same when it marked the six as flushed (G6a). The
+       directed test's flush rounds, with the flush in each cycle from
+       E − 2 to E + 4, now show at most 13 cycles (``make
+       retire-bound-flush``), and the rounds without a flush stay at 13.
+       The two orders differ only
        after a flush, so the equivalence proof against release 2.0's RTL now
        holds the matching queue's flush input at 0 in both designs and
        proves 27,421 equivalence cells. The register file's flush pulse,
