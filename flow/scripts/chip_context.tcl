@@ -27,14 +27,17 @@ if {$phase eq "extract"} {
   set die [$block getDieArea]
 
   # Fill as grounded metal
-  set count 0
-  foreach fill [$block getFills] {
-    set rect [$fill getRect]
-    odb::dbSBox_create $swire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] FILLWIRE
-    incr count
+  # The ECO's routed block has no fill yet, and its sessions set SF_CHIP_FILL to 0.
+  if {![info exists ::env(SF_CHIP_FILL)] || $::env(SF_CHIP_FILL)} {
+    set count 0
+    foreach fill [$block getFills] {
+      set rect [$fill getRect]
+      odb::dbSBox_create $swire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] FILLWIRE
+      incr count
+    }
+    if {$count == 0} { fail "the database $odb holds no fill" }
+    puts "Fill shapes counted as VSS metal: $count"
   }
-  if {$count == 0} { fail "the database $odb holds no fill" }
-  puts "Fill shapes counted as VSS metal: $count"
 
   # TopMetal2 straps
   set tm2 [$tech findLayer TopMetal2]

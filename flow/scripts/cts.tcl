@@ -197,16 +197,42 @@ foreach band [lsort [dict keys $band_sinks]] {
   }
   puts "Clock band $band: [llength $sinks] sinks on [$net getName]"
 }
-# Spine buffers each feed up to clock_spine_group bands of the column; the root feeds them and the east bands.
+# Root and spines
+# A column band whose buffer stands within clock_root_reach um of the root's row hangs on the root. The
+# other bands go to spines of up to clock_spine_group neighbours, counted outward from the root on each
+# side. In sign-off run 17 the middle band hung on the southern spine, so its clock ran 0.25 mm south and
+# back on Metal5 beside the chip's tracks, and its registers were the latest of the block in the chip's
+# context (2.937 ns).
+set clock_root_reach 100.0
 set root [add_clock_buffer clock_root $band_x [expr {([$core yMin] + [$core yMax]) / 2}]]
 set root_net [[$root findITerm X] getNet]
-for {set first 0} {$first < [llength $band_buffers]} {incr first $clock_spine_group} {
-  set group [lrange $band_buffers $first [expr {$first + $clock_spine_group - 1}]]
-  set ys [lmap inst $group {lindex [$inst getLocation] 1}]
-  set spine [add_clock_buffer clock_spine_[expr {$first / $clock_spine_group}] $band_x [mean $ys]]
-  [$spine findITerm A] connect $root_net
-  foreach inst $group { [$inst findITerm A] connect [[$spine findITerm X] getNet] }
+set root_y [lindex [$root getLocation] 1]
+set south_bands {}
+set north_bands {}
+set root_bands 0
+foreach inst $band_buffers {
+  set y [lindex [$inst getLocation] 1]
+  if {abs($y - $root_y) <= $clock_root_reach * $dbu} {
+    [$inst findITerm A] connect $root_net
+    incr root_bands
+  } elseif {$y < $root_y} {
+    lappend south_bands $inst
+  } else {
+    lappend north_bands $inst
+  }
 }
+set spines 0
+foreach side [list [lreverse $south_bands] $north_bands] {
+  for {set first 0} {$first < [llength $side]} {incr first $clock_spine_group} {
+    set group [lrange $side $first [expr {$first + $clock_spine_group - 1}]]
+    set ys [lmap inst $group {lindex [$inst getLocation] 1}]
+    set spine [add_clock_buffer clock_spine_$spines $band_x [mean $ys]]
+    incr spines
+    [$spine findITerm A] connect $root_net
+    foreach inst $group { [$inst findITerm A] connect [[$spine findITerm X] getNet] }
+  }
+}
+puts "Column bands on the root: $root_bands, spines: $spines"
 foreach inst $east_buffers { [$inst findITerm A] connect $root_net }
 # Feed buffers from the port to the root, no further apart than clock_feed_distance
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -547,7 +573,17 @@ proc add_root_buffers {port count first} {
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
-set means [dict create clk [clock_mean clk] s_axi_aclk [clock_mean s_axi_aclk]]
+# s_axi_aclk is balanced to clk's mean plus clock_axi_offset ns. The chip's Metal5 wires counted twice
+# added 0.36 to 0.49 ns to the clk registers of sign-off run 17 and 0.06 to 0.09 ns to the short
+# s_axi_aclk tree, so at equal means s_axi_aclk fell below clk's spread in the chip's context (skew
+# 0.890 ns). Its registers should sit about 0.17 ns above clk's mean on the routed block, and routing
+# made clk's registers 0.13 ns later than s_axi_aclk's against this stage's estimate in run 17.
+set clock_axi_offset 0.30
+proc balance_mean {port} {
+  global clock_axi_offset
+  return [expr {[clock_mean $port] + ($port eq "clk" ? $clock_axi_offset : 0.0)}]
+}
+set means [dict create clk [balance_mean clk] s_axi_aclk [balance_mean s_axi_aclk]]
 puts [format "Mean insertion delay before balancing: clk %.3f ns, s_axi_aclk %.3f ns" \
   [dict get $means clk] [dict get $means s_axi_aclk]]
 set early [expr {[dict get $means clk] < [dict get $means s_axi_aclk] ? "clk" : "s_axi_aclk"}]
@@ -562,12 +598,12 @@ for {set round 0} {$round < 8} {incr round} {
   set count [expr {max(1, int(floor($difference / $step)))}]
   add_root_buffers $early $count $balance_buffers
   incr balance_buffers $count
-  set next_mean [clock_mean $early]
+  set next_mean [balance_mean $early]
   if {$next_mean <= $early_mean} { fail "balance buffers on $early added no delay" }
   set step [expr {($next_mean - $early_mean) / $count}]
   set early_mean $next_mean
 }
-puts [format "Mean insertion delay after %d balance buffers: %s %.3f ns, %s %.3f ns" \
+puts [format "Mean insertion delay after %d balance buffers, clk with the offset: %s %.3f ns, %s %.3f ns" \
   $balance_buffers $late $late_mean $early $early_mean]
 
 # Early gate leaves

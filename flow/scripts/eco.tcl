@@ -111,8 +111,36 @@ set trunk_guides [append_trunk_cell_guides [trunk_nets] $build_dir/11_eco.guide]
 read_guides $build_dir/11_eco.guide
 puts "Trunk nets given guides from their wires: $trunk_guides"
 
-# Extracted parasitics of the routed block at each corner
-read_corner_spefs $build_dir/10_route
+# Extracted parasitics of the routed block, slow in the chip's context
+# Setup is repaired as the chip-context check times it, with the chip's TopMetal2 over the block and its
+# Metal5 wires on every reserved track counted twice (design review G4), and hold at fast on the plain
+# extraction. The block has no fill yet, which took 0.023 ns of setup at slow in sign-off run 17.
+set context_prefix $build_dir/11_eco_context
+set context_script [file join [file dirname [info script]] chip_context.tcl]
+file delete -force {*}[glob -nocomplain ${context_prefix}_*]
+set context_run "env SF_CHIP_PHASE=extract SF_CHIP_FILL=0 SF_THREADS=4 SF_CHIP_ODB=$build_dir/10_route.odb\
+  openroad -no_init -threads 4 -exit $context_script"
+set status [catch {exec bash -c "SF_CHIP_TRACKS=0 SF_CHIP_PREFIX=${context_prefix}_tracks_0 $context_run\
+  > ${context_prefix}_tracks_0.log 2>&1 & first=\$!
+  SF_CHIP_TRACKS=1 SF_CHIP_PREFIX=${context_prefix}_tracks_1 $context_run > ${context_prefix}_tracks_1.log 2>&1
+  second=\$?; wait \$first && exit \$second"} message]
+if {$status} { fail "chip-context extraction failed: $message" }
+foreach tracks {0 1} {
+  set log [open ${context_prefix}_tracks_$tracks.log]
+  set text [read $log]
+  close $log
+  if {[string match "*FLOW-ERROR*" $text] || ![file exists ${context_prefix}_tracks_${tracks}_slow.spef]} {
+    fail "chip-context extraction with tracks $tracks failed, log ${context_prefix}_tracks_$tracks.log"
+  }
+}
+if {[catch {exec python3 $::env(SF_ROOT)/scripts/chip_context_spef.py ${context_prefix}_tracks_0_slow.spef \
+  ${context_prefix}_tracks_1_slow.spef ${context_prefix}_slow.spef --miller 2 \
+  --summary $report_dir/11_eco_context_parasitics.rpt} message]} {
+  fail "chip-context parasitics: $message"
+}
+puts $message
+read_spef -corner slow ${context_prefix}_slow.spef
+read_spef -corner fast $build_dir/10_route_fast.spef
 define_path_groups
 
 # Router markers after a call, from its report, or from its last iteration's count when it wrote none
