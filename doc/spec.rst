@@ -551,8 +551,11 @@ stays on Metal4 and Metal5, cannot run upright across them. The sinks of
 ``clk`` beside the column are therefore grouped in bands, one for each space
 between two SRAMs, and the rest of the core forms a north and a south band.
 Each band has a tree of its own, and a clock gate whose registers lie in two
-bands has a copy in each. A spine of buffers down the column's east edge feeds
-the band trees from the ``clk`` port. Each gate copy clocks at most sixteen
+bands has a copy in each. Feed buffers from the ``clk`` port reach a root
+buffer at the column's east edge, at mid-height. The column band at the
+root's height hangs on the root, and the others on two spine buffers, one for
+the bands south of the root and one for those north of it. The root also
+feeds the two east bands. Each gate copy clocks at most sixteen
 registers within 300 um (width plus height), and drives each cluster of at
 most eight of them through one buffer at its centre (``sg13g2_buf_8`` for
 more than four registers, else ``sg13g2_buf_4``) instead of a tree of its own.
@@ -562,6 +565,15 @@ gated registers' mean arrival, and the bands are then delayed to the latest
 band, with buffers measured in rounds on the placement's estimates. A gate's
 leaf cluster that still comes more than 0.15 ns before the mean register
 arrival gets delay buffers at its buffer's input.
+
+The ``s_axi_aclk`` tree is balanced to ``clk``'s mean plus 0.30 ns on the
+placement's estimates, which puts its registers about 0.17 ns above ``clk``'s
+mean once routed. Its tree is a short chain at the north edge, so the chip's
+wires on the reserved Metal5 tracks barely move it, while they delay ``clk``
+by 0.36 to 0.49 ns. At equal means it fell below ``clk``'s spread in the
+chip's context. With the offset it stays inside that spread both with and
+without the chip's wires, and the crossing between the two clocks is timed
+with the offset in place.
 
 The trunk nets, from each clock port to the last buffer level, are routed
 before any other net and alone, with the router held to Metal4 and Metal5, so
@@ -581,6 +593,14 @@ access, removes its wires, holds every other net as obstructions, and routes
 those trunk nets again on Metal4 and Metal5 alone. The route repair stage then
 holds the trunk nets, checks the whole block with the router, and routes the
 other nets at its markers again around them.
+
+The ECO repairs setup at the slow corner in the chip's context, as
+``make chip-context`` times it: the routed block is extracted twice, with the
+chip's TopMetal2 at 70% and without and with a chip wire on every reserved
+Metal5 track, and the chip wires' capacitance is counted twice. The routed
+block has no fill at that point, so the fill is left out. Hold is repaired
+at the fast corner on the plain extraction, and the ECO's later rounds of
+setup recovery use the plain extraction too.
 
 The clock trees are built to an insertion delay of at most 2.7 ns and a skew
 of at most 0.6 ns at every corner and in both modes. Skew is the spread of
