@@ -338,7 +338,13 @@ was there before it.
        120 MHz (chip-context run 1), the first 125 MHz build −0.103 ns at
        120 MHz and −0.436 ns at 125 MHz with ``clk`` insertion 2.937 ns and
        skew 0.890 ns (sign-off run 17), and double-width clock trunks made
-       it worse (chip-context run 2)
+       it worse (chip-context run 2). The third attempt (chip-context run 3:
+       the middle band on the clock root, ``s_axi_aclk`` balanced 0.30 ns
+       above ``clk``, the ECO's setup repair in the chip's context) passes
+       setup at 120 MHz (+0.192 ns) and leaves −0.141 ns at 125 MHz, skew
+       0.650 ns and ``clk`` insertion 2.941 ns. With three attempts made,
+       these stay open with the east bands' tree depth under the chip's
+       wires as their cause
    * - G5
      - There is no bin to sort. A layout that meets 125 MHz at slow, 1.08 V
        and 125 C runs at 125 MHz on every die, and one that does not, such
