@@ -572,3 +572,13 @@ come from the sign-off command.
      - 0 (extra rules)
      - 55,534
      - 970,045
+   * - `Chip-context run 3 <chip_context_03.rst>`_
+     - 4b11536 with the flow of 54865ee, from the clock tree on, in a copy of run 17's build
+     - Middle band on the clock root, s_axi_aclk balanced 0.30 ns above clk, ECO setup repair in the chip's context
+     - +0.551 (120 MHz), +0.312 (125 MHz); chip's context +0.192 / −0.141
+     - 0.000 (−0.468 at 125 MHz in the chip's context)
+     - +0.030 (worst corner)
+     - 0
+     - not checked
+     - 
+     - 
