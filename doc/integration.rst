@@ -551,32 +551,45 @@ limits are in chip-context run 1.
 
 Every Metal5 wire of the block runs on a track next to a reserved one, so
 the chip's wires slow the ``clk`` trunks and the long wires of the matching
-queue. The build of the 125 MHz grade (sign-off run 17) does not yet meet
-the context with the chip wires counted twice.
+queue. The ECO repairs setup in this context, and ``s_axi_aclk`` is
+balanced so that it stays inside ``clk``'s spread with and without the
+chip's wires. The second build of release 3.0 (sign-off run 18) still misses
+the context with the chip wires counted twice, at 125 MHz and in the clock
+tree, and three attempts have been made (chip-context runs 1 to 3).
 
 .. list-table::
    :header-rows: 1
 
-   * - Context on the 125 MHz build
+   * - Context and build
      - Setup, 120 MHz (ns)
      - Setup, 125 MHz (ns)
      - ``clk`` insertion (ns)
      - Skew (ns)
-   * - Sign-off, no chip metal
+   * - Sign-off run 17, no chip metal
      - +0.400
      - +0.067
      - 2.443
      - 0.456
-   * - Chip wires counted once
+   * - Sign-off run 17, chip wires counted once
      - +0.233
      - −0.100
      - 2.706
      - 0.687
-   * - Chip wires counted twice
+   * - Sign-off run 17, chip wires counted twice
      - −0.103
      - −0.436
      - 2.937
      - 0.890
+   * - Sign-off run 18, no chip metal
+     - +0.711
+     - +0.378
+     - 2.430
+     - 0.492
+   * - Sign-off run 18, chip wires counted twice
+     - +0.300
+     - −0.034
+     - 2.955
+     - 0.676
 
 Until the block meets the context, the chip should keep nets that switch
 with the block's clock off the reserved tracks over the block, or shield

@@ -217,6 +217,7 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 2.0 (first build) | build of 6101321 continued at 44876e8 | not signed off: power goal missed (41.49 mW) | 41.49 mW | [sign-off run 15](runs/signoff_15.rst) |
 | 2.0 | b5bc389 (stages built from e78689d, no stage input changed) | `SIGNOFF PASS`, nothing open | 39.83 mW | [sign-off run 16](runs/signoff_16.rst) |
 | 3.0 (first build, not a release) | stages of 4b11536 | not signed off: timing in the chip's context and the flush case of the retire bound open | 39.76 mW (41.42 mW at 125 MHz) | [sign-off run 17](runs/signoff_17.rst) |
+| 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 
 Release 2.0 is the signed-off release. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
@@ -378,25 +379,38 @@ registers, with `defect_ready` selecting at their D inputs. The RTL is
 proved equivalent to release 2.0's (`make equiv-release`) and the locked
 bench passes unchanged.
 
-The first build ([sign-off run 17](runs/signoff_17.rst)) passes every
+The first build ([sign-off run 17](runs/signoff_17.rst)) passed every
 check of the sign-off command in both configurations except the record,
-which a release run writes: at 120 MHz setup +0.400 ns, hold +0.035 ns, skew
-0.456 ns and 39.76 mW, at 125 MHz setup +0.067 ns and 41.42 mW. The own
-checks pass too, with the fill as metal at +0.377 and +0.044 ns. It is not a
-release, for two reasons.
+which a release run writes. Two changes followed.
 
-* Timing in the chip's context (`make chip-context`) fails at both grades:
-  −0.103 ns at 120 MHz and −0.436 ns at 125 MHz, with `clk` insertion
-  2.937 ns and skew 0.890 ns, when the chip's wires on the reserved Metal5
-  tracks are counted twice. Every block Metal5 wire runs beside a reserved
-  track. Release 2.0 fails the same check by more ([chip-context run
-  1](runs/chip_context_01.rst)), and a double-width rule on the clock
-  trunks made it worse ([chip-context run 2](runs/chip_context_02.rst)).
-  These are two of the three attempts that the target gets.
-* A flush issued in the cycle in which clusters expire delays the last
-  record to 15 cycles against the bound of 14 (`make retire-bound-flush`,
-  design review G6). The worst case without a flush is 13 cycles (`make
-  retire-bound`).
+* Entries expired by age now retire ahead of entries expired by a flush
+  (design review G6 and G6a to G6d). A flush in the cycles around an expiry
+  delayed the last record to 15 cycles against the bound of 14. `make
+  retire-bound-flush` now gives 13 cycles for a flush in any cycle from
+  E − 2 to E + 4, and `make equiv-release` proves the block equivalent to
+  release 2.0 with the flush held at 0.
+* The clock tree puts the middle column band on the clock root, balances
+  `s_axi_aclk` 0.30 ns above `clk`'s mean, and the ECO repairs setup in the
+  chip's context ([chip-context run 3](runs/chip_context_03.rst)).
+
+The second build ([sign-off run 18](runs/signoff_18.rst), commit ad0d60f,
+layout picture in that record) passes every check of the 120 MHz sign-off
+run apart from the record: setup +0.711 ns, hold +0.018 ns, skew 0.492 ns,
+39.72 mW. The 125 MHz grade's timing, power and IR checks pass on it (setup
++0.378 ns, 41.38 mW). It is not a release, for these reasons.
+
+* Timing in the chip's context is missed after three attempts (design
+  review G4): setup −0.034 ns at 125 MHz (+0.300 ns at 120 MHz), `clk`
+  insertion 2.955 ns and skew 0.676 ns with the chip's wires on the
+  reserved Metal5 tracks counted twice. The east bands' clock trees, nine
+  stages deep with Metal5 beside every reserved track, gain 0.45 ns there.
+  The plain sign-off passes. This stays in the pending list with its cause.
+* The interface's promise that a calibration access finds a free cycle
+  within QUEUE_ENTRIES + 8 cycles does not hold when flushes are written back
+  to back (17 to 23 cycles, design review G6d, open).
+* The release build (`make signoff` from a clean clone) and the release runs
+  of both grades have not been made, and run 18 left out the views, their
+  checks, the mutant proofs and the equivalence on the build.
 
 Release 2.0 stays the signed-off release, buildable from its own commit.
 
@@ -431,7 +445,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
 | `make path-table` | Worst setup paths by family at the slow corner for one grade (`PATH_TABLE_GRADE`, 120 or 125) on a placed or routed database, as a table for runs/ |
 | `make chip-context` | Setup at slow for both grades and the clock trees with the chip's TopMetal2 at 70% and its wires on the reserved Metal5 tracks counted twice; fails on a negative slack or a clock limit |
-| `make retire-bound`, `make retire-bound-test` | The directed test of the retire-to-output bound on the RTL, and on a copy with one more sizer register, where it must fail |
+| `make retire-bound`, `make retire-bound-test`, `make retire-bound-flush` | The directed test of the retire-to-output bound on the RTL, on a copy with one more sizer register, where it must fail, and with a flush in each cycle from E − 2 to E + 4 around the expiry |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
 | `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
 
