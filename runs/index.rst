@@ -582,3 +582,13 @@ come from the sign-off command.
      - not checked
      - 
      - 
+   * - `Sign-off run 18 <signoff_18.rst>`_
+     - ad0d60f, clean clone, make final, checks run one at a time
+     - Second build of release 3.0 (retire order of G6, clock tree and ECO of chip-context run 3), not a release
+     - +0.711 (120 MHz), +0.378 (125 MHz); chip's context +0.300 / −0.034
+     - 0.000 (−0.034 at 125 MHz in the chip's context)
+     - +0.059 / +0.018
+     - 0
+     - see record
+     - 55,638
+     - 973,828

@@ -83,7 +83,8 @@ Results
 The 120 MHz sign-off run ended ``SIGNOFF FAIL scatter_fusion: 27 passed;
 failed: drc, lvs; open: record``. The two deck checks failed only for the
 missing GDS. Run again on the streamed GDS, lvs passed (12 of 12) and drc
-ended as given below. The record stays open, as for run 17, until a release
+passed (862 rules of the kit's deck with its extra rules, 0 markers,
+1,873 s). The record stays open, as for run 17, until a release
 run writes the new layout's figures. The 125 MHz run passed every check
 that it ran.
 
@@ -161,7 +162,10 @@ final netlist notes, as in run 17, that 4 of 22,891 compare points
 The own checks passed as follows: clock report (no failure at any corner or
 mode), scan shift through every chain, four-state reset, layout rules (0 of
 1,434 trunk nets off Metal4 and Metal5, padding, 1,058 reserved tracks,
-keep-out and TopMetal2 clear).
+keep-out and TopMetal2 clear), and the held-net route checks (0 markers on
+10_route, 12_trunk_repair and 13_route_repair, with and without the trunk
+nets held). With the fill counted as metal, setup at slow is +0.676 ns at
+120 MHz and +0.343 ns at 125 MHz, and hold at fast +0.015 ns.
 
 What failed or was not checked
 ------------------------------
