@@ -164,7 +164,9 @@ mode), scan shift through every chain, four-state reset, layout rules (0 of
 1,434 trunk nets off Metal4 and Metal5, padding, 1,058 reserved tracks,
 keep-out and TopMetal2 clear), and the held-net route checks (0 markers on
 10_route, 12_trunk_repair and 13_route_repair, with and without the trunk
-nets held). With the fill counted as metal, setup at slow is +0.676 ns at
+nets held), and the kit's density deck (passed; Metal2 and Metal3 worst
+windows 28.56% and 29.13%, Metal5 left to the chip). With the fill counted as
+metal, setup at slow is +0.676 ns at
 120 MHz and +0.343 ns at 125 MHz, and hold at fast +0.015 ns.
 
 What failed or was not checked
