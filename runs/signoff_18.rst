@@ -24,11 +24,11 @@ memory:
   netlist and GDS and were not run again.
 * ``make chip-context``, ``make clock_report``, ``make scan-sim``,
   ``make x-sim``, ``make check-layout``, ``make fill-timing``,
-  ``make held-checks`` and ``make density``.
+  ``make held-checks``, ``make density``, ``make views``,
+  ``make check-views`` and ``make mutant-proofs``.
 
-The views, view checks, mutant proofs, equivalence to release 2.0 and the
-retire-bound targets were not run on this build. The retire-bound targets
-and the equivalence were run on the RTL of ad0d60f before the build.
+The retire-bound targets and the equivalence to release 2.0, which read the
+RTL alone, were run on the RTL of ad0d60f before the build.
 
 .. image:: layout_r30_run18.png
    :alt: routed block of the second release 3.0 build, drawn from its GDS
@@ -165,7 +165,9 @@ mode), scan shift through every chain, four-state reset, layout rules (0 of
 keep-out and TopMetal2 clear), and the held-net route checks (0 markers on
 10_route, 12_trunk_repair and 13_route_repair, with and without the trunk
 nets held), and the kit's density deck (passed; Metal2 and Metal3 worst
-windows 28.56% and 29.13%, Metal5 left to the chip). With the fill counted as
+windows 28.56% and 29.13%, Metal5 left to the chip), the view checks
+(abstract 6 of 6, 48 Liberty arc tables within 5 ps) and the four mutant
+proofs. With the fill counted as
 metal, setup at slow is +0.676 ns at
 120 MHz and +0.343 ns at 125 MHz, and hold at fast +0.015 ns.
 
@@ -179,5 +181,5 @@ What failed or was not checked
 * The interface's promise that a calibration access finds a free cycle
   within QUEUE_ENTRIES + 8 cycles does not hold with flushes written back to
   back (design review G6d, open). No check covers it.
-* The views, view checks, mutant proofs and the equivalence to release 2.0
-  were not run on this build. The record check needs a release run.
+* The record check needs a release run, and ``make signoff`` itself was not
+  run, so its order of checks and memory use on this build are untested.

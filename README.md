@@ -409,8 +409,8 @@ run apart from the record: setup +0.711 ns, hold +0.018 ns, skew 0.492 ns,
   within QUEUE_ENTRIES + 8 cycles does not hold when flushes are written back
   to back (17 to 23 cycles, design review G6d, open).
 * The release build (`make signoff` from a clean clone) and the release runs
-  of both grades have not been made, and run 18 left out the views, their
-  checks, the mutant proofs and the equivalence on the build.
+  of both grades have not been made. Run 18 ran the same checks one at a
+  time on a clean-clone build, and all but the chip context pass.
 
 Release 2.0 stays the signed-off release, buildable from its own commit.
 
