@@ -28,7 +28,7 @@ include flow/density.mk
 include flow/chip_context.mk
 
 # Landing checks, kept to about 20 minutes
-ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test
+ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci

@@ -273,7 +273,7 @@ review, and each has its fix in the plan, the RTL or the flow. The directed
 test written for G3 found G6, which the retire order of release 3.0 fixes. A
 review of that change, reading only the specification and the change, worked
 the cases of G6a to G6d. The first three concern the change itself, and G6d
-was there before it.
+was there before it. The test written for G6d found G6e.
 
 .. list-table::
    :header-rows: 1
@@ -415,14 +415,35 @@ was there before it.
        cluster and the writer ready. Two flushes six cycles apart keep the
        retire port, and so the sizer's calibration reads, busy for 17 cycles
        in a row, three flushes four cycles apart for 19 and six for 23. The
-       Interface specification, section Write and read timing, promises a
+       Interface specification, section Write and read timing, promised a
        calibration access a free cycle within QUEUE_ENTRIES + 8 cycles, 16 in
-       this design. Each flush expires up to eight entries, and the events
-       taken between two flushes refill the entries that the next one
-       expires.
+       this design.
      - minor
-     - Open. The statement or the RTL has to change. The retire order of
-       release 2.0 gives the same 17, 19 and 23 cycles, since the order does
-       not change how many clusters leave.
-     - Simulation of the RTL at the ports with the flush writes sent back to
-       back, on a bench not kept in the project. No project test yet
+     - No fault in the promise as far as these cases go. The busy runs count
+       from the first flush, while the wait counts from the command, and the
+       slave passes no later write to the register file until the command's
+       B handshake, so no flush acts while the access waits. With the writer
+       ready the access waits at most QUEUE_ENTRIES + 3 cycles (11), which the
+       Interface specification now states with its derivation.
+     - ``make cal-wait``: 4,864 commands after 0 to 8 flushes 4, 6 or 8
+       cycles apart, at every cycle offset, worst 11 cycles (a write with a
+       flush bit). ``make cal-wait-test`` fails a copy whose register file
+       goes on performing writes while the access waits (20 cycles)
+   * - G6e
+     - Found by the test written for G6d. The writer stalls for 112 slots,
+       so the output count reaches 512 and every head FIFO fills, and six
+       channels go on at peak rate. When the writer takes records again,
+       each waiting event retires a victim, so the sizer reads in every
+       cycle, and a calibration command performed four cycles after the
+       writer resumed waited 85 cycles against the promised 16.
+     - minor
+     - The Interface specification now states the wait after a writer stall
+       separately, with its derivation: at most 85 cycles while six channels
+       stay at peak rate, and QUEUE_ENTRIES more (93) for any traffic. No
+       RTL change, since giving the access priority would hold a retirement
+       and move the bound of 14 cycles, and software writes the calibration
+       while no cluster is open.
+     - ``make cal-wait``: 6,528 commands after stalls of 112, 90, 88 and 60
+       slots, resumed in each slot phase, worst 85 cycles, equal to the
+       derived figure in each of the eight phases. The figure of 93 for any
+       traffic is derived, not reached in simulation

@@ -503,10 +503,37 @@ and one read in this way, each behind its own channel's response.
 
 A ``COMMAND`` write with a calibration bit is done only when the memory access
 has been made. The calibration memory is shared with the sizer, which reads it
-for every cluster, so the access waits for a cycle in which the sizer does not
-read it. Such a cycle always comes within QUEUE_ENTRIES + 8 cycles, because the
-sizer never stops. A flush bit in the same write acts at the edge at which the write is
-performed, whatever the calibration access waits for. A calibration write stores {``CAL_WRITE_HIGH``,
+three cycles after each retirement, so the access takes the first cycle, from
+the edge at which the register file performs the command, in which the sizer
+does not read it. A flush bit in the same write acts at that edge, whatever
+the calibration access waits for. The slave passes no later write to the
+register file until the command's B handshake, so no other flush acts while
+the access waits.
+
+With the writer ready, the access waits at most QUEUE_ENTRIES + 3 cycles (11
+cycles here). The sizer is busy only while clusters retire back to back. At
+the command at most QUEUE_ENTRIES entries are open, an entry opened from then
+on cannot expire by age within 16 cycles, and the channels deliver at most six
+events in any eight cycles, so once the entries expired by a flush have left,
+the queue is not full and has nothing expired. A command without a flush bit
+waits at most 8 cycles.
+
+After a stall of the writer the wait is longer. While the output count stands
+at 512 nothing retires, the queue stops taking events, and up to 25 events
+(four in each head FIFO and one in the merge register) wait. Once the writer
+takes records again, each waiting event that opens no free entry retires a
+victim, so the sizer reads in every cycle until the queue has caught up with
+the channels. The takes go on while the events held at the first cycle with
+room, plus those pushed into the head FIFOs since, outnumber the cycles that
+have passed. Each channel pushes at most one event a slot, and a full head
+FIFO takes one only if it has been popped since room returned. With every
+event its own cluster and six channels at peak rate this gives at most 85
+cycles for a command performed three cycles after room returns, the worst
+start. Other traffic ends the takes earlier, and the entries expired by then
+add at most QUEUE_ENTRIES cycles, so the access waits at most 93 cycles after
+a stall.
+
+A calibration write stores {``CAL_WRITE_HIGH``,
 ``CAL_WRITE_LOW``} at ``CAL_ADDRESS``. A calibration read loads ``CAL_READ_LOW``
 and ``CAL_READ_HIGH``. Both then advance ``CAL_ADDRESS``. While a calibration
 command waits for the memory, the register file performs no other request, so

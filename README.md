@@ -406,8 +406,11 @@ run apart from the record: setup +0.711 ns, hold +0.018 ns, skew 0.492 ns,
   stages deep with Metal5 beside every reserved track, gain 0.45 ns there.
   The plain sign-off passes. This stays in the pending list with its cause.
 * The interface's promise that a calibration access finds a free cycle
-  within QUEUE_ENTRIES + 8 cycles does not hold when flushes are written back
-  to back (17 to 23 cycles, design review G6d, open).
+  within QUEUE_ENTRIES + 8 cycles held for back-to-back flushes (design
+  review G6d, 11 cycles at most, `make cal-wait`), but not after a stall of
+  the writer (G6e, 85 cycles). The Interface specification now states both
+  bounds with their derivation, and `make cal-wait` and `make
+  cal-wait-test` cover them, in CI too. No RTL changed.
 * The release build (`make signoff` from a clean clone) and the release runs
   of both grades have not been made. Run 18 ran the same checks one at a
   time on a clean-clone build, and all but the chip context pass.
@@ -445,9 +448,10 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SymbiYosys proofs that no port sees the bench's surviving mutants, and each harness failing on a visible mutant |
 | `make path-table` | Worst setup paths by family at the slow corner for one grade (`PATH_TABLE_GRADE`, 120 or 125) on a placed or routed database, as a table for runs/ |
 | `make chip-context` | Setup at slow for both grades and the clock trees with the chip's TopMetal2 at 70% and its wires on the reserved Metal5 tracks counted twice; fails on a negative slack or a clock limit |
+| `make cal-wait`, `make cal-wait-test` | The directed test of the calibration access wait with the writer ready and after a writer stall, and the test failing on a copy whose register file goes on performing writes while the access waits |
 | `make retire-bound`, `make retire-bound-test`, `make retire-bound-flush` | The directed test of the retire-to-output bound on the RTL, on a copy with one more sizer register, where it must fail, and with a flush in each cycle from E − 2 to E + 4 around the expiry |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
