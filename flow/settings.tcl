@@ -135,6 +135,10 @@ set cts_buffer_distance 200
 # Clock gates are clustered like macros; the default diameter spans the whole core.
 set cts_macro_cluster_size 4
 set cts_macro_cluster_diameter 150
+# Levels of the builder's binary trees that are taken out of the east bands' trees (level 0 is the
+# buffer at the band root), and the bands concerned.
+set clock_flatten_levels {0 1 3}
+set clock_flatten_bands {east_north east_south}
 # Clock bands beside the macro column: band and spine buffers stand clock_band_offset um east of the
 # column, a spine buffer feeds up to clock_spine_group bands, and feed buffers from the clk port to the
 # root stand at most clock_feed_distance um apart. Bands are balanced with buffers of about

@@ -33,7 +33,7 @@ test_files=$(files "$root/design.json" "$rtl_dir")
 
 cat > "$work/equiv.ys" <<SCRIPT
 read_liberty -lib $libs
-read_slang --top scatter_fusion $reference_files
+read_slang --top scatter_fusion --blackboxed-module output_fifo $reference_files
 hierarchy -top scatter_fusion
 proc
 flatten
@@ -44,12 +44,13 @@ opt_clean
 rename scatter_fusion gold
 design -stash gold
 read_liberty -lib $libs
-read_slang --top scatter_fusion $test_files
+read_slang --top scatter_fusion --blackboxed-module output_fifo $test_files
 hierarchy -top scatter_fusion
 proc
 flatten
 cd scatter_fusion
 connect -nomap -set u_match_queue.flush 1'b0
+connect -nomap -set axi_port_reset_n axi_reset_n
 opt_dff -sat w:u_match_queue.flushed %ci1
 cd ..
 opt_clean

@@ -3,9 +3,12 @@
 // request until the core's done is seen. At that edge the response registers are loaded and the
 // holding registers are freed, so the next request can be taken while the response waits. While
 // the core is in reset the ready outputs stay low and each raised request is answered with SLVERR.
+// The handshake outputs clear as soon as the AXI reset asserts (port_reset_n), the other registers
+// at the first edge that samples it (reset_n).
 module axi_lite_slave (
   input  logic        s_axi_aclk,
   input  logic        reset_n,
+  input  logic        port_reset_n,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -76,16 +79,12 @@ module axi_lite_slave (
     if (!reset_n) begin
       address_write_held <= 1'b0;
       data_write_held <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
       write_address <= '0;
       write_data <= '0;
       write_strobe <= '0;
     end else begin
       address_write_held <= address_write_held_next;
       data_write_held <= data_write_held_next;
-      s_axi_awready <= ~address_write_held_next & ~core_in_reset;
-      s_axi_wready <= ~data_write_held_next & ~core_in_reset;
       if (s_axi_awvalid & s_axi_awready) begin
         write_address <= s_axi_awaddr;
       end
@@ -100,7 +99,6 @@ module axi_lite_slave (
   always_ff @(posedge s_axi_aclk or negedge reset_n) begin
     if (!reset_n) begin
       write_request <= 1'b0;
-      s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESPONSE_OKAY;
     end else begin
       if (write_request) begin
@@ -108,10 +106,28 @@ module axi_lite_slave (
       end else begin
         write_request <= address_write_held_next & data_write_held_next & ~write_done & ~write_response_next;
       end
-      s_axi_bvalid <= write_response_next;
       if (write_answer) begin
         s_axi_bresp <= (write_error | core_in_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end
+    end
+  end
+
+  // Handshake outputs. Both reset chains release at the same edge. Should the pin rise
+  // so near an edge that they part by one cycle, these registers still load only zeros
+  // until the others leave reset, since every term of their inputs is then cleared.
+  always_ff @(posedge s_axi_aclk or negedge port_reset_n) begin
+    if (!port_reset_n) begin
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_awready <= ~address_write_held_next & ~core_in_reset;
+      s_axi_wready <= ~data_write_held_next & ~core_in_reset;
+      s_axi_arready <= ~address_read_held_next & ~core_in_reset;
+      s_axi_bvalid <= write_response_next;
+      s_axi_rvalid <= read_response_next;
     end
   end
 
@@ -119,11 +135,9 @@ module axi_lite_slave (
   always_ff @(posedge s_axi_aclk or negedge reset_n) begin
     if (!reset_n) begin
       address_read_held <= 1'b0;
-      s_axi_arready <= 1'b0;
       read_address <= '0;
     end else begin
       address_read_held <= address_read_held_next;
-      s_axi_arready <= ~address_read_held_next & ~core_in_reset;
       if (s_axi_arvalid & s_axi_arready) begin
         read_address <= s_axi_araddr;
       end
@@ -134,7 +148,6 @@ module axi_lite_slave (
   always_ff @(posedge s_axi_aclk or negedge reset_n) begin
     if (!reset_n) begin
       read_request <= 1'b0;
-      s_axi_rvalid <= 1'b0;
       s_axi_rresp <= RESPONSE_OKAY;
       s_axi_rdata <= '0;
     end else begin
@@ -143,7 +156,6 @@ module axi_lite_slave (
       end else begin
         read_request <= address_read_held_next & ~read_done & ~read_response_next;
       end
-      s_axi_rvalid <= read_response_next;
       if (read_answer) begin
         s_axi_rresp <= (read_error | core_in_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
         s_axi_rdata <= core_in_reset ? '0 : read_data;

@@ -1,8 +1,9 @@
 // Output path: output count, 512-record FIFO in two two-port SRAMs, and the output
-// register that drives the defect link. A record goes straight to the output register
-// when nothing is queued ahead of it, otherwise it is written into the FIFO. Reads are
-// issued ahead into a short staging queue of the output register and two prefetch
-// entries, so records leave one per cycle while the writer is ready.
+// register that drives the defect link. A record that finds no unread record in the FIFO
+// joins a short staging queue (the output register and three prefetch entries) directly,
+// behind the records staged and in flight, and only a record that finds no place there is
+// written into the FIFO. Reads are issued ahead, so records leave one per cycle while the
+// writer is ready.
 module output_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,10 +19,11 @@ module output_fifo (
   input  logic        defect_ready
 );
 
-  // The staging queue holds the output register (entry 0) and two prefetch entries.
-  // Together with the DOUT capture register that gives four places for the records
-  // of reads in flight, which covers the read latency at one record per cycle.
-  localparam int STAGING_ENTRIES = 3;
+  // The staging queue holds the output register (entry 0) and three prefetch entries.
+  // A record written into the FIFO has at least four records ahead of it, which cover
+  // the five cycles from its arrival through the write and the read to the queue. With
+  // the DOUT capture register there are five places for the records of reads in flight.
+  localparam int STAGING_ENTRIES = 4;
   localparam int PLACES = STAGING_ENTRIES + 1;
 
   logic                       handshake;
@@ -29,7 +31,12 @@ module output_fifo (
   logic [9:0]                 count_down;
   logic [9:0]                 count_hold;
   logic [9:0]                 count_retire;
-  logic                       bypass;
+  logic                       direct;
+  logic [2:0]                 position;
+  logic                       filled_below;
+  logic [STAGING_ENTRIES-1:0] first_free;
+  logic [STAGING_ENTRIES-1:0] load_captured;
+  logic [STAGING_ENTRIES-1:0] load_direct;
   logic                       write_issue;
   logic                       write_active;
   logic                       read_issue;
@@ -50,10 +57,8 @@ module output_fifo (
   logic [63:0]                staging [STAGING_ENTRIES];
   logic [STAGING_ENTRIES-1:0] staging_filled;
   logic [STAGING_ENTRIES-1:0] kept_filled;
-  logic [STAGING_ENTRIES-1:0] load_here;
   logic [STAGING_ENTRIES-1:0] shift_here;
   logic                       staging_active;
-  logic [63:0]                load_value;
   logic [63:0]                staging_next [STAGING_ENTRIES];
   logic [2:0]                 occupied;
 
@@ -76,11 +81,16 @@ module output_fifo (
   // The count never exceeds 512, so bit 9 alone marks a full output path.
   assign room = ~output_count[9];
 
-  // Bypass and FIFO write
+  // Direct staging and FIFO write. Every record staged or in flight is older than an
+  // arriving record, so with the FIFO empty it takes the place behind all of them. Places
+  // of reads in flight stay empty in the staging queue until their records return.
   assign fifo_empty = write_pointer == read_pointer;
-  assign bypass = record_valid & fifo_empty & ~read_enable & ~read_returned & ~captured_valid
-                & ~staging_filled[1] & (~staging_filled[0] | defect_ready);
-  assign write_issue = record_valid & ~bypass & ~quiesce;
+  assign occupied = 3'(read_enable) + 3'(read_returned) + 3'(captured_valid)
+                  + 3'(staging_filled[0]) + 3'(staging_filled[1]) + 3'(staging_filled[2])
+                  + 3'(staging_filled[3]);
+  assign position = occupied - 3'(handshake);
+  assign direct = record_valid & fifo_empty & (position < 3'(STAGING_ENTRIES));
+  assign write_issue = record_valid & ~direct & ~quiesce;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +103,7 @@ module output_fifo (
   end
 
   // Write address and data load under an enable formed from registers. write_issue
-  // depends on defect_ready through the bypass, so it selects at the D inputs.
+  // depends on defect_ready through the direct staging, so it selects at the D inputs.
   assign write_active = record_valid & ~quiesce;
 
   always_ff @(posedge clk) begin
@@ -105,9 +115,7 @@ module output_fifo (
 
   // FIFO read. A read is issued only when every record in flight or staged, less
   // the one leaving in this cycle, still leaves a place for it.
-  assign occupied = 3'(read_enable) + 3'(read_returned) + 3'(captured_valid)
-                  + 3'(staging_filled[0]) + 3'(staging_filled[1]) + 3'(staging_filled[2]);
-  assign read_issue = ~fifo_empty & (occupied - 3'(handshake) < 3'(PLACES)) & ~quiesce;
+  assign read_issue = ~fifo_empty & (position < 3'(PLACES)) & ~quiesce;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +171,7 @@ module output_fifo (
   end
 
   // Staging queue. After the entry that leaves, a captured record takes the first
-  // free entry, and a bypassed record goes to the output register.
+  // empty entry, which is the oldest read's place, and a direct record its own place.
   always_comb begin
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
       if (handshake) begin
@@ -172,11 +180,16 @@ module output_fifo (
         kept_filled[entry] = staging_filled[entry];
       end
     end
-    captured_moves = captured_valid & ~kept_filled[STAGING_ENTRIES-1];
+    filled_below = 1'b1;
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      load_here[entry] = (captured_moves | bypass) & ~kept_filled[entry]
-                       & ((entry == 0) | kept_filled[(entry + STAGING_ENTRIES - 1) % STAGING_ENTRIES]);
-      shift_here[entry] = handshake & ~load_here[entry] & (entry < STAGING_ENTRIES - 1);
+      first_free[entry] = ~kept_filled[entry] & filled_below;
+      filled_below = filled_below & kept_filled[entry];
+    end
+    captured_moves = captured_valid & ~(&kept_filled);
+    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+      load_captured[entry] = captured_moves & first_free[entry];
+      load_direct[entry] = direct & (position == 3'(entry));
+      shift_here[entry] = handshake & ~load_captured[entry] & ~load_direct[entry] & (entry < STAGING_ENTRIES - 1);
     end
   end
 
@@ -184,13 +197,13 @@ module output_fifo (
   // their clock gates are enabled from registers. Load, shift and hold are chosen at
   // the D inputs by and-or logic, where defect_ready arrives.
   assign staging_active = staging_filled[0] | captured_valid | record_valid;
-  assign load_value = bypass ? record : captured_record;
 
   always_comb begin
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      staging_next[entry] = ({64{load_here[entry]}} & load_value)
+      staging_next[entry] = ({64{load_direct[entry]}} & record)
+                          | ({64{load_captured[entry]}} & captured_record)
                           | ({64{shift_here[entry]}} & staging[(entry + 1) % STAGING_ENTRIES])
-                          | ({64{~load_here[entry] & ~shift_here[entry]}} & staging[entry]);
+                          | ({64{~load_direct[entry] & ~load_captured[entry] & ~shift_here[entry]}} & staging[entry]);
     end
   end
 
@@ -200,7 +213,7 @@ module output_fifo (
       staging_filled <= '0;
     end else begin
       captured_valid <= read_returned | (captured_valid & ~captured_moves);
-      staging_filled <= kept_filled | load_here;
+      staging_filled <= kept_filled | load_captured | load_direct;
     end
   end
 

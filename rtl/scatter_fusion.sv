@@ -51,6 +51,7 @@ module scatter_fusion #(
   logic         core_request_n;
   logic         core_reset_n;
   logic         axi_reset_n;
+  logic         axi_port_reset_n;
   logic         quiesce;
   logic         core_in_reset;
 
@@ -137,7 +138,7 @@ module scatter_fusion #(
     .reset_n(core_reset_n)
   );
 
-  // The AXI slave uses only the last stage, so the request output is left open.
+  // The AXI slave uses only the last stages, so the request outputs are left open.
   /* verilator lint_off PINCONNECTEMPTY */
   reset_synchronizer #(
     .STAGES(2)
@@ -147,6 +148,20 @@ module scatter_fusion #(
     .scan_mode(scan_mode),
     .request_n(),
     .reset_n(axi_reset_n)
+  );
+
+  // The slave's handshake outputs must be low in the whole AXI reset, from its first
+  // edge on, so they clear straight from the pin through a chain of their own. The
+  // registers that the core samples keep the timed clear above.
+  reset_synchronizer #(
+    .STAGES(2),
+    .ASYNC_ASSERT(1'b1)
+  ) u_axi_port_reset (
+    .clk(s_axi_aclk),
+    .reset_pin_n(s_axi_aresetn),
+    .scan_mode(scan_mode),
+    .request_n(),
+    .reset_n(axi_port_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -434,6 +449,7 @@ module scatter_fusion #(
   axi_lite_slave u_axi_lite_slave (
     .s_axi_aclk(s_axi_aclk),
     .reset_n(axi_reset_n),
+    .port_reset_n(axi_port_reset_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

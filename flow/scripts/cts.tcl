@@ -296,6 +296,31 @@ if {[llength $open_sinks] > 0} {
 }
 puts "Clock sinks on the trees after the builder: [llength $tree_sinks], gate clock inputs: [dict size $gate_ports]"
 
+# Flatter east trees
+# The builder gives each east band a binary tree of nine stages, and every stage's Metal5 runs beside a
+# reserved track, which in the chip's context added 0.45 ns to the latest registers. The builder's buffers
+# of the levels in clock_flatten_levels are taken out of those trees and their loads hung on the buffer
+# above, which leaves each remaining buffer driving up to four.
+set flattened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_([0-9]+)_.*clock_band_(east_north|east_south)_clock$} [$inst getName] -> level band]} { continue }
+  if {[lsearch -exact $clock_flatten_levels $level] < 0} { continue }
+  if {[lsearch -exact $clock_flatten_bands $band] < 0} { continue }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[lindex [output_iterms $inst] 0] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL"} { fail "clock buffer [$inst getName] is not connected" }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} { continue }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr flattened
+}
+if {$flattened == 0 && [llength $clock_flatten_levels] > 0} { fail "no builder buffer of levels $clock_flatten_levels found in the east trees" }
+puts "Builder buffers taken out of the east trees: $flattened"
+
 # Buffers below each gate
 # Each group of at most cts_cluster_size registers of a gate copy gets one buffer at its centre,
 # sg13g2_buf_8 for more than cts_gate_buffer_split registers, else sg13g2_buf_4. The gate is an
