@@ -305,11 +305,17 @@ Output path
 -----------
 
 A cluster retired in cycle n reaches ``defect_data`` with ``defect_valid`` in
-cycle n + 8 when the output FIFO and its read pipeline are empty and the
-output register is empty in cycle n + 7 or hands its record to the writer in
-that cycle. Otherwise it waits in the output FIFO. Records leave in the order
-in which their clusters were retired, and ``defect_valid`` stays high with
-``defect_data`` unchanged until ``defect_ready`` is sampled high.
+cycle n + 8, or in the cycle after the writer takes the record ahead of it if
+that is later. Records leave in the order in which their clusters were
+retired, and ``defect_valid`` stays high with ``defect_data`` unchanged until
+``defect_ready`` is sampled high. So while ``defect_ready`` is high the
+records that waited leave one per cycle, and when the writer stalls, the
+record at the head is taken in the first cycle in which ``defect_ready`` is
+high again and the next one is shown in the cycle after. This holds however
+long the stall was and however many records wait, up to the 512 that the
+output count allows. For example, with two clusters retired in cycles n and
+n + 1 and ``defect_ready`` low only in cycle n + 8, the first record is shown
+from n + 8 and taken in n + 9, and the second is shown in n + 10.
 
 The output count is the number of records retired and not yet taken by the
 writer. It rises at the end of a cycle with a retirement and falls at the end
@@ -318,10 +324,13 @@ queue's room, is true when the count in cycle n is below 512. When the writer
 stalls, retirement and then event intake stop, events back up in the head
 FIFOs and are dropped and counted once those are full.
 
-Latency bound. With ``defect_ready`` high and the output count at zero, a
-cluster that expires by age reaches ``defect_valid`` at most 14 cycles after
-the first cycle in which it is expired, and a victim 8 cycles after the cycle
-in which it is retired. This holds also when a flush falls in the cycle in
+Latency bound. A cluster that expires by age reaches ``defect_valid`` at most
+14 cycles after the first cycle in which it is expired, and a victim 8 cycles
+after the cycle in which it is retired, when ``defect_ready`` is high in every
+cycle from the last cycle before the retirement in which ``defect_valid`` was
+low. Traffic with the writer always ready meets this from the first cycle in
+which the link is idle, since every record then leaves 8 cycles after its
+retirement. This holds also when a flush falls in the cycle in
 which the age expires the cluster. Clusters expired by a flush retire one per
 cycle in entry order once no cluster expired by age is waiting, and no bound is
 given for them. While the writer takes fewer records than new clusters open,
@@ -545,8 +554,10 @@ order is free, and software changes them only while no cluster is open.
 Resets
 ------
 
-Each clock domain has its own active-low reset. Both assert and release in
-step with their clock, so both clocks must run during a reset.
+Each clock domain has its own active-low reset. Both release in step with
+their clock, so both clocks must run during a reset. The core reset and most
+of the AXI slave also assert in step with their clock. The slave's ready and
+valid outputs are the exception (see AXI reset).
 
 Core reset
 ~~~~~~~~~~
@@ -581,11 +592,15 @@ clear.
 AXI reset
 ~~~~~~~~~
 
-Let G be the first ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is sampled
-low. At the edge G + 1 the slave returns to idle: every ready and valid output
-is low and any request that it held is forgotten. A write that the register
-file performed before that edge stays performed, and a calibration command
-already passed to the core completes there. The core keeps running.
+AWREADY, WREADY, ARREADY, BVALID and RVALID fall as soon as ``s_axi_aresetn``
+falls, without waiting for a clock edge, and stay low until the reset has
+ended. Let G be the first ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is
+sampled low. The five outputs are therefore low in the cycle that starts at
+G, and a response that was waiting is dropped. At the edge G + 1 the rest of
+the slave returns to idle and any request that it held is forgotten. A write
+that the register file performed before that edge stays performed, and a
+calibration command already passed to the core completes there. The core
+keeps running.
 
 Let H be the first ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is sampled
 high again. The slave leaves reset at the edge H + 1 and raises its ready

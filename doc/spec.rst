@@ -27,7 +27,8 @@ Units
      - Top level. Instantiates the units, ties ``scan_out`` low
    * - ``reset_synchronizer``
      - 2
-     - Reset sequencing for the core (five stages) and the AXI slave (two stages)
+     - Reset sequencing for the core (five stages) and the AXI slave (two stages), and the
+       AXI slave's port reset (two stages, cleared by the pin)
    * - ``slot_timer``
      - 1
      - Phase, slot number and tag counter
@@ -45,7 +46,7 @@ Units
      - Gain multiply, sum, segment, calibration read, interpolation and bin
    * - ``output_fifo``
      - 1
-     - 512-record FIFO in two 512x32 two-port SRAMs, bypass, output register, output count
+     - 512-record FIFO in two 512x32 two-port SRAMs, staging queue with the output register, output count
    * - ``control_registers``
      - 1
      - Core-domain register file, counters, calibration access
@@ -75,7 +76,21 @@ is gated directly. Its ``reset_n`` (fifth stage) drives the asynchronous clear
 of every core register except the address and data registers of the
 delay-line and FIFO SRAMs, which have no reset. Assertion and release both come from a register, so both are timed
 (recovery and removal). The slave sees the core in reset while either output is
-low. The AXI slave uses two stages and only ``reset_n``.
+low. The AXI slave uses two stages and only ``reset_n`` for every register that
+the core samples and for its holding registers.
+
+A second chain of two stages, the port reset, clears AWREADY, WREADY, ARREADY,
+BVALID and RVALID. Its flip-flops are cleared straight from
+``s_axi_aresetn`` and load 1 at each edge, so its output falls with the pin
+and rises at the same edge as the slave's ``reset_n``. The AXI protocol wants
+the valid outputs low throughout a reset, and a chain that asserts in step
+with the clock keeps them high in the cycle that starts at the first edge
+that samples the reset. The registers that the core samples keep the timed
+clear, since an untimed clear could change a write's address as the core
+samples it (R12 of the design review). Should the pin rise so close to an edge
+that the two chains release one cycle apart, the five outputs still load only
+zeros until the other registers leave reset, because every term of their
+inputs is then cleared.
 
 Clock domain crossing
 ---------------------
@@ -300,8 +315,17 @@ corner. Synthesis now maps every plain addition to a Sklansky prefix adder,
 and the written networks stay as they are. A calibration access from the register
 file uses the SRAM in a cycle in which no cluster is in cycle n+3. The output FIFO writes on port A of both two-port
 SRAMs and reads on port B, with B_DOUT loaded into capture registers at the
-macro edge and a short prefetch buffer ahead of the output register, so that
-records leave one per cycle while ``defect_ready`` is high.
+macro edge. A staging queue of four entries, the output register and three
+prefetch entries, stands ahead of the link. A record that finds no unread
+record in the FIFO goes straight into the staging queue, at the place behind
+every record already staged or still in the read pipeline, and the places of
+reads in flight stay empty until their records return. Only a record that
+finds no place there is written into the FIFO. Such a record has four records
+ahead of it, which cover the five cycles of its write, read and capture, and
+reads are issued ahead while the staging queue and the capture register have
+room. So records leave one per cycle while ``defect_ready`` is high, and a
+record is shown 8 cycles after its retirement as soon as the records ahead of
+it have left.
 
 Clock gating
 ~~~~~~~~~~~~

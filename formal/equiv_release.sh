@@ -7,6 +7,10 @@
 # Release 3.0 retires entries expired by age ahead of flushed ones, which only a flush can show. With the
 # flush held at 0 the queue's flushed marks keep their reset value, which opt_dff -sat proves before it ties
 # them off, and the register file's flush pulse, read by the queue alone, drops out of the comparison.
+# The output FIFO stages records differently from release 2.0, so it is a black box in both designs and
+# only its inputs are compared. The AXI slave's handshake outputs clear from a port reset that asserts
+# with the pin, so in the design under test it is joined to the timed reset and their next state is
+# compared as in release 2.0.
 # Usage: equiv_release.sh ROOT COMMIT RTL_DIR WORK
 # RTL_DIR holds the design.json files under test (normally ROOT). Exit 0 only when every equivalence
 # cell is proven, 1 when some are unproven, 2 on any other failure.

@@ -46,11 +46,11 @@ mutant-proofs:
 mutant-proofs-selftest:
 	$(call run_mutant_list,$(MUTANT_SELFTESTS),visible)
 
-# Release 3.0's RTL against release 2.0's (commit b5bc389), with the matching queue's flush input held at 0
-# in both designs. The clock gate enable change keeps every register's next state, so the two are proved
-# equivalent register for register. The retire order after a flush differs between the releases and is
-# left to the directed test's flush rounds. The test target breaks one staging enable in a copy and passes
-# only when the proof fails there.
+# The RTL against release 2.0's (commit b5bc389), with the matching queue's flush input held at 0 in both
+# designs, the output FIFO a black box in both and the AXI slave's port reset joined to its timed reset.
+# The retire order after a flush, the output FIFO's staging and the port reset's assertion differ from
+# release 2.0 and are left to the directed tests. The test target breaks the slave's answer in reset in a
+# copy and passes only when the proof fails there.
 EQUIV_REFERENCE ?= b5bc389
 .PHONY: equiv-release equiv-release-test
 equiv-release:
@@ -60,9 +60,9 @@ equiv-release-test:
 	rm -rf $(FORMAL_BUILD)/equiv_broken_rtl
 	mkdir -p $(FORMAL_BUILD)/equiv_broken_rtl
 	cp -r $(FORMAL_ROOT)/rtl $(FORMAL_BUILD)/equiv_broken_rtl/
-	sed -i 's/assign staging_active = staging_filled\[0\] | captured_valid | record_valid;/assign staging_active = staging_filled[0] | captured_valid;/' \
-	  $(FORMAL_BUILD)/equiv_broken_rtl/rtl/output_fifo.sv
-	! cmp -s $(FORMAL_ROOT)/rtl/output_fifo.sv $(FORMAL_BUILD)/equiv_broken_rtl/rtl/output_fifo.sv
+	sed -i 's/assign read_answer = read_request \& (read_done | core_in_reset);/assign read_answer = read_request \& read_done;/' \
+	  $(FORMAL_BUILD)/equiv_broken_rtl/rtl/axi_lite_slave.sv
+	! cmp -s $(FORMAL_ROOT)/rtl/axi_lite_slave.sv $(FORMAL_BUILD)/equiv_broken_rtl/rtl/axi_lite_slave.sv
 	status=0; $(FORMAL_ROOT)/formal/equiv_release.sh $(FORMAL_ROOT) $(EQUIV_REFERENCE) $(FORMAL_BUILD)/equiv_broken_rtl \
 	  $(FORMAL_BUILD)/equiv_broken || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-release-test FAIL: the broken copy gave exit $$status, not unproven cells"; exit 1; fi
