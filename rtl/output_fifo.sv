@@ -31,10 +31,16 @@ module output_fifo (
   logic [9:0]                 count_down;
   logic [9:0]                 count_hold;
   logic [9:0]                 count_retire;
-  logic                       direct;
-  logic [2:0]                 position;
+  logic [2:0]                 position [2];
+  logic                       direct [2];
   logic                       filled_below;
   logic [STAGING_ENTRIES-1:0] first_free;
+  logic [STAGING_ENTRIES-1:0] kept_case [2];
+  logic [STAGING_ENTRIES-1:0] captured_case [2];
+  logic [STAGING_ENTRIES-1:0] direct_case [2];
+  logic                       moves_case [2];
+  logic                       write_case [2];
+  logic                       read_case [2];
   logic [STAGING_ENTRIES-1:0] load_captured;
   logic [STAGING_ENTRIES-1:0] load_direct;
   logic                       write_issue;
@@ -81,16 +87,50 @@ module output_fifo (
   // The count never exceeds 512, so bit 9 alone marks a full output path.
   assign room = ~output_count[9];
 
-  // Direct staging and FIFO write. Every record staged or in flight is older than an
-  // arriving record, so with the FIFO empty it takes the place behind all of them. Places
-  // of reads in flight stay empty in the staging queue until their records return.
+  // Places behind the records staged and in flight
   assign fifo_empty = write_pointer == read_pointer;
   assign occupied = 3'(read_enable) + 3'(read_returned) + 3'(captured_valid)
                   + 3'(staging_filled[0]) + 3'(staging_filled[1]) + 3'(staging_filled[2])
                   + 3'(staging_filled[3]);
-  assign position = occupied - 3'(handshake);
-  assign direct = record_valid & fifo_empty & (position < 3'(STAGING_ENTRIES));
-  assign write_issue = record_valid & ~direct & ~quiesce;
+
+  // Staging, write and read decisions. defect_ready arrives late, so each decision is
+  // formed from registers for a cycle without (case 0) and with (case 1) a handshake,
+  // and the handshake selects. Every record staged or in flight is older than an
+  // arriving record, so with the FIFO empty it takes the place behind all of them, and
+  // the places of reads in flight stay empty until their records return. After the
+  // entry that leaves, a captured record takes the first empty entry, the oldest read's.
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      position[taken] = occupied - 3'(taken);
+      direct[taken] = record_valid & fifo_empty & (position[taken] < 3'(STAGING_ENTRIES));
+      write_case[taken] = record_valid & ~direct[taken] & ~quiesce;
+      read_case[taken] = ~fifo_empty & (position[taken] < 3'(PLACES)) & ~quiesce;
+      for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+        if (taken == 1) begin
+          kept_case[taken][entry] = (entry < STAGING_ENTRIES - 1) ? staging_filled[(entry + 1) % STAGING_ENTRIES] : 1'b0;
+        end else begin
+          kept_case[taken][entry] = staging_filled[entry];
+        end
+      end
+      filled_below = 1'b1;
+      for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+        first_free[entry] = ~kept_case[taken][entry] & filled_below;
+        filled_below = filled_below & kept_case[taken][entry];
+      end
+      moves_case[taken] = captured_valid & ~(&kept_case[taken]);
+      for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+        captured_case[taken][entry] = moves_case[taken] & first_free[entry];
+        direct_case[taken][entry] = direct[taken] & (position[taken] == 3'(entry));
+      end
+    end
+  end
+
+  assign write_issue = handshake ? write_case[1] : write_case[0];
+  assign read_issue = handshake ? read_case[1] : read_case[0];
+  assign kept_filled = handshake ? kept_case[1] : kept_case[0];
+  assign captured_moves = handshake ? moves_case[1] : moves_case[0];
+  assign load_captured = handshake ? captured_case[1] : captured_case[0];
+  assign load_direct = handshake ? direct_case[1] : direct_case[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,8 +155,6 @@ module output_fifo (
 
   // FIFO read. A read is issued only when every record in flight or staged, less
   // the one leaving in this cycle, still leaves a place for it.
-  assign read_issue = ~fifo_empty & (position < 3'(PLACES)) & ~quiesce;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -170,25 +208,9 @@ module output_fifo (
     end
   end
 
-  // Staging queue. After the entry that leaves, a captured record takes the first
-  // empty entry, which is the oldest read's place, and a direct record its own place.
+  // Staging queue
   always_comb begin
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      if (handshake) begin
-        kept_filled[entry] = (entry < STAGING_ENTRIES - 1) ? staging_filled[(entry + 1) % STAGING_ENTRIES] : 1'b0;
-      end else begin
-        kept_filled[entry] = staging_filled[entry];
-      end
-    end
-    filled_below = 1'b1;
-    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      first_free[entry] = ~kept_filled[entry] & filled_below;
-      filled_below = filled_below & kept_filled[entry];
-    end
-    captured_moves = captured_valid & ~(&kept_filled);
-    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      load_captured[entry] = captured_moves & first_free[entry];
-      load_direct[entry] = direct & (position == 3'(entry));
       shift_here[entry] = handshake & ~load_captured[entry] & ~load_direct[entry] & (entry < STAGING_ENTRIES - 1);
     end
   end
