@@ -23,12 +23,14 @@ include tb/bench.mk
 include formal/proofs.mk
 include tests/retire_bound/retire_bound.mk
 include tests/cal_wait/cal_wait.mk
+include tests/output_wait/output_wait.mk
+include tests/axi_reset/axi_reset.mk
 include flow/flow.mk
 include flow/density.mk
 include flow/chip_context.mk
 
 # Landing checks, kept to about 20 minutes
-ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test
+ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test output-wait-test axi-reset-test
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
@@ -40,9 +42,9 @@ ci-early: ci-flow
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check of both grades, then
 # the project's own checks: clock trees on the extracted routes, the route checks with and without held
 # nets, the views, layout rules, scan shift, the four-state reset, the proofs that the bench's surviving
-# mutants are invisible at the ports, the retire-to-output and calibration wait directed tests, the RTL's
-# equivalence to release 2.0's, the kit's density deck, the timing with the fill counted as metal and the
-# timing in the chip's context. Every step runs, and the target fails when any of them fails.
+# mutants are invisible at the ports, the retire-to-output, calibration wait, output wait and AXI reset
+# directed tests, the RTL's equivalence to release 2.0's, the kit's density deck, the timing with the fill
+# counted as metal and the timing in the chip's context. Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record. The two grades' sign-off runs go
 # one after the other: side by side, with the extra-rule DRC of one of them, they took more than the
 # machine's 48 GB and one was stopped for lack of memory.
@@ -61,6 +63,8 @@ signoff: views
 	$(MAKE) retire-bound-test || status=1; \
 	$(MAKE) retire-bound-flush || status=1; \
 	$(MAKE) cal-wait-test || status=1; \
+	$(MAKE) output-wait-test || status=1; \
+	$(MAKE) axi-reset-test || status=1; \
 	$(MAKE) equiv-release-test || status=1; \
 	$(MAKE) equiv-release || status=1; \
 	$(MAKE) density || status=1; \

@@ -565,6 +565,21 @@ tree, and three attempts have been made (chip-context runs 1 to 3).
      - Setup, 125 MHz (ns)
      - ``clk`` insertion (ns)
      - Skew (ns)
+   * - Release 2.0 (sign-off run 16), no chip metal
+     - +0.049
+     - not timed
+     - 2.371
+     - 0.425
+   * - Release 2.0, chip wires counted once
+     - −0.175 (TNS −0.666)
+     - not timed
+     - 2.634
+     - 0.631
+   * - Release 2.0, chip wires counted twice
+     - −0.570 (TNS −8.243)
+     - not timed
+     - 2.861
+     - 0.835
    * - Sign-off run 17, no chip metal
      - +0.400
      - +0.067
@@ -591,11 +606,11 @@ tree, and three attempts have been made (chip-context runs 1 to 3).
      - 2.955
      - 0.676
 
-Until the block meets the context, the chip should keep nets that switch
-with the block's clock off the reserved tracks over the block, or shield
-them, and time its own wires over the block with the block's SPEF and these
-figures in mind. TopMetal2 at up to 70% costs the block less than 0.01 ns
-(chip-context run 1).
+Release 2.0 misses 120 MHz setup, the insertion limit of 2.7 ns and the
+skew limit of 0.6 ns in this context, with the chip's wires counted once as
+well as twice (chip-context run 1 on release 2.0's final database). Its
+sign-off holds only with the reserved tracks empty. TopMetal2 at up to 70%
+costs the block less than 0.01 ns (chip-context run 1).
 
 Spare cells
 -----------

@@ -759,3 +759,27 @@ Changes after RTL freeze
        which only the queue reads, drops out of it. The locked bench passes
        with either order, so the order after a flush is covered by the
        directed test alone.
+   * - 3.0
+     - Output FIFO staging. A record that finds no unread record in the
+       FIFO joins the staging queue directly, at the place behind every
+       record staged or in the read pipeline, and the queue has four
+       entries instead of three (see Sizer and output path).
+     - A record went to the output register only when the FIFO, its read
+       pipeline and the first prefetch entry were empty, and otherwise took
+       the FIFO's write and read. So after any stall of the writer, however
+       short, records kept taking that path, reached ``defect_valid`` 12
+       cycles after their retirement instead of 8, and left the link idle for
+       up to three cycles while they waited. With QUEUE_ENTRIES 16 clusters
+       expiring well after the stall took 16 cycles against the bound of 14.
+       ``make output-wait`` covers both cases. The output FIFO is a black
+       box in the equivalence proof against release 2.0 from this change
+       on.
+   * - 3.0
+     - AXI port reset. AWREADY, WREADY, ARREADY, BVALID and RVALID clear
+       from a second two-stage chain whose flip-flops are cleared by
+       ``s_axi_aresetn`` (see Reset sequencing).
+     - The AXI protocol specification (section Reset) wants BVALID and
+       RVALID low during reset. With the timed clear they stayed high in the
+       ``s_axi_aclk`` cycle that starts at the first edge sampling the reset.
+       ``make axi-reset`` covers it. The equivalence proof joins the port
+       reset to the timed reset in the design under test.

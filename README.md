@@ -215,7 +215,7 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 1.3 | f26ba88 | `SIGNOFF PASS`, nothing open | 39.57 mW | [sign-off run 12](runs/signoff_12.rst) |
 | 1.4 | 6022824 (release 1.3 with metal-only ECO 1) | `SIGNOFF PASS`, nothing open, frozen 7 of 7 | 39.57 mW | [sign-off run 14](runs/signoff_14.rst), with the details in [sign-off run 13](runs/signoff_13.rst) |
 | 2.0 (first build) | build of 6101321 continued at 44876e8 | not signed off: power goal missed (41.49 mW) | 41.49 mW | [sign-off run 15](runs/signoff_15.rst) |
-| 2.0 | b5bc389 (stages built from e78689d, no stage input changed) | `SIGNOFF PASS`, nothing open | 39.83 mW | [sign-off run 16](runs/signoff_16.rst) |
+| 2.0 | b5bc389 (stages built from e78689d, no stage input changed) | `SIGNOFF PASS` with the reserved Metal5 tracks empty. In the chip's context it misses 120 MHz setup (−0.175 ns with the chip's wires counted once, −0.570 ns counted twice), the insertion limit counted twice (2.861 ns) and the skew limit (0.631 and 0.835 ns) | 39.83 mW | [sign-off run 16](runs/signoff_16.rst), [chip-context run 1](runs/chip_context_01.rst) |
 | 3.0 (first build, not a release) | stages of 4b11536 | not signed off: timing in the chip's context and the flush case of the retire bound open | 39.76 mW (41.42 mW at 125 MHz) | [sign-off run 17](runs/signoff_17.rst) |
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 
@@ -449,9 +449,11 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make path-table` | Worst setup paths by family at the slow corner for one grade (`PATH_TABLE_GRADE`, 120 or 125) on a placed or routed database, as a table for runs/ |
 | `make chip-context` | Setup at slow for both grades and the clock trees with the chip's TopMetal2 at 70% and its wires on the reserved Metal5 tracks counted twice; fails on a negative slack or a clock limit |
 | `make cal-wait`, `make cal-wait-test` | The directed test of the calibration access wait with the writer ready and after a writer stall, and the test failing on a copy whose register file goes on performing writes while the access waits |
+| `make output-wait`, `make output-wait-test` | The directed test of the output path at QUEUE_ENTRIES 8 and 16 (every record on `defect_valid` in the cycle after its arrival at the output FIFO or after the previous record's handshake, whichever is later), and the test failing on a copy with release 2.0's bypass rule |
+| `make axi-reset`, `make axi-reset-test` | The directed test of the AXI4-Lite slave's outputs in an AXI reset (60 resets), and the test failing on a copy whose handshake outputs clear with the timed reset |
 | `make retire-bound`, `make retire-bound-test`, `make retire-bound-flush` | The directed test of the retire-to-output bound on the RTL, on a copy with one more sizer register, where it must fail, and with a flush in each cycle from E − 2 to E + 4 around the expiry |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, output wait, AXI reset, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
