@@ -10,6 +10,7 @@ OUTPUT_WAIT_ROOT ?= .
 OUTPUT_WAIT_BUILD ?= $(OUTPUT_WAIT_ROOT)/build/output_wait
 OUTPUT_WAIT_THREADS ?= 4
 OUTPUT_WAIT_PATCH := $(OUTPUT_WAIT_ROOT)/tests/output_wait/bypass_only.patch
+OUTPUT_WAIT_SURVIVOR_PATCH := $(OUTPUT_WAIT_ROOT)/tests/output_wait/read_issue_stuck.patch
 SRAM_VERILOG ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 OUTPUT_WAIT_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(OUTPUT_WAIT_ROOT)/design.json'))['files']))")
@@ -83,4 +84,20 @@ output-wait-test: output-wait
 		echo "output-wait-test PASS: rtl/ worst wait beyond the ideal cycle $$base, with the bypass only $$late and FAIL"; \
 	else \
 		echo "output-wait-test FAIL: rtl/ worst wait beyond the ideal cycle $$base, with the bypass only $$late"; exit 1; \
+	fi
+	rm -rf $(OUTPUT_WAIT_BUILD)/read_issue_stuck_rtl
+	mkdir -p $(OUTPUT_WAIT_BUILD)/read_issue_stuck_rtl
+	cd $(OUTPUT_WAIT_ROOT) && cp --parents $(OUTPUT_WAIT_FILES) $(abspath $(OUTPUT_WAIT_BUILD))/read_issue_stuck_rtl/
+	patch --batch --forward --fuzz=0 -p1 -d $(OUTPUT_WAIT_BUILD)/read_issue_stuck_rtl < $(OUTPUT_WAIT_SURVIVOR_PATCH) \
+		> $(OUTPUT_WAIT_BUILD)/read_issue_stuck_patch.log 2>&1 \
+		|| { cat $(OUTPUT_WAIT_BUILD)/read_issue_stuck_patch.log; echo "output-wait-test: survivor patch failed"; exit 1; }
+	@if grep -qi 'offset\|fuzz' $(OUTPUT_WAIT_BUILD)/read_issue_stuck_patch.log; then \
+		cat $(OUTPUT_WAIT_BUILD)/read_issue_stuck_patch.log; echo "output-wait-test: survivor patch did not apply exactly"; exit 1; fi
+	$(call output_wait_build_and_run,read_issue_stuck,$(OUTPUT_WAIT_BUILD)/read_issue_stuck_rtl)
+	@grep -E '^(FIGURE worst_wait|FIGURE records_late|OUTPUT WAIT)' $(OUTPUT_WAIT_BUILD)/read_issue_stuck.log
+	@late=$$(sed -n 's/^FIGURE worst_wait_beyond_ideal_cycles //p' $(OUTPUT_WAIT_BUILD)/read_issue_stuck.log | sort -n | tail -n 1); \
+	if tail -n 1 $(OUTPUT_WAIT_BUILD)/read_issue_stuck.log | grep -qx 'OUTPUT WAIT FAIL' && [ "$$late" -gt 0 ]; then \
+		echo "output-wait-test PASS: survivor 6 (no read in a cycle with a handshake) $$late cycles beyond the ideal and FAIL"; \
+	else \
+		echo "output-wait-test FAIL: survivor 6 (no read in a cycle with a handshake) not caught, $$late cycles beyond the ideal"; exit 1; \
 	fi

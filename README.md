@@ -121,8 +121,9 @@ Metal4 and Metal5 from 50 to none. The trials and faults on the way are in
 
 ### Mutants
 
-Four mutants of sign-off's draw survive the bench, and `make mutant-proofs`
-proves that no port can see any of them. Each proof is a SymbiYosys run on a
+Five mutants of sign-off's draw survive the locked bench. `make mutant-proofs`
+proves that no port can see four of them, and the fifth, in the output FIFO,
+is caught by the output path test. Each proof is a SymbiYosys run on a
 miter of the unit as written beside a copy that `formal/mutate.py` mutates from
 the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
@@ -144,6 +145,7 @@ the mutant (28 errors) and the sign-off draw counts it as caught.
 | 15 | channel 4 SRAM enable without reset | channel miter: every word the head FIFO takes comes from a slot written since the channel was last enabled, and is the same in both designs |
 | 104 | channel 5 SRAM enable stuck at 1 | channel miter, as for 15 |
 | 27 | AXI read request raised without waiting for the core's read done to fall | register path miter: with `s_axi_aclk` at half of `clk` and aligned edges, read done has always fallen by the next `s_axi_aclk` edge |
+| 6 | output FIFO read never issued in a cycle with a handshake, so after a stall records wait with the link idle | not invisible at the ports: `make output-wait-test` runs the output path test on a copy with this mutant, which fails with records up to 4 cycles late |
 
 ### Power
 
@@ -449,7 +451,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make path-table` | Worst setup paths by family at the slow corner for one grade (`PATH_TABLE_GRADE`, 120 or 125) on a placed or routed database, as a table for runs/ |
 | `make chip-context` | Setup at slow for both grades and the clock trees with the chip's TopMetal2 at 70% and its wires on the reserved Metal5 tracks counted twice; fails on a negative slack or a clock limit |
 | `make cal-wait`, `make cal-wait-test` | The directed test of the calibration access wait with the writer ready and after a writer stall, and the test failing on a copy whose register file goes on performing writes while the access waits |
-| `make output-wait`, `make output-wait-test` | The directed test of the output path at QUEUE_ENTRIES 8 and 16 (every record on `defect_valid` in the cycle after its arrival at the output FIFO or after the previous record's handshake, whichever is later), and the test failing on a copy with release 2.0's bypass rule |
+| `make output-wait`, `make output-wait-test` | The directed test of the output path at QUEUE_ENTRIES 8 and 16 (every record on `defect_valid` in the cycle after its arrival at the output FIFO or after the previous record's handshake, whichever is later), and the test failing on a copy with release 2.0's bypass rule and on a copy with mutant 6 of the sign-off draw |
 | `make axi-reset`, `make axi-reset-test` | The directed test of the AXI4-Lite slave's outputs in an AXI reset (60 resets), and the test failing on a copy whose handshake outputs clear with the timed reset |
 | `make retire-bound`, `make retire-bound-test`, `make retire-bound-flush` | The directed test of the retire-to-output bound on the RTL, on a copy with one more sizer register, where it must fail, and with a flush in each cycle from E − 2 to E + 4 around the expiry |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
