@@ -166,9 +166,15 @@ freeze, an event of arrival slot S enters the head FIFO at the end of cycle
 end of cycle 8(S + O) + 4 at the earliest.
 
 A read of a slot that was not written since the channel was last enabled (or
-since reset) is empty. A disabled channel reads nothing, so events still in its
-delay line when it is disabled never reach the queue. In practice an event presented at least one full slot
-after the write that enabled the channel always comes back.
+since reset) is empty. An event that the channel accepts in or after the cycle
+that starts at the edge at which the ``CONTROL`` write enabling it is performed
+always comes back while the channel stays enabled. A disabled channel reads
+nothing, so events still in its delay line when it is disabled never reach the
+queue. An event read back in slot S + O enters the head FIFO only if its
+channel is enabled in both the phase-0 and the phase-3 cycle of that slot. A
+channel disabled in either cycle loses the event without counting it. Events
+already in the head FIFO or in the merge register when their channel is
+disabled go on to the queue.
 
 An event is dropped and counted instead of entering the head FIFO when, in its
 entry cycle, the head FIFO holds four events and none leaves in that cycle, or
@@ -453,7 +459,7 @@ are ignored. Bits not listed read as 0 and are ignored on write.
      - ``QUEUE_INFO``
      - R
      - 
-     - [4:0] open entries, [12:8] QUEUE_ENTRIES
+     - [4:0] valid entries, including expired entries not yet retired, [12:8] QUEUE_ENTRIES
 
 ``STATUS`` bit 2 (idle) is 1 when every channel is disabled, the head FIFOs
 and the merge register are empty and the queue has no valid entry.
@@ -479,8 +485,10 @@ and with OKAY (0) otherwise. A refused read returns 0.
   window, age or offset change.
 * A write of 0 to ``OFFSET_C``.
 * A write to ``COMMAND`` with both calibration bits set.
-* Any request that is outstanding while the core is in reset. A request that
-  the register file performed just before the reset began is answered with
+* A request that the slave has passed to the core, or passes to it, while it
+  sees the core in reset (see Core reset). A request passed at the last edge at
+  which it sees the reset is the exception and is answered as usual. A request
+  that the register file performed just before the reset began is answered with
   SLVERR as well, and its register change is undone by the reset. A
   calibration write that reached the SRAM stays written.
 
@@ -498,7 +506,8 @@ When the register file is free, it performs the write at the ``clk`` edge one
 ``clk`` period after A, so the new value is first seen in the core cycle that
 starts at that edge. A flush therefore expires the entries valid in that cycle.
 BVALID follows once the write is done. A read is performed the same way, one
-``clk`` period after its AR handshake edge.
+``clk`` period after its AR handshake edge, and returns the register values of
+the cycle that ends at the edge at which it is performed.
 
 The register file performs one request per cycle. When a write and a read
 reach it in the same cycle, the write is performed first, so a read of the
@@ -525,7 +534,12 @@ the command at most QUEUE_ENTRIES entries are open, an entry opened from then
 on cannot expire by age within 16 cycles, and the channels deliver at most six
 events in any eight cycles, so once the entries expired by a flush have left,
 the queue is not full and has nothing expired. A command without a flush bit
-waits at most 8 cycles.
+waits at most 8 cycles when no flush was performed in the QUEUE_ENTRIES + 3
+cycles before it. The entries that a flush expires retire one per cycle, the
+last at most QUEUE_ENTRIES cycles after the flush cycle, so a command performed
+k cycles after a flush waits at most QUEUE_ENTRIES + 4 − k cycles. The slave
+passes a write at the earliest at the B handshake of the one before, so k is at
+least 4 and this is at most 8 cycles here as well.
 
 After a stall of the writer the wait is longer. While the output count stands
 at 512 nothing retires, the queue stops taking events, and up to 25 events
@@ -540,13 +554,20 @@ event its own cluster and six channels at peak rate this gives at most 85
 cycles for a command performed three cycles after room returns, the worst
 start. Other traffic ends the takes earlier, and the entries expired by then
 add at most QUEUE_ENTRIES cycles, so the access waits at most 93 cycles after
-a stall.
+a stall. The retirements that the stall causes all fall in the 93 cycles from
+the first cycle with room. A command therefore counts as after a stall when it
+is performed up to 96 cycles after the last cycle with the output count at 512,
+and from the 97th cycle on the bounds with the writer ready hold again.
 
 A calibration write stores {``CAL_WRITE_HIGH``,
 ``CAL_WRITE_LOW``} at ``CAL_ADDRESS``. A calibration read loads ``CAL_READ_LOW``
-and ``CAL_READ_HIGH``. Both then advance ``CAL_ADDRESS``. While a calibration
-command waits for the memory, the register file performs no other request, so
-a read sent together with the command is answered after it. A cluster in the sizer
+and ``CAL_READ_HIGH``. Both then advance ``CAL_ADDRESS``. The register file
+performs no other request until the command is done, 2 cycles after the access
+for a write and 4 cycles after it for a read, when the word is in
+``CAL_READ_LOW`` and ``CAL_READ_HIGH``. After an access in cycle c it performs
+the next request at the earliest at the edge that starts cycle c + 3 after a
+write and c + 5 after a read, so a read sent together with the command is
+answered after it and sees its result. A cluster in the sizer
 while a calibration word that it uses is written may be sized with the old or
 the new word, and the same holds for gains, thresholds and the recipe: the
 order is free, and software changes them only while no cluster is open.
@@ -576,11 +597,14 @@ there. An event presented in cycle 0 is accepted.
 A core reset alone clears the channels, heads, merge register, queue, sizer,
 output FIFO, output register, counters and every register of the register
 file to its reset value. ``defect_valid`` is low from the edge F + 4 until the
-first record after the reset. The AXI slave sees the core in reset from the
-first ``s_axi_aclk`` edge after F + 1 to the first ``s_axi_aclk`` edge after
-R + 4. In that time it keeps AWREADY, WREADY and ARREADY low, and answers
-every request that it has already passed to the core, or passes in that time,
-with SLVERR (reads return 0). An AW or W taken before the reset and not yet paired
+first record after the reset. The AXI slave sees the core in reset at the
+``s_axi_aclk`` edges from the first one later than F + 1 to the last one at or
+before R + 4. It keeps AWREADY, WREADY and ARREADY low in the ``s_axi_aclk``
+cycles that start at these edges. It answers every request that it has already
+passed to the core, or passes at one of these edges other than the last, with
+SLVERR (reads return 0). A request passed at the last of these edges reaches
+the core after the reset, is performed at the edge R + 5, the end of cycle 0,
+and is answered as usual. An AW or W taken before the reset and not yet paired
 is kept and completes normally after the reset. The AXI slave is otherwise
 unaffected.
 
