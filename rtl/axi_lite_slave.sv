@@ -3,8 +3,9 @@
 // request until the core's done is seen. At that edge the response registers are loaded and the
 // holding registers are freed, so the next request can be taken while the response waits. While
 // the core is in reset the ready outputs stay low and each raised request is answered with SLVERR.
-// The handshake outputs clear as soon as the AXI reset asserts (port_reset_n), the other registers
-// at the first edge that samples it (reset_n).
+// The ready and valid ports are copies of the internal ready and valid registers that clear as soon
+// as the AXI reset asserts (port_reset_n). Every register inside, and every decision of the slave,
+// keeps the timed clear (reset_n), so a reset pin changes nothing that the core samples.
 module axi_lite_slave (
   input  logic        s_axi_aclk,
   input  logic        reset_n,
@@ -53,18 +54,23 @@ module axi_lite_slave (
   logic read_answer;
   logic write_response_next;
   logic read_response_next;
+  logic address_write_ready;
+  logic data_write_ready;
+  logic address_read_ready;
+  logic write_response_valid;
+  logic read_response_valid;
 
   // Handshakes and answers
   assign write_answer = write_request & (write_done | core_in_reset);
   assign read_answer = read_request & (read_done | core_in_reset);
-  assign write_response_next = write_answer | (s_axi_bvalid & ~s_axi_bready);
-  assign read_response_next = read_answer | (s_axi_rvalid & ~s_axi_rready);
+  assign write_response_next = write_answer | (write_response_valid & ~s_axi_bready);
+  assign read_response_next = read_answer | (read_response_valid & ~s_axi_rready);
 
   // Holding register occupancy after this edge
   always_comb begin
-    address_write_held_next = address_write_held | (s_axi_awvalid & s_axi_awready);
-    data_write_held_next = data_write_held | (s_axi_wvalid & s_axi_wready);
-    address_read_held_next = address_read_held | (s_axi_arvalid & s_axi_arready);
+    address_write_held_next = address_write_held | (s_axi_awvalid & address_write_ready);
+    data_write_held_next = data_write_held | (s_axi_wvalid & data_write_ready);
+    address_read_held_next = address_read_held | (s_axi_arvalid & address_read_ready);
     if (write_answer) begin
       address_write_held_next = 1'b0;
       data_write_held_next = 1'b0;
@@ -85,10 +91,10 @@ module axi_lite_slave (
     end else begin
       address_write_held <= address_write_held_next;
       data_write_held <= data_write_held_next;
-      if (s_axi_awvalid & s_axi_awready) begin
+      if (s_axi_awvalid & address_write_ready) begin
         write_address <= s_axi_awaddr;
       end
-      if (s_axi_wvalid & s_axi_wready) begin
+      if (s_axi_wvalid & data_write_ready) begin
         write_data <= s_axi_wdata;
         write_strobe <= s_axi_wstrb;
       end
@@ -112,9 +118,30 @@ module axi_lite_slave (
     end
   end
 
-  // Handshake outputs. Both reset chains release at the same edge. Should the pin rise
-  // so near an edge that they part by one cycle, these registers still load only zeros
-  // until the others leave reset, since every term of their inputs is then cleared.
+  // Each reset also gates the other's ready registers at D, which the lint rule below would flag.
+  /* verilator lint_off SYNCASYNCNET */
+  // Ready and valid registers
+  always_ff @(posedge s_axi_aclk or negedge reset_n) begin
+    if (!reset_n) begin
+      address_write_ready <= 1'b0;
+      data_write_ready <= 1'b0;
+      address_read_ready <= 1'b0;
+      write_response_valid <= 1'b0;
+      read_response_valid <= 1'b0;
+    end else begin
+      address_write_ready <= ~address_write_held_next & ~core_in_reset & port_reset_n;
+      data_write_ready <= ~data_write_held_next & ~core_in_reset & port_reset_n;
+      address_read_ready <= ~address_read_held_next & ~core_in_reset & port_reset_n;
+      write_response_valid <= write_response_next;
+      read_response_valid <= read_response_next;
+    end
+  end
+
+  // Port copies. In the cycle from the first edge that samples the reset to the timed clear,
+  // the ports are already low while the registers inside still hold, and what the slave does in
+  // that cycle is cleared at its end. Each ready waits for both resets to end, in the register
+  // inside and in its copy alike, so they rise together even if the pin rises so near an edge
+  // that the two chains release one cycle apart.
   always_ff @(posedge s_axi_aclk or negedge port_reset_n) begin
     if (!port_reset_n) begin
       s_axi_awready <= 1'b0;
@@ -123,13 +150,14 @@ module axi_lite_slave (
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      s_axi_awready <= ~address_write_held_next & ~core_in_reset;
-      s_axi_wready <= ~data_write_held_next & ~core_in_reset;
-      s_axi_arready <= ~address_read_held_next & ~core_in_reset;
+      s_axi_awready <= ~address_write_held_next & ~core_in_reset & reset_n;
+      s_axi_wready <= ~data_write_held_next & ~core_in_reset & reset_n;
+      s_axi_arready <= ~address_read_held_next & ~core_in_reset & reset_n;
       s_axi_bvalid <= write_response_next;
       s_axi_rvalid <= read_response_next;
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   // Read address holding
   always_ff @(posedge s_axi_aclk or negedge reset_n) begin
@@ -138,7 +166,7 @@ module axi_lite_slave (
       read_address <= '0;
     end else begin
       address_read_held <= address_read_held_next;
-      if (s_axi_arvalid & s_axi_arready) begin
+      if (s_axi_arvalid & address_read_ready) begin
         read_address <= s_axi_araddr;
       end
     end

@@ -12,7 +12,7 @@ namespace eval scan_stitch {
   variable scan_cell_pattern sg13g2_sdf*
   variable clock_gate_pattern sg13g2_slgcp*
   # First stages of the reset synchronizers, which must not drive a scan output
-  variable first_stage_patterns [list {u_core_reset.stage\[0\]*} {u_axi_reset.stage\[0\]*}]
+  variable first_stage_patterns [list {u_core_reset.stage\[0\]*} {u_axi_reset.stage\[0\]*} {u_axi_port_reset.stage\[0\]*}]
   variable clock_root_cache [dict create]
 }
 

@@ -368,6 +368,7 @@ module axi_reset_tb;
   task automatic run_reset(int point, int length, int pending, int serial);
     int pending_write;
     int pending_read;
+    int held_write;
     int post_write;
     int post_read;
     longint at_edge;
@@ -395,6 +396,18 @@ module axi_reset_tb;
         break;
       end
     end
+    // A second write to GAIN_0 held behind the waiting B, which the reset must forget
+    held_write = -1;
+    if (pending[0]) begin
+      held_write = add_write(GAIN_0, 32'(~gain0), axi_edge + 1);
+      for (int waited = 0; writes[held_write].aw_edge < 0 || writes[held_write].w_edge < 0; waited++) begin
+        axi_edges(1);
+        if (waited > 20) begin
+          fail("bench setup: held write not taken");
+          break;
+        end
+      end
+    end
     axi_edges(2);
 
     // Reset in the cycle that starts at the next edge, so G = edge + 1 and H = G + length
@@ -415,6 +428,8 @@ module axi_reset_tb;
       fail("pending write answered");
     if (pending_read >= 0 && reads[pending_read].response_edge >= 0)
       fail("pending read answered");
+    if (held_write >= 0 && writes[held_write].response_edge >= 0)
+      fail("held write answered");
 
     // Write and read of the first cycle after the reset. A read taken at an earlier edge than the
     // write's later handshake returns the old value.
