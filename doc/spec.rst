@@ -79,18 +79,23 @@ delay-line and FIFO SRAMs, which have no reset. Assertion and release both come 
 low. The AXI slave uses two stages and only ``reset_n`` for every register that
 the core samples and for its holding registers.
 
-A second chain of two stages, the port reset, clears AWREADY, WREADY, ARREADY,
-BVALID and RVALID. Its flip-flops are cleared straight from
-``s_axi_aresetn`` and load 1 at each edge, so its output falls with the pin
-and rises at the same edge as the slave's ``reset_n``. The AXI protocol wants
-the valid outputs low throughout a reset, and a chain that asserts in step
-with the clock keeps them high in the cycle that starts at the first edge
-that samples the reset. The registers that the core samples keep the timed
-clear, since an untimed clear could change a write's address as the core
-samples it (R12 of the design review). Should the pin rise so close to an edge
-that the two chains release one cycle apart, the five outputs still load only
-zeros until the other registers leave reset, because every term of their
-inputs is then cleared.
+The AXI protocol wants BVALID and RVALID low throughout a reset, and a chain
+that asserts in step with the clock keeps them high in the cycle that starts
+at the first edge that samples the reset. So the five ports AWREADY, WREADY,
+ARREADY, BVALID and RVALID are driven by copies of the slave's internal ready
+and valid registers, and the copies clear from a second chain of two stages,
+the port reset. Its flip-flops are cleared straight from ``s_axi_aresetn``
+and load 1 at each edge, so its output falls with the pin and rises at the
+same edge as the slave's ``reset_n``. Each copy has the same input as its
+register. The registers themselves keep the timed clear and feed every
+decision of the slave, so nothing that the core samples sees the pin (R12 of
+the design review), and a request held at the reset is forgotten at the
+timed clear as before. In the cycle that starts at the first edge that
+samples the reset, the ports are already low while the slave still runs,
+and whatever it takes in that cycle is cleared at its end. Each ready, in
+the register and in its copy, also waits at its input for the other chain's
+reset to end, so the two rise together even when the pin rises so near an
+edge that the chains release one cycle apart.
 
 Clock domain crossing
 ---------------------
@@ -775,11 +780,14 @@ Changes after RTL freeze
        box in the equivalence proof against release 2.0 from this change
        on.
    * - 3.0
-     - AXI port reset. AWREADY, WREADY, ARREADY, BVALID and RVALID clear
-       from a second two-stage chain whose flip-flops are cleared by
-       ``s_axi_aresetn`` (see Reset sequencing).
+     - AXI port reset. AWREADY, WREADY, ARREADY, BVALID and RVALID are
+       driven by copies of the slave's ready and valid registers, and the
+       copies clear from a second two-stage chain whose flip-flops are
+       cleared by ``s_axi_aresetn`` (see Reset sequencing).
      - The AXI protocol specification (section Reset) wants BVALID and
        RVALID low during reset. With the timed clear they stayed high in the
        ``s_axi_aclk`` cycle that starts at the first edge sampling the reset.
-       ``make axi-reset`` covers it. The equivalence proof joins the port
-       reset to the timed reset in the design under test.
+       ``make axi-reset`` covers it, with a write held behind the waiting
+       B that the reset must forget. The equivalence proof joins the port
+       reset to the timed reset in the design under test, which merges each
+       copy with its register.
