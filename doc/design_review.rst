@@ -447,3 +447,86 @@ was there before it. The test written for G6d found G6e.
        slots, resumed in each slot phase, worst 85 cycles, equal to the
        derived figure in each of the eight phases. The figure of 93 for any
        traffic is derived, not reached in simulation
+
+Review of the output path and AXI reset changes
+-----------------------------------------------
+
+Two faults of the RTL were found after layout: a record that waited in the
+output FIFO left late while ``defect_ready`` was high (O1), and BVALID and
+RVALID stayed high in the first cycle of an AXI reset (O2). Their changes
+were read by a reader who got only the specification and the change, worked
+cases through them and simulated the output FIFO alone. That reading found
+O3 to O6 in the first form of the AXI change, which was then reworked. It
+ran 22 random runs of 400,000 cycles on the output FIFO alone (records
+through a model of the retire pipeline, seven ``defect_ready`` patterns,
+stalls up to an output count of 512, core resets), checking order, loss,
+the ideal leave cycle, the output count and every capture and staging load,
+with no violation, and a bounded proof of a narrowed copy of the FIFO to 19
+cycles from reset without a counterexample, stopped at its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Two clusters retired in cycles n and n + 1, ``defect_ready`` low in
+       cycle n + 8 alone. The first record was shown from n + 8, the second
+       only in n + 13, because it went through the FIFO's write and read.
+       Under traffic every later record took that path too, 12 cycles after
+       retirement instead of 8, and with QUEUE_ENTRIES 16 clusters took 16
+       cycles from expiry against 14.
+     - serious
+     - A record that finds no unread record in the FIFO joins the staging
+       queue directly, behind the records staged and in flight, and the queue
+       has four entries. A record is shown 8 cycles after its retirement or
+       in the cycle after the record ahead of it is taken.
+     - ``make output-wait``: 23,190 records at QUEUE_ENTRIES 8 and 16, none
+       late; ``make output-wait-test`` fails the old rule
+   * - O2
+     - A write and a read answered with BREADY and RREADY low, then an AXI
+       reset. BVALID and RVALID stayed high in the cycle that starts at the
+       first edge that samples the reset.
+     - serious
+     - The five ready and valid ports are copies of the slave's registers
+       that clear from a port reset chain asserting with the pin.
+     - ``make axi-reset``: 60 resets; ``make axi-reset-test`` fails the
+       timed clear
+   * - O3
+     - First form of the O2 change, with the slave's own ready and valid
+       registers cleared by the pin. A write held behind a waiting B: BVALID
+       fell with the pin, so the held write was passed to the core at the
+       first edge of the reset and performed, where the specification says
+       it is forgotten.
+     - serious
+     - The registers keep the timed clear and feed every decision of the
+       slave, and only their port copies take the port reset.
+     - ``make axi-reset``, whose resets with a write response pending hold a
+       second write to ``GAIN_0``; the first form failed it
+   * - O4
+     - First form of the O2 change. AWREADY and WREADY, cleared by the pin,
+       enabled the write address and data registers and the write request,
+       so a reset pin falling near an edge could change an address that the
+       core samples, the hazard of R12.
+     - serious
+     - As O3. No signal that the pin clears reaches a register that the core
+       samples.
+     - Reading of the reworked RTL; the crossings check of sign-off
+   * - O5
+     - The text claimed that the ready outputs load only zeros while the two
+       reset chains release one cycle apart. They load 1 at the edge at which
+       the other registers leave reset.
+     - minor
+     - Each ready, in the register and in its copy, waits at its input for
+       both resets to end, and the specification states it.
+     - Reading
+   * - O6
+     - Scan stitching kept the reset chains' first stages off scan outputs,
+       but not the new chain's.
+     - minor
+     - The port reset's first stage is added to the list.
+     - Scan stitching stage report
