@@ -515,7 +515,7 @@ cycles from reset without a counterexample, stopped at its time limit.
      - serious
      - As O3. No signal that the pin clears reaches a register that the core
        samples.
-     - Reading of the reworked RTL; the crossings check of sign-off
+     - Reading of the reworked RTL
    * - O5
      - The text claimed that the ready outputs load only zeros while the two
        reset chains release one cycle apart. They load 1 at the edge at which
