@@ -9,9 +9,10 @@ Each finished cluster is sized by per-channel gains and a piecewise-linear
 calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
 through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
-SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 3.0, in work, is
-one layout that is to sign off both as the 120 MHz part and as a 125 MHz
-grade.
+SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 2.0 is the
+signed-off release. Release 3.0, one new layout with the repairs of the output
+path and the AXI reset and with flatter east clock trees, is in sign-off (see
+[Release 3.0](#release-30-in-work)).
 
 ![routed block, release 2.0](runs/layout_r20.png)
 
@@ -359,6 +360,7 @@ passed; not applicable: frozen, rebuilt, levels, faults`.
 | Workload power | 39.57 mW | 39.83 mW |
 | Density of the block's layers | fails | passes |
 | Extra-rule DRC markers | not run | 0 (862 rules, 3,143 s) |
+| Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track, TopMetal2 at 70%) | the targets above | missed: 120 MHz `func` setup −0.175 ns with the chip's wires counted once (TNS −0.666 ns) and −0.570 ns counted twice (TNS −8.243 ns), `clk` insertion 2.634 / 2.861 ns, skew 0.631 / 0.835 ns | chip-context run 1 on release 2.0's final database |
 | ECO hold cells over 20 um from their loads | 15 (release 1.3) | 0 |
 
 The targets table above gives release 2.0's figures, and the picture at the
@@ -366,58 +368,52 @@ top is its layout.
 
 ## Release 3.0 (in work)
 
-Release 3.0 is one new layout that signs off as the 120 MHz part with its
-limits unchanged (`signoff/scatter_fusion.toml`) and as a 125 MHz grade with
-its own locked limits (`signoff/scatter_fusion_125.toml`). The constraints
-of both grades come from one table in `flow/sdc/scatter_fusion_common.tcl`,
-the flow implements at 125 MHz from synthesis to the ECO, and every timing
-stage reports both grades. The specification gives the clocks and budgets of
-both grades and the SRAM read budget at 8.0 ns.
+Release 3.0 is one new layout that is to sign off as the 120 MHz part with
+its limits unchanged (`signoff/scatter_fusion.toml`) and as a 125 MHz grade
+with its own locked limits (`signoff/scatter_fusion_125.toml`). The
+constraints of both grades come from one table in
+`flow/sdc/scatter_fusion_common.tcl`, the flow implements at 125 MHz from
+synthesis to the ECO, and every timing stage reports both grades.
 
-Release 2.0 timed at 8.0 ns failed only on clock gate enables behind
-`defect_ready` (−0.152 ns, [path table run 1](runs/paths_125_01.rst)). The
-output FIFO's staging, write and read registers now take enables formed from
-registers, with `defect_ready` selecting at their D inputs. The RTL is
-proved equivalent to release 2.0's (`make equiv-release`) and the locked
-bench passes unchanged.
+Against release 2.0 its RTL carries four changes, each listed with its reason
+in the specification's changes after RTL freeze.
 
-The first build ([sign-off run 17](runs/signoff_17.rst)) passed every
-check of the sign-off command in both configurations except the record,
-which a release run writes. Two changes followed.
+* The output FIFO's staging, write and read registers take enables formed
+  from registers, with `defect_ready` selecting at their D inputs, since a
+  path from `defect_ready` into a clock gate enable missed 125 MHz.
+* Entries expired by age retire ahead of entries expired by a flush (design
+  review G6), which keeps the retire bound of 14 cycles with a flush near an
+  expiry (`make retire-bound-flush`, 13 cycles).
+* A record that finds no unread record in the output FIFO joins the staging
+  queue directly, behind the records staged and in flight, so that no record
+  waits with `defect_ready` high and the link idle (design review O1). Every
+  record reaches `defect_valid` 8 cycles after its retirement or in the cycle
+  after the record ahead of it is taken (`make output-wait`: 23,190 records
+  at QUEUE_ENTRIES 8 and 16, none late; 12 cycles from expiry at
+  QUEUE_ENTRIES 16).
+* AWREADY, WREADY, ARREADY, BVALID and RVALID are driven by copies of the
+  slave's registers that clear as soon as `s_axi_aresetn` falls, as the AXI
+  protocol asks, while everything that the core samples keeps the timed clear
+  (design review O2 to O6; `make axi-reset`: 60 resets, no valid or ready
+  output high in reset).
 
-* Entries expired by age now retire ahead of entries expired by a flush
-  (design review G6 and G6a to G6d). A flush in the cycles around an expiry
-  delayed the last record to 15 cycles against the bound of 14. `make
-  retire-bound-flush` now gives 13 cycles for a flush in any cycle from
-  E − 2 to E + 4, and `make equiv-release` proves the block equivalent to
-  release 2.0 with the flush held at 0.
-* The clock tree puts the middle column band on the clock root, balances
-  `s_axi_aclk` 0.30 ns above `clk`'s mean, and the ECO repairs setup in the
-  chip's context ([chip-context run 3](runs/chip_context_03.rst)).
+`make equiv-release` proves the RTL equivalent to release 2.0's with the
+matching queue's flush held at 0, the output FIFO a black box in both designs
+and the slave's port reset joined to its timed reset (26,614 equivalence
+cells). The locked bench passes unchanged.
 
-The second build ([sign-off run 18](runs/signoff_18.rst), commit ad0d60f,
-layout picture in that record) passes every check of the 120 MHz sign-off
-run apart from the record: setup +0.711 ns, hold +0.018 ns, skew 0.492 ns,
-39.72 mW. The 125 MHz grade's timing, power and IR checks pass on it (setup
-+0.378 ns, 41.38 mW). It is not a release, for these reasons.
+The clock tree stage takes the tree builder's buffers of levels 0, 1 and 3
+out of the two east bands' trees ([chip-context run 4](runs/chip_context_04.rst)).
+On sign-off run 18's placement this met every 120 MHz target in the chip's
+context (setup +0.306 ns, `clk` insertion 2.619 ns, skew 0.585 ns) and left
+125 MHz setup 0.026 ns short there.
 
-* Timing in the chip's context is missed after three attempts (design
-  review G4): setup −0.034 ns at 125 MHz (+0.300 ns at 120 MHz), `clk`
-  insertion 2.955 ns and skew 0.676 ns with the chip's wires on the
-  reserved Metal5 tracks counted twice. The east bands' clock trees, nine
-  stages deep with Metal5 beside every reserved track, gain 0.45 ns there.
-  The plain sign-off passes. This stays in the pending list with its cause.
-* The interface's promise that a calibration access finds a free cycle
-  within QUEUE_ENTRIES + 8 cycles held for back-to-back flushes (design
-  review G6d, 11 cycles at most, `make cal-wait`), but not after a stall of
-  the writer (G6e, 85 cycles). The Interface specification now states both
-  bounds with their derivation, and `make cal-wait` and `make
-  cal-wait-test` cover them, in CI too. No RTL changed.
-* The release build (`make signoff` from a clean clone) and the release runs
-  of both grades have not been made. Run 18 ran the same checks one at a
-  time on a clean-clone build, and all but the chip context pass.
-
-Release 2.0 stays the signed-off release, buildable from its own commit.
+The earlier builds of release 3.0 ([sign-off run 17](runs/signoff_17.rst) and
+[sign-off run 18](runs/signoff_18.rst)) passed every check of the sign-off
+command except the record but missed the chip's context, and carried the two
+faults that the output path and AXI reset changes repair. The build of the
+present commit has not finished its sign-off. Release 2.0 stays the
+signed-off release, buildable from its own commit.
 
 ## Building
 
