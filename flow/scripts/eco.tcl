@@ -245,8 +245,10 @@ proc eco_legalize {old_state} {
     }
   }
   locked_placement $changed
-  # Resized cells that found no site near their own go back to their old size and place, and the new
-  # cells are legalized around them again.
+  # Resized cells that found no site near their own go back to their old size and place, and everything
+  # changed is legalized again around the unchanged cells. The reverted cells take part in it, since a
+  # neighbour pushed by the hold cells may stand on their old place (in sign-off run 19 a flip-flop
+  # overlapped a reverted fanout buffer there).
   set placed [cell_state]
   set reverted {}
   foreach name [dict keys $changed] {
@@ -263,7 +265,6 @@ proc eco_legalize {old_state} {
   }
   if {[llength $reverted] > 0} {
     puts "ECO legalization: [llength $reverted] resized cells moved over $eco_move_bound um and go back to their old size"
-    foreach name $reverted { dict unset changed $name }
     locked_placement $changed
     set placed [cell_state]
   }
