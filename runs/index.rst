@@ -592,3 +592,23 @@ come from the sign-off command.
      - see record
      - 55,638
      - 973,828
+   * - `Chip-context run 4 <chip_context_04.rst>`_
+     - trials on ad0d60f's placement, not committed as builds
+     - Flatter east clock trees, final database of each trial
+     - trial b: +0.306 (120 MHz), −0.026 (125 MHz) in the chip's context
+     - −0.082 at 125 MHz in the chip's context
+     - +0.024 (fast, plain)
+     - 0
+     - not run
+     - 
+     - 
+   * - `Sign-off run 19 <signoff_19.rst>`_
+     - c5ddb93, clean clone, make views
+     - Third build of release 3.0 (output path and AXI reset repairs, flatter east trees); route reached, first ECO stopped on a placement overlap
+     - +0.572 (120 MHz), +0.370 (125 MHz) at the route stage
+     - 0.000
+     - +0.040 / −0.011 (route stage, before hold repair)
+     - 0
+     - 0 at the route stage
+     - 
+     - 979,671 (route stage)
