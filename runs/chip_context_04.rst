@@ -113,6 +113,11 @@ trials c to f were not kept.
 Result on the release build
 ---------------------------
 
-The change is built into sign-off run 19 (see its record), together with
-the RTL repair of the output FIFO and the AXI reset, so the figures there are
-those of a different netlist from the trials'.
+The change is built into sign-off run 19, with the RTL repair of the output
+FIFO and the AXI reset, so its netlist differs from the trials'. There the
+chip's context gives setup +0.259 ns at 120 MHz and −0.035 ns at 125 MHz, but
+``clk`` insertion 3.423 ns and skew 1.473 ns, and the plain clock report fails
+as well (2.738 ns, skew 1.079 ns). Two staging registers of the output FIFO
+arrive 0.51 ns after every other register (see sign-off run 19), and their
+cause is open. So the fourth attempt has not met the context on a routed
+build of the present RTL.

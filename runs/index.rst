@@ -604,11 +604,11 @@ come from the sign-off command.
      - 
    * - `Sign-off run 19 <signoff_19.rst>`_
      - c5ddb93, clean clone, make views
-     - Third build of release 3.0 (output path and AXI reset repairs, flatter east trees); route reached, first ECO stopped on a placement overlap
-     - +0.572 (120 MHz), +0.370 (125 MHz) at the route stage
-     - 0.000
-     - +0.040 / −0.011 (route stage, before hold repair)
+     - Third build of release 3.0 (output path and AXI reset repairs, flatter east trees); first ECO stopped on a placement overlap, ECO fixed and views built; clock limits missed (clk 2.738 ns, skew 1.079 ns); sign-off not run
+     - +0.660 (120 MHz), +0.327 (125 MHz) at the route repair stage; chip's context +0.259 / −0.035
+     - 0.000 (−0.105 at 125 MHz in the chip's context)
+     - +0.029 / +0.031
      - 0
-     - 0 at the route stage
+     - 0 router markers (route check)
      - 
      - 979,671 (route stage)

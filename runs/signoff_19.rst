@@ -71,13 +71,63 @@ The first ECO stopped after about 1,800 s on a placement check:
 back to its old size and place and was then held there, while
 ``merge_event[31]``, pushed along its row by a new hold cell, had been
 legalized onto that place. The ECO now legalizes the reverted cells again
-with the other changed cells. Before the ECO the setup in the chip's context
-was −0.376 ns at 125 MHz on the ECO's own parasitics (run 18: −0.549 ns), and
-its setup recovery round reported +0.341 ns.
+with the other changed cells, and the ECO ran again from the route
+database in 1,529 s. Before its repair the setup in the chip's context was
+−0.376 ns at 125 MHz on the ECO's own parasitics (run 18: −0.549 ns). It
+placed 21 hold cells at their loads, pushing 65 neighbours along their rows,
+none of them a clock sink, and its check of the whole block found 0 markers.
+After it the plain setup at slow was +0.326 ns at 125 MHz and +0.659 ns at
+120 MHz, and hold +0.029 ns at slow and +0.031 ns at fast. 47 changed cells
+moved over 20 um in legalization (128.65 um at most), as listed in the stage
+report.
 
 Results
 -------
 
-The ECO and the stages after it were running again when this record was
-written. The sign-off command has not been run on this build, nor ``make
-signoff``, and no release run has been made.
+After the ECO the trunk repair (174 s), route repair (689 s, 0 markers),
+route fix (8 s), route check (366 s, 0 markers), fill (1,026 s) and final
+stages ran, and ``make views`` ended without error. The route repair stage
+reported setup +0.660 ns at 120 MHz and +0.327 ns at 125 MHz at slow, and
+hold +0.029 ns at slow and +0.031 ns at fast.
+
+``make clock_report`` and ``make chip-context`` then ran on the final
+database. Both fail on the clock limits.
+
+.. list-table:: Clock trees and setup at slow, final database
+   :header-rows: 1
+
+   * - Figure
+     - Plain extraction
+     - Chip's wires counted twice
+   * - ``clk`` register insertion, min / mean / max (ns)
+     - 1.660 / 1.903 / 2.738
+     - 1.949 / 2.342 / 3.423
+   * - ``s_axi_aclk`` register insertion, max (ns)
+     - 2.212
+     - 2.323
+   * - Skew over both clocks' registers and SRAM pins (ns)
+     - 1.079
+     - 1.473
+   * - Setup, 120 / 125 MHz ``func`` (ns)
+     - +0.660 / +0.327 (route repair stage)
+     - +0.259 / −0.035 (TNS −0.105 at 125 MHz)
+
+The plain report also fails at typical (skew 0.682 ns) and passes at fast
+(skew 0.440 ns). Two registers make the maximum: ``u_output_fifo``'s
+``defect_data[63]`` at 2.738 ns and ``staging[30]`` at 2.724 ns, 0.51 ns
+after the next register (``u_axi_lite_slave.write_data[27]``, 2.212 ns).
+Both are staging registers of the output FIFO. Their clock path has not yet
+been traced, so the cause is open. The chip-context clock figures are led by
+the same outlier. Setup in the chip's context is met at 120 MHz and missed by
+0.035 ns at 125 MHz.
+
+What was not run
+----------------
+
+The sign-off command was not run on this build, nor ``make signoff``, and no
+release run has been made. The own checks other than the clock report and the
+chip context (held checks, views, layout rules, scan shift, four-state reset,
+density, timing with the fill) were not run on it either. The RTL checks (locked
+bench, the sign-off command's bench, coverage and mutants, the mutant proofs,
+the directed tests and the equivalence to release 2.0) ran on the same RTL in
+the working checkout and pass.

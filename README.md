@@ -221,7 +221,7 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 2.0 | b5bc389 (stages built from e78689d, no stage input changed) | `SIGNOFF PASS` with the reserved Metal5 tracks empty. In the chip's context it misses 120 MHz setup (−0.175 ns with the chip's wires counted once, −0.570 ns counted twice), the insertion limit counted twice (2.861 ns) and the skew limit (0.631 and 0.835 ns) | 39.83 mW | [sign-off run 16](runs/signoff_16.rst), [chip-context run 1](runs/chip_context_01.rst) |
 | 3.0 (first build, not a release) | stages of 4b11536 | not signed off: timing in the chip's context and the flush case of the retire bound open | 39.76 mW (41.42 mW at 125 MHz) | [sign-off run 17](runs/signoff_17.rst) |
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
-| 3.0 (third build, not a release) | c5ddb93 | not signed off: routed, first ECO stopped on a placement overlap, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
+| 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 
 Release 2.0 is the signed-off release. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
@@ -415,10 +415,15 @@ command except the record but missed the chip's context, and carried the two
 faults that the output path and AXI reset changes repair. The third build
 ([sign-off run 19](runs/signoff_19.rst), commit c5ddb93) routed with setup
 +0.572 ns at 120 MHz and +0.370 ns at 125 MHz and no router marker, and its
-first ECO stopped on a placement overlap that the ECO script now avoids. Its
-ECO and later stages were running again when this was written. Neither `make
-signoff` nor a release run has been made on a build of the present RTL, so
-release 3.0 is not signed off. Release 2.0 stays the signed-off release,
+first ECO stopped on a placement overlap that the ECO script now avoids. With
+that fix it built its final database and views (route check 0 markers, setup
++0.660 ns at 120 MHz and +0.327 ns at 125 MHz, hold +0.029 ns). Its clock
+report misses the limits: two staging registers of the output FIFO arrive at
+2.738 ns, 0.51 ns after every other register, so `clk` insertion is 2.738 ns
+and skew 1.079 ns at slow, and in the chip's context 3.423 and 1.473 ns,
+where setup is +0.259 ns at 120 MHz and −0.035 ns at 125 MHz. The cause of the
+two late registers is open. Neither `make signoff` nor a release run has been
+made on a build of the present RTL, so release 3.0 is not signed off. Release 2.0 stays the signed-off release,
 buildable from its own commit.
 
 ## Building
