@@ -118,6 +118,7 @@ FIFO and the AXI reset, so its netlist differs from the trials'. There the
 chip's context gives setup +0.259 ns at 120 MHz and −0.035 ns at 125 MHz, but
 ``clk`` insertion 3.423 ns and skew 1.473 ns, and the plain clock report fails
 as well (2.738 ns, skew 1.079 ns). Two staging registers of the output FIFO
-arrive 0.51 ns after every other register (see sign-off run 19), and their
-cause is open. So the fourth attempt has not met the context on a routed
+arrive 0.51 ns after every other register, behind a clock gate copy that
+drives its leaf buffer over a long net without a drive buffer (see sign-off
+run 19). So the fourth attempt has not met the context on a routed
 build of the present RTL.

@@ -116,8 +116,20 @@ The plain report also fails at typical (skew 0.682 ns) and passes at fast
 (skew 0.440 ns). Two registers make the maximum: ``u_output_fifo``'s
 ``defect_data[63]`` at 2.738 ns and ``staging[30]`` at 2.724 ns, 0.51 ns
 after the next register (``u_axi_lite_slave.write_data[27]``, 2.212 ns).
-Both are staging registers of the output FIFO. Their clock path has not yet
-been traced, so the cause is open. The chip-context clock figures are led by
+Both are staging registers of the output FIFO, behind one clock gate copy:
+
+::
+
+     1    0.09    0.60    0.56   10.36 ^ clock_gate_copy_368/GCLK (sg13g2_slgcp_1)
+     2    0.08    0.17    0.44   10.80 ^ clock_gate_leaf_73410759/X (sg13g2_buf_4)
+
+The gate, an ``sg13g2_slgcp_1``, drives 0.09 pF to its leaf buffer with a
+slew of 0.60 ns, and gate and leaf buffer together take 1.00 ns where the
+other leaves take about 0.5 ns. The clock tree stage puts a drive buffer
+beside a gate whose output spans more than 60 um, and this net has none, so
+its gate and leaf buffer lie farther apart than the clock tree stage left
+them or the net was not judged long there. Which stage moved them is not yet
+traced. The chip-context clock figures are led by
 the same outlier. Setup in the chip's context is met at 120 MHz and missed by
 0.035 ns at 125 MHz.
 

@@ -421,8 +421,10 @@ that fix it built its final database and views (route check 0 markers, setup
 report misses the limits: two staging registers of the output FIFO arrive at
 2.738 ns, 0.51 ns after every other register, so `clk` insertion is 2.738 ns
 and skew 1.079 ns at slow, and in the chip's context 3.423 and 1.473 ns,
-where setup is +0.259 ns at 120 MHz and −0.035 ns at 125 MHz. The cause of the
-two late registers is open. Neither `make signoff` nor a release run has been
+where setup is +0.259 ns at 120 MHz and −0.035 ns at 125 MHz. Their clock gate
+copy drives 0.09 pF to its leaf buffer with a 0.60 ns slew and no drive
+buffer beside it, and which stage left the gate and its leaf that far apart
+is not yet traced. Neither `make signoff` nor a release run has been
 made on a build of the present RTL, so release 3.0 is not signed off. Release 2.0 stays the signed-off release,
 buildable from its own commit.
 
