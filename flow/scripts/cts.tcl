@@ -60,12 +60,39 @@ proc band_of {x y} {
 # gets a copy for every group of at most cts_gate_group_size registers within cts_gate_group_diameter um
 # (width plus height), placed at the group's centre. The original keeps the first group. A gate whose
 # registers lie in two bands gets a copy in each.
+# A group whose centre falls on a macro or a placement blockage is split as well. Its gate or buffer
+# would be legalized to one side of the obstacle, away from the registers on the other. In sign-off run
+# 19 clock_gate_copy_368 and its leaf buffer, placed on an output FIFO SRAM, were legalized to opposite
+# sides of it, 242 um apart, and the gate drove that wire with a 0.60 ns slew.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc on_obstacle {x y} {
+  global obstacles
+  foreach box $obstacles {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+  }
+  return 0
+}
 proc span_groups {sinks size {diameter 0}} {
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
   set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
   set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && ($diameter == 0 || $dx + $dy <= $diameter))} {
+  set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $sinks]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $sinks]))}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && ($diameter == 0 || $dx + $dy <= $diameter)
+      && ![on_obstacle $centre_x $centre_y])} {
     return [list $sinks]
   }
   set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
@@ -664,6 +691,21 @@ puts [format "Early gate leaves: %d given %d delay buffers, register mean %.3f n
 # hold cells are legalized, so that cells pushed out of a full pin channel never move a clock buffer.
 detailed_placement
 set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
+
+# Gate outputs after legalization
+# A gate output that the legalizer stretched past twice cts_gate_drive_reach has no drive buffer and
+# would clock its registers late, so the stage stops on it.
+set stretched {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { continue }
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  if {$span > 2 * $cts_gate_drive_reach} { lappend stretched "[$inst getName] [format %.1f $span] um" }
+}
+if {[llength $stretched] > 0} { fail "gate outputs stretched by legalization: [join $stretched {, }]" }
+puts "Gate outputs within [expr {2 * $cts_gate_drive_reach}] um after legalization"
 foreach inst $tree_cells { $inst setPlacementStatus FIRM }
 puts "[llength $tree_cells] clock tree cells held in place"
 estimate_parasitics -placement
