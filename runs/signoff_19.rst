@@ -127,9 +127,13 @@ The gate, an ``sg13g2_slgcp_1``, drives 0.09 pF to its leaf buffer with a
 slew of 0.60 ns, and gate and leaf buffer together take 1.00 ns where the
 other leaves take about 0.5 ns. The clock tree stage puts a drive buffer
 beside a gate whose output spans more than 60 um, and this net has none, so
-its gate and leaf buffer lie farther apart than the clock tree stage left
-them or the net was not judged long there. Which stage moved them is not yet
-traced. The chip-context clock figures are led by
+the net was not judged long. The stage databases show where it began. The
+two registers lie 250 um apart on either side of the output FIFO's upper
+SRAM, so the clock tree stage put the gate copy and its leaf buffer at their
+centre, on the SRAM, and the net then spanned nothing. The legalization
+of the clock tree stage moved the gate 121 um south of the SRAM and the leaf
+buffer 121 um north of it, and no later stage moved either. Sign-off run 20
+has the clock tree stage's repair. The chip-context clock figures are led by
 the same outlier. Setup in the chip's context is met at 120 MHz and missed by
 0.035 ns at 125 MHz.
 
