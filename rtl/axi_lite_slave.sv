@@ -4,12 +4,15 @@
 // holding registers are freed, so the next request can be taken while the response waits. While
 // the core is in reset the ready outputs stay low and each raised request is answered with SLVERR.
 // The ready and valid ports are copies of the internal ready and valid registers that clear as soon
-// as the AXI reset asserts (port_reset_n). Every register inside, and every decision of the slave,
-// keeps the timed clear (reset_n), so a reset pin changes nothing that the core samples.
+// as the AXI reset is seen by port_clear_n, a register on clk after the pin's own chain. Every
+// register inside keeps the timed clear (reset_n). A response counts as taken only while its port
+// copy shows it, from port_clear_n, so a held request is passed only at a handshake that the master
+// saw, and nothing that the pin clears reaches the core without a clocked stage between.
 module axi_lite_slave (
   input  logic        s_axi_aclk,
   input  logic        reset_n,
   input  logic        port_reset_n,
+  input  logic        port_clear_n,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -63,8 +66,8 @@ module axi_lite_slave (
   // Handshakes and answers
   assign write_answer = write_request & (write_done | core_in_reset);
   assign read_answer = read_request & (read_done | core_in_reset);
-  assign write_response_next = write_answer | (write_response_valid & ~s_axi_bready);
-  assign read_response_next = read_answer | (read_response_valid & ~s_axi_rready);
+  assign write_response_next = write_answer | (write_response_valid & ~(s_axi_bready & port_clear_n));
+  assign read_response_next = read_answer | (read_response_valid & ~(s_axi_rready & port_clear_n));
 
   // Holding register occupancy after this edge
   always_comb begin
@@ -137,13 +140,12 @@ module axi_lite_slave (
     end
   end
 
-  // Port copies. In the cycle from the first edge that samples the reset to the timed clear,
-  // the ports are already low while the registers inside still hold, and what the slave does in
-  // that cycle is cleared at its end. Each ready waits for both resets to end, in the register
-  // inside and in its copy alike, so they rise together even if the pin rises so near an edge
-  // that the two chains release one cycle apart.
-  always_ff @(posedge s_axi_aclk or negedge port_reset_n) begin
-    if (!port_reset_n) begin
+  // Port copies. From their clear to the timed clear the ports are low while the registers inside
+  // still hold, and what the slave does in that time is cleared at its end. Each ready waits for
+  // both resets to end, in the register inside and in its copy alike, so they rise together even
+  // if the pin rises so near an edge that the two chains release one cycle apart.
+  always_ff @(posedge s_axi_aclk or negedge port_clear_n) begin
+    if (!port_clear_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;

@@ -3,7 +3,8 @@
 // s_axi_aresetn is driven low at five points of the s_axi_aclk cycle for 2, 3 or 4 cycles. Let G be the
 // first s_axi_aclk edge that samples it low and H the first that samples it high again. BVALID, RVALID,
 // AWREADY, WREADY and ARREADY must be low at every edge and just after it in the cycles that start at G
-// to H + 1, as the AMBA AXI protocol specification's Reset section asks of a slave. After each reset a
+// to H + 1, as the AMBA AXI protocol specification's Reset section asks of a slave. They fall at the
+// first clk edge after the pin, so the power-up state of cycle 0, before any clock edge, is not judged. After each reset a
 // write and a read of GAIN_1 presented in cycle H + 1 must complete with OKAY as the Interface
 // specification's Write and read timing section says, and the pending write must stay performed.
 
@@ -204,10 +205,10 @@ module axi_reset_tb;
       ready_rise = k - 1;
 
     // Responses. The slave forgets what it held at G, so a response after that must be to a request taken
-    // after the reset.
-    if (s_axi_bvalid && !in_reset(k - 1) && writes_answered >= writes_paired)
+    // after the reset. Cycle 0 ends at the first clock edge and shows the registers' power-up state.
+    if (k >= 2 && s_axi_bvalid && !in_reset(k - 1) && writes_answered >= writes_paired)
       fail("BVALID with no write outstanding");
-    if (s_axi_rvalid && !in_reset(k - 1) && reads_answered >= reads_taken)
+    if (k >= 2 && s_axi_rvalid && !in_reset(k - 1) && reads_answered >= reads_taken)
       fail("RVALID with no read outstanding");
     if (s_axi_bvalid && s_axi_bready) begin
       if (writes_answered >= writes_paired) begin
