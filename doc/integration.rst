@@ -10,7 +10,10 @@ and physical plan in the Specification.
 
 The block is signed off as release 2.0, a full-mask respin with ECO 1's
 function in the RTL, decap cells and metal fill (sign-off run 16, commit
-b5bc389), and the Results section gives its figures. Pin positions, supply
+b5bc389), and the Results section gives its figures. That sign-off holds with
+the reserved Metal5 tracks empty. In the chip's context, with chip wires on
+those tracks, release 2.0 misses 120 MHz setup, the insertion limit and the
+skew limit (see Timing in the chip's context). Pin positions, supply
 straps, reserved tracks and the keep-out are fixed by the floorplan and power
 grid scripts. The block carries spare cells for later changes in metal alone
 (see Spare cells).
@@ -710,7 +713,9 @@ same build with no stage rebuilt, and the release run of the sign-off command
 on that build. The block's run records give the reports behind each figure.
 Timing is from extracted parasitics with the slow corner at 1.12 times the
 nominal capacitance. The sign-off command ends ``SIGNOFF PASS
-scatter_fusion`` on this block, in its release run too.
+scatter_fusion`` on this block, in its release run too, with the reserved
+Metal5 tracks empty. In the chip's context the block misses 120 MHz setup,
+the insertion limit and the skew limit (see Timing in the chip's context).
 
 .. list-table::
    :header-rows: 1

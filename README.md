@@ -10,8 +10,11 @@ calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
 through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
 SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 2.0 is the
-signed-off release. Release 3.0, one new layout with the repairs of the output
-path and the AXI reset and with flatter east clock trees, is in sign-off (see
+signed-off release. Its sign-off holds with the reserved Metal5 tracks empty;
+in the chip's context, with chip wires on those tracks, it misses 120 MHz
+setup, the insertion limit and the skew limit (chip-context run 1). Release
+3.0, one new layout with the repairs of the output path and the AXI reset and
+with flatter east clock trees, is in work (see
 [Release 3.0](#release-30-in-work)).
 
 ![routed block, release 2.0](runs/layout_r20.png)
@@ -23,8 +26,10 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 2.0 (commit b5bc389, stages built from e78689d) is signed off, and the
-picture above is its layout, drawn from its GDS. It carries ECO 1's function
+Release 2.0 (commit b5bc389, stages built from e78689d) is signed off with the
+reserved Metal5 tracks empty, and the picture above is its layout, drawn from
+its GDS. In the chip's context it misses 120 MHz setup, the insertion limit
+and the skew limit, as the last row of the table gives. It carries ECO 1's function
 in the RTL, decap cells and metal fill. Release 1.4 is release 1.3 with
 metal-only ECO 1 (see [Release 1.4](#release-14)).
 
@@ -73,6 +78,7 @@ clock figures were confirmed on the final database's own extraction in the
 | Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan; sign-off run 16, `signoff run` goals |
 | Placed cells | about 31,000 (corrected to about 47,000) | 54,778 placed (969,062 um2, 61.9% of the core with the macros), 524 of them spare cells; 39,503 logic cells | sign-off run 16, `signoff run` placement and size |
 | Spare cells | a cluster within 150 um of every register | 101 clusters, 399 gates and 125 tie cells; 143.8 um at most | sign-off run 16, detailed placement stage report |
+| Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track, TopMetal2 straps at 70%) | setup >= 0 at 120 MHz, insertion at most 2.7 ns, skew at most 0.6 ns | missed: `func` setup at slow −0.175 ns with the chip's wires counted once and −0.570 ns counted twice; `clk` insertion 2.634 ns once (met) and 2.861 ns twice; skew 0.631 ns once and 0.835 ns twice | chip-context run 1 on release 2.0's final database ([chip-context run 1](runs/chip_context_01.rst)) |
 
 The clock trunks are routed in their own stages. The detailed router has no
 layer range for single nets, and beside the other nets it took Metal2 or
@@ -223,7 +229,9 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 
-Release 2.0 is the signed-off release. Sign-off runs 13 and 14 rebuilt
+Release 2.0 is the signed-off release, with the reserved Metal5 tracks empty.
+In the chip's context it misses 120 MHz setup, the insertion limit and the
+skew limit (chip-context run 1). Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
 releases before 1.3 were not rebuilt.
 
