@@ -530,3 +530,19 @@ cycles from reset without a counterexample, stopped at its time limit.
      - minor
      - The port reset's first stage is added to the list.
      - Scan stitching stage report
+   * - O7
+     - Reworked form of the O2 change. A write held behind a waiting B, and
+       BREADY raised in the cycle in which ``s_axi_aresetn`` fell. BVALID
+       fell with the pin, so the master saw no B handshake at the first edge
+       of the reset, but the slave counted BREADY against its internal valid
+       register and passed the held write, which the core performed. Reads
+       alike.
+     - serious
+     - The port copies clear from a register on ``clk`` after the port reset
+       chain, and the slave counts BREADY and RREADY only while it is high.
+       Its handshakes are the master's, and the pin reaches the registers
+       that the core samples only through that clocked stage. A held request
+       is still passed at the edge of the handshake.
+     - ``make axi-held`` (writes and reads, QUEUE_ENTRIES 8 and 16, pin at
+       points in both ``clk`` cycles of the ``s_axi_aclk`` cycle); ``make
+       axi-held-test`` fails the earlier form
