@@ -612,3 +612,13 @@ come from the sign-off command.
      - 0 router markers (route check)
      - 
      - 979,671 (route stage)
+   * - `Sign-off run 20 <signoff_20.rst>`_
+     - e668ca2 on a copy of run 19's build, make views from the clock tree stage
+     - Fourth build of release 3.0: clock tree stage splits gate and leaf groups centred on a macro; sign-off record and release runs SIGNOFF PASS (120 MHz); 125 MHz run stopped unfinished; not a release (AXI fault O7 found after it)
+     - +0.558 (120 MHz, slow); chip's context +0.167 / −0.167
+     - 0.000 (−0.688 at 125 MHz in the chip's context)
+     - +0.109 / +0.017
+     - 0
+     - 0 router markers (route check)
+     - 
+     - 982,570 (sign-off)
