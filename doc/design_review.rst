@@ -538,11 +538,13 @@ cycles from reset without a counterexample, stopped at its time limit.
        register and passed the held write, which the core performed. Reads
        alike.
      - serious
-     - The port copies clear from a register on ``clk`` after the port reset
-       chain, and the slave counts BREADY and RREADY only while it is high.
-       Its handshakes are the master's, and the pin reaches the registers
-       that the core samples only through that clocked stage. A held request
-       is still passed at the edge of the handshake.
+     - The port copies clear just after the first edge that samples the
+       reset, from a register on ``s_axi_aclk`` after the port reset chain,
+       and the slave counts BREADY and RREADY only while that register is
+       high. Its handshakes are the master's, and the pin reaches the
+       registers that the core samples only through that clocked stage. A
+       held request is still passed at the edge of the handshake.
      - ``make axi-held`` (writes and reads, QUEUE_ENTRIES 8 and 16, pin at
-       points in both ``clk`` cycles of the ``s_axi_aclk`` cycle); ``make
-       axi-held-test`` fails the earlier form
+       six points of the cycle before the reset's first edge, BREADY and
+       RREADY rising before and after that edge); ``make axi-held-test``
+       fails the earlier form

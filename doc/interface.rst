@@ -616,29 +616,26 @@ clear.
 AXI reset
 ~~~~~~~~~
 
-AWREADY, WREADY, ARREADY, BVALID and RVALID fall at the first ``clk`` edge
-after ``s_axi_aresetn`` falls, without waiting for an ``s_axi_aclk`` edge, and
-stay low until the reset has ended. Let G be the first ``s_axi_aclk`` edge at
-which ``s_axi_aresetn`` is sampled low. When the pin falls in the first
-``clk`` cycle of an ``s_axi_aclk`` cycle, the five outputs fall at the ``clk``
-edge between the two ``s_axi_aclk`` edges, and the master sees them low at G.
-When it falls in the second, they fall just after G, and a handshake at G
-still takes place. Either way they are low in the cycle that starts at G.
+Let G be the first ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is sampled
+low. AWREADY, WREADY, ARREADY, BVALID and RVALID fall just after G and stay
+low until the reset has ended, so they are low in the whole cycle that starts
+at G. A handshake at G itself still takes place as usual: a response that
+the master takes at G is handshaken, and a write or read held behind it is
+passed on at G. BREADY or RREADY high at a later edge of the reset takes
+nothing, since the master sees no valid there, and a response that was still
+waiting is dropped. At the edge G + 1 the rest of the slave returns to idle
+and any request that it held is forgotten. A write that the register file
+performed before that edge stays performed, and a calibration command already
+passed to the core completes there. A request passed at G is performed one
+``clk`` period after G, and its response is dropped at G + 1. The core keeps
+running.
 
-The slave takes a response as handshaken only when the master sees the
-handshake on the ports. BREADY or RREADY high after BVALID or RVALID has fallen
-takes nothing, and a write or read held behind that response is not passed on.
-A response that was waiting is dropped. At the edge G + 1 the rest of the
-slave returns to idle and any request that it held is forgotten. A write that
-the register file performed before that edge stays performed, and a
-calibration command already passed to the core completes there. The core
-keeps running.
-
-The five outputs come from registers that a register on ``clk``, after the
-reset pin's own chain, clears. The slave reads its handshakes from that
-register too, so that the pin reaches no register that the core samples
-without a clocked stage between. After power-up the outputs hold the
-registers' power-up state until the first ``clk`` edge with the pin low.
+The five outputs are registers, cleared by a register that samples the reset
+at each ``s_axi_aclk`` edge. The slave counts its B and R handshakes from that
+register too, so it sees the handshakes that the master sees, and the pin
+reaches no register that the core samples without a clocked stage between.
+After power-up the outputs hold the registers' power-up state until the first
+``s_axi_aclk`` edge with the pin low.
 
 Let H be the first ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is sampled
 high again. The slave leaves reset at the edge H + 1 and raises its ready

@@ -86,23 +86,24 @@ ARREADY, BVALID and RVALID are driven by copies of the slave's internal ready
 and valid registers, and the copies clear from their own path. A second chain
 of two stages, the port reset, is cleared straight from ``s_axi_aresetn`` and
 loads 1 at each edge, so its output falls with the pin and rises at the same
-edge as the slave's ``reset_n``. A register on ``clk``, ``axi_port_seen_n``,
-samples that output, and the copies clear from it. They therefore fall at the
-first ``clk`` edge after the pin, at the latest at the first ``s_axi_aclk``
-edge that samples the reset, and never between two ``clk`` edges. Each copy has
-the same input as its register.
+edge as the slave's ``reset_n``. A register on ``s_axi_aclk``,
+``axi_port_seen_n``, samples that output at each edge. The copies clear while
+both are low, so they fall just after the first edge that samples the reset
+and are released with the port reset chain. Each copy has the same input as
+its register.
 
-The slave counts BREADY and RREADY only while ``axi_port_seen_n`` is high, so
-its handshakes are the ones that the master sees on the ports, and a request
-held behind a response is passed only at a handshake that the master saw. The
-registers keep the timed clear, and the only path from the pin into the
-registers that the core samples passes the port reset chain and
-``axi_port_seen_n``, a clocked stage with a ``clk`` period to settle (R12 of
-the design review). A request held at the reset is forgotten at the timed
-clear as before. Between the port clear and the timed clear the ports are low
-while the slave still runs, and whatever it takes in that time is cleared at
-its end. Each ready, in the register and in its copy, also waits at its input
-for the other chain's reset to end, so the two rise together even when the pin
+The slave counts BREADY and RREADY only while ``axi_port_seen_n`` is high,
+that is at the edges at which the ports still show their registers, so its
+handshakes are the ones that the master sees, and a request held behind a
+response is passed only at a handshake that the master saw. The registers
+keep the timed clear, and the only path from the pin into the registers that
+the core samples passes the port reset chain and ``axi_port_seen_n``, a
+clocked stage with an ``s_axi_aclk`` period to settle (R12 of the design
+review). A request held at the reset is forgotten at the timed clear as
+before. Between the port clear and the timed clear the ports are low while
+the slave still runs, and whatever it takes in that cycle is cleared at its
+end. Each ready, in the register and in its copy, also waits at its input for
+the other chain's reset to end, so the two rise together even when the pin
 rises so near an edge that the chains release one cycle apart. In scan mode
 the copies clear from the bypassed port reset, that is from the pin.
 
@@ -801,10 +802,11 @@ Changes after RTL freeze
        reset to the timed reset in the design under test, which merges each
        copy with its register.
    * - 3.0
-     - AXI handshakes at the reset. The port copies clear from
-       ``axi_port_seen_n``, a register on ``clk`` after the port reset chain,
-       instead of from the chain itself, and the slave counts BREADY and
-       RREADY only while that register is high (see Reset sequencing).
+     - AXI handshakes at the reset. The port copies clear just after the
+       first edge that samples the reset, from ``axi_port_seen_n``, a register
+       on ``s_axi_aclk`` after the port reset chain, instead of with the pin,
+       and the slave counts BREADY and RREADY only while that register is
+       high (see Reset sequencing).
      - With the copies cleared by the pin, a master that raised BREADY in
        the cycle in which the pin fell saw no B handshake at the first edge
        of the reset, while the slave counted one from its internal valid

@@ -57,6 +57,7 @@ cd scatter_fusion
 connect -nomap -set u_match_queue.flush 1'b0
 connect -nomap -set axi_port_reset_n axi_reset_n
 connect -nomap -set axi_port_clear_n axi_reset_n
+connect -nomap -set axi_port_seen_n axi_reset_n
 opt_merge
 opt_dff -sat w:u_match_queue.flushed %ci1
 cd ..

@@ -3,16 +3,17 @@
 // request until the core's done is seen. At that edge the response registers are loaded and the
 // holding registers are freed, so the next request can be taken while the response waits. While
 // the core is in reset the ready outputs stay low and each raised request is answered with SLVERR.
-// The ready and valid ports are copies of the internal ready and valid registers that clear as soon
-// as the AXI reset is seen by port_clear_n, a register on clk after the pin's own chain. Every
-// register inside keeps the timed clear (reset_n). A response counts as taken only while its port
-// copy shows it, from port_clear_n, so a held request is passed only at a handshake that the master
-// saw, and nothing that the pin clears reaches the core without a clocked stage between.
+// The ready and valid ports are copies of the internal ready and valid registers, cleared just
+// after the first edge that samples the AXI reset (port_clear_n, from the register port_seen_n).
+// Every register inside keeps the timed clear (reset_n). BREADY and RREADY count only while
+// port_seen_n is high, that is while the ports are uncleared, so a held request is passed only at
+// a handshake that the master saw, and the pin reaches the core only through that register.
 module axi_lite_slave (
   input  logic        s_axi_aclk,
   input  logic        reset_n,
   input  logic        port_reset_n,
   input  logic        port_clear_n,
+  input  logic        port_seen_n,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -66,8 +67,8 @@ module axi_lite_slave (
   // Handshakes and answers
   assign write_answer = write_request & (write_done | core_in_reset);
   assign read_answer = read_request & (read_done | core_in_reset);
-  assign write_response_next = write_answer | (write_response_valid & ~(s_axi_bready & port_clear_n));
-  assign read_response_next = read_answer | (read_response_valid & ~(s_axi_rready & port_clear_n));
+  assign write_response_next = write_answer | (write_response_valid & ~(s_axi_bready & port_seen_n));
+  assign read_response_next = read_answer | (read_response_valid & ~(s_axi_rready & port_seen_n));
 
   // Holding register occupancy after this edge
   always_comb begin

@@ -153,10 +153,9 @@ module scatter_fusion #(
   );
 
   // The slave's handshake outputs must be low in the whole AXI reset, from its first
-  // edge on. A chain of their own asserts with the pin, and the register after it
-  // clears the outputs at the next clk edge, within one clk period of the pin and
-  // at the latest at the first s_axi_aclk edge that samples the reset. The registers
-  // that the core samples keep the timed clear above.
+  // edge on. A chain of their own asserts with the pin and releases with the timed
+  // chain, and a register after it clears the outputs just after the first edge that
+  // samples the reset. The registers that the core samples keep the timed clear above.
   reset_synchronizer #(
     .STAGES(2),
     .ASYNC_ASSERT(1'b1)
@@ -169,12 +168,13 @@ module scatter_fusion #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The slave decides from this register which B and R handshakes its ports showed, so
-  // the pin reaches no register that the core samples without a clocked stage between.
-  always_ff @(posedge clk) begin
+  // The ports clear from this register and the slave counts its handshakes from it, so
+  // both agree with what the master sees at each edge, and the pin reaches no register
+  // that the core samples without a clocked stage between. The release follows the chain.
+  always_ff @(posedge s_axi_aclk) begin
     axi_port_seen_n <= axi_port_reset_n;
   end
-  assign axi_port_clear_n = scan_mode ? axi_port_reset_n : axi_port_seen_n;
+  assign axi_port_clear_n = scan_mode ? axi_port_reset_n : axi_port_seen_n | axi_port_reset_n;
 
   assign quiesce = ~core_request_n;
   assign core_in_reset = ~core_request_n | ~core_reset_n;
@@ -462,6 +462,7 @@ module scatter_fusion #(
     .reset_n(axi_reset_n),
     .port_reset_n(axi_port_reset_n),
     .port_clear_n(axi_port_clear_n),
+    .port_seen_n(axi_port_seen_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

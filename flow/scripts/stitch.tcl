@@ -11,7 +11,7 @@ namespace eval scan_stitch {
   variable axi_chain 7
   variable scan_cell_pattern sg13g2_sdf*
   variable clock_gate_pattern sg13g2_slgcp*
-  # First stages of the reset synchronizers, and the register on clk after the AXI port reset,
+  # First stages of the reset synchronizers, and the register after the AXI port reset chain,
   # which must not drive a scan output
   variable first_stage_patterns [list {u_core_reset.stage\[0\]*} {u_axi_reset.stage\[0\]*} {u_axi_port_reset.stage\[0\]*} {axi_port_seen_n*}]
   variable clock_root_cache [dict create]

@@ -3,8 +3,9 @@
 // s_axi_aresetn is driven low at five points of the s_axi_aclk cycle for 2, 3 or 4 cycles. Let G be the
 // first s_axi_aclk edge that samples it low and H the first that samples it high again. BVALID, RVALID,
 // AWREADY, WREADY and ARREADY must be low at every edge and just after it in the cycles that start at G
-// to H + 1, as the AMBA AXI protocol specification's Reset section asks of a slave. They fall at the
-// first clk edge after the pin, so the power-up state of cycle 0, before any clock edge, is not judged. After each reset a
+// to H + 1, as the AMBA AXI protocol specification's Reset section asks of a slave. They fall just after
+// the first edge that samples the pin low, so the power-up state of cycle 0, before any clock edge, is
+// not judged. After each reset a
 // write and a read of GAIN_1 presented in cycle H + 1 must complete with OKAY as the Interface
 // specification's Write and read timing section says, and the pending write must stay performed.
 
