@@ -538,12 +538,15 @@ cycles from reset without a counterexample, stopped at its time limit.
        register and passed the held write, which the core performed. Reads
        alike.
      - serious
-     - The port copies clear just after the first edge that samples the
-       reset, from a register on ``s_axi_aclk`` after the port reset chain,
-       and the slave counts BREADY and RREADY only while that register is
-       high. Its handshakes are the master's, and the pin reaches the
-       registers that the core samples only through that clocked stage. A
-       held request is still passed at the edge of the handshake.
+     - The five port registers take the port reset at their D inputs
+       instead of as a clear, so they fall just after the first edge that
+       samples the reset, and the slave counts BREADY and RREADY against the
+       BVALID and RVALID registers. Its handshakes are the master's, and the
+       pin reaches the registers that the core samples only through a port
+       register. Two intermediate forms, a register on ``clk`` and a register
+       on ``s_axi_aclk`` clearing the ports, were read and dropped, since the
+       first moved the ports inside the AXI output budget and the second
+       drove them through an untimed clear path.
      - ``make axi-held`` (writes and reads, QUEUE_ENTRIES 8 and 16, pin at
        six points of the cycle before the reset's first edge, BREADY and
        RREADY rising before and after that edge); ``make axi-held-test``

@@ -626,14 +626,14 @@ nothing, since the master sees no valid there, and a response that was still
 waiting is dropped. At the edge G + 1 the rest of the slave returns to idle
 and any request that it held is forgotten. A write that the register file
 performed before that edge stays performed, and a calibration command already
-passed to the core completes there. A request passed at G is performed one
-``clk`` period after G, and its response is dropped at G + 1. The core keeps
-running.
+passed to the core completes there. A request passed at G goes to the
+register file as any other, and its response is dropped at G + 1. The core
+keeps running.
 
-The five outputs are registers, cleared by a register that samples the reset
-at each ``s_axi_aclk`` edge. The slave counts its B and R handshakes from that
-register too, so it sees the handshakes that the master sees, and the pin
-reaches no register that the core samples without a clocked stage between.
+The five outputs are registers that sample the reset at each ``s_axi_aclk``
+edge. The slave counts its B and R handshakes from the BVALID and RVALID
+registers themselves, so it sees the handshakes that the master sees, and the
+pin reaches no register that the core samples without a clocked stage between.
 After power-up the outputs hold the registers' power-up state until the first
 ``s_axi_aclk`` edge with the pin low.
 

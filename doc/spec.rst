@@ -81,31 +81,26 @@ the core samples and for its holding registers.
 
 The AXI protocol wants BVALID and RVALID low throughout a reset, and a chain
 that asserts in step with the clock keeps them high in the cycle that starts
-at the first edge that samples the reset. So the five ports AWREADY, WREADY,
-ARREADY, BVALID and RVALID are driven by copies of the slave's internal ready
-and valid registers, and the copies clear from their own path. A second chain
-of two stages, the port reset, is cleared straight from ``s_axi_aresetn`` and
-loads 1 at each edge, so its output falls with the pin and rises at the same
-edge as the slave's ``reset_n``. A register on ``s_axi_aclk``,
-``axi_port_seen_n``, samples that output at each edge. The copies clear while
-both are low, so they fall just after the first edge that samples the reset
-and are released with the port reset chain. Each copy has the same input as
-its register.
+at the first edge that samples the reset. So a second chain of two stages, the
+port reset, is cleared straight from ``s_axi_aresetn`` and loads 1 at each
+edge. Its output falls with the pin and rises at the same edge as the slave's
+``reset_n``. The five port registers AWREADY, WREADY, ARREADY, BVALID and
+RVALID take it at their D inputs beside their timed clear, so they fall just
+after the first edge that samples the reset and change only at clock edges.
+Each ready thereby waits for both resets to end, even when the pin rises so
+near an edge that the chains release one cycle apart.
 
-The slave counts BREADY and RREADY only while ``axi_port_seen_n`` is high,
-that is at the edges at which the ports still show their registers, so its
-handshakes are the ones that the master sees, and a request held behind a
-response is passed only at a handshake that the master saw. The registers
-keep the timed clear, and the only path from the pin into the registers that
-the core samples passes the port reset chain and ``axi_port_seen_n``, a
-clocked stage with an ``s_axi_aclk`` period to settle (R12 of the design
-review). A request held at the reset is forgotten at the timed clear as
-before. Between the port clear and the timed clear the ports are low while
-the slave still runs, and whatever it takes in that cycle is cleared at its
-end. Each ready, in the register and in its copy, also waits at its input for
-the other chain's reset to end, so the two rise together even when the pin
-rises so near an edge that the chains release one cycle apart. In scan mode
-the copies clear from the bypassed port reset, that is from the pin.
+BVALID and RVALID have internal valid registers beside them, with the same
+input but without the port reset, which keep a response waiting until the
+timed clear. The slave takes a response as handshaken only when BREADY or
+RREADY meets the port register, so its handshakes are the ones that the master
+sees, and a request held behind a response is passed only at a handshake that
+the master saw. A response that the port reset hides stays waiting inside, so
+the request behind it is not passed and is forgotten at the timed clear. The
+registers that the core samples keep the timed clear, and the pin reaches them
+only through the port chain and a port register, a clocked stage with an
+``s_axi_aclk`` period to settle (R12 of the design review). In scan mode the
+chains are bypassed and the pin clears the slave directly.
 
 Clock domain crossing
 ---------------------
@@ -791,31 +786,25 @@ Changes after RTL freeze
        on.
    * - 3.0
      - AXI port reset. AWREADY, WREADY, ARREADY, BVALID and RVALID are
-       driven by copies of the slave's ready and valid registers, and the
-       copies clear from a second two-stage chain whose flip-flops are
-       cleared by ``s_axi_aresetn`` (see Reset sequencing).
+       registers that take a port reset at their D inputs, from a second
+       two-stage chain whose flip-flops are cleared by ``s_axi_aresetn``, and
+       BVALID and RVALID have internal valid registers beside them (see Reset
+       sequencing). The slave takes BREADY and RREADY only against the port
+       registers.
      - The AXI protocol specification (section Reset) wants BVALID and
        RVALID low during reset. With the timed clear they stayed high in the
        ``s_axi_aclk`` cycle that starts at the first edge sampling the reset.
-       ``make axi-reset`` covers it, with a write held behind the waiting
-       B that the reset must forget. The equivalence proof joins the port
-       reset to the timed reset in the design under test, which merges each
-       copy with its register.
-   * - 3.0
-     - AXI handshakes at the reset. The port copies clear just after the
-       first edge that samples the reset, from ``axi_port_seen_n``, a register
-       on ``s_axi_aclk`` after the port reset chain, instead of with the pin,
-       and the slave counts BREADY and RREADY only while that register is
-       high (see Reset sequencing).
-     - With the copies cleared by the pin, a master that raised BREADY in
-       the cycle in which the pin fell saw no B handshake at the first edge
-       of the reset, while the slave counted one from its internal valid
-       register and passed the write held behind it, which the core then
-       performed. Reads alike. Taking the handshake from the port copies
-       themselves would have put the pin's asynchronous clear into the D
-       input of ``write_request`` and ``read_request``, which the core
-       samples (R12). The held request is still passed at the edge of the
-       handshake, as the locked bench checks. ``make axi-held`` covers the
-       case for writes and reads at QUEUE_ENTRIES 8 and 16, and fails on
-       the earlier form. The equivalence proof joins the new register's
-       output to the timed reset as it joins the port reset.
+       ``make axi-reset`` covers it. A first form cleared the ports
+       asynchronously from the chain and kept the handshakes on the internal
+       registers, so a master that raised BREADY in the cycle in which the
+       pin fell saw no B handshake at the first edge of the reset, while the
+       slave counted one and passed the write held behind it, which the core
+       then performed (O7 of the design review). Reads alike. Taking the
+       handshake from ports cleared by the pin would have put an
+       asynchronous clear into the D input of ``write_request`` and
+       ``read_request``, which the core samples (R12). With the port reset
+       at D, the ports change only at edges, a held request is passed at the
+       edge of the handshake as the locked bench checks, and ``make
+       axi-held`` covers the case for writes and reads at QUEUE_ENTRIES 8 and
+       16. The equivalence proof holds the port reset inactive in the design
+       under test, which merges each valid copy with its register.

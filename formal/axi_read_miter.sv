@@ -44,7 +44,6 @@ module register_path #(
   logic         core_reset_n;
   logic         axi_reset_n;
   logic         axi_port_reset_n;
-  logic         axi_port_seen_n;
   logic         core_in_reset;
   logic         write_request;
   logic [11:0]  write_address;
@@ -91,9 +90,6 @@ module register_path #(
     .clk(s_axi_aclk), .reset_pin_n(s_axi_aresetn), .scan_mode(1'b0), .request_n(), .reset_n(axi_port_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
-  always_ff @(posedge s_axi_aclk) begin
-    axi_port_seen_n <= axi_port_reset_n;
-  end
   assign core_in_reset = ~core_request_n | ~core_reset_n;
 
   control_registers u_control_registers (
@@ -108,7 +104,7 @@ module register_path #(
 
   if (MUTANT) begin : slave
     axi_lite_slave_mutant u_axi_lite_slave (
-      .s_axi_aclk, .reset_n(axi_reset_n), .port_reset_n(axi_port_reset_n), .port_clear_n(axi_port_seen_n | axi_port_reset_n), .port_seen_n(axi_port_seen_n),
+      .s_axi_aclk, .reset_n(axi_reset_n), .port_reset_n(axi_port_reset_n),
       .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready, .s_axi_wdata, .s_axi_wstrb, .s_axi_wvalid, .s_axi_wready,
       .s_axi_bresp, .s_axi_bvalid, .s_axi_bready, .s_axi_araddr, .s_axi_arvalid, .s_axi_arready,
       .s_axi_rdata, .s_axi_rresp, .s_axi_rvalid, .s_axi_rready,
@@ -117,7 +113,7 @@ module register_path #(
     );
   end else begin : slave
     axi_lite_slave u_axi_lite_slave (
-      .s_axi_aclk, .reset_n(axi_reset_n), .port_reset_n(axi_port_reset_n), .port_clear_n(axi_port_seen_n | axi_port_reset_n), .port_seen_n(axi_port_seen_n),
+      .s_axi_aclk, .reset_n(axi_reset_n), .port_reset_n(axi_port_reset_n),
       .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready, .s_axi_wdata, .s_axi_wstrb, .s_axi_wvalid, .s_axi_wready,
       .s_axi_bresp, .s_axi_bvalid, .s_axi_bready, .s_axi_araddr, .s_axi_arvalid, .s_axi_arready,
       .s_axi_rdata, .s_axi_rresp, .s_axi_rvalid, .s_axi_rready,

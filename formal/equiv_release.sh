@@ -8,10 +8,11 @@
 # flush held at 0 the queue's flushed marks keep their reset value, which opt_dff -sat proves before it ties
 # them off, and the register file's flush pulse, read by the queue alone, drops out of the comparison.
 # The output FIFO stages records differently from release 2.0, so it is a black box in both designs and
-# only its inputs are compared. The AXI slave's ready and valid ports are copies of its internal ready
-# and valid registers that clear from a port reset asserting with the pin. In the design under test
-# that reset is joined to the timed reset, and opt_merge merges each copy with its register, which
-# keeps the name that release 2.0's register has.
+# only its inputs are compared. The AXI slave's ready and valid ports take a port reset, asserting
+# with the pin, at their D inputs, and its valid ports are copies of internal valid registers. In the
+# design under test the port reset is held inactive, so the AXI reset is compared through the timed
+# reset alone, and opt_merge merges each valid copy with its register, which keeps the name that
+# release 2.0's register has. The directed AXI reset tests cover the port reset.
 # Usage: equiv_release.sh ROOT COMMIT RTL_DIR WORK
 # RTL_DIR holds the design.json files under test (normally ROOT). Exit 0 only when every equivalence
 # cell is proven, 1 when some are unproven, 2 on any other failure.
@@ -55,9 +56,8 @@ proc
 flatten
 cd scatter_fusion
 connect -nomap -set u_match_queue.flush 1'b0
-connect -nomap -set axi_port_reset_n axi_reset_n
-connect -nomap -set axi_port_clear_n axi_reset_n
-connect -nomap -set axi_port_seen_n axi_reset_n
+connect -nomap -set axi_port_reset_n 1'b1
+opt_expr
 opt_merge
 opt_dff -sat w:u_match_queue.flushed %ci1
 cd ..

@@ -3,17 +3,16 @@
 // request until the core's done is seen. At that edge the response registers are loaded and the
 // holding registers are freed, so the next request can be taken while the response waits. While
 // the core is in reset the ready outputs stay low and each raised request is answered with SLVERR.
-// The ready and valid ports are copies of the internal ready and valid registers, cleared just
-// after the first edge that samples the AXI reset (port_clear_n, from the register port_seen_n).
-// Every register inside keeps the timed clear (reset_n). BREADY and RREADY count only while
-// port_seen_n is high, that is while the ports are uncleared, so a held request is passed only at
-// a handshake that the master saw, and the pin reaches the core only through that register.
+// Every register keeps the timed clear (reset_n). The ready and valid ports are registers that also
+// take the port reset (port_reset_n, asserted with the pin) at their D inputs, so they fall just after
+// the first edge that samples the AXI reset and change only at clock edges. A response counts as taken
+// only on the handshake of its port register, which is what the master sees, and an internal valid
+// register keeps it waiting until then, so a held request is passed only at a handshake that the
+// master saw, and the pin reaches the requests to the core only through a register stage.
 module axi_lite_slave (
   input  logic        s_axi_aclk,
   input  logic        reset_n,
   input  logic        port_reset_n,
-  input  logic        port_clear_n,
-  input  logic        port_seen_n,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -58,23 +57,20 @@ module axi_lite_slave (
   logic read_answer;
   logic write_response_next;
   logic read_response_next;
-  logic address_write_ready;
-  logic data_write_ready;
-  logic address_read_ready;
   logic write_response_valid;
   logic read_response_valid;
 
   // Handshakes and answers
   assign write_answer = write_request & (write_done | core_in_reset);
   assign read_answer = read_request & (read_done | core_in_reset);
-  assign write_response_next = write_answer | (write_response_valid & ~(s_axi_bready & port_seen_n));
-  assign read_response_next = read_answer | (read_response_valid & ~(s_axi_rready & port_seen_n));
+  assign write_response_next = write_answer | (write_response_valid & ~(s_axi_bvalid & s_axi_bready));
+  assign read_response_next = read_answer | (read_response_valid & ~(s_axi_rvalid & s_axi_rready));
 
   // Holding register occupancy after this edge
   always_comb begin
-    address_write_held_next = address_write_held | (s_axi_awvalid & address_write_ready);
-    data_write_held_next = data_write_held | (s_axi_wvalid & data_write_ready);
-    address_read_held_next = address_read_held | (s_axi_arvalid & address_read_ready);
+    address_write_held_next = address_write_held | (s_axi_awvalid & s_axi_awready);
+    data_write_held_next = data_write_held | (s_axi_wvalid & s_axi_wready);
+    address_read_held_next = address_read_held | (s_axi_arvalid & s_axi_arready);
     if (write_answer) begin
       address_write_held_next = 1'b0;
       data_write_held_next = 1'b0;
@@ -95,10 +91,10 @@ module axi_lite_slave (
     end else begin
       address_write_held <= address_write_held_next;
       data_write_held <= data_write_held_next;
-      if (s_axi_awvalid & address_write_ready) begin
+      if (s_axi_awvalid & s_axi_awready) begin
         write_address <= s_axi_awaddr;
       end
-      if (s_axi_wvalid & data_write_ready) begin
+      if (s_axi_wvalid & s_axi_wready) begin
         write_data <= s_axi_wdata;
         write_strobe <= s_axi_wstrb;
       end
@@ -122,45 +118,28 @@ module axi_lite_slave (
     end
   end
 
-  // Each reset also gates the other's ready registers at D, which the lint rule below would flag.
-  /* verilator lint_off SYNCASYNCNET */
-  // Ready and valid registers
+  // Ready and valid registers. The port reset at D clears the ports at the first edge that samples
+  // the pin, while the internal valid registers hold until the timed clear, so a response that the
+  // reset hid is never taken as handshaken. Each ready also waits for both resets to end.
   always_ff @(posedge s_axi_aclk or negedge reset_n) begin
     if (!reset_n) begin
-      address_write_ready <= 1'b0;
-      data_write_ready <= 1'b0;
-      address_read_ready <= 1'b0;
-      write_response_valid <= 1'b0;
-      read_response_valid <= 1'b0;
-    end else begin
-      address_write_ready <= ~address_write_held_next & ~core_in_reset & port_reset_n;
-      data_write_ready <= ~data_write_held_next & ~core_in_reset & port_reset_n;
-      address_read_ready <= ~address_read_held_next & ~core_in_reset & port_reset_n;
-      write_response_valid <= write_response_next;
-      read_response_valid <= read_response_next;
-    end
-  end
-
-  // Port copies. From their clear to the timed clear the ports are low while the registers inside
-  // still hold, and what the slave does in that time is cleared at its end. Each ready waits for
-  // both resets to end, in the register inside and in its copy alike, so they rise together even
-  // if the pin rises so near an edge that the two chains release one cycle apart.
-  always_ff @(posedge s_axi_aclk or negedge port_clear_n) begin
-    if (!port_clear_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
+      write_response_valid <= 1'b0;
+      read_response_valid <= 1'b0;
     end else begin
-      s_axi_awready <= ~address_write_held_next & ~core_in_reset & reset_n;
-      s_axi_wready <= ~data_write_held_next & ~core_in_reset & reset_n;
-      s_axi_arready <= ~address_read_held_next & ~core_in_reset & reset_n;
-      s_axi_bvalid <= write_response_next;
-      s_axi_rvalid <= read_response_next;
+      s_axi_awready <= ~address_write_held_next & ~core_in_reset & port_reset_n;
+      s_axi_wready <= ~data_write_held_next & ~core_in_reset & port_reset_n;
+      s_axi_arready <= ~address_read_held_next & ~core_in_reset & port_reset_n;
+      s_axi_bvalid <= write_response_next & port_reset_n;
+      s_axi_rvalid <= read_response_next & port_reset_n;
+      write_response_valid <= write_response_next;
+      read_response_valid <= read_response_next;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   // Read address holding
   always_ff @(posedge s_axi_aclk or negedge reset_n) begin
@@ -169,7 +148,7 @@ module axi_lite_slave (
       read_address <= '0;
     end else begin
       address_read_held <= address_read_held_next;
-      if (s_axi_arvalid & address_read_ready) begin
+      if (s_axi_arvalid & s_axi_arready) begin
         read_address <= s_axi_araddr;
       end
     end

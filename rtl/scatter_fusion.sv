@@ -52,8 +52,6 @@ module scatter_fusion #(
   logic         core_reset_n;
   logic         axi_reset_n;
   logic         axi_port_reset_n;
-  logic         axi_port_seen_n;
-  logic         axi_port_clear_n;
   logic         quiesce;
   logic         core_in_reset;
 
@@ -153,9 +151,8 @@ module scatter_fusion #(
   );
 
   // The slave's handshake outputs must be low in the whole AXI reset, from its first
-  // edge on. A chain of their own asserts with the pin and releases with the timed
-  // chain, and a register after it clears the outputs just after the first edge that
-  // samples the reset. The registers that the core samples keep the timed clear above.
+  // edge on. A chain of their own falls with the pin, and the output registers take
+  // it at their D inputs. The registers that the core samples keep the timed clear.
   reset_synchronizer #(
     .STAGES(2),
     .ASYNC_ASSERT(1'b1)
@@ -167,14 +164,6 @@ module scatter_fusion #(
     .reset_n(axi_port_reset_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  // The ports clear from this register and the slave counts its handshakes from it, so
-  // both agree with what the master sees at each edge, and the pin reaches no register
-  // that the core samples without a clocked stage between. The release follows the chain.
-  always_ff @(posedge s_axi_aclk) begin
-    axi_port_seen_n <= axi_port_reset_n;
-  end
-  assign axi_port_clear_n = scan_mode ? axi_port_reset_n : axi_port_seen_n | axi_port_reset_n;
 
   assign quiesce = ~core_request_n;
   assign core_in_reset = ~core_request_n | ~core_reset_n;
@@ -461,8 +450,6 @@ module scatter_fusion #(
     .s_axi_aclk(s_axi_aclk),
     .reset_n(axi_reset_n),
     .port_reset_n(axi_port_reset_n),
-    .port_clear_n(axi_port_clear_n),
-    .port_seen_n(axi_port_seen_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

@@ -11,9 +11,8 @@ namespace eval scan_stitch {
   variable axi_chain 7
   variable scan_cell_pattern sg13g2_sdf*
   variable clock_gate_pattern sg13g2_slgcp*
-  # First stages of the reset synchronizers, and the register after the AXI port reset chain,
-  # which must not drive a scan output
-  variable first_stage_patterns [list {u_core_reset.stage\[0\]*} {u_axi_reset.stage\[0\]*} {u_axi_port_reset.stage\[0\]*} {axi_port_seen_n*}]
+  # First stages of the reset synchronizers, which must not drive a scan output
+  variable first_stage_patterns [list {u_core_reset.stage\[0\]*} {u_axi_reset.stage\[0\]*} {u_axi_port_reset.stage\[0\]*}]
   variable clock_root_cache [dict create]
 }
 
