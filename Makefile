@@ -25,12 +25,13 @@ include tests/retire_bound/retire_bound.mk
 include tests/cal_wait/cal_wait.mk
 include tests/output_wait/output_wait.mk
 include tests/axi_reset/axi_reset.mk
+include tests/axi_held/axi_held.mk
 include flow/flow.mk
 include flow/density.mk
 include flow/chip_context.mk
 
 # Landing checks, kept to about 20 minutes
-ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test output-wait-test axi-reset-test
+ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test output-wait-test axi-reset-test axi-held-test
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
@@ -42,7 +43,7 @@ ci-early: ci-flow
 # Full rebuild from the sources to GDS and the hand-off views, every sign-off check of both grades, then
 # the project's own checks: clock trees on the extracted routes, the route checks with and without held
 # nets, the views, layout rules, scan shift, the four-state reset, the proofs that the bench's surviving
-# mutants are invisible at the ports, the retire-to-output, calibration wait, output wait and AXI reset
+# mutants are invisible at the ports, the retire-to-output, calibration wait, output wait, AXI reset and held request
 # directed tests, the RTL's equivalence to release 2.0's, the kit's density deck, the timing with the fill
 # counted as metal and the timing in the chip's context. Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record. The two grades' sign-off runs go
@@ -65,6 +66,7 @@ signoff: views
 	$(MAKE) cal-wait-test || status=1; \
 	$(MAKE) output-wait-test || status=1; \
 	$(MAKE) axi-reset-test || status=1; \
+	$(MAKE) axi-held-test || status=1; \
 	$(MAKE) equiv-release-test || status=1; \
 	$(MAKE) equiv-release || status=1; \
 	$(MAKE) density || status=1; \

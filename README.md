@@ -228,6 +228,7 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 3.0 (first build, not a release) | stages of 4b11536 | not signed off: timing in the chip's context and the flush case of the retire bound open | 39.76 mW (41.42 mW at 125 MHz) | [sign-off run 17](runs/signoff_17.rst) |
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
+| 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
 
 Release 2.0 is the signed-off release, with the reserved Metal5 tracks empty.
 In the chip's context it misses 120 MHz setup, the insertion limit and the
@@ -384,7 +385,7 @@ constraints of both grades come from one table in
 `flow/sdc/scatter_fusion_common.tcl`, the flow implements at 125 MHz from
 synthesis to the ECO, and every timing stage reports both grades.
 
-Against release 2.0 its RTL carries four changes, each listed with its reason
+Against release 2.0 its RTL carries five changes, each listed with its reason
 in the specification's changes after RTL freeze.
 
 * The output FIFO's staging, write and read registers take enables formed
@@ -400,16 +401,22 @@ in the specification's changes after RTL freeze.
   after the record ahead of it is taken (`make output-wait`: 23,190 records
   at QUEUE_ENTRIES 8 and 16, none late; 12 cycles from expiry at
   QUEUE_ENTRIES 16).
-* AWREADY, WREADY, ARREADY, BVALID and RVALID are driven by copies of the
-  slave's registers that clear as soon as `s_axi_aresetn` falls, as the AXI
-  protocol asks, while everything that the core samples keeps the timed clear
-  (design review O2 to O6; `make axi-reset`: 60 resets, no valid or ready
-  output high in reset).
+* AWREADY, WREADY, ARREADY, BVALID and RVALID are registers that take a port
+  reset, asserting with `s_axi_aresetn`, at their D inputs, so they fall just
+  after the first `s_axi_aclk` edge that samples the reset and are low in the
+  whole cycle that starts there, as the AXI protocol asks. Everything that
+  the core samples keeps the timed clear (design review O2 to O6; `make
+  axi-reset`: 60 resets, no valid or ready output high in reset).
+* The slave counts BREADY and RREADY against the BVALID and RVALID registers,
+  while internal valid registers keep a response waiting until the timed
+  clear. So a write or read held behind a response is passed only at a
+  handshake that the master saw, still at the edge of that handshake (design
+  review O7; `make axi-held`).
 
 `make equiv-release` proves the RTL equivalent to release 2.0's with the
 matching queue's flush held at 0, the output FIFO a black box in both designs
-and the slave's port reset joined to its timed reset (26,614 equivalence
-cells). The locked bench passes unchanged.
+and the slave's port reset held inactive (26,614 equivalence
+cells, at commit 0d52504). The locked bench passes unchanged.
 
 The clock tree stage takes the tree builder's buffers of levels 0, 1 and 3
 out of the two east bands' trees ([chip-context run 4](runs/chip_context_04.rst)).
@@ -421,20 +428,26 @@ The earlier builds of release 3.0 ([sign-off run 17](runs/signoff_17.rst) and
 [sign-off run 18](runs/signoff_18.rst)) passed every check of the sign-off
 command except the record but missed the chip's context, and carried the two
 faults that the output path and AXI reset changes repair. The third build
-([sign-off run 19](runs/signoff_19.rst), commit c5ddb93) routed with setup
-+0.572 ns at 120 MHz and +0.370 ns at 125 MHz and no router marker, and its
-first ECO stopped on a placement overlap that the ECO script now avoids. With
-that fix it built its final database and views (route check 0 markers, setup
-+0.660 ns at 120 MHz and +0.327 ns at 125 MHz, hold +0.029 ns). Its clock
-report misses the limits: two staging registers of the output FIFO arrive at
-2.738 ns, 0.51 ns after every other register, so `clk` insertion is 2.738 ns
-and skew 1.079 ns at slow, and in the chip's context 3.423 and 1.473 ns,
-where setup is +0.259 ns at 120 MHz and −0.035 ns at 125 MHz. Their clock gate
-copy drives 0.09 pF to its leaf buffer with a 0.60 ns slew and no drive
-buffer beside it, and which stage left the gate and its leaf that far apart
-is not yet traced. Neither `make signoff` nor a release run has been
-made on a build of the present RTL, so release 3.0 is not signed off. Release 2.0 stays the signed-off release,
-buildable from its own commit.
+([sign-off run 19](runs/signoff_19.rst), commit c5ddb93) missed the clock
+limits at slow (`clk` insertion 2.738 ns, skew 1.079 ns) through two output
+FIFO registers on either side of an SRAM, whose shared clock gate copy and
+leaf buffer the clock tree stage had placed on the SRAM and its legalization
+had then put 242 um apart. The stage now splits a gate or leaf group whose
+centre falls on a macro or blockage, and stops on any gate output that
+legalization stretches past 120 um.
+
+The fourth build ([sign-off run 20](runs/signoff_20.rst), clock tree stage and
+later stages of e668ca2 on run 19's placement) passed the 120 MHz sign-off
+run with `--record` and the release run (`SIGNOFF PASS scatter_fusion: 30
+passed`) and every own check but the chip's context. There it meets 120 MHz
+setup (+0.167 ns) and the insertion limit (2.697 ns) and misses the skew
+limit (0.661 ns) and 125 MHz setup (−0.167 ns). Its 125 MHz sign-off run did
+not finish. It is not a release, since fault O7 of the AXI slave was found in
+its RTL after the run.
+
+The fifth build, from a clean clone of commit 0d52504 with the mend of O7,
+is in work. Release 3.0 is not signed off, and release 2.0 stays the
+signed-off release, buildable from its own commit.
 
 ## Building
 
@@ -470,9 +483,10 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make cal-wait`, `make cal-wait-test` | The directed test of the calibration access wait with the writer ready and after a writer stall, and the test failing on a copy whose register file goes on performing writes while the access waits |
 | `make output-wait`, `make output-wait-test` | The directed test of the output path at QUEUE_ENTRIES 8 and 16 (every record on `defect_valid` in the cycle after its arrival at the output FIFO or after the previous record's handshake, whichever is later), and the test failing on a copy with release 2.0's bypass rule and on a copy with mutant 6 of the sign-off draw |
 | `make axi-reset`, `make axi-reset-test` | The directed test of the AXI4-Lite slave's outputs in an AXI reset (60 resets), and the test failing on a copy whose handshake outputs clear with the timed reset |
+| `make axi-held`, `make axi-held-test` | The directed test of a write or read held behind a response when an AXI reset begins with BREADY or RREADY high, at QUEUE_ENTRIES 8 and 16, and the test failing on a copy whose slave counts BREADY and RREADY after its ports have cleared |
 | `make retire-bound`, `make retire-bound-test`, `make retire-bound-flush` | The directed test of the retire-to-output bound on the RTL, on a copy with one more sizer register, where it must fail, and with a flush in each cycle from E − 2 to E + 4 around the expiry |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, output wait, AXI reset, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, output wait, AXI reset, held request at an AXI reset, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
