@@ -546,7 +546,10 @@ cycles from reset without a counterexample, stopped at its time limit.
        register. Two intermediate forms, a register on ``clk`` and a register
        on ``s_axi_aclk`` clearing the ports, were read and dropped, since the
        first moved the ports inside the AXI output budget and the second
-       drove them through an untimed clear path.
+       drove them through an untimed clear path. The ports and the timed
+       chain still sample the pin through different paths, so a pin falling
+       within about the port chain's clear delay of an edge can reach them an
+       edge apart. The Interface specification states the outcome.
      - ``make axi-held`` (writes and reads, QUEUE_ENTRIES 8 and 16, pin at
        six points of the cycle before the reset's first edge, BREADY and
        RREADY rising before and after that edge); ``make axi-held-test``

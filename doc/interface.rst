@@ -576,9 +576,8 @@ Resets
 ------
 
 Each clock domain has its own active-low reset. Both release in step with
-their clock, so both clocks must run during a reset. The core reset and most
-of the AXI slave also assert in step with their clock. The slave's ready and
-valid outputs are the exception (see AXI reset).
+their clock, so both clocks must run during a reset. Both also assert in step
+with their clock.
 
 Core reset
 ~~~~~~~~~~
@@ -637,9 +636,19 @@ pin reaches no register that the core samples without a clocked stage between.
 After power-up the outputs hold the registers' power-up state until the first
 ``s_axi_aclk`` edge with the pin low.
 
+The outputs and the rest of the slave sample the pin through paths of their
+own. When the pin falls within about a nanosecond of an edge, the outputs may
+take it one edge earlier or later than G. If later, they stay high in the
+cycle that starts at G, and a handshake that the master makes at G + 1 is
+taken, while the request that it passes, or a request taken there, is
+forgotten at G + 1 like any other. If earlier, no handshake takes place at G.
+A master that shares the reset ignores both.
+
 Let H be the first ``s_axi_aclk`` edge at which ``s_axi_aresetn`` is sampled
 high again. The slave leaves reset at the edge H + 1 and raises its ready
-outputs at the next edge (unless the core is in reset). A request presented in
+outputs at the next edge (unless the core is in reset). When the pin rises so
+near an edge that the two paths release a cycle apart, the readies rise one
+edge later. A request presented in
 the first cycle after the reset is taken at the first edge at which the
 matching ready is high.
 

@@ -98,9 +98,13 @@ sees, and a request held behind a response is passed only at a handshake that
 the master saw. A response that the port reset hides stays waiting inside, so
 the request behind it is not passed and is forgotten at the timed clear. The
 registers that the core samples keep the timed clear, and the pin reaches them
-only through the port chain and a port register, a clocked stage with an
-``s_axi_aclk`` period to settle (R12 of the design review). In scan mode the
-chains are bypassed and the pin clears the slave directly.
+only through the port chain and a port register, a clocked stage that has
+the rest of the ``s_axi_aclk`` period to settle (R12 of the design review).
+The port registers and the timed chain sample the pin through different
+paths, so a pin falling within about the port chain's clear delay of an edge
+can reach the two an edge apart, and the Interface specification's AXI reset
+section states what follows. In scan mode the chains are bypassed and the pin
+clears the slave directly.
 
 Clock domain crossing
 ---------------------
