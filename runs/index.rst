@@ -622,3 +622,13 @@ come from the sign-off command.
      - 0 router markers (route check)
      - 
      - 982,570 (sign-off)
+   * - `Sign-off run 21 <signoff_21.rst>`_
+     - 8ba7d06, clean clone, make views
+     - Fifth build of release 3.0 (AXI mend of O7): views built, route check 0 markers; sign-off and own layout checks not yet run
+     - +0.516 (120 MHz), +0.183 (125 MHz) at the route repair stage
+     - 0.000
+     - +0.087 / +0.020
+     - 0
+     - 0 router markers (route check)
+     - 
+     - 

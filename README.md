@@ -445,8 +445,12 @@ limit (0.661 ns) and 125 MHz setup (−0.167 ns). Its 125 MHz sign-off run did
 not finish. It is not a release, since fault O7 of the AXI slave was found in
 its RTL after the run.
 
-The fifth build, from a clean clone of commit 0d52504 with the mend of O7,
-is in work. Release 3.0 is not signed off, and release 2.0 stays the
+The fifth build ([sign-off run 21](runs/signoff_21.rst)), from a clean clone
+of commit 8ba7d06 with the mend of O7, has built every stage and the views:
+route check 0 markers, setup at slow +0.516 ns at 120 MHz and +0.183 ns at
+125 MHz, hold +0.087 ns slow and +0.020 ns fast on the flow's own
+extraction. Its sign-off runs, own checks and chip-context timing have not
+been run. Release 3.0 is not signed off, and release 2.0 stays the
 signed-off release, buildable from its own commit.
 
 ## Building
