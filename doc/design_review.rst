@@ -342,9 +342,13 @@ was there before it. The test written for G6d found G6e.
        the middle band on the clock root, ``s_axi_aclk`` balanced 0.30 ns
        above ``clk``, the ECO's setup repair in the chip's context) passes
        setup at 120 MHz (+0.192 ns) and leaves −0.141 ns at 125 MHz, skew
-       0.650 ns and ``clk`` insertion 2.941 ns. With three attempts made,
-       these stay open with the east bands' tree depth under the chip's
-       wires as their cause
+       0.650 ns and ``clk`` insertion 2.941 ns. The fourth (chip-context
+       run 4: flatter east trees) met every 120 MHz target there. Release
+       3.0 (sign-off run 21) meets 120 MHz setup (+0.230 ns) and ``clk``
+       insertion (2.675 ns) and misses skew (0.659 ns) and 125 MHz setup
+       (−0.081 ns). These stay open, since the chip's wires add 0.33 to
+       0.58 ns to the clock arrival, by how much of each clock path runs
+       on Metal5
    * - G5
      - There is no bin to sort. A layout that meets 125 MHz at slow, 1.08 V
        and 125 C runs at 125 MHz on every die, and one that does not, such
@@ -352,10 +356,9 @@ was there before it. The test written for G6d found G6e.
      - minor
      - A new layout signs off both configurations. Its 120 MHz sign-off is
        release 3.0 of the 120 MHz part, and release 2.0 stays buildable
-       from its commit (b5bc389) and stays the signed-off release until
-       then.
+       from its commit (b5bc389).
      - Release 3.0's two release runs of the sign-off command on one build
-       (not yet run)
+       (sign-off run 21: the 120 MHz release run running, the 125 MHz release run not run)
    * - G6
      - A flush issued in the expiry cycle E expires the open entries numbered
        below the expiring clusters, and these leave ahead of them in entry

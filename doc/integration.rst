@@ -8,15 +8,16 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is signed off as release 2.0, a full-mask respin with ECO 1's
-function in the RTL, decap cells and metal fill (sign-off run 16, commit
-b5bc389), and the Results section gives its figures. That sign-off holds with
-the reserved Metal5 tracks empty. In the chip's context, with chip wires on
-those tracks, release 2.0 misses 120 MHz setup, the insertion limit and the
-skew limit (see Timing in the chip's context). Pin positions, supply
-straps, reserved tracks and the keep-out are fixed by the floorplan and power
-grid scripts. The block carries spare cells for later changes in metal alone
-(see Spare cells).
+The block is being signed off as release 3.0, one new layout with the output path
+and AXI reset repairs and flatter east clock trees (sign-off run 21, commit
+b052ea6), as the 120 MHz part and as a 125 MHz grade. The Results section
+gives its figures. That sign-off holds with the reserved Metal5 tracks empty.
+In the chip's context, with chip wires on those tracks, release 3.0 meets
+120 MHz setup and the insertion limit and misses the skew limit and 125 MHz
+setup (see Timing in the chip's context). Pin positions, supply straps,
+reserved tracks and the keep-out are fixed by the floorplan and power grid
+scripts. The block carries spare cells for later
+changes in metal alone (see Spare cells).
 
 Outline and layers
 ------------------
@@ -157,19 +158,30 @@ and the port budgets of each grade.
 Resets
 ------
 
-Each clock domain has an active-low reset, asynchronous at the pin. Each
-passes a reset synchronizer clocked by its own domain's clock, so assertion
-and release both take effect at a clock edge. The core synchronizer has five
-stages and the AXI4-Lite synchronizer two.
+Each clock domain has an active-low reset, asynchronous at the pin. Both
+assert and release in step with their own clock, so both clocks must run
+during a reset. The core reset passes a five-stage synchronizer. The
+AXI4-Lite reset passes a two-stage synchronizer, which clears the slave, and
+a two-stage chain of its own that the pin clears directly. The slave's five
+handshake output registers take that chain at their D inputs.
 
 A core reset proceeds as follows, counting ``clk`` edges from the first edge F
 at which ``rst_n`` is sampled low. From edge F + 1 the core tells the
 AXI4-Lite slave to stop taking requests, from edge F + 2 every SRAM enable is
 low, and at edge F + 4 the core registers are cleared. SRAM contents, and so
-the calibration words, survive. The core leaves reset four edges after ``rst_n`` is first sampled
-high again. An AXI4-Lite reset returns the slave to idle one ``s_axi_aclk``
-edge after it is sampled, and the slave leaves reset one edge after it is
-sampled high. The core keeps running through an AXI4-Lite reset.
+the calibration words, survive. The core leaves reset four edges after
+``rst_n`` is first sampled high again.
+
+An AXI4-Lite reset counts ``s_axi_aclk`` edges from the first edge G at which
+``s_axi_aresetn`` is sampled low. AWREADY, WREADY, ARREADY, BVALID and RVALID
+fall just after G and stay low until the reset has ended. A response that the
+master takes at G is still handshaken there, and a request held behind it is
+passed on. At edge G + 1 the rest of the slave returns to idle and forgets any
+request that it held. The slave leaves reset one edge after the pin is first
+sampled high again and raises its ready outputs at the next edge. The core
+keeps running through an AXI4-Lite reset. When the pin changes within about a
+nanosecond of an edge, the output registers and the rest of the slave can
+take it an edge apart, as the Interface specification describes.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +304,7 @@ Chains 0 to 6 hold the core registers and shift on ``clk``, and chain 7 holds
 the AXI4-Lite slave's registers and shifts on ``s_axi_aclk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is driven directly
 by the last flip-flop of the chain. The chain lengths below are those of
-release 2.0, stitched in the placement stage of sign-off run 16.
+release 3.0, stitched in the placement stage of sign-off run 21.
 
 .. list-table::
    :header-rows: 1
@@ -303,31 +315,31 @@ release 2.0, stitched in the placement stage of sign-off run 16.
      - Flip-flops
    * - 0
      - ``clk``
-     - 938
+     - 949
    * - 1
      - ``clk``
-     - 938
+     - 949
    * - 2
      - ``clk``
-     - 939
+     - 950
    * - 3
      - ``clk``
-     - 938
+     - 949
    * - 4
      - ``clk``
-     - 939
+     - 950
    * - 5
      - ``clk``
-     - 938
+     - 949
    * - 6
      - ``clk``
-     - 939
+     - 950
    * - 7
      - ``s_axi_aclk``
-     - 102
+     - 106
    * - Total
      - 
-     - 6,671
+     - 6,752
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +472,11 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 16 at the typical corner, the
-block uses 0.133% (1.60 mV) on ``VDD``, the worse rail, and 0.069% on
-``VSS``. That leaves 1.867%, about 22.4 mV at 1.2 V, for the chip's grid, the
+and the block. On the workload of sign-off run 21 at the typical corner, the
+block uses 0.127% (1.52 mV) on ``VDD``, the worse rail, and 0.088% on
+``VSS``. That leaves 1.873%, about 22.5 mV at 1.2 V, for the chip's grid, the
 package and the pads up to the block's TopMetal1 straps. The block draws
-about 33 mA on that workload (39.8 mW at 1.2 V).
+about 34 mA on that workload (40.2 mW at 1.2 V).
 
 Reserved tracks and keep-out
 ----------------------------
@@ -556,9 +568,14 @@ Every Metal5 wire of the block runs on a track next to a reserved one, so
 the chip's wires slow the ``clk`` trunks and the long wires of the matching
 queue. The ECO repairs setup in this context, and ``s_axi_aclk`` is
 balanced so that it stays inside ``clk``'s spread with and without the
-chip's wires. The second build of release 3.0 (sign-off run 18) still misses
-the context with the chip wires counted twice, at 125 MHz and in the clock
-tree, and three attempts have been made (chip-context runs 1 to 3).
+chip's wires. Release 3.0 (sign-off run 21) meets 120 MHz setup and the
+insertion limit there and misses the skew limit by 0.059 ns and 125 MHz
+setup by 0.081 ns. The chip's wires add 0.33 to 0.58 ns to the clock arrival
+at the registers, depending on how much of each clock path runs on Metal5
+beside a reserved track. The earliest sinks are channel 2's SRAM write
+registers in the west column and the latest the register file's defect
+counter north of the centre. Three attempts on the clock trees and the ECO
+have been made for this context (chip-context runs 2 to 4).
 
 .. list-table::
    :header-rows: 1
@@ -608,11 +625,28 @@ tree, and three attempts have been made (chip-context runs 1 to 3).
      - −0.034
      - 2.955
      - 0.676
+   * - Sign-off run 20, chip wires counted twice
+     - +0.167
+     - −0.167 (TNS −0.688)
+     - 2.697
+     - 0.661
+   * - Release 3.0 (sign-off run 21), no chip metal
+     - +0.516
+     - +0.183
+     - 2.187
+     - 0.557
+   * - Release 3.0, chip wires counted twice
+     - +0.230
+     - −0.081 (TNS −0.200)
+     - 2.675
+     - 0.659
 
 Release 2.0 misses 120 MHz setup, the insertion limit of 2.7 ns and the
 skew limit of 0.6 ns in this context, with the chip's wires counted once as
-well as twice (chip-context run 1 on release 2.0's final database). Its
-sign-off holds only with the reserved tracks empty. TopMetal2 at up to 70%
+well as twice (chip-context run 1 on release 2.0's final database). Release
+3.0 misses the skew limit and 125 MHz setup with the chip's wires counted
+twice (``make chip-context`` in sign-off run 21). Both sign-offs hold only
+with the reserved tracks empty. TopMetal2 at up to 70%
 costs the block less than 0.01 ns (chip-context run 1).
 
 Spare cells
@@ -629,26 +663,26 @@ change that uses one connects its clock to a leaf net of the tree. The
 chip's netlist and the hand-off views carry the spare cells like any other
 cell, and they draw leakage alone.
 
-.. list-table:: Spare cells by type (release 2.0, sign-off run 16)
+.. list-table:: Spare cells by type (release 3.0, sign-off run 21)
    :header-rows: 1
 
    * - Cell
      - Count
      - Clusters
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
-     - 77 each
-     - 77 base clusters
+     - 75 each
+     - 75 base clusters
    * - ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
        ``sg13g2_xor2_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``,
        ``sg13g2_sdfrbpq_1``
-     - 24 each
-     - 24 dense clusters
+     - 28 each
+     - 28 dense clusters
    * - ``sg13g2_tielo`` (tie cells of the pool)
-     - 125
+     - 131
      - every cluster
 
-The 101 clusters hold 399 gates, and every register lies within 143.8 um of
-one (detailed placement stage of sign-off run 16).
+The 103 clusters hold 421 gates, and every register lies within 142.9 um of
+one (detailed placement stage of sign-off run 21).
 
 Each cluster is listed below with the mean position of its cells in the
 routed database.
@@ -706,16 +740,16 @@ reports equal those of sign-off run 13.
 Results
 -------
 
-All figures come from sign-off run 16, the run of release 2.0, unless the
-last column says otherwise. That run was one ``make signoff`` from a clean
-clone of commit e78689d, then ``make signoff`` again at commit b5bc389 on the
-same build with no stage rebuilt, and the release run of the sign-off command
-on that build. The block's run records give the reports behind each figure.
-Timing is from extracted parasitics with the slow corner at 1.12 times the
-nominal capacitance. The sign-off command ends ``SIGNOFF PASS
-scatter_fusion`` on this block, in its release run too, with the reserved
-Metal5 tracks empty. In the chip's context the block misses 120 MHz setup,
-the insertion limit and the skew limit (see Timing in the chip's context).
+All figures come from sign-off run 21, the run of release 3.0, unless the
+last column says otherwise. Its stages were built from a clean clone of
+commit 8ba7d06. ``make signoff`` then ran from a clean clone of a later
+commit that changes no stage input, and the release run of the sign-off
+command ran on the same build. The block's run records give the reports
+behind each figure. Timing is from extracted parasitics with the slow corner
+at 1.12 times the nominal capacitance. The sign-off command ends ``SIGNOFF
+PASS`` on this block for both grades, in its release run too, with the
+reserved Metal5 tracks empty. In the chip's context the block misses the skew
+limit and 125 MHz setup (see Timing in the chip's context).
 
 .. list-table::
    :header-rows: 1
@@ -725,55 +759,56 @@ the insertion limit and the skew limit (see Timing in the chip's context).
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - +0.049 ns / +1.901 ns / +2.933 ns
-     - Sign-off run 16
+     - +0.516 ns / +2.311 ns / +3.170 ns
+     - Sign-off run 21
+   * - Setup slack, ``func``, 125 MHz grade, slow
+     - +0.183 ns
+     - Sign-off run 21, 125 MHz configuration
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.134 ns / +0.070 ns / +0.027 ns
-     - Sign-off run 16
+     - +0.087 ns / +0.055 ns / +0.020 ns
+     - Sign-off run 21
    * - Setup and hold slack, ``shift``
-     - setup +28.28 ns or more, hold +0.040 ns at fast
-     - Sign-off run 16
+     - setup +28.38 ns or more, hold +0.020 ns at fast
+     - Sign-off run 21
    * - Setup and hold slack, ``func``, with the fill as grounded metal, slow /
        typical / fast
-     - setup +0.028 / +1.888 / +2.925 ns, hold +0.157 / +0.087 / +0.036 ns
-     - ``make fill-timing`` in sign-off run 16
-   * - Mean clock arrival at the registers, slow
-     - 2.062 ns ``clk``, 1.955 ns ``s_axi_aclk``
-     - Sign-off run 16
+     - setup +0.493 / +2.270 / +3.152 ns, hold +0.108 / +0.069 / +0.016 ns
+     - ``make fill-timing`` in sign-off run 21
+   * - Mean clock arrival at the port registers, slow
+     - 1.838 ns ``clk``, 2.062 ns ``s_axi_aclk``
+     - Sign-off run 21
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.371 / 1.510 / 1.044 ns, ``s_axi_aclk`` 2.124 / 1.338 /
-       0.919 ns
-     - ``make clock_report`` in sign-off run 16, the same on the final
-       database's own extraction (Release 2.0 records)
+     - ``clk`` 2.187 / 1.386 / 0.935 ns, ``s_axi_aclk`` 2.242 / 1.414 /
+       0.971 ns
+     - ``make clock_report`` in sign-off run 21
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.425 / 0.273 / 0.202 ns
+     - 0.557 / 0.353 / 0.251 ns
      - as above
    * - Largest clock-pin slew
-     - 97.7 ps (150 ps allowed)
-     - Sign-off run 16
+     - 86.9 ps (150 ps allowed)
+     - Sign-off run 21
    * - Power on the workload, typical corner
-     - 39.8 mW (clock 13.1 mW, SRAMs 9.3 mW, leakage 0.088 mW)
-     - Sign-off run 16
+     - 40.2 mW (clock 13.0 mW, SRAMs 9.3 mW, leakage 0.087 mW)
+     - Sign-off run 21
    * - Static drop, worse rail
-     - 0.133% (1.60 mV, ``VDD``)
-     - Sign-off run 16
+     - 0.127% (1.52 mV, ``VDD``)
+     - Sign-off run 21
    * - Density, the kit's deck on the final GDS
-     - Activ 37.24%, Metal1 to Metal4 37.69% to 46.05%, TopMetal1 32.28%,
-       all rules met; Metal5 12.62% and TopMetal2 0% left to the chip
-     - ``make density`` in sign-off run 16
+     - Activ 37.25%, Metal1 to Metal4 37.58% to 45.73%, TopMetal1 32.31%,
+       all rules met; Metal5 12.55% and TopMetal2 0% left to the chip
+     - ``make density`` in sign-off run 21
    * - Placed cells, standard-cell area
-     - 54,778, 969,062 um2 (61.9% of the core with the macros), 524 of the
+     - 55,635, 980,841 um2 (62.3% of the core with the macros), 552 of the
        cells spare
-     - Sign-off run 16
+     - Sign-off run 21
    * - Router markers, DRC markers, LVS, antenna nets
      - 0, 0 (with the kit's extra rules), clean, 0
-     - Sign-off run 16
+     - Sign-off run 21
 
 Every clock trunk net, from each clock port to the last buffer level, runs on
-Metal4 and Metal5 beyond pin access (0 of 1,526 nets off those layers,
-``make check-layout`` in sign-off run 16). The clock trees of ``clk`` are
-built in bands between the SRAMs, so the chip sees one clock input whose
-insertion delay is given above.
+Metal4 and Metal5 beyond pin access (0 of 1,464 nets off those layers, ``make check-layout`` in
+sign-off run 21). The clock trees of ``clk`` are built in bands between the
+SRAMs, so the chip sees one clock input whose insertion delay is given above.
 
 Figures resting on typical or abstract SRAM models
 --------------------------------------------------

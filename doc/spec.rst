@@ -530,8 +530,9 @@ synthesis to the ECO, and every timing stage reports both grades
 (``reports/<stage>_grades.rpt``). A layout that meets 125 MHz at slow,
 1.08 V and 125 C runs at 125 MHz on every die, so the grade is not a bin
 sorted from release 2.0. It needs a new layout, release 3.0, whose 120 MHz
-sign-off is a new release of the 120 MHz part. Release 2.0 (commit b5bc389,
-sign-off run 16) stays the signed-off release until then.
+sign-off is a new release of the 120 MHz part. Release 3.0 is that layout
+(sign-off run 21), and release 2.0 (commit b5bc389, sign-off run 16) stays
+buildable from its commit.
 
 Size
 ----

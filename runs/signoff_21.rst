@@ -47,8 +47,7 @@ Stages
 ------
 
 All stages through the hand-off views were built (``make views`` ended
-with exit 0). No sign-off run and none of the project's own layout checks had
-been run on the build when this record was written.
+with exit 0).
 
 .. list-table:: Stage run times (s) and slack at slow (ns)
    :header-rows: 1
@@ -99,9 +98,131 @@ most), as in run 20. The trunk repair routed 4 of 1,464 trunk nets again and
 left none off the clock layers, the route repair's held check found 0
 markers, and the route check with no net held found 0 markers.
 
+Sign-off
+--------
+
+A clean clone of commit f195635, which changes no stage input against
+8ba7d06, was given a copy of the build folder. ``make signoff THREADS=12
+ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` rebuilt no stage, wrote the
+hand-off views again from the final database, and ran the two grades' sign-off
+runs one after the other and then every own check. The 120 MHz record run's
+figures were committed (b052ea6), and the release run ran on a clean clone
+of that commit with a second copy of the build, beside the own checks of
+``make signoff``. ``make chip-context`` had also run once on that second copy
+before the sign-off runs, with the result that ``make signoff`` gave again.
+
+.. list-table:: Sign-off runs on the build
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time (s)
+   * - ``signoff run signoff/scatter_fusion.toml -j 12 --record``
+     - ``SIGNOFF PASS scatter_fusion: 29 passed``; not applicable: frozen,
+       rebuilt, levels, faults, record (16 figures written)
+     - 4,102 (its last check, DRC)
+   * - ``signoff run signoff/scatter_fusion_125.toml -j 12 --record``
+     - ``SIGNOFF PASS scatter_fusion_125: 29 passed``; not applicable: frozen,
+       rebuilt, levels, faults, record (16 figures written)
+     - 4,342 (its last check, DRC)
+   * - ``signoff run signoff/scatter_fusion.toml --release``
+     - no verdict at this commit (running)
+     - running
+
+The 120 MHz runs give setup at slow +0.516 ns in ``func``
+(``u_merge_tree.merge_event[22]`` to the enable of clock gate ``_84338_``),
++2.311 ns typical and +3.170 ns fast, hold +0.087 / +0.055 / +0.020 ns at
+slow, typical and fast (the worst from ``ch3_data[38]`` to a channel 3 arrival
+register), 40.23 mW on the workload (goal 41 mW), 49,624 synthesized cells,
+55,635 placed cells and 3,618,184 um of wire. DRC ran the kit's 862 rules
+with 0 markers in 4,102 s. Mutants: 26 of 30 caught and 2 proved equivalent,
+19 of 20 in control. The survivors are 6, 12, 16, 28 and 103 of this draw.
+The 125 MHz run gives setup at slow +0.183 ns on the same path, +2.110 ns
+typical and +2.969 ns fast, and 41.90 mW on the workload (goal 42.7 mW).
+
+.. list-table:: Own checks of ``make signoff``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock_report``
+     - pass. ``clk`` insertion 2.187 / 1.386 / 0.935 ns and ``s_axi_aclk``
+       2.242 / 1.414 / 0.971 ns at slow, typical and fast; skew over register
+       and SRAM clock pins of both clocks 0.557 / 0.353 / 0.251 ns; SRAM clocks
+       within 0.037 ns of their capture registers
+   * - ``held-checks``
+     - pass, 0 markers with the trunk nets held and with nothing held on the
+       route, trunk repair and route repair databases
+   * - ``check-views``, ``check-layout``
+     - pass (6 of 6 and 5 of 5; 0 of 1,464 trunk nets off Metal4 and Metal5,
+       0 cells in the padding of 11,085 padded cells)
+   * - ``scan-sim``, ``x-sim``
+     - pass (chains of 949 to 950 cells and one of 106)
+   * - ``mutant-proofs``
+     - pass (sizer 11 s, channel 19 s and 21 s, register path 926 s)
+   * - ``retire-bound-test``, ``retire-bound-flush``, ``cal-wait-test``,
+       ``output-wait-test``, ``axi-reset-test``, ``axi-held-test``
+     - pass (retire bound 13 cycles; output wait 23,190 records, none late)
+   * - ``equiv-release-test``, ``equiv-release``
+     - pass, 26,614 cells proven equivalent to b5bc389
+   * - ``density``
+     - pass (worst 800 um window 27.15% on Metal2)
+   * - ``fill-timing``
+     - pass. Setup at slow +0.493 ns (120 MHz) and +0.160 ns (125 MHz), hold
+       +0.016 ns at fast
+   * - ``chip-context``
+     - fail. Setup at slow +0.230 ns at 120 MHz and −0.081 ns at 125 MHz
+       (TNS −0.200 ns), ``clk`` insertion 2.675 ns, ``s_axi_aclk`` 2.341 ns,
+       skew 0.659 ns against 0.6 ns
+
+The chip's context
+------------------
+
+.. code-block:: text
+
+   Chip context, grade 120 slow func: setup 0.2298 ns, TNS 0.0000 ns
+   Chip context, grade 125 slow func: setup -0.0809 ns, TNS -0.1998 ns
+   FLOW-ERROR: negative setup slack in the chip's context, grade 125 at slow in mode func
+   PASS insertion_clk_max                           2.675 ns (limit 2.700)
+   PASS insertion_s_axi_aclk_max                    2.341 ns (limit 2.700)
+   FAIL skew_both_clocks_registers_and_sram         0.659 ns (limit 0.600)
+
+To find the cause of the skew, a session script (not part of the
+repository) listed the clock arrival at slow of every register and SRAM
+clock pin of the final database, once with the views' slow SPEF and once
+with the chip-context parasitics. The chip's wires add 0.33 to 0.58 ns per
+sink, by how much of each clock path runs on Metal5 beside a reserved track.
+
+.. list-table:: Clock arrival at slow, ns
+   :header-rows: 1
+
+   * - Sinks
+     - Reserved tracks empty
+     - Chip wires counted twice
+   * - Earliest, ``u_channel_2.memory_write_data[13]`` (west column)
+     - 1.686
+     - 2.016
+   * - Latest ``clk`` in the context, ``u_control_registers.defect_count[10]``
+       (north of the centre)
+     - 2.161
+     - 2.675
+   * - Latest of both clocks, reserved tracks empty (``u_axi_lite_slave.s_axi_rdata``)
+     - 2.242
+     - 2.341
+   * - Spread of both clocks
+     - 0.556
+     - 0.659
+
+So release 3.0 meets 120 MHz setup and the insertion limit in the chip's
+context and misses the skew limit by 0.059 ns and 125 MHz setup by 0.081 ns.
+The miss stands in ``signoff/pending``.
+
 What was not run
 ----------------
 
-``make signoff`` and the release run, the 125 MHz grade's sign-off run, the
-clock report, the chip's context and the other own checks on this build. The
-layout picture was not drawn.
+The release run of the 125 MHz configuration (``signoff run
+signoff/scatter_fusion_125.toml --release``) was not run, since it would not
+fit the session beside the 120 MHz release run within the machine's memory.
+``make signoff`` was run as one command and ended with a failure, on
+``make chip-context`` alone. The layout picture (``runs/layout_r30.png``) was
+drawn from the final GDS with ``make routed-picture``.

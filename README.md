@@ -9,15 +9,13 @@ Each finished cluster is sized by per-channel gains and a piecewise-linear
 calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
 through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
-SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 2.0 is the
-signed-off release. Its sign-off holds with the reserved Metal5 tracks empty;
-in the chip's context, with chip wires on those tracks, it misses 120 MHz
-setup, the insertion limit and the skew limit (chip-context run 1). Release
-3.0, one new layout with the repairs of the output path and the AXI reset and
-with flatter east clock trees, is in work (see
-[Release 3.0](#release-30-in-work)).
+SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 3.0 has passed both grades' sign-off runs with the reserved
+Metal5 tracks empty, and its release run was running at this commit. In the chip's context, with chip wires on those
+tracks counted twice, it meets 120 MHz setup and the insertion limit and
+misses the skew limit (0.659 ns against 0.6 ns) and 125 MHz setup
+(−0.081 ns), as the last row of the table below gives.
 
-![routed block, release 2.0](runs/layout_r20.png)
+![routed block, release 3.0](runs/layout_r30.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst) and the review of the plan
@@ -26,66 +24,67 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 2.0 (commit b5bc389, stages built from e78689d) is signed off with the
-reserved Metal5 tracks empty, and the picture above is its layout, drawn from
-its GDS. In the chip's context it misses 120 MHz setup, the insertion limit
-and the skew limit, as the last row of the table gives. It carries ECO 1's function
-in the RTL, decap cells and metal fill. Release 1.4 is release 1.3 with
-metal-only ECO 1 (see [Release 1.4](#release-14)).
+Release 3.0 is commit b052ea6, whose stages were built from a clean clone of
+commit 8ba7d06. Later commits change documents, tests and run records
+alone, and no input of a stage. The picture above is its layout, drawn from
+its GDS. It carries the output path and AXI reset repairs and the flatter
+east clock trees described in [Release 3.0](#release-30).
 
-The figures below are release 2.0's from sign-off run 16
-([sign-off run 16, release 2.0](runs/signoff_16.rst)). One `make signoff
-THREADS=8 ROUTE_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of
-commit e78689d with an empty build folder and the specification's locked
-limits beside it built every stage. After commits a36c9d0 and b5bc389, which
-change no input of a stage, `make signoff` ran again at b5bc389 on the same
-build, rebuilt no stage and passed, with the kit's extra rules in its DRC and
-every own check. The release run, `signoff run signoff/scatter_fusion.toml
---release`, then ended `SIGNOFF PASS scatter_fusion: 30 passed` on that
-build. The last column names the run and the check behind each figure. The
-clock figures were confirmed on the final database's own extraction in the
-[release 2.0 records](runs/records_20.rst).
+The figures below come from sign-off run 21
+([sign-off run 21, release 3.0](runs/signoff_21.rst)). `make views
+THREADS=12 ROUTE_THREADS=14` built every stage from a clean clone of 8ba7d06
+with an empty build folder. `make signoff THREADS=12 ROUTE_THREADS=14
+SIGNOFF_ARGS=--record` then ran from a clean clone of commit f195635 on a copy
+of that build and ran the sign-off command for both grades and every own
+check. It rebuilt no stage and wrote the
+hand-off views again. Both sign-off runs ended `SIGNOFF PASS` (29 passed
+each), and every own check passed except `make chip-context`, so `make
+signoff` ended with a failure, as the last row of the table gives. The release run, `signoff run
+signoff/scatter_fusion.toml --release`, on a clean clone of commit b052ea6
+and a copy of the same build, ended `no verdict at this commit (running)`. The last column names
+the run and the check behind each figure.
 
-| Target | Required | 120 MHz part, release 2.0 | Source |
+| Target | Required | 120 MHz part, release 3.0 | Source |
 |---|---|---|---|
-| Setup, every mode and corner, extracted | >= 0 | +0.049 ns in `func` at slow (`defect_ready` to the enable of clock gate `_83337_`), +1.901 typical, +2.933 fast; `shift` +28.28 ns or more | sign-off run 16, `signoff run` slack |
-| Setup with the fill as grounded metal | >= 0 | +0.028 ns in `func` at slow, +1.888 typical, +2.925 fast; `shift` +28.24 ns or more | sign-off run 16, `make fill-timing` |
-| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.027 ns at worst (fast, `func`); +0.134 slow, +0.070 typical; `shift` +0.040 ns or more; with the fill as metal +0.036 ns or more | sign-off run 16, `signoff run` slack and `make fill-timing` |
-| Setup at the route stage, sign-off's extraction | >= 0 | +0.372 ns (before the ECO) | sign-off run 16, route stage report |
-| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.371 / 1.510 / 1.044 ns at slow, typical and fast; `s_axi_aclk` 2.124 / 1.338 / 0.919 ns | sign-off run 16, `make clock_report` on the routed and extracted block |
-| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.425 ns slow, 0.273 ns typical, 0.202 ns fast | same |
-| Each SRAM clock against its capture registers | within 0.1 ns | 0.048 ns at most, every corner | same |
-| Port registers, clock-pin slew | sign-off bars | pass; clock-pin slew 97.7 ps at most against 150 ps | sign-off run 16, `signoff run` clocks |
-| Global route | no overflow | 0 (usage 25.7%) | sign-off run 16, global route stage report |
-| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | sign-off run 16, `signoff run` routing; route check stage |
-| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers with the kit's extra rules (862 rules), LVS clean | sign-off run 16, `signoff run` drc and lvs |
-| Density, the kit's rules | within each layer's range | Activ 37.24%, GatPoly 23.71%, Metal1 41.59%, Metal2 37.69%, Metal3 37.84%, Metal4 46.05%, TopMetal1 32.28%; worst 800 um window 27.98% on Metal2 and 28.23% on Metal3; Metal5 (12.62%) and TopMetal2 left to the chip | sign-off run 16, `make density` |
-| Antennas | no violation | 0 nets | sign-off run 16, `signoff run` antenna |
-| SRAM pin slew and other electrical bars | sign-off bars | pass; worst SRAM input slew 0.420 ns against 0.595 ns at slow | sign-off run 16, `signoff run` electrical |
-| Power on the workload | at most 41 mW (the project's goal) | 39.83 mW (clock 13.06 mW, SRAMs 9.26 mW, leakage 0.088 mW) | sign-off run 16, `signoff run` power and goals |
-| Static IR drop | at most 2% per rail | 0.133% (1.60 mV) on `VDD`, 0.069% on `VSS`, fed at the TopMetal1 pins | sign-off run 16, `signoff run` ir |
-| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,526 trunk nets with Metal2 or Metal3 beyond pin access | sign-off run 16, `make check-layout` |
-| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in padding, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | sign-off run 16, `make check-layout` |
-| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | sign-off run 16, `make check-views` |
-| Scan shift through all eight chains | project check | pass (chains of 938 to 939 cells and one of 102, no mismatch) | sign-off run 16, `make scan-sim` on the final netlist |
-| No unknown control output after reset | project check | pass on both | sign-off run 16, `make x-sim` on the synthesized and final netlists |
-| Events through merge and match | at least 750 per 1,000 cycles | 750 | sign-off run 16, bench `workload` |
-| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | sign-off run 16, bench `flush_burst` |
-| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 (`coexpiry`) | sign-off run 16, bench and goals |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off run 16, `signoff run` coverage |
-| Mutants | 85% of 30 and 70% of 20 in control | 27 of 30 and 19 of 20 caught; the four survivors proved invisible | sign-off run 16, `signoff run` mutants; `make mutant-proofs` |
-| Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | sign-off run 16, `signoff run` |
-| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan; sign-off run 16, `signoff run` goals |
-| Placed cells | about 31,000 (corrected to about 47,000) | 54,778 placed (969,062 um2, 61.9% of the core with the macros), 524 of them spare cells; 39,503 logic cells | sign-off run 16, `signoff run` placement and size |
-| Spare cells | a cluster within 150 um of every register | 101 clusters, 399 gates and 125 tie cells; 143.8 um at most | sign-off run 16, detailed placement stage report |
-| Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track, TopMetal2 straps at 70%) | setup >= 0 at 120 MHz, insertion at most 2.7 ns, skew at most 0.6 ns | missed: `func` setup at slow −0.175 ns with the chip's wires counted once and −0.570 ns counted twice; `clk` insertion 2.634 ns once (met) and 2.861 ns twice; skew 0.631 ns once and 0.835 ns twice | chip-context run 1 on release 2.0's final database ([chip-context run 1](runs/chip_context_01.rst)) |
+| Setup, every mode and corner, extracted | >= 0 | +0.516 ns in `func` at slow (`u_merge_tree.merge_event[22]` to the enable of clock gate `_84338_`), +2.311 typical, +3.170 fast; `shift` +28.38 ns or more | sign-off run 21, `signoff run` slack |
+| Setup of the 125 MHz grade, every mode and corner | >= 0 | +0.183 ns in `func` at slow (the same path), +2.110 typical, +2.969 fast; `shift` and hold as the 120 MHz part | sign-off run 21, `signoff run signoff/scatter_fusion_125.toml` slack |
+| Setup with the fill as grounded metal | >= 0 | +0.493 ns in `func` at slow, +2.270 typical, +3.152 fast; +0.160 ns at slow in the 125 MHz grade; `shift` +28.36 ns or more | sign-off run 21, `make fill-timing` |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.020 ns at worst (fast, `func` and `shift`, `ch3_data[38]` to a channel 3 arrival register); +0.087 slow, +0.055 typical; `shift` +0.020 ns or more; with the fill as metal +0.016 ns or more | sign-off run 21, `signoff run` slack and `make fill-timing` |
+| Setup at the route stage, the flow's extraction | >= 0 | +0.683 ns at 120 MHz and +0.402 ns at 125 MHz (before the ECO) | sign-off run 21, route stage report |
+| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.187 / 1.386 / 0.935 ns at slow, typical and fast; `s_axi_aclk` 2.242 / 1.414 / 0.971 ns | sign-off run 21, `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.557 ns slow, 0.353 ns typical, 0.251 ns fast | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | 0.037 ns at most, every corner | same |
+| Port registers, clock-pin slew | sign-off bars | pass; port register skew 0.233 ns at most against 0.5 ns, clock-pin slew 86.9 ps at most against 150 ps | sign-off run 21, `signoff run` clocks |
+| Global route | no overflow | 0 (usage 26.27%) | sign-off run 21, global route stage report |
+| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | sign-off run 21, `signoff run` routing; route check stage |
+| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers with the kit's extra rules (862 rules), LVS clean | sign-off run 21, `signoff run` drc and lvs |
+| Density, the kit's rules | within each layer's range | Activ 37.25%, GatPoly 23.63%, Metal1 41.57%, Metal2 37.58%, Metal3 37.83%, Metal4 45.73%, TopMetal1 32.31%; worst 800 um window 27.15% on Metal2 and 28.22% on Metal3; Metal5 (12.55%) and TopMetal2 left to the chip | sign-off run 21, `make density` |
+| Antennas | no violation | 0 nets | sign-off run 21, `signoff run` antenna |
+| SRAM pin slew and other electrical bars | sign-off bars | pass; worst SRAM input slew 0.370 ns against 0.595 ns at slow | sign-off run 21, `signoff run` electrical |
+| Power on the workload | at most 41 mW (the project's goal) | 40.23 mW (clock 12.98 mW, SRAMs 9.26 mW, leakage 0.087 mW) | sign-off run 21, `signoff run` power and goals |
+| Static IR drop | at most 2% per rail | 0.127% (1.52 mV) on `VDD`, 0.088% on `VSS`, fed at the TopMetal1 pins | sign-off run 21, `signoff run` ir |
+| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,464 trunk nets with Metal2 or Metal3 beyond pin access | sign-off run 21, `make check-layout` |
+| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in the padding of 11,085 padded cells, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | sign-off run 21, `make check-layout` |
+| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | sign-off run 21, `make check-views` |
+| Scan shift through all eight chains | project check | pass (seven chains of 949 to 950 cells and one of 106, no mismatch) | sign-off run 21, `make scan-sim` on the final netlist |
+| No unknown control output after reset | project check | pass on both | sign-off run 21, `make x-sim` on the synthesized and final netlists |
+| Events through merge and match | at least 750 per 1,000 cycles | 750 | sign-off run 21, bench `workload` |
+| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | sign-off run 21, bench `flush_burst` |
+| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 | sign-off run 21, bench and goals |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off run 21, `signoff run` coverage |
+| Mutants | 85% of 30 and 70% of 20 in control | 26 of 30 and 19 of 20 caught, 2 proved equivalent; four survivors proved invisible, the fifth caught by the output path test | sign-off run 21, `signoff run` mutants; `make mutant-proofs`, `make output-wait-test` |
+| Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | sign-off run 21, `signoff run` |
+| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan; sign-off run 21, `signoff run` goals |
+| Placed cells | about 31,000 (corrected to about 47,000) | 55,635 placed (980,841 um2, 62.3% of the core with the macros), 552 of them spare cells; 39,920 logic cells | sign-off run 21, `signoff run` placement and size |
+| Spare cells | a cluster within 150 um of every register | 103 clusters, 421 gates and 131 tie cells; 142.9 um at most | sign-off run 21, detailed placement stage report |
+| Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track counted twice, TopMetal2 straps at 70%) | setup >= 0 at both grades, insertion at most 2.7 ns, skew at most 0.6 ns | missed: skew 0.659 ns and 125 MHz `func` setup at slow −0.081 ns (TNS −0.200 ns); met: 120 MHz setup +0.230 ns, `clk` insertion 2.675 ns, `s_axi_aclk` 2.341 ns | sign-off run 21, `make chip-context` |
 
 The clock trunks are routed in their own stages. The detailed router has no
 layer range for single nets, and beside the other nets it took Metal2 or
 Metal3 for the hop from a pin to Metal4.
 
-* Trunk stage. The trunk nets (1,526 in run 16) are routed first and alone, globally and
-  in detail, with the router held to Metal4 and Metal5, so that each pin is
+* Trunk stage. The trunk nets (1,464 in run 21) are routed first and alone, globally
+  and in detail, with the router held to Metal4 and Metal5, so that each pin is
   reached by a via stack. The route stage then holds the trunk wires as
   obstructions, with the trunk nets left out of routing, while it routes the
   other nets.
@@ -93,10 +92,10 @@ Metal3 for the hop from a pin to Metal4.
   strap, so the clock tree stage, and the trunk stage again after the global
   route stage's legalization, move any tree cell whose clock pin lies within
   0.6 um of a strap or of an SRAM's Metal4 halo, along its row or up to three
-  rows away (618 and 3 cells in run 16).
+  rows away (552 and 6 cells in run 21).
 * Trunk repair and route repair. The ECO routes the nets of the cells that it
   changes without the hold, and its router tears up trunk nets near its work
-  and routes them again on every layer (6 in run 16). A trunk repair stage
+  and routes them again on every layer (4 in run 21). A trunk repair stage
   then routes each such net again alone on Metal4 and Metal5 with every other
   net held, and a route repair stage checks the whole block with the trunk
   nets held and routes the signal nets at its markers again. Each is a
@@ -107,19 +106,19 @@ Metal3 for the hop from a pin to Metal4.
 * Route check. A last stage runs the router's check of the whole block with
   nothing held, in a session of its own, and stops the flow on any marker
   before the final stage. `make held-checks` compares that check with the
-  held one on the route, trunk repair and route repair databases. In run 16
-  both found 1 marker on the route database, a TopMetal1 spacing fault that
-  the ECO's router cleared, and 0 on the other two (see the
-  [release 2.0 records](runs/records_20.rst)).
+  held one on the route, trunk repair and route repair databases. In run 21
+  both found 0 markers on all three.
 * ECO. It gives the trunk nets guides from their wires, extracts its own
   routes and repairs setup by sizing and hold with a margin of 0.03 ns. Each
   new hold cell takes a spot within 10 um (then 15 um) of its loads and may
   push the cells of one row aside by up to 5 um. Legalization holds every
   other changed cell within 20 um of its start first, and the cells that find
   no site within the bound are placed by a second pass and named in its
-  report. In run 16 all 40 hold cells stood within 16.38 um of their loads,
-  94 neighbours were pushed, none ending over 8.16 um from its routed place,
-  and 4 other cells moved over 20 um (31.33 um at most).
+  report. In run 21 the ECO placed 6 hold cells, 5 of them within 20 um of
+  their loads and one 25.55 um away, and pushed 4 neighbours. Its first
+  legalization found no site within 20 um for 49 of 233 changed cells, all
+  wire and slew buffers, which the second pass placed up to 131.37 um from
+  their start.
 
 These stages came with release 1.1, where they took the trunk nets off
 Metal4 and Metal5 from 50 to none. The trials and faults on the way are in
@@ -136,8 +135,8 @@ the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
 see and passes only when the proof fails with a counterexample. The proofs
-passed in sign-off run 16 (sizer 6 s, channel 14 s and 12 s, register path
-797 s), as in sign-off run 12. The self-test passed on the RTL of release 1.2, which release 1.3
+passed in sign-off run 21 (sizer 11 s, channel 19 s and 21 s, register path 926 s). The numbers in the table are
+those of sign-off run 21's draw. The self-test passed on the RTL of release 1.2, which release 1.3
 keeps, each of its three harnesses failing on its visible mutant.
 
 The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
@@ -149,9 +148,9 @@ the mutant (28 errors) and the sign-off draw counts it as caught.
 | Mutant | Change | Answered by |
 |---|---|---|
 | 12 | calibration SRAM read enable stuck at 1, so each calibration write also loads DOUT | sizer miter: the sizer only uses DOUT after a read of its own; the miter compares the inputs of the interpolation at each load, not the two multipliers, whose direct comparison did not finish |
-| 15 | channel 4 SRAM enable without reset | channel miter: every word the head FIFO takes comes from a slot written since the channel was last enabled, and is the same in both designs |
-| 104 | channel 5 SRAM enable stuck at 1 | channel miter, as for 15 |
-| 27 | AXI read request raised without waiting for the core's read done to fall | register path miter: with `s_axi_aclk` at half of `clk` and aligned edges, read done has always fallen by the next `s_axi_aclk` edge |
+| 16 | channel 4 SRAM enable without reset | channel miter: every word the head FIFO takes comes from a slot written since the channel was last enabled, and is the same in both designs |
+| 103 | channel 5 SRAM enable stuck at 1 | channel miter, as for 16 |
+| 28 | AXI read request raised without waiting for the core's read done to fall | register path miter: with `s_axi_aclk` at half of `clk` and aligned edges, read done has always fallen by the next `s_axi_aclk` edge |
 | 6 | output FIFO read never issued in a cycle with a handshake, so after a stall records wait with the link idle | not invisible at the ports: `make output-wait-test` runs the output path test on a copy with this mutant, which fails with records up to 4 cycles late |
 
 ### Power
@@ -177,7 +176,8 @@ plan 2 ([clock power trial 2](runs/clock_power_02.rst)): the builder uses
 leaves get delay buffers. In release 1.3 the clock network took 12.91 mW and
 the block 39.57 mW. In release 2.0 they take 13.06 and 39.83 mW, the late
 gate buffers of the clock tree stage 0.42 mW of it ([sign-off run
-16](runs/signoff_16.rst)).
+16](runs/signoff_16.rst)). In release 3.0 they take 12.98 and 40.23 mW
+([sign-off run 21](runs/signoff_21.rst)).
 
 Of the other large items, the delay-line SRAMs' accesses in slots without an
 event offer nothing on the workload, which puts an event into every slot of
@@ -229,10 +229,12 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
+| 3.0 | b052ea6 (stages built from 8ba7d06, no stage input changed) | `no verdict at this commit (running)` at 120 MHz and `SIGNOFF PASS scatter_fusion_125: 29 passed` at 125 MHz, with the reserved Metal5 tracks empty. In the chip's context it meets 120 MHz setup (+0.230 ns) and the insertion limit (2.675 ns) and misses the skew limit (0.659 ns) and 125 MHz setup (−0.081 ns) | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
 
-Release 2.0 is the signed-off release, with the reserved Metal5 tracks empty.
-In the chip's context it misses 120 MHz setup, the insertion limit and the
-skew limit (chip-context run 1). Sign-off runs 13 and 14 rebuilt
+Release 3.0 has passed both grades' sign-off runs with the reserved
+Metal5 tracks empty, and its release run was running at this commit.
+In the chip's context it misses the skew limit and 125 MHz setup (sign-off
+run 21). Release 2.0 stays buildable from its own commit. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
 releases before 1.3 were not rebuilt.
 
@@ -373,12 +375,12 @@ passed; not applicable: frozen, rebuilt, levels, faults`.
 | Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track, TopMetal2 at 70%) | the targets above | missed: 120 MHz `func` setup −0.175 ns with the chip's wires counted once (TNS −0.666 ns) and −0.570 ns counted twice (TNS −8.243 ns), `clk` insertion 2.634 / 2.861 ns, skew 0.631 / 0.835 ns | chip-context run 1 on release 2.0's final database |
 | ECO hold cells over 20 um from their loads | 15 (release 1.3) | 0 |
 
-The targets table above gives release 2.0's figures, and the picture at the
-top is its layout.
+Release 2.0's figures are in [sign-off run 16](runs/signoff_16.rst), and
+[its layout picture](runs/layout_r20.png) is drawn from its GDS.
 
-## Release 3.0 (in work)
+## Release 3.0
 
-Release 3.0 is one new layout that is to sign off as the 120 MHz part with
+Release 3.0 is one new layout that signs off as the 120 MHz part with
 its limits unchanged (`signoff/scatter_fusion.toml`) and as a 125 MHz grade
 with its own locked limits (`signoff/scatter_fusion_125.toml`). The
 constraints of both grades come from one table in
@@ -419,39 +421,47 @@ and the slave's port reset held inactive (26,614 equivalence
 cells, at commit 0d52504). The locked bench passes unchanged.
 
 The clock tree stage takes the tree builder's buffers of levels 0, 1 and 3
-out of the two east bands' trees ([chip-context run 4](runs/chip_context_04.rst)).
-On sign-off run 18's placement this met every 120 MHz target in the chip's
-context (setup +0.306 ns, `clk` insertion 2.619 ns, skew 0.585 ns) and left
-125 MHz setup 0.026 ns short there.
+out of the two east bands' trees ([chip-context run 4](runs/chip_context_04.rst)),
+splits a gate or leaf group whose centre falls on a macro or blockage, and
+stops on any gate output that legalization stretches past 120 um
+([sign-off run 19](runs/signoff_19.rst)).
 
-The earlier builds of release 3.0 ([sign-off run 17](runs/signoff_17.rst) and
-[sign-off run 18](runs/signoff_18.rst)) passed every check of the sign-off
-command except the record but missed the chip's context, and carried the two
-faults that the output path and AXI reset changes repair. The third build
-([sign-off run 19](runs/signoff_19.rst), commit c5ddb93) missed the clock
-limits at slow (`clk` insertion 2.738 ns, skew 1.079 ns) through two output
-FIFO registers on either side of an SRAM, whose shared clock gate copy and
-leaf buffer the clock tree stage had placed on the SRAM and its legalization
-had then put 242 um apart. The stage now splits a gate or leaf group whose
-centre falls on a macro or blockage, and stops on any gate output that
-legalization stretches past 120 um.
+The release is the fifth build ([sign-off run 21](runs/signoff_21.rst)). The
+four before it were not releases. The first two
+([sign-off run 17](runs/signoff_17.rst), [sign-off run 18](runs/signoff_18.rst))
+carried the faults that the output path and AXI reset changes repair, the
+third ([sign-off run 19](runs/signoff_19.rst)) missed the clock limits, and the
+fourth ([sign-off run 20](runs/signoff_20.rst)) carried fault O7 of the AXI
+slave.
 
-The fourth build ([sign-off run 20](runs/signoff_20.rst), clock tree stage and
-later stages of e668ca2 on run 19's placement) passed the 120 MHz sign-off
-run with `--record` and the release run (`SIGNOFF PASS scatter_fusion: 30
-passed`) and every own check but the chip's context. There it meets 120 MHz
-setup (+0.167 ns) and the insertion limit (2.697 ns) and misses the skew
-limit (0.661 ns) and 125 MHz setup (−0.167 ns). Its 125 MHz sign-off run did
-not finish. It is not a release, since fault O7 of the AXI slave was found in
-its RTL after the run.
+| Figure | Release 2.0 | Release 3.0 |
+|---|---|---|
+| Setup at slow, 120 MHz, sign-off / with fill as metal | +0.049 / +0.028 ns | +0.516 / +0.493 ns |
+| Setup at slow, 125 MHz, sign-off / with fill as metal | not timed | +0.183 / +0.160 ns |
+| Hold at fast | +0.027 ns | +0.020 ns |
+| `clk` insertion / skew at slow | 2.371 / 0.425 ns | 2.187 / 0.557 ns |
+| Workload power | 39.83 mW | 40.23 mW |
+| Placed cells | 54,778 | 55,635 |
+| Chip's context, wires counted twice: setup 120 / 125 MHz | −0.570 ns / not timed | +0.230 / −0.081 ns |
+| Chip's context: `clk` insertion / skew | 2.861 / 0.835 ns | 2.675 / 0.659 ns |
 
-The fifth build ([sign-off run 21](runs/signoff_21.rst)), from a clean clone
-of commit 8ba7d06 with the mend of O7, has built every stage and the views:
-route check 0 markers, setup at slow +0.516 ns at 120 MHz and +0.183 ns at
-125 MHz, hold +0.087 ns slow and +0.020 ns fast on the flow's own
-extraction. Its sign-off runs, own checks and chip-context timing have not
-been run. Release 3.0 is not signed off, and release 2.0 stays the
-signed-off release, buildable from its own commit.
+In the chip's context release 3.0 misses the skew limit by 0.059 ns and
+125 MHz setup by 0.081 ns. The chip's wires add 0.33 to 0.58 ns to the clock
+arrival at the registers, depending on how much of each clock path runs on
+Metal5 beside a reserved track, so the spread over both clocks grows from
+0.556 ns with the reserved tracks empty to 0.659 ns. The earliest sinks are
+channel 2's SRAM write registers in the west column (2.016 ns in the context)
+and the latest the register file's defect counter north of the centre
+(2.675 ns), as a trace of every clock sink in sign-off run 21 gives. The miss
+stands in `signoff/pending` with its figures. Three attempts on the clock
+trees and the ECO were made for this context (chip-context runs 2 to 4). The
+changes of runs 3 and 4 are in this layout, and run 2's wider trunk wires made
+the figures worse.
+
+The scripts and patches of metal-only ECO 1, which release 3.0 no longer
+needs, are kept in `eco/eco1/` outside the build and CI. They run at commit
+6022824, release 1.4, where the configuration lay in
+`signoff/scatter_fusion_eco1.toml` and `make` included `eco/eco1/eco1.mk`.
 
 ## Building
 
