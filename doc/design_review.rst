@@ -358,7 +358,7 @@ was there before it. The test written for G6d found G6e.
        release 3.0 of the 120 MHz part, and release 2.0 stays buildable
        from its commit (b5bc389).
      - Release 3.0's two release runs of the sign-off command on one build
-       (sign-off run 21: the 120 MHz release run running, the 125 MHz release run not run)
+       (sign-off run 21: the 120 MHz release run ended ``SIGNOFF PASS scatter_fusion: 30 passed``; the 125 MHz release run was not run)
    * - G6
      - A flush issued in the expiry cycle E expires the open entries numbered
        below the expiring clusters, and these leave ahead of them in entry

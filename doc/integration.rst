@@ -8,7 +8,7 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is being signed off as release 3.0, one new layout with the output path
+The block is signed off as release 3.0, one new layout with the output path
 and AXI reset repairs and flatter east clock trees (sign-off run 21, commit
 b052ea6), as the 120 MHz part and as a 125 MHz grade. The Results section
 gives its figures. That sign-off holds with the reserved Metal5 tracks empty.

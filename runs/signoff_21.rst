@@ -107,8 +107,8 @@ ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` rebuilt no stage, wrote the
 hand-off views again from the final database, and ran the two grades' sign-off
 runs one after the other and then every own check. The 120 MHz record run's
 figures were committed (b052ea6), and the release run ran on a clean clone
-of that commit with a second copy of the build, beside the own checks of
-``make signoff``. ``make chip-context`` had also run once on that second copy
+of that commit with a second copy of the build, with ``-j 14``, after
+``make signoff`` had ended. ``make chip-context`` had also run once on that second copy
 before the sign-off runs, with the result that ``make signoff`` gave again.
 
 .. list-table:: Sign-off runs on the build
@@ -126,8 +126,9 @@ before the sign-off runs, with the result that ``make signoff`` gave again.
        rebuilt, levels, faults, record (16 figures written)
      - 4,342 (its last check, DRC)
    * - ``signoff run signoff/scatter_fusion.toml --release``
-     - no verdict at this commit (running)
-     - running
+     - ``SIGNOFF PASS scatter_fusion: 30 passed``; not applicable: frozen,
+       rebuilt, levels, faults; record 18 of 18
+     - 1,658 (its last check)
 
 The 120 MHz runs give setup at slow +0.516 ns in ``func``
 (``u_merge_tree.merge_event[22]`` to the enable of clock gate ``_84338_``),

@@ -9,8 +9,9 @@ Each finished cluster is sized by per-channel gains and a piecewise-linear
 calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
 through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
-SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 3.0 has passed both grades' sign-off runs with the reserved
-Metal5 tracks empty, and its release run was running at this commit. In the chip's context, with chip wires on those
+SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 3.0 is the
+signed-off release, as the 120 MHz part and as a 125 MHz grade, with the
+reserved Metal5 tracks empty. In the chip's context, with chip wires on those
 tracks counted twice, it meets 120 MHz setup and the insertion limit and
 misses the skew limit (0.659 ns against 0.6 ns) and 125 MHz setup
 (−0.081 ns), as the last row of the table below gives.
@@ -41,7 +42,7 @@ hand-off views again. Both sign-off runs ended `SIGNOFF PASS` (29 passed
 each), and every own check passed except `make chip-context`, so `make
 signoff` ended with a failure, as the last row of the table gives. The release run, `signoff run
 signoff/scatter_fusion.toml --release`, on a clean clone of commit b052ea6
-and a copy of the same build, ended `no verdict at this commit (running)`. The last column names
+and a copy of the same build, ended `SIGNOFF PASS scatter_fusion: 30 passed`. The last column names
 the run and the check behind each figure.
 
 | Target | Required | 120 MHz part, release 3.0 | Source |
@@ -229,10 +230,11 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
-| 3.0 | b052ea6 (stages built from 8ba7d06, no stage input changed) | `no verdict at this commit (running)` at 120 MHz and `SIGNOFF PASS scatter_fusion_125: 29 passed` at 125 MHz, with the reserved Metal5 tracks empty. In the chip's context it meets 120 MHz setup (+0.230 ns) and the insertion limit (2.675 ns) and misses the skew limit (0.659 ns) and 125 MHz setup (−0.081 ns) | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
+| 3.0 | b052ea6 (stages built from 8ba7d06, no stage input changed) | `SIGNOFF PASS scatter_fusion: 30 passed` at 120 MHz in the release run and `SIGNOFF PASS scatter_fusion_125: 29 passed` at 125 MHz in the record run (the 125 MHz release run was not run), with the reserved Metal5 tracks empty. In the chip's context it meets 120 MHz setup (+0.230 ns) and the insertion limit (2.675 ns) and misses the skew limit (0.659 ns) and 125 MHz setup (−0.081 ns) | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
 
-Release 3.0 has passed both grades' sign-off runs with the reserved
-Metal5 tracks empty, and its release run was running at this commit.
+Release 3.0 is the
+signed-off release, as the 120 MHz part and as a 125 MHz grade, with the
+reserved Metal5 tracks empty.
 In the chip's context it misses the skew limit and 125 MHz setup (sign-off
 run 21). Release 2.0 stays buildable from its own commit. Sign-off runs 13 and 14 rebuilt
 release 1.3 as its base, and release 1.3's configuration passed on that build too. The
