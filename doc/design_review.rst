@@ -264,9 +264,9 @@ and fast. The findings and what covers them:
 Review of the 125 MHz grade
 ---------------------------
 
-The 125 MHz grade signs off one new layout, release 3.0, both as the 120 MHz
-part and at 125 MHz (see the Specification, section Clocks and port budgets
-by grade). Its plan was reviewed as the block's plan was, by reading the
+The 125 MHz grade is one new layout, release 3.0, checked both as the
+120 MHz part and at 125 MHz (see the Specification, section Clocks and port
+budgets by grade). Its plan was reviewed as the block's plan was, by reading the
 specification and the change, working concrete cases through them and
 recomputing the budgets at the new period. G1 to G5 are the findings of that
 review, and each has its fix in the plan, the RTL or the flow. The directed
@@ -354,11 +354,13 @@ was there before it. The test written for G6d found G6e.
        and 125 C runs at 125 MHz on every die, and one that does not, such
        as release 2.0, cannot be sorted into a 125 MHz grade either.
      - minor
-     - A new layout signs off both configurations. Its 120 MHz sign-off is
-       release 3.0 of the 120 MHz part, and release 2.0 stays buildable
-       from its commit (b5bc389).
+     - A new layout is built and checked in both configurations. In its
+       120 MHz configuration it is release 3.0 of the 120 MHz part, and
+       release 2.0 stays buildable from its commit (b5bc389).
      - Release 3.0's two release runs of the sign-off command on one build
-       (sign-off run 21: the 120 MHz release run ended ``SIGNOFF PASS scatter_fusion: 30 passed``; the 125 MHz release run was not run)
+       (sign-off run 21: ``SIGNOFF PASS scatter_fusion: 30 passed`` and
+       ``SIGNOFF PASS scatter_fusion_125: 30 passed``). Release 3.0 is
+       not signed off, since it misses G4's context
    * - G6
      - A flush issued in the expiry cycle E expires the open entries numbered
        below the expiring clusters, and these leave ahead of them in entry

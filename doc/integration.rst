@@ -8,13 +8,14 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is signed off as release 3.0, one new layout with the output path
-and AXI reset repairs and flatter east clock trees (sign-off run 21, commit
-b052ea6), as the 120 MHz part and as a 125 MHz grade. The Results section
-gives its figures. That sign-off holds with the reserved Metal5 tracks empty.
-In the chip's context, with chip wires on those tracks, release 3.0 meets
-120 MHz setup and the insertion limit and misses the skew limit and 125 MHz
-setup (see Timing in the chip's context). Pin positions, supply straps,
+The block is handed over as release 3.0 (sign-off run 21, commit b052ea6),
+one layout for the 120 MHz part and for a 125 MHz grade, and it is not
+signed off. The sign-off command passes on it with the reserved Metal5
+tracks empty, but the block's sign-off also times it in the chip's context,
+and there, with chip wires on those tracks counted twice, it misses the skew
+limit (0.659 ns against 0.6 ns) and 125 MHz setup (−0.081 ns at slow). It
+meets 120 MHz setup and the insertion limit there (see Timing in the chip's
+context). The Results section gives its figures. Pin positions, supply straps,
 reserved tracks and the keep-out are fixed by the floorplan and power grid
 scripts. The block carries spare cells for later
 changes in metal alone (see Spare cells).
@@ -104,9 +105,9 @@ script on the final database of sign-off run 2 gives the same table.
 Clocks
 ------
 
-From release 3.0 one layout is signed off in two configurations, the 120 MHz
-part and the 125 MHz grade. Release 2.0 is signed off as the 120 MHz part
-only. The chip delivers the clocks of the configuration that it uses.
+From release 3.0 one layout serves two configurations, the 120 MHz part and
+the 125 MHz grade. Release 2.0 serves the 120 MHz part only. The chip
+delivers the clocks of the configuration that it uses.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +361,7 @@ release 3.0, stitched in the placement stage of sign-off run 21.
      - Chain inputs and outputs
 
 Shift runs at 25 MHz on both clock pins with ``scan_en`` and ``scan_mode``
-high. Timing is signed off in two modes, ``func`` and ``shift``. Capture at
+high. Timing is checked in two modes, ``func`` and ``shift``. Capture at
 functional speed is not constrained as a mode of its own.
 
 SRAMs
@@ -741,15 +742,13 @@ Results
 -------
 
 All figures come from sign-off run 21, the run of release 3.0, unless the
-last column says otherwise. Its stages were built from a clean clone of
-commit 8ba7d06. ``make signoff`` then ran from a clean clone of a later
-commit that changes no stage input, and the release run of the sign-off
-command ran on the same build. The block's run records give the reports
-behind each figure. Timing is from extracted parasitics with the slow corner
-at 1.12 times the nominal capacitance. The sign-off command ends ``SIGNOFF
-PASS`` on this block for both grades, in its release run too, with the
-reserved Metal5 tracks empty. In the chip's context the block misses the skew
-limit and 125 MHz setup (see Timing in the chip's context).
+last column says otherwise. The block's run records give the reports behind
+each figure. Timing is from extracted parasitics with the slow corner at
+1.12 times the nominal capacitance. With the reserved Metal5 tracks empty
+the sign-off command ends ``SIGNOFF PASS`` on this block in the release runs
+of the 120 MHz part (30 passed) and of the 125 MHz grade (30 passed). The block is not signed
+off, because it misses the skew limit and 125 MHz setup in the chip's
+context (see Timing in the chip's context).
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ of the wafer-inspection defect processor. It takes scatter events from six
 collector channels, lines them up in spiral-scan order, groups coincident
 events into clusters and turns each finished cluster into one sized defect
 record for the defect-map writer. It is one flat level on IHP SG13G2, clocked
-at 120 MHz, with nine SRAM macros. From release 3.0 the same layout is also
-signed off as a 125 MHz grade (see Clocks and port budgets by grade). What is
+at 120 MHz, with nine SRAM macros. From release 3.0 the same layout also
+serves a 125 MHz grade (see Clocks and port budgets by grade). What is
 seen at the ports and registers is
 given in the Interface specification. This document covers the structure,
 the budgets and the physical plan.
@@ -460,8 +460,8 @@ logic, each SRAM gets a buffer of its own at its pins.
 Clocks and port budgets by grade
 --------------------------------
 
-One layout is signed off in two configurations, the 120 MHz part and the
-125 MHz grade. The 125 MHz grade shortens the functional clocks, and
+One layout is checked in two configurations, the 120 MHz part and the
+125 MHz grade, each with its own sign-off configuration and limits. The 125 MHz grade shortens the functional clocks, and
 ``s_axi_aclk`` stays ``clk`` divided by two. In the functional mode each
 interface keeps its share of the 120 MHz part's cycle, so its budget shrinks
 with the period. Scan shift runs at 25 MHz with the 120 MHz part's budgets in

@@ -624,7 +624,7 @@ come from the sign-off command.
      - 982,570 (sign-off)
    * - `Sign-off run 21 <signoff_21.rst>`_
      - 8ba7d06, clean clone, make views; make signoff at f195635
-     - Fifth build of release 3.0 (AXI mend of O7), release 3.0: record runs SIGNOFF PASS at 120 and 125 MHz, release run (120 MHz) SIGNOFF PASS; chip's context misses skew (0.659 ns) and 125 MHz setup (−0.081 ns)
+     - Fifth build of release 3.0 (AXI mend of O7), release 3.0, not signed off: record and release runs SIGNOFF PASS at 120 and 125 MHz; make signoff fails on the chip's context, which misses skew (0.659 ns) and 125 MHz setup (−0.081 ns)
      - +0.516 (120 MHz, slow), +0.183 (125 MHz); chip's context +0.230 / −0.081
      - 0.000 (−0.200 at 125 MHz in the chip's context)
      - +0.087 / +0.020

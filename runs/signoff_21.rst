@@ -108,7 +108,9 @@ hand-off views again from the final database, and ran the two grades' sign-off
 runs one after the other and then every own check. The 120 MHz record run's
 figures were committed (b052ea6), and the release run ran on a clean clone
 of that commit with a second copy of the build, with ``-j 14``, after
-``make signoff`` had ended. ``make chip-context`` had also run once on that second copy
+``make signoff`` had ended. The 125 MHz release run ran later on a clean
+clone of commit e7a617c, which changes no stage input, with a third copy of
+the build and ``-j 14``. ``make chip-context`` had also run once on that second copy
 before the sign-off runs, with the result that ``make signoff`` gave again.
 
 .. list-table:: Sign-off runs on the build
@@ -129,6 +131,10 @@ before the sign-off runs, with the result that ``make signoff`` gave again.
      - ``SIGNOFF PASS scatter_fusion: 30 passed``; not applicable: frozen,
        rebuilt, levels, faults; record 18 of 18
      - 1,658 (its last check)
+   * - ``signoff run signoff/scatter_fusion_125.toml --release``
+     - ``SIGNOFF PASS scatter_fusion_125: 30 passed``; not applicable:
+       frozen, rebuilt, levels, faults; record 18 of 18
+     - 1,873 (its last check)
 
 The 120 MHz runs give setup at slow +0.516 ns in ``func``
 (``u_merge_tree.merge_event[22]`` to the enable of clock gate ``_84338_``),
@@ -216,14 +222,13 @@ sink, by how much of each clock path runs on Metal5 beside a reserved track.
 
 So release 3.0 meets 120 MHz setup and the insertion limit in the chip's
 context and misses the skew limit by 0.059 ns and 125 MHz setup by 0.081 ns.
-The miss stands in ``signoff/pending``.
+The miss stands in ``signoff/pending``, and release 3.0 is not signed off,
+since ``make signoff`` fails on it. It is handed over as the best routed
+database.
 
-What was not run
+Notes on the run
 ----------------
 
-The release run of the 125 MHz configuration (``signoff run
-signoff/scatter_fusion_125.toml --release``) was not run, since it would not
-fit the session beside the 120 MHz release run within the machine's memory.
 ``make signoff`` was run as one command and ended with a failure, on
 ``make chip-context`` alone. The layout picture (``runs/layout_r30.png``) was
 drawn from the final GDS with ``make routed-picture``.

@@ -9,12 +9,15 @@ Each finished cluster is sized by per-channel gains and a piecewise-linear
 calibration held in a 256x48 SRAM, and leaves as a 64-bit defect record
 through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
-SG13G2 with nine SRAM macros, clocked at 120 MHz. Release 3.0 is the
-signed-off release, as the 120 MHz part and as a 125 MHz grade, with the
-reserved Metal5 tracks empty. In the chip's context, with chip wires on those
-tracks counted twice, it meets 120 MHz setup and the insertion limit and
-misses the skew limit (0.659 ns against 0.6 ns) and 125 MHz setup
-(−0.081 ns), as the last row of the table below gives.
+SG13G2 with nine SRAM macros, clocked at 120 MHz.
+
+Release 3.0 is the release handed over, as the 120 MHz part and as a
+125 MHz grade, and it is not signed off. The sign-off command passes on it
+with the reserved Metal5 tracks empty, but `make signoff` fails on the timing
+in the chip's context. With the chip's wires on those tracks counted twice,
+skew is 0.659 ns against the 0.6 ns limit and 125 MHz setup at slow is
+−0.081 ns. The miss is listed in `signoff/pending` with its cause, after
+three attempts, and release 3.0 is built from the best routed database.
 
 ![routed block, release 3.0](runs/layout_r30.png)
 
@@ -25,25 +28,12 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-Release 3.0 is commit b052ea6, whose stages were built from a clean clone of
-commit 8ba7d06. Later commits change documents, tests and run records
-alone, and no input of a stage. The picture above is its layout, drawn from
-its GDS. It carries the output path and AXI reset repairs and the flatter
-east clock trees described in [Release 3.0](#release-30).
-
-The figures below come from sign-off run 21
-([sign-off run 21, release 3.0](runs/signoff_21.rst)). `make views
-THREADS=12 ROUTE_THREADS=14` built every stage from a clean clone of 8ba7d06
-with an empty build folder. `make signoff THREADS=12 ROUTE_THREADS=14
-SIGNOFF_ARGS=--record` then ran from a clean clone of commit f195635 on a copy
-of that build and ran the sign-off command for both grades and every own
-check. It rebuilt no stage and wrote the
-hand-off views again. Both sign-off runs ended `SIGNOFF PASS` (29 passed
-each), and every own check passed except `make chip-context`, so `make
-signoff` ended with a failure, as the last row of the table gives. The release run, `signoff run
-signoff/scatter_fusion.toml --release`, on a clean clone of commit b052ea6
-and a copy of the same build, ended `SIGNOFF PASS scatter_fusion: 30 passed`. The last column names
-the run and the check behind each figure.
+The figures below are those of release 3.0 (commit b052ea6) and come from
+sign-off run 21 ([sign-off run 21, release 3.0](runs/signoff_21.rst)), whose
+build is described under [Releases](#releases). The picture above is its
+layout, drawn from its GDS. The last column names the run and the check
+behind each figure, and the last row is the miss that keeps the release from
+sign-off.
 
 | Target | Required | 120 MHz part, release 3.0 | Source |
 |---|---|---|---|
@@ -212,10 +202,16 @@ with the gate inputs included for information.
 
 ## Releases
 
-Each release is one commit, built by one `make signoff` from a clean clone
-of it with an empty build folder, followed by `signoff run
-signoff/scatter_fusion.toml --release` on that build. Release 1.4 adds the
-release run of `signoff/scatter_fusion_eco1.toml` on the same build.
+A release is one commit and one build. `make` builds the stages from a
+clean clone with an empty build folder, of the release commit unless the
+commit column names the commits that built them. `make signoff` and the
+release run of the sign-off command (`signoff run
+signoff/scatter_fusion.toml --release`) then run on that build, or on a copy
+of it, from a clean clone of a commit that changes no stage input. A release is
+signed off when its release runs end `SIGNOFF PASS` and `make signoff`
+passes. Release 1.4 adds the release run of
+`signoff/scatter_fusion_eco1.toml`, and release 3.0 that of
+`signoff/scatter_fusion_125.toml`, on the same build.
 
 | Release | Commit | Sign-off | Workload power | Run record |
 |---|---|---|---|---|
@@ -230,15 +226,14 @@ release run of `signoff/scatter_fusion_eco1.toml` on the same build.
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
-| 3.0 | b052ea6 (stages built from 8ba7d06, no stage input changed) | `SIGNOFF PASS scatter_fusion: 30 passed` at 120 MHz in the release run and `SIGNOFF PASS scatter_fusion_125: 29 passed` at 125 MHz in the record run (the 125 MHz release run was not run), with the reserved Metal5 tracks empty. In the chip's context it meets 120 MHz setup (+0.230 ns) and the insertion limit (2.675 ns) and misses the skew limit (0.659 ns) and 125 MHz setup (−0.081 ns) | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
+| 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
 
-Release 3.0 is the
-signed-off release, as the 120 MHz part and as a 125 MHz grade, with the
-reserved Metal5 tracks empty.
-In the chip's context it misses the skew limit and 125 MHz setup (sign-off
-run 21). Release 2.0 stays buildable from its own commit. Sign-off runs 13 and 14 rebuilt
-release 1.3 as its base, and release 1.3's configuration passed on that build too. The
-releases before 1.3 were not rebuilt.
+Release 3.0 is the release handed over, built from the best routed
+database, and it is not signed off. Its miss in the chip's context is listed
+in `signoff/pending` with its cause. Release 2.0 stays buildable from its
+own commit. Sign-off runs 13 and 14 rebuilt release 1.3 as its base, and
+release 1.3's configuration passed on that build too. The releases before
+1.3 were not rebuilt.
 
 ## Release 1.3
 
@@ -382,9 +377,11 @@ Release 2.0's figures are in [sign-off run 16](runs/signoff_16.rst), and
 
 ## Release 3.0
 
-Release 3.0 is one new layout that signs off as the 120 MHz part with
-its limits unchanged (`signoff/scatter_fusion.toml`) and as a 125 MHz grade
-with its own locked limits (`signoff/scatter_fusion_125.toml`). The
+Release 3.0 is one new layout for the 120 MHz part and for a 125 MHz grade.
+The sign-off command passes on it against the 120 MHz part's limits
+(`signoff/scatter_fusion.toml`) and against the grade's own locked limits
+(`signoff/scatter_fusion_125.toml`), but `make signoff` fails on the timing in
+the chip's context, so the release is not signed off. The
 constraints of both grades come from one table in
 `flow/sdc/scatter_fusion_common.tcl`, the flow implements at 125 MHz from
 synthesis to the ECO, and every timing stage reports both grades.
