@@ -28,10 +28,12 @@ include tests/axi_reset/axi_reset.mk
 include tests/axi_held/axi_held.mk
 include flow/flow.mk
 include flow/density.mk
+include flow/antenna.mk
 include flow/chip_context.mk
 
 # Landing checks, kept to about 20 minutes
-ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test output-wait-test axi-reset-test axi-held-test
+ci: ci-signoff ci-flow ci-early ci-floorplan retire-bound-test cal-wait-test output-wait-test axi-reset-test axi-held-test \
+  antenna-gds-test
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
@@ -44,7 +46,8 @@ ci-early: ci-flow
 # the project's own checks: clock trees on the extracted routes, the route checks with and without held
 # nets, the views, layout rules, scan shift, the four-state reset, the proofs that the bench's surviving
 # mutants are invisible at the ports, the retire-to-output, calibration wait, output wait, AXI reset and held request
-# directed tests, the RTL's equivalence to release 2.0's, the kit's density deck, the timing with the fill
+# directed tests, the RTL's equivalence to release 2.0's, the kit's density deck, the GDS antenna ratios
+# with the SRAMs' own metal and gates, the timing with the fill
 # counted as metal and the timing in the chip's context. Every step runs, and the target fails when any of them fails.
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record. The two grades' sign-off runs go
 # one after the other: side by side, with the extra-rule DRC of one of them, they took more than the
@@ -70,6 +73,7 @@ signoff: views
 	$(MAKE) equiv-release-test || status=1; \
 	$(MAKE) equiv-release || status=1; \
 	$(MAKE) density || status=1; \
+	$(MAKE) antenna-gds || status=1; \
 	$(MAKE) fill-timing || status=1; \
 	$(MAKE) chip-context || status=1; \
 	exit $$status

@@ -134,7 +134,7 @@ $(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call flow_run_stage,cts)
 
 $(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/8_cts.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/grt.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/grt.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl $(SF_FLOW)/scripts/macro_diodes.tcl,)
 $(FLOW_BUILD)/9_grt.odb: $(FLOW_BUILD)/stamps/grt
 	$(call flow_run_stage,grt)
 
@@ -151,7 +151,7 @@ $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/stamps/route
 
 # Timing ECO on the routed block from its extracted parasitics
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/10_route.odb FORCE
-	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/eco.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl $(SF_FLOW)/scripts/trunk_procs.tcl $(SF_FLOW)/scripts/chip_context.tcl $(SF_ROOT)/scripts/chip_context_spef.py,)
+	$(call flow_stamp,$< $(FLOW_COMMON) $(FLOW_SDC_FILES) $(SF_FLOW)/scripts/eco.tcl $(SF_FLOW)/scripts/clock_tree.tcl $(SF_FLOW)/scripts/repair_procs.tcl $(SF_FLOW)/scripts/trunk_procs.tcl $(SF_FLOW)/scripts/macro_diodes.tcl $(SF_FLOW)/scripts/chip_context.tcl $(SF_ROOT)/scripts/chip_context_spef.py,)
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/stamps/eco
 	$(call flow_run_stage,eco,$(ROUTE_THREADS))
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 source [file join [file dirname [info script]] trunk_procs.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # Margins of this stage, the bound on setup repair passes, and the router's first call. The routed block
 # is timed with the same corner parasitics as sign-off, so the margins cover only the change that the
@@ -577,8 +578,10 @@ set hold_wns [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 check_antennas -report_file $report_dir/11_eco_antennas_before.rpt
 set antenna_before [ant::antenna_violation_count]
-puts "Electrical violations $electrical, antenna nets $antenna_before"
-set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $electrical > 0 || $antenna_before > 0}]
+set macro_pins_before [llength [lindex [macro_diode_summary] 2]]
+puts "Electrical violations $electrical, antenna nets $antenna_before, SRAM pins without a diode $macro_pins_before"
+set eco_needed [expr {$setup_wns < $eco_setup_margin || $hold_wns < 0.0 || $electrical > 0 || $antenna_before > 0
+                      || $macro_pins_before > 0}]
 set changed_cells {}
 if {$eco_needed} {
   set old_state [cell_state]
@@ -677,6 +680,10 @@ if {$eco_needed} {
   foreach name $hold_unplaced {
     puts "ECO hold cell $name: no spot within [lindex $eco_hold_reach end] um of its loads, left to legalization"
   }
+
+  # SRAM pins whose net a repair split from its diode, or whose diode stands too far away
+  set eco_macro_diodes [place_macro_diodes eco_macro_diode]
+  puts "SRAM pin diodes added: [llength $eco_macro_diodes]"
 
   # Antennas that the router left, with diodes only
   if {$antenna_before > 0} {
@@ -800,6 +807,8 @@ puts $out "drc_violations $drc_count"
 puts $out "check_markers $check_markers"
 puts $out "padding_misses $padding_misses"
 puts $out "antenna_violating_nets $antenna_nets"
+puts $out "macro_diodes_added [expr {$eco_needed ? [llength $eco_macro_diodes] : 0}]"
+set macro_pins_unprotected [write_macro_diode_summary $out]
 puts $out [format "legalization_largest_move_um %.2f" $eco_largest_move]
 puts $out "legalization_cells_beyond_bound [llength $eco_unbounded_cells]"
 foreach cell $eco_unbounded_cells { puts $out "legalization_beyond_bound $cell" }
@@ -820,6 +829,9 @@ foreach corner {slow fast} {
 close $out
 puts "Before the ECO: $before"
 puts "After the ECO:  [timing_line]"
+if {$macro_pins_unprotected > 0} {
+  puts "FLOW-WARNING: $macro_pins_unprotected SRAM pins have no diode within $macro_diode_reach um, see $report_dir/11_eco.rpt"
+}
 report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/11_eco_paths.rpt
 report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded \

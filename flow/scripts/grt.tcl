@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 load_stage $build_dir/8_cts.odb
 set ::clock_tree_built 1
 read_constraints func
@@ -54,12 +55,14 @@ lassign $totals first_usage first_overflow
 if {![regexp {Total wirelength: (\d+) um} $text -> wirelength]} { fail "no wire length in the global route output" }
 if {$first_overflow > 0} { fail "global route left $first_overflow overflow, see $report_dir/9_grt_congestion.rpt" }
 
-# Tree cells stay where the tree stage put them while repair cells are legalized.
+# Tree cells stay where the tree stage put them while repair cells are legalized. Cells added by the
+# script in changes are routed with them.
 set tree_cells [concat [clock_tree_cells clk] [clock_tree_cells s_axi_aclk]]
-proc legalize_incremental {} {
+proc legalize_incremental {{changes {}}} {
   global tree_cells
   foreach inst $tree_cells { $inst setPlacementStatus FIRM }
   global_route -start_incremental
+  if {$changes ne ""} { uplevel #0 $changes }
   set moved_far [legalize]
   utl::teeStringBegin
   global_route -end_incremental -congestion_report_file $::report_dir/9_grt_congestion_incremental.rpt
@@ -101,6 +104,14 @@ update_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# SRAM pin diodes
+# They go in after the last repair that can split a net, so that each stays on its pin's net.
+set macro_diodes {}
+if {[legalize_incremental {set macro_diodes [place_macro_diodes macro_diode]}]} {
+  puts "Cells moved far in legalization after the SRAM pin diodes"
+}
+puts "SRAM pin diodes placed: [llength $macro_diodes]"
+
 # Antennas
 # Diodes only, on a route without overflow; repair_antennas legalizes them with the padding and routes
 # again. Jumpers are left out, as they add layer changes that the detailed router then has to fit.
@@ -128,6 +139,8 @@ puts $out "overflow $first_overflow"
 puts $out "wirelength_um $wirelength"
 puts $out "antenna_diodes $diodes"
 puts $out "antenna_violating_nets $antenna_nets"
+puts $out "macro_diodes_placed [llength $macro_diodes]"
+set macro_pins_unprotected [write_macro_diode_summary $out]
 puts $out "hold_cells $hold_cells"
 foreach corner {slow fast} {
   puts $out [format "setup_wns_${corner}_ns %.3f" [sta::worst_slack -corner $corner -max]]
@@ -161,6 +174,10 @@ set status [catch {check_placement -verbose} message]
 set text [utl::teeStringEnd]
 if {$status} { fail "check_placement: $message" }
 if {$antenna_nets > 0} { fail "$antenna_nets nets break the antenna rules after repair, see $report_dir/9_grt_antennas.rpt" }
+# The ECO gives such pins a diode again, so they are only reported here.
+if {$macro_pins_unprotected > 0} {
+  puts "FLOW-WARNING: $macro_pins_unprotected SRAM pins have no diode within $macro_diode_reach um, see $report_dir/9_grt.rpt"
+}
 restore_reserved_tracks $reserved_boxes
 write_stage 9_grt
 
