@@ -440,6 +440,18 @@ pins.
    * - Single-port ``A_REN``
      - The inverse of ``A_WEN``
 
+The SRAM views give each input's gate area but not the wire inside the
+macro, which takes up to 41% of the antenna ratio limit, so the router's
+antenna check cannot judge these nets. Every SRAM input and every cell input
+that an SRAM output drives therefore has an antenna diode
+(``sg13g2_antennanp``) within 50 um, placed in the global route stage after
+the last repair that splits nets and again by the ECO where a repair has
+split a pin from its diode. A tied input counts as protected when its tie
+cell stands within 50 um, since the tie cell's output diffusion acts as the
+diode. ``make antenna-gds`` checks the final GDS, with the metal and gates
+inside the SRAMs, by a copy of the kit's antenna deck that counts a driver or
+diode only from the metal that joins it.
+
 Supply
 ------
 

@@ -632,3 +632,13 @@ come from the sign-off command.
      - 0 (DRC with the kit's extra rules), 0 router markers
      - 55,635
      - 980,841 (sign-off)
+   * - `Sign-off run 22 <signoff_22.rst>`_
+     - e7380ce, make views
+     - Release 3.0's design with a diode at every SRAM pin, not a release: 120 MHz record run SIGNOFF PASS, GDS antenna check with the SRAMs' metal 0 markers (release 3.0: 2 nets); make signoff not run
+     - +0.404 (120 MHz, slow)
+     - 0.000
+     - +0.095 / +0.019
+     - 0
+     - 0 (DRC with the kit's extra rules), 0 router markers
+     - 56,642
+     - 986,429 (sign-off)

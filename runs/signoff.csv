@@ -2,19 +2,19 @@ name,figure,value
 scatter_fusion,bench_events_per_kcycle,750
 scatter_fusion,bench_retire_to_output_cycles,8
 scatter_fusion,bench_sizer_defects_per_kcycle,1000
-scatter_fusion,cell_area_um2,980841
+scatter_fusion,cell_area_um2,986429
 scatter_fusion,core_area_um2,3.61897e+06
 scatter_fusion,die_area_um2,3.73807e+06
-scatter_fusion,excepted_endpoints,13000
+scatter_fusion,excepted_endpoints,13006
 scatter_fusion,exceptions,8
-scatter_fusion,hold_slack_ns,0.020057
+scatter_fusion,hold_slack_ns,0.018798
 scatter_fusion,max_delays_ns,64.999
 scatter_fusion,period_ns,8.333
-scatter_fusion,power_mw,40.2279
-scatter_fusion,setup_slack_ns,0.515902
+scatter_fusion,power_mw,40.2334
+scatter_fusion,setup_slack_ns,0.403959
 scatter_fusion,synth_cells,49624
-scatter_fusion,timed_endpoints,41794
-scatter_fusion,wire_length_um,3.61818e+06
+scatter_fusion,timed_endpoints,41797
+scatter_fusion,wire_length_um,3.63353e+06
 scatter_fusion_125,bench_events_per_kcycle,750
 scatter_fusion_125,bench_retire_to_output_cycles,8
 scatter_fusion_125,bench_sizer_defects_per_kcycle,1000

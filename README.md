@@ -19,6 +19,15 @@ skew is 0.659 ns against the 0.6 ns limit and 125 MHz setup at slow is
 −0.081 ns. The miss is listed in `signoff/pending` with its cause, after
 three attempts, and release 3.0 is built from the best routed database.
 
+Release 3.0's GDS also breaks the antenna rule on two SRAM address inputs
+(ratios of 267 and 223 on Metal5 against 200) once the metal and gates inside
+the SRAMs are counted, which neither the router's check nor the sign-off
+command sees. The flow now puts an antenna diode beside every SRAM pin. The
+first build with them, sign-off run 22 (commit e7380ce), passes `make
+antenna-gds` with no marker and ends `SIGNOFF PASS` at 120 MHz. It is not yet
+a release, since `make signoff` and the release runs were not run on it
+([sign-off run 22](runs/signoff_22.rst)).
+
 ![routed block, release 3.0](runs/layout_r30.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the port and register
@@ -51,6 +60,7 @@ sign-off.
 | DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers with the kit's extra rules (862 rules), LVS clean | sign-off run 21, `signoff run` drc and lvs |
 | Density, the kit's rules | within each layer's range | Activ 37.25%, GatPoly 23.63%, Metal1 41.57%, Metal2 37.58%, Metal3 37.83%, Metal4 45.73%, TopMetal1 32.31%; worst 800 um window 27.15% on Metal2 and 28.22% on Metal3; Metal5 (12.55%) and TopMetal2 left to the chip | sign-off run 21, `make density` |
 | Antennas | no violation | 0 nets | sign-off run 21, `signoff run` antenna |
+| Antennas on the GDS with the metal and gates inside the SRAMs, a driver or diode counted from the metal that joins it | no marker | missed: 2 SRAM address nets, 267 and 223 on Metal5 against 200. The build of sign-off run 22, with a diode at every SRAM pin, has 0 markers | release 3.0's GDS; sign-off run 22, `make antenna-gds` |
 | SRAM pin slew and other electrical bars | sign-off bars | pass; worst SRAM input slew 0.370 ns against 0.595 ns at slow | sign-off run 21, `signoff run` electrical |
 | Power on the workload | at most 41 mW (the project's goal) | 40.23 mW (clock 12.98 mW, SRAMs 9.26 mW, leakage 0.087 mW) | sign-off run 21, `signoff run` power and goals |
 | Static IR drop | at most 2% per rail | 0.127% (1.52 mV) on `VDD`, 0.088% on `VSS`, fed at the TopMetal1 pins | sign-off run 21, `signoff run` ir |
@@ -227,10 +237,13 @@ passes. Release 1.4 adds the release run of
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
 | 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
+| 3.0 with SRAM pin diodes (first build, not a release) | e7380ce | not signed off: the record run ends `SIGNOFF PASS scatter_fusion: 29 passed` (setup +0.404 ns, hold +0.019 ns) and `make antenna-gds` passes; `make signoff` and the release runs were not run, and the 125 MHz grade was timed only | 40.23 mW | [sign-off run 22](runs/signoff_22.rst) |
 
 Release 3.0 is the release handed over, built from the best routed
-database, and it is not signed off. Its miss in the chip's context is listed
-in `signoff/pending` with its cause. Release 2.0 stays buildable from its
+database, and it is not signed off. Its miss in the chip's context and the
+antenna faults of its GDS at two SRAM inputs are listed in `signoff/pending`
+with their causes. The build of sign-off run 22 carries the SRAM pin diodes
+that remove the antenna faults. Release 2.0 stays buildable from its
 own commit. Sign-off runs 13 and 14 rebuilt release 1.3 as its base, and
 release 1.3's configuration passed on that build too. The releases before
 1.3 were not rebuilt.
@@ -474,13 +487,14 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | The twelve bench runs on the RTL |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, placement with chain stitching, repair, detailed placement with the spare cells |
-| `make cts`, `make grt`, `make trunks`, `make route` | Clock trees with hold repair, global route with repair from its parasitics and antenna repair, the clock trunk nets routed alone on Metal4 and Metal5 with fill, and the detailed route of the other nets |
+| `make cts`, `make grt`, `make trunks`, `make route` | Clock trees with hold repair, global route with repair from its parasitics, the SRAM pin diodes and antenna repair, the clock trunk nets routed alone on Metal4 and Metal5 with fill, and the detailed route of the other nets |
 | `make eco` | Timing ECO on the routed block from its extracted parasitics |
 | `make trunk_repair`, `make route_repair` | Trunk nets that the ECO routed off Metal4 and Metal5 routed again alone on them, then the whole block checked with the trunk nets held and the nets at its markers routed again |
 | `make route_fix` | Nets that the route repair left shorted to a block obstruction, routed again in a session of their own with that obstruction widened |
 | `make route_check` | The router's check of the whole routed block with no net held, which the final stage waits for |
 | `make held-checks` | The same check on the route, trunk repair and route repair databases with the trunk nets held and with nothing held |
 | `make fill` | Metal fill of the routed block as database fill shapes, clear of the keep-out, reserved tracks, SRAMs and TopMetal2 and 1 um from clock nets and nets with little setup slack, checked on the written database |
+| `make antenna-gds`, `make antenna-gds-test` | A copy of the kit's antenna deck on the final GDS, with the metal and gates inside the SRAMs, that counts a driver or diode only from the metal that joins it; fails on any marker. The test runs it on two small layouts, where it must fail on a gate with a Metal5 ratio of 260.4 and pass once a diode joins on Metal1 |
 | `make density` | The kit's density deck on the final GDS; fails on any rule of Activ, GatPoly, Metal1 to Metal4 and TopMetal1 and prints Metal5 and TopMetal2 as the chip's |
 | `make fill-timing` | Setup and hold of both grades at each corner and mode with the fill counted as grounded metal, which sign-off's extraction leaves out; fails on a negative slack |
 | `make final`, `make gds`, `make views` | Final database and netlist, GDS streamed by KLayout, and the hand-off views under build/flow/views: GDS, abstract LEF, netlist with and without supply pins, SDC of each grade and mode, SPEF at slow, typical and fast, and Liberty at each corner in both modes |
@@ -499,7 +513,7 @@ Verilog, KLayout and Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make axi-held`, `make axi-held-test` | The directed test of a write or read held behind a response when an AXI reset begins with BREADY or RREADY high, at QUEUE_ENTRIES 8 and 16, and the test failing on a copy whose slave counts BREADY and RREADY after its ports have cleared |
 | `make retire-bound`, `make retire-bound-test`, `make retire-bound-flush` | The directed test of the retire-to-output bound on the RTL, on a copy with one more sizer register, where it must fail, and with a flush in each cycle from E − 2 to E + 4 around the expiry |
 | `make equiv-release`, `make equiv-release-test` | Equivalence of the RTL to release 2.0's, and the proof failing on a broken copy |
-| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, output wait, AXI reset, held request at an AXI reset, equivalence to release 2.0, density, timing with the fill, timing in the chip's context); fails when any of them fails |
+| `make signoff` | Rebuilds everything from the sources to GDS and the views, then runs the sign-off command for both grades and the project's own checks above (clock report, held checks, view checks, layout rules, scan shift, four-state reset, mutant proofs, retire bound, calibration wait, output wait, AXI reset, held request at an AXI reset, equivalence to release 2.0, density, antenna ratios of the GDS, timing with the fill, timing in the chip's context); fails when any of them fails |
 
 `build/` may be a link to a scratch folder. Each flow stage saves a database
 and reruns only when the content of its inputs changes.
