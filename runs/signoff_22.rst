@@ -184,7 +184,15 @@ lies on it. The ECO ended at +0.071 ns at 125 MHz against +0.183 ns in run 21,
 and the loss comes with the route and ECO that follow the changed global route
 stage. It was not traced further.
 
-The 125 MHz grade was not timed on this build.
+The 125 MHz grade was checked in part, with ``signoff run
+signoff/scatter_fusion_125.toml --only slack,clocks,electrical,power,goals -j 6``
+(475 s). Slack, clocks, electrical and power passed: setup at slow +0.071 ns
+on the same merge path (run 21 +0.183 ns), +2.083 ns typical and +2.949 ns
+fast, hold as at 120 MHz, and 41.91 mW on the workload against the goal of
+42.7 mW. The goals check ended in an error, because four of its goals take
+their figures from the bench and size checks, which this selection left out.
+The verdict was ``SIGNOFF FAIL`` for that reason. A whole 125 MHz run was not
+made.
 
 .. figure:: layout_run22.png
 
@@ -196,6 +204,6 @@ What was not run
 ``make signoff`` was not run on this build, so the held checks, view checks,
 scan and four-state simulations, mutant proofs, directed tests, equivalence,
 density, timing with the fill and timing in the chip's context were not run
-on it, nor were the 125 MHz sign-off run and the release runs. The build is
+on it, nor were a whole 125 MHz sign-off run and the release runs. The build is
 therefore not a release. The 14 pins whose nearest diode or tie cell stands 51
 to 64 um away pass the GDS check but miss the flow's own bound of 50 um.

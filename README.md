@@ -237,7 +237,7 @@ passes. Release 1.4 adds the release run of
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
 | 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
-| 3.0 with SRAM pin diodes (first build, not a release) | e7380ce | not signed off: the record run ends `SIGNOFF PASS scatter_fusion: 29 passed` (setup +0.404 ns, hold +0.019 ns) and `make antenna-gds` passes; `make signoff` and the release runs were not run, and the 125 MHz grade was timed only | 40.23 mW | [sign-off run 22](runs/signoff_22.rst) |
+| 3.0 with SRAM pin diodes (first build, not a release) | e7380ce | not signed off: the record run ends `SIGNOFF PASS scatter_fusion: 29 passed` (setup +0.404 ns, hold +0.019 ns) and `make antenna-gds` passes; `make signoff`, a whole 125 MHz run and the release runs were not run; 125 MHz setup +0.071 ns and 41.91 mW from a partial run | 40.23 mW | [sign-off run 22](runs/signoff_22.rst) |
 
 Release 3.0 is the release handed over, built from the best routed
 database, and it is not signed off. Its miss in the chip's context and the
