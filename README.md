@@ -41,8 +41,9 @@ The figures below are those of release 3.0 (commit b052ea6) and come from
 sign-off run 21 ([sign-off run 21, release 3.0](runs/signoff_21.rst)), whose
 build is described under [Releases](#releases). The picture above is its
 layout, drawn from its GDS. The last column names the run and the check
-behind each figure, and the last row is the miss that keeps the release from
-sign-off.
+behind each figure. The row of antennas on the GDS and the last row are the
+misses that keep the release from sign-off, and the antenna row also gives
+the figure of the build of sign-off run 22.
 
 | Target | Required | 120 MHz part, release 3.0 | Source |
 |---|---|---|---|
