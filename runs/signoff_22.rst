@@ -66,7 +66,10 @@ What was run
 ------------
 
 Commit e7380ce was built with ``make views THREADS=12 ROUTE_THREADS=14``
-from an empty build folder. The stages up to detailed placement are those of
+from an empty build folder. A later commit rewords two comments of
+``flow/scripts/macro_diodes.tcl``, which is an input of the global route and
+ECO stages, so a checkout after it rebuilds those stages and all that follow
+before it can reuse this build. The stages up to detailed placement are those of
 release 3.0, and the global route stage is the first that differs.
 
 .. list-table:: Stage results

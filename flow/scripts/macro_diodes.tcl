@@ -1,16 +1,16 @@
 # Antenna diodes at the SRAM pins
 # The SRAM views give each input's gate area but leave out the wire inside the macro, which takes up to
 # 41% of the ratio limit, and the driver inside an SRAM counts only from the metal that joins it. The
-# router's antenna check therefore passes nets that the GDS fails (an address input at 267 on Metal5 in
-# release 3.0). Every SRAM input and every cell input that an SRAM output drives gets a diode of its
-# own beside the pin, whatever its route. An input held by a tie cell beside it needs none, since the
+# router's antenna check can therefore pass an SRAM input net that breaks the rule in the GDS. Every
+# SRAM input and every cell input that an SRAM output drives gets a diode of its own beside the pin,
+# whatever its route. An input held by a tie cell beside it needs none, since the
 # tie cell's output diffusion is such a diode on the same short wire.
 
 # A diode or tie cell counts for a pin within this distance (um, between pin centres). An SRAM input
 # has 0.2 um2 of gate, and the SRAM's own wire takes up to 82 of the ratio limit of 200, which leaves
 # about 23 um2 of metal, 118 um of Metal2 or Metal3 at the least width, before a diffusion must join.
-# The pin channels are full of capture registers, tie cells and hold cells, and at 20 um the legalizer
-# left 1,257 of 2,964 pins without their diode on a trial of the placed block.
+# The pin channels are full of capture registers, tie cells and hold cells, so a bound of 20 um leaves
+# over a third of the pins without a diode after legalization.
 set macro_diode_reach 50
 
 # Pins that need a diode: {iterm net x y side}, side being the macro edge that the pin faces, or
