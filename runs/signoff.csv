@@ -18,19 +18,19 @@ scatter_fusion,wire_length_um,3.63353e+06
 scatter_fusion_125,bench_events_per_kcycle,750
 scatter_fusion_125,bench_retire_to_output_cycles,8
 scatter_fusion_125,bench_sizer_defects_per_kcycle,1000
-scatter_fusion_125,cell_area_um2,980841
+scatter_fusion_125,cell_area_um2,986429
 scatter_fusion_125,core_area_um2,3.61897e+06
 scatter_fusion_125,die_area_um2,3.73807e+06
-scatter_fusion_125,excepted_endpoints,13000
+scatter_fusion_125,excepted_endpoints,13006
 scatter_fusion_125,exceptions,8
-scatter_fusion_125,hold_slack_ns,0.020057
+scatter_fusion_125,hold_slack_ns,0.018798
 scatter_fusion_125,max_delays_ns,64
 scatter_fusion_125,period_ns,8
-scatter_fusion_125,power_mw,41.9038
-scatter_fusion_125,setup_slack_ns,0.182901
+scatter_fusion_125,power_mw,41.9095
+scatter_fusion_125,setup_slack_ns,0.070958
 scatter_fusion_125,synth_cells,49624
-scatter_fusion_125,timed_endpoints,41794
-scatter_fusion_125,wire_length_um,3.61818e+06
+scatter_fusion_125,timed_endpoints,41797
+scatter_fusion_125,wire_length_um,3.63353e+06
 scatter_fusion_eco1,bench_events_per_kcycle,750
 scatter_fusion_eco1,bench_retire_to_output_cycles,8
 scatter_fusion_eco1,bench_sizer_defects_per_kcycle,1000
