@@ -346,7 +346,9 @@ was there before it. The test written for G6d found G6e.
        run 4: flatter east trees) met every 120 MHz target there. Release
        3.0 (sign-off run 21) meets 120 MHz setup (+0.230 ns) and ``clk``
        insertion (2.675 ns) and misses skew (0.659 ns) and 125 MHz setup
-       (−0.081 ns). These stay open, since the chip's wires add 0.33 to
+       (−0.081 ns). Release 3.1 (sign-off run 23) meets 120 MHz setup
+       (+0.174 ns) and insertion (2.683 ns) and misses skew (0.663 ns) and
+       125 MHz setup (−0.159 ns). These stay open, since the chip's wires add 0.33 to
        0.58 ns to the clock arrival, by how much of each clock path runs
        on Metal5
    * - G5
@@ -359,8 +361,9 @@ was there before it. The test written for G6d found G6e.
        release 2.0 stays buildable from its commit (b5bc389).
      - Release 3.0's two release runs of the sign-off command on one build
        (sign-off run 21: ``SIGNOFF PASS scatter_fusion: 30 passed`` and
-       ``SIGNOFF PASS scatter_fusion_125: 30 passed``). Release 3.0 is
-       not signed off, since it misses G4's context
+       ``SIGNOFF PASS scatter_fusion_125: 30 passed``), and those of
+       release 3.1, the same design with SRAM pin diodes (sign-off run 23).
+       Neither release is signed off, since both miss G4's context
    * - G6
      - A flush issued in the expiry cycle E expires the open entries numbered
        below the expiring clusters, and these leave ahead of them in entry

@@ -8,12 +8,12 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is handed over as release 3.0 (sign-off run 21, commit b052ea6),
+The block is handed over as release 3.1 (sign-off run 23),
 one layout for the 120 MHz part and for a 125 MHz grade, and it is not
 signed off. The sign-off command passes on it with the reserved Metal5
 tracks empty, but the block's sign-off also times it in the chip's context,
 and there, with chip wires on those tracks counted twice, it misses the skew
-limit (0.659 ns against 0.6 ns) and 125 MHz setup (−0.081 ns at slow). It
+limit (0.663 ns against 0.6 ns) and 125 MHz setup (−0.159 ns at slow). It
 meets 120 MHz setup and the insertion limit there (see Timing in the chip's
 context). The Results section gives its figures. Pin positions, supply straps,
 reserved tracks and the keep-out are fixed by the floorplan and power grid
@@ -305,7 +305,7 @@ Chains 0 to 6 hold the core registers and shift on ``clk``, and chain 7 holds
 the AXI4-Lite slave's registers and shifts on ``s_axi_aclk``. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is driven directly
 by the last flip-flop of the chain. The chain lengths below are those of
-release 3.0, stitched in the placement stage of sign-off run 21.
+release 3.1, stitched in the placement stage of sign-off run 23.
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +444,12 @@ The SRAM views give each input's gate area but not the wire inside the
 macro, which takes up to 41% of the antenna ratio limit, so the router's
 antenna check cannot judge these nets. Every SRAM input and every cell input
 that an SRAM output drives therefore has an antenna diode
-(``sg13g2_antennanp``) within 50 um, placed in the global route stage after
+(``sg13g2_antennanp``) beside it, placed in the global route stage after
 the last repair that splits nets and again by the ECO where a repair has
-split a pin from its diode. A tied input counts as protected when its tie
-cell stands within 50 um, since the tie cell's output diffusion acts as the
-diode. ``make antenna-gds`` checks the final GDS, with the metal and gates
+split a pin from its diode. A tied input needs none when its tie cell stands
+within 50 um, since the tie cell's output diffusion acts as the diode. In
+release 3.1 each of the 2,964 such pins has a diode or its tie cell within
+64.04 um, and all but 14 within 50 um (sign-off run 23). ``make antenna-gds`` checks the final GDS, with the metal and gates
 inside the SRAMs, by a copy of the kit's antenna deck that counts a driver or
 diode only from the metal that joins it.
 
@@ -485,9 +486,9 @@ ideal supplies at every TopMetal1 pin shape of each net. A strap that the chip
 does not feed raises the drop above that figure.
 
 The specification allows 2% static drop on each rail, shared between the chip
-and the block. On the workload of sign-off run 21 at the typical corner, the
-block uses 0.127% (1.52 mV) on ``VDD``, the worse rail, and 0.088% on
-``VSS``. That leaves 1.873%, about 22.5 mV at 1.2 V, for the chip's grid, the
+and the block. On the workload of sign-off run 23 at the typical corner, the
+block uses 0.126% (1.51 mV) on ``VDD``, the worse rail, and 0.089% on
+``VSS``. That leaves 1.874%, about 22.5 mV at 1.2 V, for the chip's grid, the
 package and the pads up to the block's TopMetal1 straps. The block draws
 about 34 mA on that workload (40.2 mW at 1.2 V).
 
@@ -581,13 +582,13 @@ Every Metal5 wire of the block runs on a track next to a reserved one, so
 the chip's wires slow the ``clk`` trunks and the long wires of the matching
 queue. The ECO repairs setup in this context, and ``s_axi_aclk`` is
 balanced so that it stays inside ``clk``'s spread with and without the
-chip's wires. Release 3.0 (sign-off run 21) meets 120 MHz setup and the
-insertion limit there and misses the skew limit by 0.059 ns and 125 MHz
-setup by 0.081 ns. The chip's wires add 0.33 to 0.58 ns to the clock arrival
-at the registers, depending on how much of each clock path runs on Metal5
-beside a reserved track. The earliest sinks are channel 2's SRAM write
-registers in the west column and the latest the register file's defect
-counter north of the centre. Three attempts on the clock trees and the ECO
+chip's wires. Release 3.1 (sign-off run 23) meets 120 MHz setup and the
+insertion limit there and misses the skew limit by 0.063 ns and 125 MHz
+setup by 0.159 ns. The chip's wires slow each clock path by how much of it
+runs on Metal5 beside a reserved track. A trace of every clock sink of
+release 3.0 found 0.33 to 0.58 ns at the registers, with the earliest sinks
+at channel 2's SRAM write registers in the west column and the latest at the
+register file's defect counter north of the centre. Three attempts on the clock trees and the ECO
 have been made for this context (chip-context runs 2 to 4).
 
 .. list-table::
@@ -653,13 +654,23 @@ have been made for this context (chip-context runs 2 to 4).
      - −0.081 (TNS −0.200)
      - 2.675
      - 0.659
+   * - Release 3.1 (sign-off run 23), no chip metal
+     - +0.404
+     - +0.071
+     - 2.197
+     - 0.551
+   * - Release 3.1, chip wires counted twice
+     - +0.174
+     - −0.159 (TNS −0.332)
+     - 2.683
+     - 0.663
 
 Release 2.0 misses 120 MHz setup, the insertion limit of 2.7 ns and the
 skew limit of 0.6 ns in this context, with the chip's wires counted once as
-well as twice (chip-context run 1 on release 2.0's final database). Release
-3.0 misses the skew limit and 125 MHz setup with the chip's wires counted
-twice (``make chip-context`` in sign-off run 21). Both sign-offs hold only
-with the reserved tracks empty. TopMetal2 at up to 70%
+well as twice (chip-context run 1 on release 2.0's final database).
+Releases 3.0 and 3.1 miss the skew limit and 125 MHz setup with the chip's
+wires counted twice (``make chip-context`` in sign-off runs 21 and 23). Their
+sign-offs hold only with the reserved tracks empty. TopMetal2 at up to 70%
 costs the block less than 0.01 ns (chip-context run 1).
 
 Spare cells
@@ -676,7 +687,7 @@ change that uses one connects its clock to a leaf net of the tree. The
 chip's netlist and the hand-off views carry the spare cells like any other
 cell, and they draw leakage alone.
 
-.. list-table:: Spare cells by type (release 3.0, sign-off run 21)
+.. list-table:: Spare cells by type (release 3.1, sign-off run 23)
    :header-rows: 1
 
    * - Cell
@@ -695,7 +706,7 @@ cell, and they draw leakage alone.
      - every cluster
 
 The 103 clusters hold 421 gates, and every register lies within 142.9 um of
-one (detailed placement stage of sign-off run 21).
+one (detailed placement stage of sign-off run 23).
 
 Each cluster is listed below with the mean position of its cells in the
 routed database.
@@ -753,7 +764,7 @@ reports equal those of sign-off run 13.
 Results
 -------
 
-All figures come from sign-off run 21, the run of release 3.0, unless the
+All figures come from sign-off run 23, the run of release 3.1, unless the
 last column says otherwise. The block's run records give the reports behind
 each figure. Timing is from extracted parasitics with the slow corner at
 1.12 times the nominal capacitance. With the reserved Metal5 tracks empty
@@ -770,55 +781,59 @@ context (see Timing in the chip's context).
      - Value
      - Run
    * - Setup slack, ``func``, slow / typical / fast
-     - +0.516 ns / +2.311 ns / +3.170 ns
-     - Sign-off run 21
+     - +0.404 ns / +2.284 ns / +3.150 ns
+     - Sign-off run 23
    * - Setup slack, ``func``, 125 MHz grade, slow
-     - +0.183 ns
-     - Sign-off run 21, 125 MHz configuration
+     - +0.071 ns
+     - Sign-off run 23, 125 MHz configuration
    * - Hold slack, ``func``, slow / typical / fast
-     - +0.087 ns / +0.055 ns / +0.020 ns
-     - Sign-off run 21
+     - +0.095 ns / +0.058 ns / +0.019 ns
+     - Sign-off run 23
    * - Setup and hold slack, ``shift``
-     - setup +28.38 ns or more, hold +0.020 ns at fast
-     - Sign-off run 21
+     - setup +28.38 ns or more, hold +0.019 ns at fast
+     - Sign-off run 23
    * - Setup and hold slack, ``func``, with the fill as grounded metal, slow /
        typical / fast
-     - setup +0.493 / +2.270 / +3.152 ns, hold +0.108 / +0.069 / +0.016 ns
-     - ``make fill-timing`` in sign-off run 21
+     - setup +0.384 / +2.253 / +3.139 ns, hold +0.116 / +0.071 / +0.015 ns
+     - ``make fill-timing`` in sign-off run 23
    * - Mean clock arrival at the port registers, slow
-     - 1.838 ns ``clk``, 2.062 ns ``s_axi_aclk``
-     - Sign-off run 21
+     - 1.846 ns ``clk``, 2.066 ns ``s_axi_aclk``
+     - Sign-off run 23
    * - Largest insertion delay, slow / typical / fast
-     - ``clk`` 2.187 / 1.386 / 0.935 ns, ``s_axi_aclk`` 2.242 / 1.414 /
-       0.971 ns
-     - ``make clock_report`` in sign-off run 21
+     - ``clk`` 2.197 / 1.391 / 0.943 ns, ``s_axi_aclk`` 2.245 / 1.415 /
+       0.972 ns
+     - ``make clock_report`` in sign-off run 23
    * - Clock skew over registers and SRAM clock pins, slow / typical / fast
-     - 0.557 / 0.353 / 0.251 ns
+     - 0.551 / 0.349 / 0.249 ns
      - as above
    * - Largest clock-pin slew
-     - 86.9 ps (150 ps allowed)
-     - Sign-off run 21
+     - 86.7 ps (150 ps allowed)
+     - Sign-off run 23
    * - Power on the workload, typical corner
      - 40.2 mW (clock 13.0 mW, SRAMs 9.3 mW, leakage 0.087 mW)
-     - Sign-off run 21
+     - Sign-off run 23
    * - Static drop, worse rail
-     - 0.127% (1.52 mV, ``VDD``)
-     - Sign-off run 21
+     - 0.126% (1.51 mV, ``VDD``)
+     - Sign-off run 23
    * - Density, the kit's deck on the final GDS
-     - Activ 37.25%, Metal1 to Metal4 37.58% to 45.73%, TopMetal1 32.31%,
-       all rules met; Metal5 12.55% and TopMetal2 0% left to the chip
-     - ``make density`` in sign-off run 21
+     - Activ 37.25%, Metal1 to Metal4 37.67% to 45.47%, TopMetal1 32.06%,
+       all rules met; Metal5 12.58% and TopMetal2 0% left to the chip
+     - ``make density`` in sign-off run 23
    * - Placed cells, standard-cell area
-     - 55,635, 980,841 um2 (62.3% of the core with the macros), 552 of the
-       cells spare
-     - Sign-off run 21
+     - 56,642, 986,429 um2 (62.4% of the core with the macros), 552 of the
+       cells spare and 1,515 antenna diodes
+     - Sign-off run 23
    * - Router markers, DRC markers, LVS, antenna nets
-     - 0, 0 (with the kit's extra rules), clean, 0
-     - Sign-off run 21
+     - 0, 0 (590 rules; 862 with the kit's extra rules on the same GDS in
+       sign-off run 22), clean, 0
+     - Sign-off run 23
+   * - Antenna markers on the GDS with the metal and gates inside the SRAMs
+     - 0
+     - ``make antenna-gds`` in sign-off run 23
 
 Every clock trunk net, from each clock port to the last buffer level, runs on
 Metal4 and Metal5 beyond pin access (0 of 1,464 nets off those layers, ``make check-layout`` in
-sign-off run 21). The clock trees of ``clk`` are built in bands between the
+sign-off run 23). The clock trees of ``clk`` are built in bands between the
 SRAMs, so the chip sees one clock input whose insertion delay is given above.
 
 Figures resting on typical or abstract SRAM models

@@ -531,7 +531,8 @@ synthesis to the ECO, and every timing stage reports both grades
 1.08 V and 125 C runs at 125 MHz on every die, so the grade is not a bin
 sorted from release 2.0. It needs a new layout, release 3.0, whose 120 MHz
 sign-off is a new release of the 120 MHz part. Release 3.0 is that layout
-(sign-off run 21), and release 2.0 (commit b5bc389, sign-off run 16) stays
+(sign-off run 21), and release 3.1 adds antenna diodes at the SRAM pins to it
+(sign-off run 23). Release 2.0 (commit b5bc389, sign-off run 16) stays
 buildable from its commit.
 
 Size

@@ -642,3 +642,13 @@ come from the sign-off command.
      - 0 (DRC with the kit's extra rules), 0 router markers
      - 56,642
      - 986,429 (sign-off)
+   * - `Sign-off run 23 <signoff_23.rst>`_
+     - 1ecf3a1, clean clone, make views; make signoff at c69dab8
+     - Release 3.1, release 3.0's design with a diode at every SRAM pin, not signed off: stage databases byte for byte those of run 22, and the GDS apart from its dates; release runs SIGNOFF PASS at 120 and 125 MHz; make signoff fails on the chip's context, which misses skew (0.663 ns) and 125 MHz setup (−0.159 ns); GDS antenna check with the SRAMs' metal 0 markers
+     - +0.404 (120 MHz, slow), +0.071 (125 MHz); chip's context +0.174 / −0.159
+     - 0.000 (−0.332 at 125 MHz in the chip's context)
+     - +0.095 / +0.019
+     - 0
+     - 0 (DRC with the kit's extra rules), 0 router markers
+     - 56,642
+     - 986,429 (sign-off)

@@ -197,9 +197,10 @@ their figures from the bench and size checks, which this selection left out.
 The verdict was ``SIGNOFF FAIL`` for that reason. A whole 125 MHz run was not
 made.
 
-.. figure:: layout_run22.png
+.. figure:: layout_r31.png
 
-   The routed block of sign-off run 22, drawn from its GDS.
+   The routed block of sign-off run 22, drawn from its GDS, which is also
+   the GDS of release 3.1 (sign-off run 23).
 
 What was not run
 ----------------

@@ -11,24 +11,18 @@ through a 512-record FIFO in two 512x32 two-port SRAMs. An AXI4-Lite port sets
 offsets, gains, windows and size bins. The block is one flat level on IHP
 SG13G2 with nine SRAM macros, clocked at 120 MHz.
 
-Release 3.0 is the release handed over, as the 120 MHz part and as a
-125 MHz grade, and it is not signed off. The sign-off command passes on it
-with the reserved Metal5 tracks empty, but `make signoff` fails on the timing
-in the chip's context. With the chip's wires on those tracks counted twice,
-skew is 0.659 ns against the 0.6 ns limit and 125 MHz setup at slow is
-−0.081 ns. The miss is listed in `signoff/pending` with its cause, after
-three attempts, and release 3.0 is built from the best routed database.
+Release 3.1 is the release handed over, as the 120 MHz part and as a
+125 MHz grade, and it is not signed off. Its release runs end `SIGNOFF PASS`
+at both grades with the reserved Metal5 tracks empty, but `make signoff`
+fails on the timing in the chip's context. With the chip's wires on those
+tracks counted twice, skew is 0.663 ns against the 0.6 ns limit and 125 MHz
+setup at slow is −0.159 ns. The miss is listed in `signoff/pending` with its
+cause, after three attempts. Release 3.1 is release 3.0's design with an
+antenna diode beside every SRAM input and every cell input that an SRAM
+output drives, so that its GDS meets the kit's antenna rule with the metal
+and gates inside the SRAMs counted.
 
-Release 3.0's GDS also breaks the antenna rule on two SRAM address inputs
-(ratios of 267 and 223 on Metal5 against 200) once the metal and gates inside
-the SRAMs are counted, which neither the router's check nor the sign-off
-command sees. The flow now puts an antenna diode beside every SRAM pin. The
-first build with them, sign-off run 22 (commit e7380ce), passes `make
-antenna-gds` with no marker and ends `SIGNOFF PASS` at 120 MHz. It is not yet
-a release, since `make signoff` and the release runs were not run on it
-([sign-off run 22](runs/signoff_22.rst)).
-
-![routed block, release 3.0](runs/layout_r30.png)
+![routed block, release 3.1](runs/layout_r31.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the port and register
 behaviour in [doc/interface.rst](doc/interface.rst) and the review of the plan
@@ -37,55 +31,54 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-The figures below are those of release 3.0 (commit b052ea6) and come from
-sign-off run 21 ([sign-off run 21, release 3.0](runs/signoff_21.rst)), whose
+The figures below are those of release 3.1 (the commit that adds sign-off run 23's record) and come from
+sign-off run 23 ([sign-off run 23, release 3.1](runs/signoff_23.rst)), whose
 build is described under [Releases](#releases). The picture above is its
 layout, drawn from its GDS. The last column names the run and the check
-behind each figure. The row of antennas on the GDS and the last row are the
-misses that keep the release from sign-off, and the antenna row also gives
-the figure of the build of sign-off run 22.
+behind each figure. The last row is the miss that keeps the release from
+sign-off.
 
-| Target | Required | 120 MHz part, release 3.0 | Source |
+| Target | Required | 120 MHz part, release 3.1 | Source |
 |---|---|---|---|
-| Setup, every mode and corner, extracted | >= 0 | +0.516 ns in `func` at slow (`u_merge_tree.merge_event[22]` to the enable of clock gate `_84338_`), +2.311 typical, +3.170 fast; `shift` +28.38 ns or more | sign-off run 21, `signoff run` slack |
-| Setup of the 125 MHz grade, every mode and corner | >= 0 | +0.183 ns in `func` at slow (the same path), +2.110 typical, +2.969 fast; `shift` and hold as the 120 MHz part | sign-off run 21, `signoff run signoff/scatter_fusion_125.toml` slack |
-| Setup with the fill as grounded metal | >= 0 | +0.493 ns in `func` at slow, +2.270 typical, +3.152 fast; +0.160 ns at slow in the 125 MHz grade; `shift` +28.36 ns or more | sign-off run 21, `make fill-timing` |
-| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.020 ns at worst (fast, `func` and `shift`, `ch3_data[38]` to a channel 3 arrival register); +0.087 slow, +0.055 typical; `shift` +0.020 ns or more; with the fill as metal +0.016 ns or more | sign-off run 21, `signoff run` slack and `make fill-timing` |
-| Setup at the route stage, the flow's extraction | >= 0 | +0.683 ns at 120 MHz and +0.402 ns at 125 MHz (before the ECO) | sign-off run 21, route stage report |
-| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.187 / 1.386 / 0.935 ns at slow, typical and fast; `s_axi_aclk` 2.242 / 1.414 / 0.971 ns | sign-off run 21, `make clock_report` on the routed and extracted block |
-| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.557 ns slow, 0.353 ns typical, 0.251 ns fast | same |
-| Each SRAM clock against its capture registers | within 0.1 ns | 0.037 ns at most, every corner | same |
-| Port registers, clock-pin slew | sign-off bars | pass; port register skew 0.233 ns at most against 0.5 ns, clock-pin slew 86.9 ps at most against 150 ps | sign-off run 21, `signoff run` clocks |
-| Global route | no overflow | 0 (usage 26.27%) | sign-off run 21, global route stage report |
-| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | sign-off run 21, `signoff run` routing; route check stage |
-| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers with the kit's extra rules (862 rules), LVS clean | sign-off run 21, `signoff run` drc and lvs |
-| Density, the kit's rules | within each layer's range | Activ 37.25%, GatPoly 23.63%, Metal1 41.57%, Metal2 37.58%, Metal3 37.83%, Metal4 45.73%, TopMetal1 32.31%; worst 800 um window 27.15% on Metal2 and 28.22% on Metal3; Metal5 (12.55%) and TopMetal2 left to the chip | sign-off run 21, `make density` |
-| Antennas | no violation | 0 nets | sign-off run 21, `signoff run` antenna |
-| Antennas on the GDS with the metal and gates inside the SRAMs, a driver or diode counted from the metal that joins it | no marker | missed: 2 SRAM address nets, 267 and 223 on Metal5 against 200. The build of sign-off run 22, with a diode at every SRAM pin, has 0 markers | release 3.0's GDS; sign-off run 22, `make antenna-gds` |
-| SRAM pin slew and other electrical bars | sign-off bars | pass; worst SRAM input slew 0.370 ns against 0.595 ns at slow | sign-off run 21, `signoff run` electrical |
-| Power on the workload | at most 41 mW (the project's goal) | 40.23 mW (clock 12.98 mW, SRAMs 9.26 mW, leakage 0.087 mW) | sign-off run 21, `signoff run` power and goals |
-| Static IR drop | at most 2% per rail | 0.127% (1.52 mV) on `VDD`, 0.088% on `VSS`, fed at the TopMetal1 pins | sign-off run 21, `signoff run` ir |
-| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,464 trunk nets with Metal2 or Metal3 beyond pin access | sign-off run 21, `make check-layout` |
-| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in the padding of 11,085 padded cells, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | sign-off run 21, `make check-layout` |
-| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | sign-off run 21, `make check-views` |
-| Scan shift through all eight chains | project check | pass (seven chains of 949 to 950 cells and one of 106, no mismatch) | sign-off run 21, `make scan-sim` on the final netlist |
-| No unknown control output after reset | project check | pass on both | sign-off run 21, `make x-sim` on the synthesized and final netlists |
-| Events through merge and match | at least 750 per 1,000 cycles | 750 | sign-off run 21, bench `workload` |
-| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | sign-off run 21, bench `flush_burst` |
-| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 | sign-off run 21, bench and goals |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off run 21, `signoff run` coverage |
-| Mutants | 85% of 30 and 70% of 20 in control | 26 of 30 and 19 of 20 caught, 2 proved equivalent; four survivors proved invisible, the fifth caught by the output path test | sign-off run 21, `signoff run` mutants; `make mutant-proofs`, `make output-wait-test` |
-| Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | sign-off run 21, `signoff run` |
-| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan; sign-off run 21, `signoff run` goals |
-| Placed cells | about 31,000 (corrected to about 47,000) | 55,635 placed (980,841 um2, 62.3% of the core with the macros), 552 of them spare cells; 39,920 logic cells | sign-off run 21, `signoff run` placement and size |
-| Spare cells | a cluster within 150 um of every register | 103 clusters, 421 gates and 131 tie cells; 142.9 um at most | sign-off run 21, detailed placement stage report |
-| Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track counted twice, TopMetal2 straps at 70%) | setup >= 0 at both grades, insertion at most 2.7 ns, skew at most 0.6 ns | missed: skew 0.659 ns and 125 MHz `func` setup at slow −0.081 ns (TNS −0.200 ns); met: 120 MHz setup +0.230 ns, `clk` insertion 2.675 ns, `s_axi_aclk` 2.341 ns | sign-off run 21, `make chip-context` |
+| Setup, every mode and corner, extracted | >= 0 | +0.404 ns in `func` at slow (`u_merge_tree.merge_event[22]` to `u_match_queue.flushed[4]`), +2.284 typical, +3.150 fast; `shift` +28.38 ns or more | sign-off run 23, `signoff run` slack |
+| Setup of the 125 MHz grade, every mode and corner | >= 0 | +0.071 ns in `func` at slow (the same path), +2.083 typical, +2.949 fast; `shift` and hold as the 120 MHz part | sign-off run 23, `signoff run signoff/scatter_fusion_125.toml` slack |
+| Setup with the fill as grounded metal | >= 0 | +0.384 ns in `func` at slow, +2.253 typical, +3.139 fast; +0.051 ns at slow in the 125 MHz grade; `shift` +28.37 ns or more | sign-off run 23, `make fill-timing` |
+| Hold with 50 ps, every mode and corner, extracted | >= 0 | +0.019 ns at worst (fast, `func` and `shift`, `ch3_data[38]` to a channel 3 arrival register); +0.095 slow, +0.058 typical; `shift` +0.019 ns or more; with the fill as metal +0.015 ns or more | sign-off run 23, `signoff run` slack and `make fill-timing` |
+| Setup at the route stage, the flow's extraction | >= 0 | +0.664 ns at 120 MHz and +0.367 ns at 125 MHz (before the ECO) | sign-off run 23, route stage report |
+| Insertion delay, every corner and mode | at most 2.7 ns | `clk` 2.197 / 1.391 / 0.943 ns at slow, typical and fast; `s_axi_aclk` 2.245 / 1.415 / 0.972 ns | sign-off run 23, `make clock_report` on the routed and extracted block |
+| Skew over register and SRAM clock pins of both clocks | at most 0.6 ns | 0.551 ns slow, 0.349 ns typical, 0.249 ns fast | same |
+| Each SRAM clock against its capture registers | within 0.1 ns | 0.032 ns at most, every corner | same |
+| Port registers, clock-pin slew | sign-off bars | pass; port register skew 0.232 ns at most against 0.5 ns, clock-pin slew 86.7 ps at most against 150 ps | sign-off run 23, `signoff run` clocks |
+| Global route | no overflow | 0 (usage 26.27%) | sign-off run 23, global route stage report |
+| Detailed route | no violation | 0 router markers; the flow's closing check with no net held found 0 | sign-off run 23, `signoff run` routing; route check stage |
+| DRC and LVS of the GDS | no marker, no mismatch | DRC 0 markers on 590 rules in the release runs and 0 with the kit's extra rules (862 rules) on the same GDS, LVS clean | sign-off run 23, `signoff run` drc and lvs; sign-off run 22's record run for the extra rules |
+| Density, the kit's rules | within each layer's range | Activ 37.25%, GatPoly 23.58%, Metal1 41.51%, Metal2 37.67%, Metal3 37.71%, Metal4 45.47%, TopMetal1 32.06%; worst 800 um window 26.81% on Metal2 and 27.94% on Metal3; Metal5 (12.58%) and TopMetal2 left to the chip | sign-off run 23, `make density` |
+| Antennas | no violation | 0 nets | sign-off run 23, `signoff run` antenna |
+| Antennas on the GDS with the metal and gates inside the SRAMs, a driver or diode counted from the metal that joins it | no marker | 0 markers on 31 rules | sign-off run 23, `make antenna-gds` |
+| SRAM pin slew and other electrical bars | sign-off bars | pass; worst SRAM input slew 0.350 ns against 0.595 ns at slow | sign-off run 23, `signoff run` electrical |
+| Power on the workload | at most 41 mW (the project's goal) | 40.23 mW (clock 12.98 mW, SRAMs 9.27 mW, leakage 0.087 mW) | sign-off run 23, `signoff run` power and goals |
+| Static IR drop | at most 2% per rail | 0.126% (1.51 mV) on `VDD`, 0.089% on `VSS`, fed at the TopMetal1 pins | sign-off run 23, `signoff run` ir |
+| Clock trunks on Metal4 and Metal5 | project check | 0 of 1,464 trunk nets with Metal2 or Metal3 beyond pin access | sign-off run 23, `make check-layout` |
+| Padding, reserved tracks, keep-out, TopMetal2 | project checks | pass (0 cells in the padding of 11,085 padded cells, 0 shapes on the 1,058 reserved tracks, keep-out and TopMetal2 empty) | sign-off run 23, `make check-layout` |
+| Hand-off views | project checks | abstract against the database passes (6 of 6); Liberty port arcs agree with the block's own timing at every corner and mode (48 arc tables within 5 ps) | sign-off run 23, `make check-views` |
+| Scan shift through all eight chains | project check | pass (seven chains of 949 to 950 cells and one of 106, no mismatch) | sign-off run 23, `make scan-sim` on the final netlist |
+| No unknown control output after reset | project check | pass on both | sign-off run 23, `make x-sim` on the synthesized and final netlists |
+| Events through merge and match | at least 750 per 1,000 cycles | 750 | sign-off run 23, bench `workload` |
+| Defects from the sizer | at least 1,000 per 1,000 cycles in a burst | 1,000 | sign-off run 23, bench `flush_burst` |
+| Retirement to `defect_valid`, worst bench run | at most 14 cycles | 13 | sign-off run 23, bench and goals |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off run 23, `signoff run` coverage |
+| Mutants | 85% of 30 and 70% of 20 in control | 26 of 30 and 19 of 20 caught, 2 proved equivalent; four survivors proved invisible, the fifth caught by the output path test | sign-off run 23, `signoff run` mutants; `make mutant-proofs`, `make output-wait-test` |
+| Gate-level simulation, equivalence, RTL comparison, structure, crossings | sign-off bars | pass on the final netlist | sign-off run 23, `signoff run` |
+| Outline | 1.5:1 at 52%, die area 3,738,000 to 3,738,100 um2 | core 2,329.44 x 1,553.58 um, die 2,360.16 x 1,583.82 um, 3,738,069 um2 | floorplan; sign-off run 23, `signoff run` goals |
+| Placed cells | about 31,000 (corrected to about 47,000) | 56,642 placed (986,429 um2, 62.4% of the core with the macros), 552 of them spare cells and 1,515 antenna diodes; 39,920 logic cells | sign-off run 23, `signoff run` placement and size |
+| Spare cells | a cluster within 150 um of every register | 103 clusters, 421 gates and 131 tie cells; 142.9 um at most | sign-off run 23, detailed placement stage report |
+| Setup, insertion and skew in the chip's context (chip wires on every reserved Metal5 track counted twice, TopMetal2 straps at 70%) | setup >= 0 at both grades, insertion at most 2.7 ns, skew at most 0.6 ns | missed: skew 0.663 ns and 125 MHz `func` setup at slow −0.159 ns (TNS −0.332 ns); met: 120 MHz setup +0.174 ns, `clk` insertion 2.683 ns, `s_axi_aclk` 2.344 ns | sign-off run 23, `make chip-context` |
 
 The clock trunks are routed in their own stages. The detailed router has no
 layer range for single nets, and beside the other nets it took Metal2 or
 Metal3 for the hop from a pin to Metal4.
 
-* Trunk stage. The trunk nets (1,464 in run 21) are routed first and alone, globally
+* Trunk stage. The trunk nets (1,464 in run 23) are routed first and alone, globally
   and in detail, with the router held to Metal4 and Metal5, so that each pin is
   reached by a via stack. The route stage then holds the trunk wires as
   obstructions, with the trunk nets left out of routing, while it routes the
@@ -94,10 +87,10 @@ Metal3 for the hop from a pin to Metal4.
   strap, so the clock tree stage, and the trunk stage again after the global
   route stage's legalization, move any tree cell whose clock pin lies within
   0.6 um of a strap or of an SRAM's Metal4 halo, along its row or up to three
-  rows away (552 and 6 cells in run 21).
+  rows away (552 and 6 cells in run 23).
 * Trunk repair and route repair. The ECO routes the nets of the cells that it
   changes without the hold, and its router tears up trunk nets near its work
-  and routes them again on every layer (4 in run 21). A trunk repair stage
+  and routes them again on every layer (8 in run 23). A trunk repair stage
   then routes each such net again alone on Metal4 and Metal5 with every other
   net held, and a route repair stage checks the whole block with the trunk
   nets held and routes the signal nets at its markers again. Each is a
@@ -108,19 +101,19 @@ Metal3 for the hop from a pin to Metal4.
 * Route check. A last stage runs the router's check of the whole block with
   nothing held, in a session of its own, and stops the flow on any marker
   before the final stage. `make held-checks` compares that check with the
-  held one on the route, trunk repair and route repair databases. In run 21
-  both found 0 markers on all three.
+  held one on the route, trunk repair and route repair databases. Both found
+  0 markers on all three databases of run 22, which are those of run 23.
 * ECO. It gives the trunk nets guides from their wires, extracts its own
   routes and repairs setup by sizing and hold with a margin of 0.03 ns. Each
   new hold cell takes a spot within 10 um (then 15 um) of its loads and may
   push the cells of one row aside by up to 5 um. Legalization holds every
   other changed cell within 20 um of its start first, and the cells that find
   no site within the bound are placed by a second pass and named in its
-  report. In run 21 the ECO placed 6 hold cells, 5 of them within 20 um of
+  report. In run 23 the ECO placed 6 hold cells, 5 of them within 20 um of
   their loads and one 25.55 um away, and pushed 4 neighbours. Its first
-  legalization found no site within 20 um for 49 of 233 changed cells, all
-  wire and slew buffers, which the second pass placed up to 131.37 um from
-  their start.
+  legalization found no site within 20 um for 74 changed cells, 17 SRAM pin
+  diodes and 57 wire and slew buffers, which the second pass placed up to
+  131.37 um from their start.
 
 These stages came with release 1.1, where they took the trunk nets off
 Metal4 and Metal5 from 50 to none. The trials and faults on the way are in
@@ -137,8 +130,8 @@ the RTL text at run time. The miters start from zeros with `scan_en` and
 `scan_mode` at 0, and the register path miter uses the interface's clocks.
 `make mutant-proofs-selftest` runs each harness on a mutant that the ports do
 see and passes only when the proof fails with a counterexample. The proofs
-passed in sign-off run 21 (sizer 11 s, channel 19 s and 21 s, register path 926 s). The numbers in the table are
-those of sign-off run 21's draw. The self-test passed on the RTL of release 1.2, which release 1.3
+passed in sign-off run 23 (sizer 14 s, channel 25 s and 20 s, register path 870 s). The numbers in the table are
+those of sign-off run 23's draw, which is run 21's. The self-test passed on the RTL of release 1.2, which release 1.3
 keeps, each of its three harnesses failing on its visible mutant.
 
 The draw on the RTL of commit 4e51d2f also drew mutant 29, the join's
@@ -178,8 +171,9 @@ plan 2 ([clock power trial 2](runs/clock_power_02.rst)): the builder uses
 leaves get delay buffers. In release 1.3 the clock network took 12.91 mW and
 the block 39.57 mW. In release 2.0 they take 13.06 and 39.83 mW, the late
 gate buffers of the clock tree stage 0.42 mW of it ([sign-off run
-16](runs/signoff_16.rst)). In release 3.0 they take 12.98 and 40.23 mW
-([sign-off run 21](runs/signoff_21.rst)).
+16](runs/signoff_16.rst)). In releases 3.0 and 3.1 they take 12.98 and
+40.23 mW ([sign-off run 21](runs/signoff_21.rst),
+[sign-off run 23](runs/signoff_23.rst)).
 
 Of the other large items, the delay-line SRAMs' accesses in slots without an
 event offer nothing on the workload, which puts an event into every slot of
@@ -221,7 +215,7 @@ signoff/scatter_fusion.toml --release`) then run on that build, or on a copy
 of it, from a clean clone of a commit that changes no stage input. A release is
 signed off when its release runs end `SIGNOFF PASS` and `make signoff`
 passes. Release 1.4 adds the release run of
-`signoff/scatter_fusion_eco1.toml`, and release 3.0 that of
+`signoff/scatter_fusion_eco1.toml`, and releases 3.0 and 3.1 that of
 `signoff/scatter_fusion_125.toml`, on the same build.
 
 | Release | Commit | Sign-off | Workload power | Run record |
@@ -237,15 +231,15 @@ passes. Release 1.4 adds the release run of
 | 3.0 (second build, not a release) | ad0d60f | not signed off: timing in the chip's context missed after three attempts, record open | 39.72 mW (41.38 mW at 125 MHz) | [sign-off run 18](runs/signoff_18.rst) |
 | 3.0 (third build, not a release) | c5ddb93, ECO of 728a493 | not signed off: clock insertion 2.738 ns and skew 1.079 ns at slow from two late output FIFO registers, sign-off not run | not measured | [sign-off run 19](runs/signoff_19.rst) |
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
-| 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst) |
+| 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty. Its GDS breaks the kit's antenna rule at two SRAM address inputs (267 and 223 on Metal5) once the metal and gates inside the SRAMs are counted | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst), [sign-off run 22](runs/signoff_22.rst) |
 | 3.0 with SRAM pin diodes (first build, not a release) | e7380ce | not signed off: the record run ends `SIGNOFF PASS scatter_fusion: 29 passed` (setup +0.404 ns, hold +0.019 ns) and `make antenna-gds` passes; `make signoff`, a whole 125 MHz run and the release runs were not run; 125 MHz setup +0.071 ns and 41.91 mW from a partial run | 40.23 mW | [sign-off run 22](runs/signoff_22.rst) |
+| 3.1 | the commit that adds sign-off run 23's record (stages built from 1ecf3a1, `make signoff` at c69dab8, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.663 ns against 0.6 ns and 125 MHz setup −0.159 ns when the chip's wires are counted twice (120 MHz setup +0.174 ns and insertion 2.683 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty, and `make antenna-gds` finds 0 markers. `make held-checks` passed on run 22's identical databases and had not ended on this build | 40.23 mW (41.91 mW at 125 MHz) | [sign-off run 23](runs/signoff_23.rst) |
 
-Release 3.0 is the release handed over, built from the best routed
-database, and it is not signed off. Its miss in the chip's context and the
-antenna faults of its GDS at two SRAM inputs are listed in `signoff/pending`
-with their causes. The build of sign-off run 22 carries the SRAM pin diodes
-that remove the antenna faults. Release 2.0 stays buildable from its
-own commit. Sign-off runs 13 and 14 rebuilt release 1.3 as its base, and
+Release 3.1 is the release handed over, and it is not signed off. Its
+miss in the chip's context is listed in `signoff/pending` with its cause.
+It replaces release 3.0, whose GDS breaks the antenna rule at two SRAM
+inputs. Releases 2.0 and 3.0 stay buildable from their
+own commits. Sign-off runs 13 and 14 rebuilt release 1.3 as its base, and
 release 1.3's configuration passed on that build too. The releases before
 1.3 were not rebuilt.
 
@@ -465,16 +459,67 @@ Metal5 beside a reserved track, so the spread over both clocks grows from
 0.556 ns with the reserved tracks empty to 0.659 ns. The earliest sinks are
 channel 2's SRAM write registers in the west column (2.016 ns in the context)
 and the latest the register file's defect counter north of the centre
-(2.675 ns), as a trace of every clock sink in sign-off run 21 gives. The miss
-stands in `signoff/pending` with its figures. Three attempts on the clock
+(2.675 ns), as a trace of every clock sink in sign-off run 21 gives. Three attempts on the clock
 trees and the ECO were made for this context (chip-context runs 2 to 4). The
 changes of runs 3 and 4 are in this layout, and run 2's wider trunk wires made
 the figures worse.
 
-The scripts and patches of metal-only ECO 1, which release 3.0 no longer
-needs, are kept in `eco/eco1/` outside the build and CI. They run at commit
-6022824, release 1.4, where the configuration lay in
-`signoff/scatter_fusion_eco1.toml` and `make` included `eco/eco1/eco1.mk`.
+## Release 3.1
+
+Release 3.1 is release 3.0's RTL, constraints and floorplan with an antenna
+diode (`sg13g2_antennanp`) beside every SRAM input and every cell input that
+an SRAM output drives. The SRAM views give each input's gate area but not the
+wire inside the macro, which takes up to 41% of the antenna ratio limit, so
+the router's antenna check and the sign-off command pass nets that break the
+kit's rule in the GDS. The global route stage places the diodes after the
+last repair that splits nets, and the ECO places a diode again where a
+repair has split a pin from its diode. A tied input needs none when its tie
+cell stands within 50 um, since the tie cell's output diffusion serves as the
+diode. `make antenna-gds` runs a copy of the kit's antenna deck on the final
+GDS with the metal and gates inside the SRAMs, counting a driver or diode
+only from the metal that joins it, and fails on any marker. It is part of
+`make signoff`, and `make antenna-gds-test` in CI shows it failing on a
+small layout that breaks the rule.
+
+In release 3.1, 1,023 of the 1,515 diodes stand at SRAM pins. Each of the
+2,964 pins that need one has a diode or its tie cell within 64.04 um, and all
+but 14 within 50 um. Those 14 (13 tied inputs and `A_DIN[1]` of the output
+FIFO's low SRAM, 11 of the 14 on that SRAM) miss the flow's own bound of
+50 um, which the ECO report lists, and pass `make antenna-gds`.
+
+| Figure | Release 3.0 | Release 3.1 |
+|---|---|---|
+| Antenna markers on the GDS, the SRAMs' metal and gates counted | 2 (267 and 223 on Metal5) | 0 |
+| Setup at slow, 120 MHz, sign-off / with fill as metal | +0.516 / +0.493 ns | +0.404 / +0.384 ns |
+| Setup at slow, 125 MHz, sign-off / with fill as metal | +0.183 / +0.160 ns | +0.071 / +0.051 ns |
+| Hold at fast | +0.020 ns | +0.019 ns |
+| `clk` insertion / skew at slow | 2.187 / 0.557 ns | 2.197 / 0.551 ns |
+| Workload power, 120 / 125 MHz | 40.23 / 41.90 mW | 40.23 / 41.91 mW |
+| Placed cells | 55,635 | 56,642 |
+| Chip's context, wires counted twice: setup 120 / 125 MHz | +0.230 / −0.081 ns | +0.174 / −0.159 ns |
+| Chip's context: `clk` insertion / skew | 2.675 / 0.659 ns | 2.683 / 0.663 ns |
+
+The worst setup path at slow is the same in both releases, from
+`u_merge_tree.merge_event[22]` into the matching queue. It reaches no SRAM
+and carries no diode, but the route and ECO after the changed global route
+stage take other wires there, and it has 0.112 ns less slack at both grades.
+In the chip's context release 3.1 misses the skew limit by 0.063 ns and
+125 MHz setup by 0.159 ns, and that miss stands in `signoff/pending`.
+Everything else that release 3.0 met, release 3.1 meets.
+
+Release 3.1 is built from commit 1ecf3a1, and every stage database of that
+build is byte for byte that of sign-off run 22 (commit e7380ce). On it,
+`make signoff` at c69dab8 ran the release runs of both grades and the clock
+report, and a second checkout on a copy of the build ran the other own
+checks. `make held-checks` had not ended on this build when its figures were
+committed, and passed on run 22's identical databases
+([sign-off run 23](runs/signoff_23.rst)).
+
+Release 3.1 needs no ECO or metal change outside its own stages. The scripts
+and patches of metal-only ECO 1 are kept in `eco/eco1/` outside the build
+and CI. They run at commit 6022824, release 1.4, where the configuration lay
+in `signoff/scatter_fusion_eco1.toml` and `make` included
+`eco/eco1/eco1.mk`.
 
 ## Building
 
