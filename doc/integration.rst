@@ -8,7 +8,7 @@ chip needs in order to place, supply, route and time the block. Behaviour at
 the ports and registers is in the Interface specification, and the structure
 and physical plan in the Specification.
 
-The block is handed over as release 3.1 (sign-off run 23),
+The block is handed over as release 3.1 (sign-off run 23, commit 7ef3c1d),
 one layout for the 120 MHz part and for a 125 MHz grade, and it is not
 signed off. The sign-off command passes on it with the reserved Metal5
 tracks empty, but the block's sign-off also times it in the chip's context,

@@ -31,7 +31,7 @@ in [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
 
 ## Targets and results
 
-The figures below are those of release 3.1 (the commit that adds sign-off run 23's record) and come from
+The figures below are those of release 3.1 (commit 7ef3c1d) and come from
 sign-off run 23 ([sign-off run 23, release 3.1](runs/signoff_23.rst)), whose
 build is described under [Releases](#releases). The picture above is its
 layout, drawn from its GDS. The last column names the run and the check
@@ -233,7 +233,7 @@ passes. Release 1.4 adds the release run of
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
 | 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty. Its GDS breaks the kit's antenna rule at two SRAM address inputs (267 and 223 on Metal5) once the metal and gates inside the SRAMs are counted | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst), [sign-off run 22](runs/signoff_22.rst) |
 | 3.0 with SRAM pin diodes (first build, not a release) | e7380ce | not signed off: the record run ends `SIGNOFF PASS scatter_fusion: 29 passed` (setup +0.404 ns, hold +0.019 ns) and `make antenna-gds` passes; `make signoff`, a whole 125 MHz run and the release runs were not run; 125 MHz setup +0.071 ns and 41.91 mW from a partial run | 40.23 mW | [sign-off run 22](runs/signoff_22.rst) |
-| 3.1 | the commit that adds sign-off run 23's record (stages built from 1ecf3a1, `make signoff` at c69dab8, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.663 ns against 0.6 ns and 125 MHz setup −0.159 ns when the chip's wires are counted twice (120 MHz setup +0.174 ns and insertion 2.683 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty, and `make antenna-gds` finds 0 markers. `make held-checks` passed on run 22's identical databases and had not ended on this build | 40.23 mW (41.91 mW at 125 MHz) | [sign-off run 23](runs/signoff_23.rst) |
+| 3.1 | 7ef3c1d (stages built from 1ecf3a1, `make signoff` at c69dab8, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.663 ns against 0.6 ns and 125 MHz setup −0.159 ns when the chip's wires are counted twice (120 MHz setup +0.174 ns and insertion 2.683 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty, and `make antenna-gds` finds 0 markers. `make held-checks` passed on run 22's identical databases and had not ended on this build | 40.23 mW (41.91 mW at 125 MHz) | [sign-off run 23](runs/signoff_23.rst) |
 
 Release 3.1 is the release handed over, and it is not signed off. Its
 miss in the chip's context is listed in `signoff/pending` with its cause.
