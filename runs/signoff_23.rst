@@ -36,17 +36,20 @@ the lock check runs, was given this build, and ran
 so that the two sign-off runs inside ``make signoff`` are the release runs
 of the two grades. It was started at 00:02 and ran the release run of the 120 MHz part
 (``SIGNOFF PASS``, 2,382 s to its last check), then that of the 125 MHz grade
-(``SIGNOFF PASS``, 2,484 s), then ``make clock_report`` (pass), and was in
-``make held-checks``, its fourth step, when these figures were committed. Its
-own checks run one after the other and take about two hours more, which the
-session did not leave. So a second clean clone of c69dab8 with a copy of the
-build ran the same own checks at the same time in reverse order, starting
-with the chip's context. Between the two, every step of ``make signoff``
-except ``make held-checks`` had ended on this build when the figures were
-committed, and ``make held-checks`` had passed on run 22's identical
-databases earlier in the same session (0 markers on all three, with the trunk
-nets held and with nothing held). ``make signoff`` therefore has not ended
-on this build, and it fails in any case on the chip's context.
+(``SIGNOFF PASS``, 2,484 s), then ``make clock_report`` (pass), and was in ``make held-checks``, its
+fourth step, when it was stopped by mistake together with the second
+checkout's run (below). By then the three checks with the trunk nets held had
+ended on this build with 1, 9 and 0 markers on the route, trunk repair and
+route repair databases, as on run 22's, and the three with nothing held had
+not. Its own checks run one after the other and would have taken about two
+hours more, which the session did not leave. So a second clean clone of
+c69dab8 with a copy of the build ran the same own checks at the same time in
+reverse order, starting with the chip's context. Between the two, every step
+of ``make signoff`` but the half of ``make held-checks`` with nothing held
+ended on this build. The whole of ``make held-checks`` ran on run 22's
+identical databases earlier in the same session (1 and 1, 9 and 6, 0 and 0
+markers held and not held). ``make signoff`` therefore has not ended on this
+build as one run, and it fails in any case on the chip's context.
 
 .. list-table:: Databases of this build against run 22's
    :header-rows: 1
@@ -201,9 +204,10 @@ Own checks of ``make signoff``
        fast; skew 0.551 / 0.349 / 0.249 ns; SRAM clocks within 0.032 ns of
        their capture registers
    * - ``held-checks``
-     - running in ``make signoff`` at the commit; pass on run 22's identical
-       databases (0 markers on the route, trunk repair and route repair
-       databases, held and not)
+     - with the trunk nets held, 1, 9 and 0 markers on the route, trunk
+       repair and route repair databases (``make signoff``, stopped before
+       the checks with nothing held). On run 22's identical databases the
+       whole target passed: 1, 9 and 0 held, 1, 6 and 0 with nothing held
 
 The chip's context
 ------------------
@@ -256,8 +260,8 @@ What was not run or not met
 ---------------------------
 
 The design is not signed off. ``make signoff`` fails on the chip's context
-alone, and on this build it had not ended when the figures were committed
-(see above), so ``make held-checks`` on this build is not part of the
+alone, and on this build it did not end as one run (see above), so the
+half of ``make held-checks`` with nothing held is not part of this build's
 record. The
 14 pins whose nearest diode or tie cell stands 51 to 64 um away miss the
 flow's own bound of 50 um.

@@ -101,8 +101,10 @@ Metal3 for the hop from a pin to Metal4.
 * Route check. A last stage runs the router's check of the whole block with
   nothing held, in a session of its own, and stops the flow on any marker
   before the final stage. `make held-checks` compares that check with the
-  held one on the route, trunk repair and route repair databases. Both found
-  0 markers on all three databases of run 22, which are those of run 23.
+  held one on the route, trunk repair and route repair databases. On run
+  22's databases, which are run 23's, they found 1 and 1 markers on the
+  route, 9 and 6 on the trunk repair and 0 and 0 on the route repair
+  database, and the route check found 0.
 * ECO. It gives the trunk nets guides from their wires, extracts its own
   routes and repairs setup by sizing and hold with a margin of 0.03 ns. Each
   new hold cell takes a spot within 10 um (then 15 um) of its loads and may
@@ -233,7 +235,7 @@ passes. Release 1.4 adds the release run of
 | 3.0 (fourth build, not a release) | e668ca2 (clock tree stage and later, on run 19's placement) | `SIGNOFF PASS` at 120 MHz in the record and release runs; 125 MHz run unfinished; chip's context misses skew (0.661 ns) and 125 MHz setup (−0.167 ns); AXI fault O7 found after the run | 40.73 mW | [sign-off run 20](runs/signoff_20.rst) |
 | 3.0 | b052ea6 (stages built from 8ba7d06, `make signoff` at f195635, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.659 ns against 0.6 ns and 125 MHz setup −0.081 ns when the chip's wires are counted twice (120 MHz setup +0.230 ns and insertion 2.675 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty. Its GDS breaks the kit's antenna rule at two SRAM address inputs (267 and 223 on Metal5) once the metal and gates inside the SRAMs are counted | 40.23 mW (41.90 mW at 125 MHz) | [sign-off run 21](runs/signoff_21.rst), [sign-off run 22](runs/signoff_22.rst) |
 | 3.0 with SRAM pin diodes (first build, not a release) | e7380ce | not signed off: the record run ends `SIGNOFF PASS scatter_fusion: 29 passed` (setup +0.404 ns, hold +0.019 ns) and `make antenna-gds` passes; `make signoff`, a whole 125 MHz run and the release runs were not run; 125 MHz setup +0.071 ns and 41.91 mW from a partial run | 40.23 mW | [sign-off run 22](runs/signoff_22.rst) |
-| 3.1 | 7ef3c1d (stages built from 1ecf3a1, `make signoff` at c69dab8, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.663 ns against 0.6 ns and 125 MHz setup −0.159 ns when the chip's wires are counted twice (120 MHz setup +0.174 ns and insertion 2.683 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty, and `make antenna-gds` finds 0 markers. `make held-checks` passed on run 22's identical databases and had not ended on this build | 40.23 mW (41.91 mW at 125 MHz) | [sign-off run 23](runs/signoff_23.rst) |
+| 3.1 | 7ef3c1d (stages built from 1ecf3a1, `make signoff` at c69dab8, no stage input changed) | not signed off: `make signoff` fails on the chip's context, with skew 0.663 ns against 0.6 ns and 125 MHz setup −0.159 ns when the chip's wires are counted twice (120 MHz setup +0.174 ns and insertion 2.683 ns met). The release runs end `SIGNOFF PASS scatter_fusion: 30 passed` and `SIGNOFF PASS scatter_fusion_125: 30 passed` with the reserved Metal5 tracks empty, and `make antenna-gds` finds 0 markers. `make held-checks` ran on run 22's identical databases, and on this build only with the trunk nets held | 40.23 mW (41.91 mW at 125 MHz) | [sign-off run 23](runs/signoff_23.rst) |
 
 Release 3.1 is the release handed over, and it is not signed off. Its
 miss in the chip's context is listed in `signoff/pending` with its cause.
@@ -511,8 +513,9 @@ Release 3.1 is built from commit 1ecf3a1, and every stage database of that
 build is byte for byte that of sign-off run 22 (commit e7380ce). On it,
 `make signoff` at c69dab8 ran the release runs of both grades and the clock
 report, and a second checkout on a copy of the build ran the other own
-checks. `make held-checks` had not ended on this build when its figures were
-committed, and passed on run 22's identical databases
+checks. `make signoff` was stopped during `make held-checks`, whose checks
+with the trunk nets held had ended with the same markers as on run 22's
+identical databases, where the whole target ran
 ([sign-off run 23](runs/signoff_23.rst)).
 
 Release 3.1 needs no ECO or metal change outside its own stages. The scripts
