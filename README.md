@@ -501,10 +501,12 @@ FIFO's low SRAM, 11 of the 14 on that SRAM) miss the flow's own bound of
 | Chip's context, wires counted twice: setup 120 / 125 MHz | +0.230 / −0.081 ns | +0.174 / −0.159 ns |
 | Chip's context: `clk` insertion / skew | 2.675 / 0.659 ns | 2.683 / 0.663 ns |
 
-The worst setup path at slow is the same in both releases, from
-`u_merge_tree.merge_event[22]` into the matching queue. It reaches no SRAM
-and carries no diode, but the route and ECO after the changed global route
-stage take other wires there, and it has 0.112 ns less slack at both grades.
+The worst setup path at slow starts at `u_merge_tree.merge_event[22]` in
+both releases and ends in the matching queue (at a clock gate enable in
+release 3.0, at `u_match_queue.flushed[4]` in release 3.1). It reaches no
+SRAM and carries no diode, but the route and ECO after the changed global
+route stage take other wires there, and it has 0.112 ns less slack at both
+grades.
 In the chip's context release 3.1 misses the skew limit by 0.063 ns and
 125 MHz setup by 0.159 ns, and that miss stands in `signoff/pending`.
 Everything else that release 3.0 met, release 3.1 meets.
